@@ -1,0 +1,376 @@
+TCP option normalizer: specification and plan
+=============================================
+
+The TCP option normalizer sits in one 400G pipe between the header pipeline
+and the payload rejoin. In every core cycle it takes one TCP header with its
+metadata, finds the timestamp (TS) and window-scale (WS) options, checks the
+segment against the stored state of its connection, adds the connection's
+timestamp offset, patches the TCP checksum and returns the header with an
+8-bit verdict. Every header takes the same path, so the latency is fixed at
+16 core cycles.
+
+The block has two levels. The dispatch top ``tcpnorm`` registers each header,
+broadcasts it to the slices and returns the owning slice's result. Each slice
+``tcpnorm_slice`` owns 256 contexts, is hardened once and is placed
+``NUM_SLICES`` times.
+
+========  =================  ==============================================================
+Level     Module             Contents
+========  =================  ==============================================================
+top       ``tcpnorm``        input and broadcast registers, ownership decode, return OR and
+                             output register, offset generator, ring node, configuration and
+                             counters, reset synchronizers
+slice     ``tcpnorm_slice``  option parser, state table, PAWS and window checks, rewrite and
+                             checksum patch
+========  =================  ==============================================================
+
+The ports and registers are specified in the interface description
+(doc/interface.rst). This document gives the function, the pipeline, the
+clocks and resets, and the floorplan.
+
+Header fields
+-------------
+
+Byte k of the header word (byte 0 is the first on the wire) is
+``hdr_in_data[8k+7:8k]``. Multi-byte fields are big-endian, as on the wire.
+The normalizer reads these fields:
+
+==============  =========  =====================================================
+Field           Bytes      Use
+==============  =========  =====================================================
+SEQ             4 to 7     window check
+ACK             8 to 11    window bounds of the other direction
+data offset     12 [7:4]   end of the option list, segment length
+flags           13         SYN (bit 1), ACK (bit 4), FIN (bit 0)
+WIN             14 to 15   window bounds of the other direction
+checksum        16 to 17   patched when a timestamp is rewritten
+options         20 to 59   parsed up to 4 x data offset
+==============  =========  =====================================================
+
+The metadata gives the context index ``meta[10:0]`` (slice number in bits
+10 to 8, context in the slice in bits 7 to 0), the direction ``meta[11]``,
+the TCP header's byte offset in the packet ``meta[23:16]`` and the offset of
+the end of the segment ``meta[39:24]``. All other metadata bits are ignored
+and returned nowhere.
+
+The segment length is ``LEN = (meta[39:24] - meta[23:16] - 4 x DOFF) mod 2^16``,
+zero-extended to 32 bits, where DOFF is the data offset. The segment end is
+``SEQ_END = SEQ + LEN + FIN`` modulo 2^32.
+
+Option parser
+-------------
+
+The walk starts at byte 20 and ends at byte ``4 x DOFF``. At each position p
+the kind byte decides:
+
+* EOL (kind 0) ends the walk. The option list is well formed.
+* NOP (kind 1) moves the walk to p + 1.
+* Any other kind reads a length byte at p + 1 and moves the walk to p + length.
+* The walk reaching ``4 x DOFF`` exactly ends it, well formed.
+
+The list is malformed when DOFF is below 5, when a kind other than EOL or NOP
+sits on the last byte of the list (no room for its length), when a length is
+below 2, when an option runs past ``4 x DOFF``, when a TS option (kind 8) has
+a length other than 10 or when a WS option (kind 3) has a length other than 3.
+Only the first TS option and the first WS option are used. Later ones are
+checked for length like any other option and otherwise ignored.
+
+A TS option at p carries TSval in bytes p+2 to p+5 and TSecr in bytes p+6 to
+p+9. A WS option at p carries the shift count in byte p+2. A shift count above
+14 is taken as 14.
+
+Bytes 20 to 59 give at most 40 positions. A list of 40 NOPs is the longest
+walk, and the four walk stages resolve ten positions each.
+
+Context state
+-------------
+
+Each context has a valid bit, held in a flop and cleared by the core reset,
+and a 256-bit state row in the slice's SRAMs. Direction d is the sender of the
+segment (``meta[11]``), and the other direction is written d'.
+
+============  =======  ===========================================================
+Bits          Name     Meaning
+============  =======  ===========================================================
+31:0          OFFSET   timestamp offset of the connection
+35:32         SCALE0   shift count announced by direction 0
+39:36         SCALE1   shift count announced by direction 1
+71:40         TSR0     TS.Recent of direction 0, the last TSval accepted from it
+103:72        TSR1     TS.Recent of direction 1
+135:104       LO0      lower bound of SEQ_END for segments from direction 0
+167:136       HI0      upper bound of SEQ_END for segments from direction 0
+199:168       LO1      lower bound of SEQ_END for segments from direction 1
+231:200       HI1      upper bound of SEQ_END for segments from direction 1
+232           WSS0     direction 0 sent a WS option in its SYN
+233           WSS1     direction 1 sent a WS option in its SYN
+234           TSV0     TSR0 holds a value
+235           TSV1     TSR1 holds a value
+236           BV0      LO0 and HI0 hold values
+237           BV1      LO1 and HI1 hold values
+238           SYNACK   a SYN-ACK has been accepted on the context
+239           EST      the final ACK of the handshake has been accepted
+255:240       spare    written as 0
+============  =======  ===========================================================
+
+The effective scale of direction d is SCALEd when WSS0 and WSS1 are both set,
+and 0 otherwise.
+
+Sequence numbers are compared as serial numbers: ``a <= b`` means that
+``(b - a) mod 2^32`` is below 2^31.
+
+Segment rules
+-------------
+
+The rules apply in this order of precedence. Only the first that matches
+decides the verdict.
+
+1. **Pass.** A header with ``hdr_in_pass`` set reads and writes no state and
+   is returned unchanged with verdict NO_STATE.
+2. **Malformed.** A malformed option list gives MALFORMED. The header is
+   returned unchanged and no state is written.
+3. **SYN** (SYN set, ACK clear). The context becomes valid and its state is
+   initialized: SCALEd from the WS option, WSSd set if a WS option is present,
+   TSRd from TSval and TSVd set if a TS option is present, all fields of d'
+   cleared, BV0, BV1, SYNACK and EST cleared. The offset is taken from the
+   offset generator when the context was invalid or EST was set. A SYN on a
+   valid context whose handshake has not finished (EST clear) is a
+   retransmission and keeps the stored offset, so that the SYN-ACK to the
+   first SYN is still translated correctly. No PAWS or window check is made.
+   Verdict NEW.
+4. **No context.** Any other segment on an invalid context gives NO_CONTEXT.
+   The header is returned unchanged and no state is written.
+5. **PAWS.** When the segment carries a TS option and TSVd is set, a TSval
+   below TSRd (serial comparison, strictly below) gives PAWS.
+6. **Window.** When the segment has SYN clear and BVd is set, SEQ_END must
+   satisfy ``LOd <= SEQ_END <= HId``. Otherwise WINDOW.
+7. **Accept.** The segment is accepted with verdict ACCEPT.
+
+PAWS and WINDOW return the header unchanged and write no state.
+
+An accepted segment (verdict ACCEPT, on a valid context) updates the state:
+
+* With SYN set (a SYN-ACK), SCALEd, WSSd, TSRd and TSVd are set as for a SYN,
+  and SYNACK is set.
+* Otherwise, with a TS option present, TSRd takes TSval and TSVd is set.
+* With ACK set, the bounds of d' are set: ``LOd' = ACK - 1`` and
+  ``HId' = ACK + (WIN << s)``, where s is the effective scale of d for a
+  segment without SYN and 0 for a SYN-ACK, and BVd' is set. The lower bound
+  lets through a keep-alive probe one byte below the acknowledged edge.
+* With SYN clear, ACK set, d equal to 0 and SYNACK set, EST is set.
+
+A header's state is the state that all earlier headers left, in the order
+they entered, whatever the gap between them. The pipeline forwards results to
+headers 1, 2 and 3 cycles behind, and the SRAM holds them from 4 cycles on.
+
+Rewrite and checksum
+--------------------
+
+A header with verdict NEW or ACCEPT and a TS option is rewritten with the
+context's offset (the new offset for a SYN that takes one):
+
+* direction 0: TSval becomes ``TSval + OFFSET`` (mod 2^32);
+* direction 1: TSecr becomes ``TSecr - OFFSET`` (mod 2^32).
+
+No other byte changes except the checksum. A header without a TS option, or
+with any other verdict, is returned exactly as it came in.
+
+The checksum (bytes 16 and 17) is patched incrementally, as RFC 1624
+("Computation of the Internet Checksum via Incremental Update", section 3)
+gives it. Let F be the 4-byte field that changes, at header byte q. The
+words touched are the 16-bit words at even header offsets that hold a byte of
+F: two words when q is even, three words when q is odd. Then::
+
+    C' = ~( ~C (+) ~w1 (+) w1' (+) ~w2 (+) w2' [ (+) ~w3 (+) w3' ] )
+
+where (+) is 16-bit one's complement addition with end-around carry, wi are
+the touched words before the rewrite and wi' after it. The result is exactly
+this, including the choice between 0x0000 and 0xFFFF, because end-around
+carry addition of a fixed set of operands does not depend on their order. At
+an odd q the field straddles the words, so its delta enters the sum byte
+swapped.
+
+Verdict codes
+-------------
+
+=====  ===========  =========================================================
+Code   Name         Meaning
+=====  ===========  =========================================================
+0x01   ACCEPT       checked and accepted, timestamp rewritten if present
+0x02   NEW          SYN accepted, context initialized
+0x03   NO_STATE     carried without state access (pass)
+0x04   NO_CONTEXT   segment other than SYN on an invalid context
+0x81   PAWS         TSval older than TS.Recent
+0x82   WINDOW       SEQ_END outside the window bounds
+0x83   MALFORMED    option list malformed
+=====  ===========  =========================================================
+
+Bit 7 of the verdict marks a segment that should be dropped. With
+``hdr_out_valid`` low, ``hdr_out_data`` and ``hdr_out_verdict`` are 0.
+
+Ownership and pass
+------------------
+
+The top decodes each header at T0. With the enable bit set, the header goes
+to the slice whose number is in ``meta[10:8]``. With the enable bit clear, or
+when that slice does not exist (slice numbers 6 and 7 in a six-slice build),
+the header goes to slice 0 with ``hdr_in_pass`` set. Slice 0 returns it
+unchanged with verdict NO_STATE, and the pass bit gates its state read, its
+state write and its forwarding selects, so a live context of slice 0 with the
+same low bits is not touched.
+
+Offset generator
+----------------
+
+The generator holds a 32-bit header count N, cleared by the core reset and
+incremented by every header that the input port accepts. The header that
+enters as the N-th since reset (counting from 0) carries the offset
+``F(K, N)``, where K is the committed 64-bit key as it stood in the cycle
+before the header was sampled. F is four add-rotate-xor rounds::
+
+    a = N ^ K[31:0]
+    b = K[63:32]
+    for r in (7, 9, 13, 18):
+        a = a + b            (mod 2^32)
+        b = rotl(b, r) ^ a
+    F = a ^ b
+
+Only a SYN that creates a new connection stores the offset. Other headers
+carry it and drop it.
+
+Pipeline and latency
+--------------------
+
+The latency is 16 cycles from the edge that samples ``hdr_in_*`` to the edge
+at which the neighbour samples ``hdr_out_*``, for every header. The limit is
+18, and the two spare cycles are kept in reserve for timing.
+
+=========  ==================================  ========================================================
+Stage      Place                               Work
+=========  ==================================  ========================================================
+T0         band, above the pins                input register, ownership decode
+T1         band, one copy per slice column     broadcast register: header, metadata, offset, valid and
+                                               pass of each slice of the column
+s0         slice                               input register
+s1 to s4   slice                               option walk, TS and WS located and checked, segment
+                                               end computed; state read issued at the end of s4
+s5         slice                               SRAM data registered, forwarding selects computed
+s6         slice                               PAWS and window checks, new state, verdict
+s7         slice                               state written to the SRAMs, offset applied
+s8 to s10  slice                               option bytes placed, checksum patched, verdict finished
+s11        slice                               output register, all zero unless the slice owns a valid
+                                               header
+R1         band, one per column                OR of the column's two slices
+R2         band, above the pins                OR of the columns, output register
+=========  ==================================  ========================================================
+
+The s11 register is clocked in every cycle and loads zero whenever its
+incoming valid is 0, so the OR at R1 and R2 never sees old data. The stages s0
+to s10 are clock gated on their own valid. R1 and R2 are also clocked in
+every cycle and load zero without a valid.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===================  =========  ==========================================
+Clock          func                 shift      Domain
+=============  ===================  =========  ==========================================
+``clk_core``   1.176 ns (850 MHz)   10 ns      header path, slices, configuration, counters
+``clk_ring``   8.0 ns (125 MHz)     10 ns      ring node, asynchronous to ``clk_core``
+=============  ===================  =========  ==========================================
+
+In the mode ``func`` both ``scan_en`` and ``test_mode`` are 0. In the mode
+``shift`` both are 1 and each scan chain shifts on the clock of its own
+domain.
+
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to both
+clocks. Each is synchronized in its own domain by a chain of flops with an
+asynchronous clear: the synchronized reset is asserted at once and released
+after the chain has seen the given number of edges of its clock. Every other
+register takes a synchronous reset from that chain through registered copies.
+Datapath registers have no reset.
+
+**Core reset.** The chain has four stages, so the synchronized core reset
+lasts at least four edges, however short the input pulse. Its output goes
+through one register stage per slice column and one inside each slice (and
+two stages of the same depth for the top's own registers), so every valid
+register of the header path leaves reset on the same edge. A core reset
+clears the pipeline valids, the context valid bits, the counters, the header
+count and the configuration, including the enable bit and the key. Headers
+in flight are lost and none leaves after the reset that entered before it.
+
+**Core release edge.** Count the rising edges of ``clk_core`` from the first
+one after ``rst_core_n`` rises, which is edge 1. The input port takes every
+header sampled on edge 8 and later. A header on edge 6 or earlier is never
+taken. Edge 7 is taken only when the first synchronizer stage captured the
+rise on edge 1, which simulation always shows, and silicon may not, so the
+header pipeline must not send before edge 8.
+
+**Ring reset.** A ring reset alone clears the ring node and abandons its
+transaction in flight. The header path keeps running. The configuration and
+the counters keep their values. The ring chain has two stages, and the node's
+registers take one more register stage. Count the edges of ``clk_ring`` from
+the first after ``rst_ring_n`` rises. The node takes every beat sampled on
+edge 5 and later and never one on edge 3 or earlier. Edge 4 is taken in
+simulation, and the ring master must not send before edge 5.
+
+**Core reset seen by the ring.** A core reset sets a core-side flag that
+the ring node sees through a synchronizer. The flag stays set after the core
+reset ends until the ring domain has answered it and the core sees no open
+request. While the node sees the flag, it raises no request, drops an open
+one, and answers its own frames with status REFUSED at the normal latency.
+The core takes no request while the flag is set. So an access is done at most
+once, and a frame that reports DONE was done after the last core reset.
+
+Ring node
+---------
+
+The ring is a chain of nodes with 33-bit beats (``ring_*_valid`` and 32 bits
+of data) on ``clk_ring``. A frame is two beats on consecutive cycles: a
+command beat and a data beat. After a ring reset the first valid beat is a
+command beat.
+
+===========  ======  =================================================
+Bits         Name    Command beat
+===========  ======  =================================================
+31:28        HOPS    nodes still to pass before the target
+27           WRITE   1 for a write, 0 for a read
+26:24        STATUS  0 on the way out, set by the node that answers
+23:16        TAG     returned unchanged
+15:0         ADDR    register address
+===========  ======  =================================================
+
+A node takes a frame as its own when STATUS is 0 and HOPS is 0. It passes a
+frame with STATUS 0 and HOPS above 0 with HOPS decreased by one, and passes
+every answered frame unchanged. The data beat of a write and of every passed
+frame is returned unchanged. The data beat of an answered read carries the
+register's value (0 unless STATUS is DONE).
+
+======  ========  ================================================================
+Status  Name      Meaning
+======  ========  ================================================================
+1       DONE      the access was done
+2       REFUSED   the core is in reset or has not yet seen the end of its reset
+3       BUSY      the previous access to this node is still open, nothing done
+4       BADADDR   no register at ADDR, nothing done
+5       TIMEOUT   the core did not answer within the frame latency
+======  ========  ================================================================
+
+Every frame, own or passed, leaves the node exactly 8 cycles of ``clk_ring``
+after it entered, in the same order and with the same spacing. The node
+answers an own frame in its own slot. The core answers a request within
+6 ring cycles while ``clk_core`` runs at its specified frequency, so TIMEOUT
+appears only when ``clk_core`` is stopped or slow. After a TIMEOUT the
+outcome of the access is unknown, and the node answers BUSY until the core has
+answered and the handshake is back to idle.
+
+The core side is reached through a request and acknowledge handshake with
+four phases, each side behind a two-flop synchronizer, and the address, write
+flag and data held stable while the request is open. A ring reset drops the
+request at once. The core then sees the request fall and returns its
+acknowledge to idle.
+
+Configuration and counters
+--------------------------
+
+The configuration and counters are in the core domain. Their map and access
+rules are in the interface description.
