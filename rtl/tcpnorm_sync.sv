@@ -1,0 +1,20 @@
+// Level synchronizer
+
+module tcpnorm_sync (
+    input  logic clk,
+    input  logic data_in,
+    output logic data_out
+);
+
+    logic first_stage;
+    logic second_stage;
+
+    // Resample twice in the receiving domain
+    always_ff @(posedge clk) begin
+        first_stage <= data_in;
+        second_stage <= first_stage;
+    end
+
+    assign data_out = second_stage;
+
+endmodule

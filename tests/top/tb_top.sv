@@ -1,0 +1,743 @@
+// Top smoke test
+
+`timescale 1ps / 1ps
+
+module tb_top #(
+    parameter int NUM_SLICES = 8
+) (
+    input  bit start,
+    output bit finished,
+    output int failures
+);
+
+    localparam int SCAN_WIDTH = 4 * NUM_SLICES + 5;
+    localparam time CORE_HALF = 588;
+    localparam time RING_HALF = 4000;
+    localparam logic [2:0] DONE = 3'd1;
+    localparam logic [2:0] REFUSED = 3'd2;
+    localparam logic [2:0] BUSY = 3'd3;
+    localparam logic [2:0] BADADDR = 3'd4;
+    localparam logic [2:0] TIMEOUT = 3'd5;
+    localparam logic [7:0] VERDICT_TABLE [7] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h81, 8'h82, 8'h83};
+
+    logic                   clk_core = 1'b0;
+    logic                   clk_ring = 1'b0;
+    logic                   rst_core_n = 1'b0;
+    logic                   rst_ring_n = 1'b0;
+    logic                   hdr_in_valid = 1'b0;
+    logic [511:0]           hdr_in_data = '0;
+    logic [63:0]            hdr_in_meta = '0;
+    logic                   hdr_out_valid;
+    logic [511:0]           hdr_out_data;
+    logic [7:0]             hdr_out_verdict;
+    logic                   ring_in_valid = 1'b0;
+    logic [31:0]            ring_in_data = '0;
+    logic                   ring_out_valid;
+    logic [31:0]            ring_out_data;
+    logic [SCAN_WIDTH-1:0]  scan_in = '0;
+    logic [SCAN_WIDTH-1:0]  scan_out;
+
+    bit core_clock_on = 1'b1;
+    int core_edge = 0;
+    int ring_edge = 0;
+    int errors = 0;
+    int checks = 0;
+
+    tcpnorm #(
+        .NUM_SLICES (NUM_SLICES)
+    ) dut (
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .clk_ring        (clk_ring),
+        .rst_ring_n      (rst_ring_n),
+        .hdr_in_valid    (hdr_in_valid),
+        .hdr_in_data     (hdr_in_data),
+        .hdr_in_meta     (hdr_in_meta),
+        .hdr_out_valid   (hdr_out_valid),
+        .hdr_out_data    (hdr_out_data),
+        .hdr_out_verdict (hdr_out_verdict),
+        .ring_in_valid   (ring_in_valid),
+        .ring_in_data    (ring_in_data),
+        .ring_out_valid  (ring_out_valid),
+        .ring_out_data   (ring_out_data),
+        .test_mode       (1'b0),
+        .scan_en         (1'b0),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    // Clocks
+    always #CORE_HALF clk_core = core_clock_on ? !clk_core : 1'b0;
+    always #RING_HALF clk_ring = !clk_ring;
+
+    always @(posedge clk_core) core_edge++;
+    always @(posedge clk_ring) ring_edge++;
+
+    task automatic check(input bit condition, input string message);
+        checks++;
+        if (!condition) begin
+            errors++;
+            $display("  FAIL at %0t: %s", $time, message);
+        end
+    endtask
+
+    // Reference offset
+    function automatic logic [31:0] offset_of(input logic [63:0] key, input logic [31:0] count);
+        logic [31:0] a;
+        logic [31:0] b;
+        int          rotation [4];
+        rotation = '{7, 9, 13, 18};
+        a = count ^ key[31:0];
+        b = key[63:32];
+        for (int round = 0; round < 4; round++) begin
+            a = a + b;
+            b = ((b << rotation[round]) | (b >> (32 - rotation[round]))) ^ a;
+        end
+        return a ^ b;
+    endfunction
+
+    // Header model
+    bit          stream_on = 1'b0;
+    int          stream_percent = 100;
+    int          apply_edge = 0;
+    int          release_edge = 32'h7fff_ffff;
+    int          reset_apply_edges [$] = '{0};
+    logic [63:0] model_key = '0;
+    bit          model_enable = 1'b0;
+    int          model_count = 0;
+    int          model_counter [8];
+    bit          taken [int];
+    logic [511:0] expected_data [int];
+    logic [7:0]  expected_verdict [int];
+    int          first_taken = -1;
+    int          headers_out = 0;
+    int          counted_edge = -1;
+    bit          count_pending = 1'b0;
+
+    function automatic bit in_reset(input int edge_number);
+        return apply_edge >= 0 && edge_number >= apply_edge && edge_number < release_edge;
+    endfunction
+
+    function automatic bit lost(input int sampled, input int leaving);
+        foreach (reset_apply_edges[i]) begin
+            if (reset_apply_edges[i] > sampled && reset_apply_edges[i] <= leaving) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // Core reset bookkeeping, by the edges at which the top registers see it
+    always @(negedge rst_core_n) begin
+        apply_edge = core_edge + 3;
+        release_edge = 32'h7fff_ffff;
+        reset_apply_edges.push_back(apply_edge);
+    end
+
+    always @(posedge rst_core_n) begin
+        release_edge = core_edge + 7;
+    end
+
+    // Clear the model on every edge that the top registers see in reset
+    always @(posedge clk_core) begin
+        #1;
+        if (in_reset(core_edge)) begin
+            model_count = 0;
+            model_key = '0;
+            model_enable = 1'b0;
+            foreach (model_counter[i]) model_counter[i] = 0;
+        end
+    end
+
+    // Drive one header a cycle while the stream is on
+    always @(negedge clk_core) begin
+        int           sampled;
+        logic [511:0] data;
+        logic [63:0]  meta;
+        logic [2:0]   slice_number;
+        bit           routed;
+        int           owner;
+        sampled = core_edge + 1;
+        if (stream_on && $urandom_range(99) < stream_percent) begin
+            data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                    $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+            data[31:0] = sampled;
+            meta = {$urandom, $urandom};
+            hdr_in_valid <= 1'b1;
+            hdr_in_data <= data;
+            hdr_in_meta <= meta;
+            if (!in_reset(sampled)) begin
+                taken[sampled] = 1'b1;
+                if (first_taken < 0) first_taken = sampled;
+                slice_number = meta[10:8];
+                routed = model_enable && int'(slice_number) < NUM_SLICES;
+                owner = routed ? int'(slice_number) : 0;
+                data[56*8 +: 32] = offset_of(model_key, model_count);
+                data[53*8 +: 24] = meta[39:16];
+                data[60*8 +: 8] = meta[7:0];
+                data[61*8 +: 8] = {4'd0, meta[11], 3'd0};
+                data[62*8 +: 8] = {7'd0, !routed};
+                data[63*8 +: 8] = 8'(owner);
+                expected_data[sampled] = data;
+                expected_verdict[sampled] = routed ? VERDICT_TABLE[data[2:0] % 7] : 8'h03;
+                model_count++;
+                model_counter[0]++;
+            end
+        end else begin
+            hdr_in_valid <= 1'b0;
+            hdr_in_data <= {16{$urandom}};
+            hdr_in_meta <= {$urandom, $urandom};
+        end
+    end
+
+    // Check every cycle of the output
+    always @(negedge clk_core) begin
+        int leaving;
+        int sampled;
+        leaving = core_edge;
+        sampled = leaving - 15;
+        if (hdr_out_valid) begin
+            int tag;
+            tag = int'(hdr_out_data[31:0]);
+            headers_out++;
+            check(tag == sampled, $sformatf("header of edge %0d left on edge %0d, not 15 edges later", tag, leaving));
+            check(taken.exists(tag) && !lost(tag, leaving), $sformatf("header of edge %0d should not leave", tag));
+            if (expected_data.exists(tag)) begin
+                check(hdr_out_data == expected_data[tag], $sformatf("data of header %0d: got slice %0d pass %0d offset %08x, expected slice %0d pass %0d offset %08x",
+                      tag, hdr_out_data[63*8 +: 8], hdr_out_data[62*8 +: 8], hdr_out_data[56*8 +: 32],
+                      expected_data[tag][63*8 +: 8], expected_data[tag][62*8 +: 8], expected_data[tag][56*8 +: 32]));
+                check(hdr_out_verdict == expected_verdict[tag], $sformatf("verdict of header %0d", tag));
+                for (int code = 0; code < 7; code++) begin
+                    if (hdr_out_verdict == VERDICT_TABLE[code]) model_counter[code+1]++;
+                end
+            end
+        end else begin
+            check(hdr_out_data == '0 && hdr_out_verdict == '0, "output not zero without a valid");
+            if (taken.exists(sampled) && !lost(sampled, leaving)) begin
+                check(1'b0, $sformatf("header of edge %0d did not leave on edge %0d", sampled, leaving + 1));
+            end
+        end
+    end
+
+    task automatic core_wait(input int cycles);
+        repeat (cycles) @(negedge clk_core);
+    endtask
+
+    task automatic stream(input int cycles, input int percent);
+        stream_percent = percent;
+        stream_on = 1'b1;
+        core_wait(cycles);
+        stream_on = 1'b0;
+        core_wait(24);
+    endtask
+
+    // Ring model
+    bit          in_valid_at [int];
+    logic [31:0] in_data_at [int];
+    bit          out_valid_at [int];
+    logic [31:0] out_data_at [int];
+    int          ring_reset_edges [$];
+    logic [7:0]  next_tag = 8'd1;
+
+    always @(negedge rst_ring_n) ring_reset_edges.push_back(ring_edge);
+
+    function automatic bit ring_quiet(input int first, input int last);
+        foreach (ring_reset_edges[i]) begin
+            if (ring_reset_edges[i] >= first - 12 && ring_reset_edges[i] <= last) return 1'b0;
+        end
+        return rst_ring_n;
+    endfunction
+
+    // Record both ports, and check that every beat leaves 8 cycles after it entered
+    always @(negedge clk_ring) begin
+        int leaving;
+        leaving = ring_edge + 1;
+        in_valid_at[leaving] = ring_in_valid;
+        in_data_at[leaving] = ring_in_data;
+        out_valid_at[leaving] = ring_out_valid;
+        out_data_at[leaving] = ring_out_data;
+        if (ring_quiet(leaving - 8, leaving) && in_valid_at.exists(leaving - 8)) begin
+            check(out_valid_at[leaving] == in_valid_at[leaving - 8], $sformatf("ring beat of edge %0d did not leave 8 cycles later", leaving - 8));
+        end
+    end
+
+    task automatic ring_wait(input int cycles);
+        repeat (cycles) @(negedge clk_ring);
+    endtask
+
+    // Present a frame so that its command beat is sampled on edge entry
+    task automatic ring_send_at(input int entry, input logic [31:0] command, input logic [31:0] data);
+        while (ring_edge + 1 < entry) @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data = command;
+        @(negedge clk_ring);
+        ring_in_data = data;
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+    endtask
+
+    task automatic ring_answer(input int entry, output logic [31:0] command, output logic [31:0] data);
+        while (ring_edge + 1 <= entry + 9) @(negedge clk_ring);
+        check(out_valid_at[entry + 8] && out_valid_at[entry + 9], $sformatf("frame of ring edge %0d not answered 8 cycles later", entry));
+        command = out_data_at[entry + 8];
+        data = out_data_at[entry + 9];
+    endtask
+
+    function automatic logic [31:0] command_of(input bit write, input logic [15:0] address, input logic [7:0] tag);
+        return {4'd0, write, 3'd0, tag, address};
+    endfunction
+
+    // Own access: send, wait for the answer in the frame's slot, check it
+    task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                               output logic [2:0] status, output logic [31:0] result);
+        int          entry;
+        logic [31:0] command;
+        logic [31:0] answer;
+        logic [7:0]  tag;
+        tag = next_tag;
+        next_tag++;
+        entry = ring_edge + 2;
+        command = command_of(write, address, tag);
+        fork
+            ring_send_at(entry, command, value);
+        join_none
+        ring_answer(entry, answer, result);
+        status = answer[26:24];
+        check({answer[31:27], answer[23:0]} == {command[31:27], command[23:0]}, "answered command beat changed beyond STATUS");
+        if (write) check(result == value, "write data beat changed");
+        if (!write && status != DONE) check(result == '0, "read data not zero without DONE");
+    endtask
+
+    task automatic ring_read(input logic [15:0] address, output logic [2:0] status, output logic [31:0] value);
+        ring_access(1'b0, address, 32'hDEAD_BEEF, status, value);
+    endtask
+
+    task automatic ring_write(input logic [15:0] address, input logic [31:0] value, output logic [2:0] status);
+        logic [31:0] unused;
+        ring_access(1'b1, address, value, status, unused);
+        ring_wait(4);
+    endtask
+
+    task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string name);
+        logic [2:0]  status;
+        logic [31:0] value;
+        ring_read(address, status, value);
+        ring_wait(4);
+        check(status == DONE && value == expected, $sformatf("%s: status %0d value %08x, expected DONE %08x", name, status, value, expected));
+    endtask
+
+    task automatic expect_write(input logic [15:0] address, input logic [31:0] value, input string name);
+        logic [2:0] status;
+        ring_write(address, value, status);
+        check(status == DONE, $sformatf("%s: write status %0d", name, status));
+    endtask
+
+    // Wait until the ring answers DONE again, and count the ring cycles
+    task automatic ring_until_done(output int cycles);
+        logic [2:0]  status;
+        logic [31:0] value;
+        int          start;
+        start = ring_edge;
+        do begin
+            ring_read(16'h0003, status, value);
+            ring_wait(2);
+        end while (status != DONE && ring_edge - start < 400);
+        cycles = ring_edge - start;
+        check(status == DONE, "ring never answered DONE after the core reset");
+    endtask
+
+    task automatic core_reset_pulse(input time width);
+        @(negedge clk_core);
+        #100;
+        rst_core_n = 1'b0;
+        #width;
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic check_counters(input string name);
+        expect_read(16'h0010, model_counter[0], $sformatf("%s CNT_IN", name));
+        for (int code = 0; code < 7; code++) begin
+            expect_read(16'h0011 + 16'(code), model_counter[code+1], $sformatf("%s verdict counter %0d", name, code));
+        end
+    endtask
+
+    // Test sequence
+    initial begin
+        logic [2:0]  status;
+        logic [31:0] value;
+        logic [31:0] command;
+        logic [31:0] data;
+        int          entry;
+        int          rise;
+        int          cycles;
+        int          top_release;
+        int          column_release;
+        int          slice_release;
+        int          ring_release;
+        int          phase_errors;
+
+        finished = 1'b0;
+        failures = 0;
+        wait (start);
+        $display("top smoke test, NUM_SLICES=%0d", NUM_SLICES);
+
+        // Core release edge
+        $display("phase: core release edge");
+        #(20 * RING_HALF);
+        rst_ring_n = 1'b1;
+        stream_percent = 100;
+        stream_on = 1'b1;
+        core_wait(10);
+        #100;
+        rst_core_n = 1'b1;
+        rise = core_edge;
+        top_release = -1;
+        column_release = -1;
+        slice_release = -1;
+        while (core_edge < rise + 12) begin
+            @(posedge clk_core);
+            #1;
+            if (top_release < 0 && dut.top_reset_n) top_release = core_edge - rise;
+            if (column_release < 0 && dut.slice_reset_n[0]) column_release = core_edge - rise;
+            if (slice_release < 0 && dut.gen_slice[0].u_slice.reset_n) slice_release = core_edge - rise;
+        end
+        core_wait(30);
+        stream_on = 1'b0;
+        core_wait(24);
+        $display("  top registers' reset high after edge %0d, column copies after edge %0d, inside the slice after edge %0d",
+                 top_release, column_release, slice_release);
+        $display("  first header taken on edge %0d after rst_core_n rose", first_taken - rise);
+        check(first_taken - rise == 7, "first header not taken on edge 7");
+        check(top_release == 6 && slice_release == 6, "valid registers do not leave reset on edge 7");
+        check(headers_out > 0, "no header left");
+
+        // Wait for the core reset flag to clear
+        ring_until_done(cycles);
+        $display("  ring answers DONE %0d ring cycles after the start of the polling", cycles);
+
+        // Ring release edge
+        $display("phase: ring release edge");
+        for (int edge_number = 3; edge_number <= 5; edge_number++) begin
+            @(negedge clk_ring);
+            rst_ring_n = 1'b0;
+            ring_wait(4);
+            #100;
+            rst_ring_n = 1'b1;
+            rise = ring_edge;
+            ring_release = -1;
+            entry = rise + edge_number;
+            fork
+                ring_send_at(entry, command_of(1'b0, 16'h0003, 8'hA0), 32'd0);
+            join_none
+            while (ring_edge < rise + 5) begin
+                @(posedge clk_ring);
+                #1;
+                if (ring_release < 0 && dut.ring_reset_n) ring_release = ring_edge - rise;
+            end
+            while (ring_edge + 1 <= entry + 9) @(negedge clk_ring);
+            $display("  beat on edge %0d: %s (node registers' reset high after edge %0d)", edge_number,
+                     out_valid_at[entry + 8] ? "taken" : "not taken", ring_release);
+            check(out_valid_at[entry + 8] == (edge_number >= 4), $sformatf("beat on ring edge %0d", edge_number));
+            if (edge_number >= 4) begin
+                check(out_data_at[entry + 8][26:24] == DONE, "first frame after the ring reset not DONE");
+                check(out_data_at[entry + 9] == 32'h544E_0000 + 32'(NUM_SLICES << 8), "first frame after the ring reset read wrong ID");
+            end
+            ring_wait(12);
+        end
+
+        // Register map
+        $display("phase: register map");
+        fork
+            expect_read(16'h0003, 32'h544E_0000 | 32'(NUM_SLICES << 8), "ID");
+            begin
+                int command_edge;
+                int request_edge;
+                int answer_edge;
+                @(posedge ring_in_valid);
+                command_edge = ring_edge + 1;
+                @(posedge dut.request);
+                request_edge = ring_edge;
+                @(posedge dut.u_ring_node.result_valid);
+                answer_edge = ring_edge;
+                $display("  answer registered %0d ring cycles after the request rose, %0d after the command beat, needed by %0d",
+                         answer_edge - request_edge, answer_edge - command_edge, 6);
+                check(answer_edge - command_edge <= 6, "answer later than the frame slot allows");
+            end
+        join
+        expect_read(16'h0000, 32'd0, "CTRL after reset");
+        expect_read(16'h0001, 32'd0, "KEY_LO after reset");
+        expect_read(16'h0002, 32'd0, "KEY_HI after reset");
+        ring_read(16'h0004, status, value);
+        ring_wait(4);
+        check(status == BADADDR, "read of 0x0004 not BADADDR");
+        ring_read(16'h0110, status, value);
+        ring_wait(4);
+        check(status == BADADDR, "read of 0x0110 not BADADDR");
+        ring_write(16'h0003, 32'h1234_5678, status);
+        check(status == BADADDR, "write of ID not BADADDR");
+        expect_write(16'h0000, 32'hFFFF_FFFF, "CTRL");
+        expect_read(16'h0000, 32'd1, "CTRL bits 31:1");
+        expect_write(16'h0000, 32'd0, "CTRL clear");
+        expect_write(16'h0001, 32'h1111_1111, "KEY_LO first");
+        expect_write(16'h0001, 32'h2222_2222, "KEY_LO second");
+        expect_read(16'h0002, 32'd0, "KEY_HI before commit");
+        expect_write(16'h0002, 32'h3333_3333, "KEY_HI");
+        expect_read(16'h0001, 32'h2222_2222, "KEY_LO staged");
+        expect_read(16'h0002, 32'h3333_3333, "KEY_HI committed");
+        model_key = 64'h3333_3333_2222_2222;
+
+        // Passing frames
+        $display("phase: passing frames");
+        entry = ring_edge + 2;
+        fork
+            ring_send_at(entry, 32'h3055_1234, 32'hCAFE_0001);
+        join_none
+        ring_answer(entry, command, data);
+        check(command == 32'h2055_1234 && data == 32'hCAFE_0001, $sformatf("passing frame: %08x %08x", command, data));
+        entry = ring_edge + 2;
+        fork
+            ring_send_at(entry, 32'h0156_0003, 32'hCAFE_0002);
+        join_none
+        ring_answer(entry, command, data);
+        check(command == 32'h0156_0003 && data == 32'hCAFE_0002, "answered frame not passed unchanged");
+        entry = ring_edge + 2;
+        fork
+            begin
+                ring_send_at(entry, 32'h1000_0003, 32'hCAFE_0003);
+                ring_send_at(entry + 3, command_of(1'b0, 16'h0003, 8'h77), 32'hCAFE_0004);
+                ring_send_at(entry + 5, 32'hF000_0003, 32'hCAFE_0005);
+            end
+        join_none
+        ring_answer(entry + 5, command, data);
+        check(out_data_at[entry + 8] == 32'h0000_0003 && out_data_at[entry + 9] == 32'hCAFE_0003, "frame ahead of an own frame");
+        check(out_data_at[entry + 11][26:24] == DONE && out_data_at[entry + 12] == 32'h544E_0000 + 32'(NUM_SLICES << 8), "own frame among passing frames");
+        check(command == 32'hE000_0003 && data == 32'hCAFE_0005, "frame behind an own frame");
+        ring_wait(8);
+
+        // Back to back own frames
+        $display("phase: BUSY");
+        entry = ring_edge + 2;
+        fork
+            begin
+                ring_send_at(entry, command_of(1'b0, 16'h0003, 8'h31), 32'd0);
+                ring_send_at(entry + 2, command_of(1'b1, 16'h0001, 8'h32), 32'h5555_5555);
+            end
+        join_none
+        ring_answer(entry + 2, command, data);
+        check(out_data_at[entry + 8][26:24] == DONE, "first of two frames not DONE");
+        check(command[26:24] == BUSY && data == 32'h5555_5555, "second of two frames not BUSY");
+        ring_wait(8);
+        expect_read(16'h0001, 32'h2222_2222, "KEY_LO untouched by the BUSY frame");
+
+        // Traffic with the enable clear
+        $display("phase: traffic, enable clear");
+        stream(300, 70);
+
+        // Traffic with the enable set
+        $display("phase: traffic, enable set");
+        expect_write(16'h0000, 32'd1, "ENABLE");
+        model_enable = 1'b1;
+        stream(400, 80);
+        check_counters("after traffic");
+
+        // New key
+        $display("phase: traffic, new key");
+        expect_write(16'h0001, 32'h0BAD_F00D, "KEY_LO new");
+        expect_write(16'h0002, 32'hFEED_5EED, "KEY_HI new");
+        model_key = 64'hFEED_5EED_0BAD_F00D;
+        stream(200, 100);
+        check_counters("after the new key");
+
+        // Counter wrap
+        $display("phase: counter wrap");
+        expect_write(16'h0010, 32'hFFFF_FFFF, "CNT_IN near wrap");
+        model_counter[0] = -1;
+        stream(2, 100);
+        expect_read(16'h0010, model_counter[0], "CNT_IN after the wrap");
+
+        // A counter access in the cycle of a count
+        $display("phase: counter access in the cycle of a count");
+        for (int write = 0; write < 2; write++) begin
+            logic [31:0] count_before;
+            count_before = model_counter[0];
+            fork
+                ring_access(write[0], 16'h0010, 32'h0000_0100, status, value);
+                begin
+                    // Present a header for the edge that takes the access
+                    @(posedge dut.u_config.request_sync);
+                    #1;
+                    stream_percent = 100;
+                    stream_on = 1'b1;
+                    @(posedge clk_core);
+                    #1;
+                    stream_on = 1'b0;
+                    check(dut.u_config.acknowledge, "access not taken on the counted edge");
+                end
+            join
+            ring_wait(4);
+            core_wait(20);
+            if (write == 0) begin
+                check(status == DONE && value == count_before, $sformatf("read in the cycle of a count gave %08x, expected %08x", value, count_before));
+            end else begin
+                check(status == DONE, "write in the cycle of a count");
+                model_counter[0] = 32'h0000_0100;
+                expect_read(16'h0010, 32'h0000_0100, "write in the cycle of a count keeps the written value");
+            end
+        end
+
+        // Core clock stopped
+        $display("phase: TIMEOUT");
+        core_clock_on = 1'b0;
+        ring_read(16'h0003, status, value);
+        check(status == TIMEOUT, $sformatf("stopped core gave status %0d, not TIMEOUT", status));
+        ring_read(16'h0003, status, value);
+        check(status == BUSY, $sformatf("frame after a TIMEOUT gave status %0d, not BUSY", status));
+        core_clock_on = 1'b1;
+        ring_wait(12);
+        expect_read(16'h0003, 32'h544E_0000 | 32'(NUM_SLICES << 8), "ID after the core clock restarted");
+
+        // Ring access during a core reset
+        $display("phase: core reset, access during and after it");
+        rst_core_n = 1'b0;
+        ring_wait(2);
+        ring_write(16'h0001, 32'hABCD_0001, status);
+        check(status == REFUSED, $sformatf("write during a core reset gave status %0d", status));
+        ring_read(16'h0003, status, value);
+        check(status == REFUSED, "read during a core reset not REFUSED");
+        rst_core_n = 1'b1;
+        ring_read(16'h0003, status, value);
+        check(status == REFUSED, "read in the first ring cycle after a core reset not REFUSED");
+        ring_until_done(cycles);
+        $display("  REFUSED until %0d ring cycles after rst_core_n rose", cycles + 12);
+        expect_read(16'h0001, 32'd0, "KEY_LO after a core reset");
+        expect_read(16'h0000, 32'd0, "CTRL after a core reset");
+
+        // Core reset while a request is open
+        $display("phase: core reset while a request is open");
+        fork
+            ring_write(16'h0001, 32'hABCD_0002, status);
+            begin
+                @(posedge dut.request);
+                #1000;
+                rst_core_n = 1'b0;
+                #3000;
+                rst_core_n = 1'b1;
+            end
+        join
+        check(status == REFUSED, $sformatf("access open across a core reset gave status %0d", status));
+        ring_until_done(cycles);
+        expect_read(16'h0001, 32'd0, "KEY_LO not written after the core reset");
+
+        // Core reset one core cycle after the acknowledge rose
+        $display("phase: core reset one core cycle after the acknowledge");
+        fork
+            ring_write(16'h0001, 32'hABCD_0003, status);
+            begin
+                @(posedge dut.acknowledge);
+                @(posedge clk_core);
+                #100;
+                rst_core_n = 1'b0;
+                #2000;
+                rst_core_n = 1'b1;
+            end
+        join
+        check(status == REFUSED, $sformatf("access acknowledged before a core reset gave status %0d", status));
+        ring_until_done(cycles);
+        expect_read(16'h0001, 32'd0, "KEY_LO written before the reset is cleared by it");
+
+        // Core reset shorter than a ring cycle
+        $display("phase: core reset shorter than a ring cycle");
+        expect_write(16'h0000, 32'd1, "ENABLE before a short reset");
+        @(negedge clk_ring);
+        #1000;
+        rst_core_n = 1'b0;
+        #2000;
+        rst_core_n = 1'b1;
+        ring_read(16'h0000, status, value);
+        check(status == REFUSED, $sformatf("access after a short core reset gave status %0d", status));
+        ring_until_done(cycles);
+        $display("  flag cleared, DONE after %0d ring cycles", cycles);
+        expect_read(16'h0000, 32'd0, "ENABLE cleared by a short core reset");
+
+        // Second core reset while the ring still sees the first
+        $display("phase: second core reset while the ring still sees the first");
+        expect_write(16'h0000, 32'd1, "ENABLE before two resets");
+        core_reset_pulse(2000);
+        @(negedge dut.core_reset_flag);
+        check(dut.u_ring_node.flag_sync, "ring no longer sees the first reset");
+        #100;
+        rst_core_n = 1'b0;
+        #2000;
+        rst_core_n = 1'b1;
+        fork
+            begin
+                ring_read(16'h0000, status, value);
+                check(status == REFUSED, $sformatf("access during the second reset gave status %0d", status));
+            end
+            begin
+                int blocked_cycles;
+                int gap;
+                blocked_cycles = 0;
+                gap = 0;
+                for (int cycle = 0; cycle < 12; cycle++) begin
+                    @(posedge clk_ring);
+                    #1;
+                    if (dut.u_ring_node.core_blocked) blocked_cycles++;
+                    else if (blocked_cycles > 0 && dut.core_reset_flag) gap++;
+                end
+                $display("  ring blocked for %0d of 12 cycles, %0d cycles seen clear while the flag stood", blocked_cycles, gap);
+            end
+        join
+        ring_until_done(cycles);
+        expect_read(16'h0000, 32'd0, "ENABLE cleared by the second reset");
+
+        // Ring reset while an access is open
+        $display("phase: ring reset while an access is open");
+        fork
+            begin
+                entry = ring_edge + 2;
+                ring_send_at(entry, command_of(1'b1, 16'h0001, 8'h44), 32'h7777_0001);
+            end
+            begin
+                @(posedge dut.request);
+                ring_wait(1);
+                rst_ring_n = 1'b0;
+                ring_wait(2);
+                rst_ring_n = 1'b1;
+            end
+        join
+        ring_wait(16);
+        ring_read(16'h0001, status, value);
+        ring_wait(4);
+        $display("  KEY_LO after the ring reset: %08x (status %0d)", value, status);
+        check(status == DONE && (value == 32'h7777_0001 || value == 32'd0), "KEY_LO after a ring reset in an open access");
+        expect_write(16'h0001, 32'h7777_0002, "write after a ring reset");
+        expect_read(16'h0001, 32'h7777_0002, "read after a ring reset");
+
+        // One-cycle core reset in mid traffic
+        $display("phase: short core reset in mid traffic");
+        expect_write(16'h0001, 32'h0000_0042, "KEY_LO before the pulse");
+        expect_write(16'h0002, 32'h0000_0043, "KEY_HI before the pulse");
+        expect_write(16'h0000, 32'd1, "ENABLE before the pulse");
+        model_key = 64'h0000_0043_0000_0042;
+        model_enable = 1'b1;
+        stream_percent = 100;
+        stream_on = 1'b1;
+        core_wait(40);
+        phase_errors = errors;
+        #100;
+        rst_core_n = 1'b0;
+        #500;
+        rst_core_n = 1'b1;
+        core_wait(60);
+        stream_on = 1'b0;
+        core_wait(24);
+        check(errors == phase_errors, "header from before the pulse left after it");
+        ring_until_done(cycles);
+        check_counters("after the pulse");
+
+        $display("top smoke test, NUM_SLICES=%0d: %0d headers out, %0d checks, %0d failed", NUM_SLICES, headers_out, checks, errors);
+        failures = errors;
+        finished = 1'b1;
+    end
+
+endmodule
