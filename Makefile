@@ -1,0 +1,66 @@
+# TCP option normalizer: implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+THREADS ?= 4
+
+include tools/tools.mk
+include flow/kit.mk
+include flow/common/stages.mk
+include flow/slice/slice.mk
+-include flow/top/top.mk
+
+.PHONY: help slice check-floorplan check-floorplan-bad ci
+
+help:
+	@echo "make kit                   run-time copy of the ASAP7 platform in build/kit"
+	@echo "make slice                 tcpnorm_slice through global placement, and its abstract"
+	@echo "make LEVEL-STAGE           one stage: synth floorplan pdn scan place abstract equiv picture"
+	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench)"
+	@echo "make LEVEL-early           sign-off of the constraints on the placed design"
+	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
+	@echo "make ci                    the continuous-integration checks"
+
+slice: tcpnorm_slice-place tcpnorm_slice-abstract
+
+# Floorplan and scan targets
+SLICE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+FLOORPLAN_SETTINGS := UTILIZATION CORE_MARGIN SRAM_CHANNEL SRAM_CELL MACRO_ORIENTS PIN_LAYER SIGNAL_LAYERS \
+  CLOCK_LAYERS SCAN_CHAINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT SCAN_DATA SCAN_OUTPUT SCAN_SWAP
+
+build/tcpnorm_slice/settings.json: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print(json.dumps(dict(word.split("=", 1) for word in sys.argv[1:]), indent=1))' \
+	  LEVEL=tcpnorm_slice $(foreach name,$(FLOORPLAN_SETTINGS),$(name)='$(call setting,tcpnorm_slice,$(name))') > $@
+
+check-floorplan: tcpnorm_slice-place build/tcpnorm_slice/settings.json
+	python3 scripts/check_floorplan.py --settings build/tcpnorm_slice/settings.json \
+	  --start build/tcpnorm_slice/4_scan.def --placed build/tcpnorm_slice/5_place.def \
+	  --lef $(SLICE_LEFS)
+
+# The check must fail on a floorplan that breaks its targets
+check-floorplan-bad: kit
+	@if python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.json \
+	  --start tests/cases/bad_floorplan/placed.def --placed tests/cases/bad_floorplan/placed.def \
+	  --lef $(SLICE_LEFS) > build/check_floorplan_bad.log 2>&1; then \
+	  cat build/check_floorplan_bad.log; echo "check-floorplan-bad: the bad floorplan passed"; exit 1; \
+	else \
+	  grep '^FAIL' build/check_floorplan_bad.log; echo "check-floorplan-bad: failed as expected"; fi
+
+# Continuous integration
+CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
+  tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
+  $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
+  check-floorplan check-floorplan-bad
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,46 @@
+# tcpnorm_slice constraints
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+set period [dict get {func 1176 shift 10000} $mode]
+
+# clk_core
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% each way instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode holds scan shift and the clock-gate test enable off.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Shift mode runs every chain with the clock gates held open.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# Port electrical
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 $outputs
+
+# Port budgets
+# The top takes 40% of the period on each side, counted from the mean
+# clock arrival at the slice registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set budget [expr {0.4 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

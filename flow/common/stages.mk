@@ -1,0 +1,173 @@
+# Flow stages of a level
+
+# Each stage writes its database under build/LEVEL/ and reruns only when the
+# content of its inputs or its settings changed, whatever the file times say.
+STAMP := bash flow/common/stamp.sh
+
+# Default settings of every level
+FLOW.THREADS = $(THREADS)
+FLOW.KIT = $(CURDIR)/$(KIT)
+FLOW.FLOW_COMMON = $(CURDIR)/flow/common
+FLOW.HOOKS = $(PNR_HOOKS)
+FLOW.SIGNOFF_MODE = func
+FLOW.DONT_USE = $(DONT_USE)
+FLOW.PLACE_SITE = asap7sc7p5t
+FLOW.TAP_CELL = TAPCELL_ASAP7_75t_R
+FLOW.TAP_DISTANCE = 25
+FLOW.PORT_BUFFER = BUFx4_ASAP7_75t_R
+FLOW.SUPPLY_NETS = VDD VSS
+FLOW.NETLIST_DROP = TAPCELL*
+FLOW.SCAN_FLOPS = DFFHQNx*
+FLOW.SCAN_SWAP = DFFHQN SDFH
+FLOW.SCAN_ENABLE = scan_en
+FLOW.SCAN_IN = scan_in
+FLOW.SCAN_OUT = scan_out
+FLOW.SCAN_DATA = SI
+FLOW.SCAN_OUTPUT = QN
+FLOW.SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+FLOW.SCAN_ROW_BIN = 5
+FLOW.SCAN_MAX_LENGTH = 2500
+
+# Settings that the stages read
+COMMON_SETTINGS := THREADS KIT FLOW_COMMON HOOKS SIGNOFF_MODE TOP SDC LEFS LIBS DONT_USE REPORTS
+STAGE_SETTINGS.floorplan := PLACE_SITE UTILIZATION CORE_MARGIN SRAM_CHANNEL SRAM_HALO SRAM_CELL \
+  PIN_LAYER PIN_TRACKS TAP_DISTANCE TAP_CELL SCAN_FLOPS SCAN_SWAP SCAN_EXCLUDE SCAN_ASYNC_PORTS
+STAGE_SETTINGS.pdn := SRAM_CELL
+STAGE_SETTINGS.scan := SCAN_FLOPS SCAN_SWAP SCAN_EXCLUDE SCAN_ASYNC_PORTS SCAN_ENABLE
+STAGE_SETTINGS.place := SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER PLACE_DENSITY SCAN_SWAP SCAN_CHAINS \
+  SCAN_MAX_LENGTH SCAN_OUTPUT SCAN_DATA SCAN_IN SCAN_OUT SCAN_OUT_BUFFER SCAN_ROW_BIN SCAN_REPORT \
+  CHECK_REPORT MACRO_ORIENTS SUPPLY_NETS NETLIST_DROP
+STAGE_SETTINGS.abstract :=
+STAGE_SETTINGS.equiv_synth := SCAN_OUT NETLIST_DROP
+STAGE_SETTINGS.equiv_place := SCAN_OUT NETLIST_DROP
+
+setting = $(if $(filter undefined,$(origin $(1).$(2))),$(FLOW.$(2)),$($(1).$(2)))
+stage_env = $(foreach name,$(COMMON_SETTINGS) $(STAGE_SETTINGS.$(2)),$(name)='$(call setting,$(1),$(name))')
+
+# Run a layout stage: $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUT,OUTPUT,MORE INPUTS)
+# The stage fails on a constraint or query that matched nothing.
+define pnr_stage
+	@$(STAMP) check $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6) \
+	  && echo "$(1) $(2): up to date" || { \
+	  echo "$(1) $(2): running $(3)"; \
+	  $(STAMP) begin $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6); \
+	  env $(call stage_env,$(1),$(2)) STAGE_IN=$(abspath $(4)) STAGE_OUT=$(abspath $(5)) \
+	    $(PNR_RUN) $(3) > build/$(1)/$(2).log 2>&1 \
+	    || { tail -30 build/$(1)/$(2).log; echo "$(1) $(2): failed, see build/$(1)/$(2).log"; exit 1; }; \
+	  if grep -E '$(PNR_UNMATCHED)' build/$(1)/$(2).log; then \
+	    echo "$(1) $(2): a constraint or query matched nothing"; exit 1; fi; \
+	  $(STAMP) commit $(5); }
+endef
+
+# Stages of one level
+# A level's make file sets LEVEL.NAME variables, as flow/slice/slice.mk does,
+# and then calls $(eval $(call level_flow,LEVEL)).
+define level_flow
+LEVELS += $(1)
+$(1).EARLY_INPUT ?= build/$(1)/1_synth.v
+$(1).RTL = $$(shell python3 flow/common/design.py $$($(1).DESIGN) files)
+$(1).TOP ?= $$(shell python3 flow/common/design.py $$($(1).DESIGN) top)
+$(1).LEFS ?= $$(abspath $$(TECH_LEF) $$(CELL_LEFS) $$($(1).MACRO_LEFS))
+$(1).LIBS ?= $$(abspath $$(call kit_libs,SS) $$($(1).MACRO_LIBS))
+$(1).SDC := $$(abspath $$($(1).SDC))
+$(1).REPORTS ?= $$(CURDIR)/build/$(1)/reports
+$(1).SCAN_REPORT ?= $$(CURDIR)/build/$(1)/reports/scan_chains.txt
+$(1).CHECK_REPORT ?= $$(CURDIR)/build/$(1)/reports/check_setup.txt
+
+# Synthesis reads a copy of the RTL taken when it starts, which the
+# equivalence check reads too.
+$(1).SNAPSHOT = $$(addprefix build/$(1)/synth/rtl/,$$($(1).RTL))
+$(1).SYNTH_ENV = SYNTH_TOP='$$($(1).TOP)' SYNTH_FILES='$$($(1).SNAPSHOT)' \
+  SYNTH_OVERRIDES='$$(or $$($(1).SYNTH_OVERRIDES),none)' \
+  SYNTH_LIBS='$$(call kit_libs,SS) $$($(1).MACRO_LIBS)' \
+  SYNTH_LEFS='$$(TECH_LEF) $$(CELL_LEFS) $$($(1).MACRO_LEFS)' \
+  SYNTH_SDC='$$($(1).SDC)' SYNTH_SDC_DIR='$$(SYNTH_SDC_DIR)' SYNTH_DONT_USE='$$(SYNTH_DONT_USE)' \
+  SYNTH_NETLIST=build/$(1)/1_synth.v SYNTH_REPORTS=build/$(1)/synth SYNTH_STAGES=build/$(1)/synth/stages \
+  THREADS=$$(THREADS)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-abstract $(1)-equiv $(1)-early $(1)-static
+
+# Synthesis
+$(1)-synth: build/$(1)/1_synth.v
+build/$(1)/1_synth.v: FORCE | $$(KIT_STAMP)
+	@mkdir -p build/$(1)/reports
+	@$$(STAMP) check $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) \
+	  $$($(1).SYNTH_OVERRIDES) $$($(1).SDC) && echo "$(1) synth: up to date" || { \
+	  echo "$(1) synth: running"; \
+	  rm -rf build/$(1)/synth/rtl; \
+	  $$(STAMP) begin $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) \
+	    $$($(1).SYNTH_OVERRIDES) $$($(1).SDC); \
+	  for file in $$($(1).RTL); do install -D -m 644 $$$$file build/$(1)/synth/rtl/$$$$file; done; \
+	  env $$($(1).SYNTH_ENV) $$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 \
+	    || { tail -30 build/$(1)/synth.log; echo "$(1) synth: failed, see build/$(1)/synth.log"; exit 1; }; \
+	  python3 flow/common/netlist_counts.py $$@ --macros $$($(1).MACRO_CELLS) --forbid '$$(FORBIDDEN_CELLS)' \
+	    > build/$(1)/reports/synth_counts.txt || { cat build/$(1)/reports/synth_counts.txt; rm $$@; exit 1; }; \
+	  cat build/$(1)/reports/synth_counts.txt; \
+	  $$(STAMP) commit $$@; }
+
+# Floorplan, power grid, scan swap and global placement
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v FORCE
+	$$(call pnr_stage,$(1),floorplan,$$($(1).FLOORPLAN_TCL),$$<,$$@,$$($(1).SDC) flow/common/open.tcl flow/common/scan.tcl)
+
+$(1)-pdn: build/$(1)/3_pdn.odb
+build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb FORCE
+	$$(call pnr_stage,$(1),pdn,$$($(1).PDN_TCL),$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
+
+$(1)-scan: build/$(1)/4_scan.odb
+build/$(1)/4_scan.odb: build/$(1)/3_pdn.odb FORCE
+	$$(call pnr_stage,$(1),scan,flow/common/scan_swap.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl flow/common/scan.tcl)
+
+$(1)-place: build/$(1)/5_place.odb
+build/$(1)/5_place.odb: build/$(1)/4_scan.odb FORCE
+	$$(call pnr_stage,$(1),place,flow/common/place.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/scan_stitch.tcl flow/common/checks.tcl)
+
+build/$(1)/%.def: build/$(1)/%.odb ;
+
+# Abstract for the level above
+$(1)-abstract: build/$(1)/$(1).lef
+build/$(1)/$(1).lef: build/$(1)/5_place.odb FORCE
+	$$(call pnr_stage,$(1),abstract,flow/common/abstract.tcl,$$<,$$@,flow/common/open.tcl)
+
+# Equivalence of the placed netlist, scan stitched, with the RTL, in two
+# proofs: the RTL against the synthesized netlist, and that against the
+# placed one, both with the scan outputs taken off.
+$(1)-equiv: build/$(1)/equiv/synth.v build/$(1)/equiv/placed.v
+	@$$(STAMP) check build/$(1)/equiv/result "$$(EQUIV_WALL)" $$^ $$($(1).SNAPSHOT) \
+	  && echo "$(1) equiv: up to date" || { \
+	  $$(STAMP) begin build/$(1)/equiv/result "$$(EQUIV_WALL)" $$^ $$($(1).SNAPSHOT); \
+	  $$(MAKE) --no-print-directory $(1)-equiv-run && $$(STAMP) commit build/$(1)/equiv/result; }
+
+.PHONY: $(1)-equiv-run
+$(1)-equiv-run:
+	@echo "$(1) equiv: running"
+	@rm -f build/$(1)/equiv/result
+	$$(call equiv_run,$$(realpath build/$(1)/equiv),$$($(1).TOP),$$(abspath $$($(1).SNAPSHOT)),$$(abspath $$(call kit_libs,SS) $$($(1).MACRO_LIBS)),$$($(1).CLOCKS),$$(call setting,$(1),SCAN_ENABLE):0,$$(call setting,$(1),SCAN_OUT),$$(realpath build/$(1)/synth/stages))
+	@date > build/$(1)/equiv/result
+
+build/$(1)/equiv/synth.v: build/$(1)/1_synth.v FORCE
+	@mkdir -p build/$(1)/equiv
+	$$(call pnr_stage,$(1),equiv_synth,flow/common/equiv_netlist.tcl,$$<,$$@,flow/common/open.tcl)
+
+build/$(1)/equiv/placed.v: build/$(1)/5_place.odb FORCE
+	@mkdir -p build/$(1)/equiv
+	$$(call pnr_stage,$(1),equiv_place,flow/common/equiv_netlist.tcl,$$<,$$@,flow/common/open.tcl)
+
+# Picture of the placed design
+.PHONY: $(1)-picture
+$(1)-picture: build/$(1)/5_place.png
+build/$(1)/5_place.png: build/$(1)/5_place.odb
+	env LEFS='$$($(1).LEFS)' STAGE_IN=build/$(1)/5_place.def STAGE_OUT=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
+	  > build/$(1)/picture.log 2>&1
+
+# Sign-off: the sources, and the constraints on the placed design
+$(1)-static:
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only lock,design,bench --out build/signoff/$(1).static
+
+$(1)-early: $$($(1).EARLY_INPUT)
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --early $$< --out build/signoff/$(1).early
+endef
+
+.PHONY: FORCE
+FORCE:

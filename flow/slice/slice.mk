@@ -1,0 +1,39 @@
+# Slice tcpnorm_slice
+
+tcpnorm_slice.DESIGN ?= designs/tcpnorm_slice.json
+tcpnorm_slice.SIGNOFF := signoff/tcpnorm_slice.toml
+tcpnorm_slice.SDC := constraints/tcpnorm_slice.sdc
+tcpnorm_slice.CLOCKS := clk_core
+tcpnorm_slice.SYNTH_OVERRIDES := flow/common/tcpnorm_clock_gate.v
+tcpnorm_slice.MACRO_CELLS := $(SRAM_CELL)
+tcpnorm_slice.MACRO_LEFS := $(SRAM_LEF)
+tcpnorm_slice.MACRO_LIBS := $(SRAM_LIB)
+
+# Floorplan
+tcpnorm_slice.FLOORPLAN_TCL := flow/slice/floorplan.tcl
+tcpnorm_slice.UTILIZATION := 54
+tcpnorm_slice.CORE_MARGIN := 1.08
+tcpnorm_slice.SRAM_CELL := $(SRAM_CELL)
+tcpnorm_slice.SRAM_CHANNEL := 15
+tcpnorm_slice.SRAM_HALO := 2
+tcpnorm_slice.MACRO_ORIENTS := MY R0
+tcpnorm_slice.PIN_LAYER := M5
+tcpnorm_slice.PIN_TRACKS := 2
+
+# Power grid
+tcpnorm_slice.PDN_TCL := flow/slice/pdn.tcl
+
+# Scan
+tcpnorm_slice.SCAN_EXCLUDE :=
+tcpnorm_slice.SCAN_ASYNC_PORTS :=
+tcpnorm_slice.SCAN_CHAINS := clk_core 4 0
+
+# Placement
+tcpnorm_slice.SIGNAL_LAYERS := M2-M6
+tcpnorm_slice.CLOCK_LAYERS := M4-M6
+tcpnorm_slice.PLACE_DENSITY := 0.65
+
+# Sign-off of the constraints on the placed design
+tcpnorm_slice.EARLY_INPUT := build/tcpnorm_slice/5_place.def
+
+$(eval $(call level_flow,tcpnorm_slice))
