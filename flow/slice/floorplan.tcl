@@ -71,8 +71,9 @@ while {[llength $free]} {
 }
 
 # Size the core
-# The SRAM row sets the width: four face-to-face pairs across one channel
-# each, with the backs of neighbouring pairs abutting. The height gives the
+# The die width that gives the top its outline sets the width, and the SRAM
+# row (four face-to-face pairs across one channel each, with the backs of
+# neighbouring pairs abutting) is its least. The height gives the
 # utilization target to the scan netlist.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite [setting PLACE_SITE]]
@@ -89,6 +90,8 @@ set row_width [expr {4 * $pair_width}]
 
 set utilization [expr {[setting UTILIZATION] / 100.0}]
 set core_width [expr {ceil($row_width / $site_width - 1e-6) * $site_width}]
+set outline_width [expr {floor(([setting DIE_WIDTH] - 2 * [setting CORE_MARGIN]) / $site_width + 1e-6) * $site_width}]
+if {$outline_width > $core_width} { set core_width $outline_width }
 set core_area [expr {($start_area + $macro_area) / $utilization}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
