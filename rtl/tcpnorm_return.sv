@@ -56,15 +56,86 @@ module tcpnorm_return #(
     end
 
     // Merge the columns
+    // Each returned bit is an OR chain that starts at the outer columns and
+    // picks up each column's R1 on its way to the column above its pin, so
+    // that it crosses any cut of the band once. The chain links are kept,
+    // because a balanced OR tree would cross the middle of the band with
+    // every column's copy.
+    localparam int PINS = 1 + 64 + 1 + 8 + 1024;
+    localparam int RETURN_BITS = 1 + 8 + 512;
+
+    logic [COLUMNS-1:0][RETURN_BITS-1:0] gather_bits;
+    logic [RETURN_BITS-1:0]              merged_bits;
+
+    // Bottom-edge position of a returned bit: valid, verdict, then byte lanes
+    function automatic int pin_position(input int bit_index);
+        if (bit_index == 0) begin
+            return 65;
+        end
+        if (bit_index < 9) begin
+            return 66 + bit_index - 1;
+        end
+        return 74 + 16 * ((bit_index - 9) / 8) + 8 + (bit_index - 9) % 8;
+    endfunction
+
+    for (genvar column = 0; column < COLUMNS; column++) begin : gen_bits
+        assign gather_bits[column] = {gather_data[column], gather_verdict[column], gather_valid[column]};
+    end
+
+    for (genvar bit_index = 0; bit_index < RETURN_BITS; bit_index++) begin : gen_chain
+        localparam int HOME = pin_position(bit_index) * COLUMNS / PINS;
+
+        // Links past the home column stay unused at 0
+        /* verilator lint_off UNUSEDSIGNAL */
+        (* keep *) logic [COLUMNS-1:0] west;
+        (* keep *) logic [COLUMNS-1:0] east;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic                          from_west;
+        logic                          from_east;
+
+        for (genvar column = 0; column < COLUMNS; column++) begin : gen_link
+            if (column < HOME) begin : gen_west
+                if (column == 0) begin : gen_first
+                    assign west[column] = gather_bits[column][bit_index];
+                end else begin : gen_next
+                    assign west[column] = west[column-1] | gather_bits[column][bit_index];
+                end
+            end else begin : gen_no_west
+                assign west[column] = 1'b0;
+            end
+
+            if (column > HOME) begin : gen_east
+                if (column == COLUMNS - 1) begin : gen_first
+                    assign east[column] = gather_bits[column][bit_index];
+                end else begin : gen_next
+                    assign east[column] = east[column+1] | gather_bits[column][bit_index];
+                end
+            end else begin : gen_no_east
+                assign east[column] = 1'b0;
+            end
+        end
+
+        if (HOME > 0) begin : gen_from_west
+            assign from_west = west[HOME-1];
+        end else begin : gen_no_from_west
+            assign from_west = 1'b0;
+        end
+
+        if (HOME < COLUMNS - 1) begin : gen_from_east
+            assign from_east = east[HOME+1];
+        end else begin : gen_no_from_east
+            assign from_east = 1'b0;
+        end
+
+        assign merged_bits[bit_index] = from_west | gather_bits[HOME][bit_index] | from_east;
+    end
+
+    assign {merged_data, merged_verdict, merged_valid} = merged_bits;
+
+    // Counter flags of the columns
     always_comb begin
-        merged_valid = 1'b0;
-        merged_data = '0;
-        merged_verdict = '0;
         count_verdict = '0;
         for (int column = 0; column < COLUMNS; column++) begin
-            merged_valid = merged_valid | gather_valid[column];
-            merged_data = merged_data | gather_data[column];
-            merged_verdict = merged_verdict | gather_verdict[column];
             count_verdict = count_verdict | gather_count[column];
         end
     end
