@@ -1,0 +1,98 @@
+# tcpnorm constraints
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set core_period [dict get {func 1176 shift 10000} $mode]
+set ring_period [dict get {func 8000 shift 10000} $mode]
+
+# clk_core
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_ring
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+
+# Uncertainty and on-chip variation
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode holds scan shift and the clock-gate test enable off.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Shift mode runs every chain with the clock gates held open.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# Port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# Header ports on clk_core
+set core_outside [at_mean_arrival clk_core]
+set header_inputs [get_ports {hdr_in_valid hdr_in_data[*] hdr_in_meta[*]}]
+set header_outputs [get_ports {hdr_out_valid hdr_out_data[*] hdr_out_verdict[*]}]
+set_input_delay {*}$core_outside -max 470 $header_inputs
+set_input_delay {*}$core_outside -min 0 $header_inputs
+set_output_delay {*}$core_outside -max 530 $header_outputs
+set_output_delay {*}$core_outside -min 0 $header_outputs
+
+# Ring ports on clk_ring
+set ring_outside [at_mean_arrival clk_ring]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Scan ports
+# Chains 0 to 4N+3 shift on clk_core and the last one on clk_ring. The tester
+# takes a tenth of the period on each side.
+set chains [llength [get_ports scan_in*]]
+set ring_chain [expr {$chains - 1}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max [expr {0.1 * $core_period}] [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max [expr {0.1 * $core_period}] [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$ring_outside -max [expr {0.1 * $ring_period}] [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -max [expr {0.1 * $ring_period}] [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
+
+# Asynchronous resets
+# The reset inputs are asynchronous to both clocks and each enters its own
+# synchronizer. Bound the wire to the first stage to one core period and drop
+# hold, because the synchronizer absorbs the arrival time.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# Hold is meaningless on an asynchronous input, and the bound above keeps the path timed.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# Clock-domain crossings
+# clk_core and clk_ring are asynchronous. Every crossing enters a two-flop
+# synchronizer or held data qualified by one, so bound each direction to one
+# core period instead of cutting it.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The ring-to-core crossings take the same bound for the same reason.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# Hold between asynchronous clocks has no fixed edge pair to check against.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The same holds for the ring-to-core direction.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

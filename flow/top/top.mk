@@ -1,0 +1,115 @@
+# Dispatch top tcpnorm
+
+tcpnorm.DESIGN ?= designs/tcpnorm.json
+tcpnorm.SIGNOFF := signoff/tcpnorm.toml
+tcpnorm.SDC := constraints/tcpnorm.sdc
+tcpnorm.CLOCKS := clk_core clk_ring
+tcpnorm.NUM_SLICES := 8
+
+# Slice views
+# The layout takes the slice flow's abstract once it exists, and else a
+# placeholder of the planned size with its pins on the south edge. Timing
+# always takes the placeholder Liberty, which gives every slice pin the
+# slice's 60% share of the period as setup or clock-to-output.
+TOP_VIEWS := build/tcpnorm/views
+TOP_SLICE_VIEWS ?= $(if $(wildcard build/tcpnorm_slice/tcpnorm_slice.lef),abstract,placeholder)
+tcpnorm.SLICE_LEF := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),build/tcpnorm_slice/tcpnorm_slice.lef,$(TOP_VIEWS)/tcpnorm_slice.lef)
+tcpnorm.MACRO_CELLS := tcpnorm_slice
+tcpnorm.MACRO_LEFS := $(tcpnorm.SLICE_LEF)
+tcpnorm.MACRO_LIBS := $(TOP_VIEWS)/tcpnorm_slice.lib
+tcpnorm.SYNTH_OVERRIDES := flow/common/tcpnorm_clock_gate.v $(TOP_VIEWS)/tcpnorm_slice.v
+TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period 1176 --share 0.6
+
+$(TOP_VIEWS)/tcpnorm_slice.lib: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) check $@ "$(TOP_PLACEHOLDER_SETTINGS)" flow/top/slice_placeholder.py doc/interface.rst \
+	  && echo "tcpnorm views: up to date" || { \
+	  $(STAMP) begin $@ "$(TOP_PLACEHOLDER_SETTINGS)" flow/top/slice_placeholder.py doc/interface.rst; \
+	  python3 flow/top/slice_placeholder.py $(TOP_PLACEHOLDER_SETTINGS) --out $(@D); \
+	  $(STAMP) commit $@; }
+$(TOP_VIEWS)/tcpnorm_slice.lef $(TOP_VIEWS)/tcpnorm_slice.v: $(TOP_VIEWS)/tcpnorm_slice.lib ;
+
+# The stage stamps hold the view paths, so the contents go in as settings
+tcpnorm.SLICE_VIEWS_SHA = $(shell cat $(tcpnorm.SLICE_LEF) $(tcpnorm.MACRO_LIBS) 2>/dev/null | sha256sum | cut -c1-16)
+tcpnorm.HOOKS_SHA = $(shell cat flow/top/hooks/*.tcl | sha256sum | cut -c1-16)
+
+# Synthesis
+# The reset synchronizers need the flops with an asynchronous clear, which
+# the slice leaves out.
+tcpnorm.DONT_USE := $(filter-out DFFASR*,$(DONT_USE))
+build/tcpnorm/1_synth.v: SYNTH_DONT_USE = $(tcpnorm.DONT_USE) SDF*
+build/tcpnorm/1_synth.v: $(TOP_VIEWS)/tcpnorm_slice.lib
+
+# Floorplan
+# The band between the slice rows carries every broadcast and return bit
+# once, on a share of the M4 and M6 tracks, and holds the top's cells.
+tcpnorm.FLOORPLAN_TCL := flow/top/floorplan.tcl
+tcpnorm.DIE_MARGIN := 5
+tcpnorm.COLUMN_GAP := 10
+tcpnorm.BAND_TRACK_SHARE := 0.6
+tcpnorm.ROW_HALO := 3.24
+tcpnorm.MACRO_ORIENTS := R0 MX
+build/tcpnorm/2_floorplan.odb: STAGE_SETTINGS.floorplan = PLACE_SITE TAP_CELL TAP_DISTANCE DIE_MARGIN \
+  COLUMN_GAP BAND_TRACK_SHARE ROW_HALO SLICE_VIEWS_SHA
+
+# Power grid and pins
+# Pins go on after the grid, so that none sits under an M7 strap.
+tcpnorm.PDN_TCL := flow/top/pdn.tcl
+tcpnorm.PIN_LAYER := M7
+tcpnorm.PIN_LENGTH := 0.5
+tcpnorm.PIN_TRACKS := 8
+build/tcpnorm/3_pdn.odb: STAGE_SETTINGS.pdn = DIE_MARGIN PIN_LAYER PIN_LENGTH PIN_TRACKS
+
+# Scan
+# The first stage of each synchronizer stays a plain flop, so that no chain
+# can end on it.
+tcpnorm.SCAN_EXCLUDE := *.u_*_sync.first_stage*
+tcpnorm.SCAN_ASYNC_PORTS :=
+tcpnorm.SCAN_CHAINS := clk_core 4 $(shell expr 4 \* $(tcpnorm.NUM_SLICES)) \
+  clk_ring 1 $(shell expr 4 \* $(tcpnorm.NUM_SLICES) + 4)
+
+# Placement
+# The column regions are made in the placement hook, after the scan swap
+# has replaced the flops.
+tcpnorm.HOOKS := $(CURDIR)/flow/top/hooks
+tcpnorm.SIGNAL_LAYERS := M2-M7
+tcpnorm.CLOCK_LAYERS := M4-M7
+tcpnorm.PLACE_DENSITY := 0.2
+tcpnorm.REGION_SHARE := 0.5
+build/tcpnorm/5_place.odb: STAGE_SETTINGS.place += REGION_SHARE HOOKS_SHA
+
+# Band track use at global route
+tcpnorm.ROUTE_ADJUSTMENT := 0.25
+tcpnorm.BAND_LAYERS := M4 M6
+STAGE_SETTINGS.band_route := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT BAND_LAYERS BAND_TRACK_SHARE
+
+.PHONY: tcpnorm-route top
+tcpnorm-route: build/tcpnorm/6_route.odb
+build/tcpnorm/6_route.odb: build/tcpnorm/5_place.odb FORCE
+	$(call pnr_stage,tcpnorm,band_route,flow/top/band_route.tcl,$<,$@,$(tcpnorm.SDC) flow/common/open.tcl)
+
+# Sign-off of the constraints on the placed design
+tcpnorm.EARLY_INPUT := build/tcpnorm/5_place.def
+
+$(eval $(call level_flow,tcpnorm))
+
+# Floorplan checks of the top
+.PHONY: tcpnorm-check-floorplan tcpnorm-check-floorplan-bad
+TOP_CHECK_FLOORPLAN = python3 scripts/check_top_floorplan.py --lef $(TECH_LEF) $(tcpnorm.SLICE_LEF) \
+  --margin $(tcpnorm.DIE_MARGIN) --column-gap $(tcpnorm.COLUMN_GAP) --pin-layer $(tcpnorm.PIN_LAYER)
+
+tcpnorm-check-floorplan: build/tcpnorm/5_place.odb
+	$(TOP_CHECK_FLOORPLAN) --def build/tcpnorm/5_place.def | tee build/tcpnorm/reports/floorplan_check.txt
+
+# The check must fail on a copy of the placement with known faults
+tcpnorm-check-floorplan-bad: build/tcpnorm/5_place.odb
+	@python3 flow/top/break_floorplan.py build/tcpnorm/5_place.def build/tcpnorm/broken.def
+	@if $(TOP_CHECK_FLOORPLAN) --def build/tcpnorm/broken.def > build/tcpnorm/check_floorplan_bad.log 2>&1; then \
+	  cat build/tcpnorm/check_floorplan_bad.log; echo "tcpnorm-check-floorplan-bad: the broken floorplan passed"; exit 1; \
+	else \
+	  grep '^FAIL' build/tcpnorm/check_floorplan_bad.log; \
+	  test $$(grep -c '^FAIL' build/tcpnorm/check_floorplan_bad.log) -ge 3 \
+	    || { echo "tcpnorm-check-floorplan-bad: a fault went unseen"; exit 1; }; \
+	  echo "tcpnorm-check-floorplan-bad: failed as expected"; fi
+
+top: build/tcpnorm/6_route.odb tcpnorm-check-floorplan

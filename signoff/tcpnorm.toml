@@ -1,0 +1,82 @@
+# Dispatch top of the TCP option normalizer: implementation
+include = "signoff/tcpnorm.limits.toml"
+design = "designs/tcpnorm.json"
+
+# Slice timing views: the slice flow's, or the top flow's budget model with -D
+[vars]
+slice_slow = "build/tcpnorm_slice/tcpnorm_slice_slow.lib"
+slice_typical = "build/tcpnorm_slice/tcpnorm_slice_typical.lib"
+slice_fast = "build/tcpnorm_slice/tcpnorm_slice_fast.lib"
+
+[files]
+synth = "build/tcpnorm/1_synth.v"
+def = "build/tcpnorm/final.def"
+gds = "build/tcpnorm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcpnorm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcpnorm.sdc"]
+
+# Hardened slice, placed eight times
+[[macro]]
+name = "tcpnorm_slice"
+lef = "build/tcpnorm_slice/tcpnorm_slice.lef"
+gds = "build/tcpnorm_slice/final.gds"
+lib = { slow = "$slice_slow", typical = "$slice_typical", fast = "$slice_fast" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched after placement, and the RTL leaves their inputs unread and ties their outputs low"
+
+# Resets and clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "the reset inputs are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_*", "u_config.response_*"]
+reason = "address, data and write flag held stable while the request is open, and the response while the acknowledge is, each read only behind the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request*", "u_config.acknowledge*", "u_config.core_reset_flag*", "u_ring_node.flag_acknowledge*"]
+reason = "request and acknowledge of the four-phase handshake, and the core reset flag and its acknowledge, each into a two-flop synchronizer"
+
+# Port budgets in shift, and of the scan ports
+# The header and ring ports keep their functional budgets while the chains
+# shift, and the tester takes a tenth of the period on the scan ports.
+[[timing.port]]
+name = "hdr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
