@@ -64,3 +64,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Layout picture of the README, small enough to commit
+.PHONY: pictures
+pictures: build/tcpnorm/5_place.odb
+	@mkdir -p doc/images
+	env LEFS='$(tcpnorm.LEFS)' STAGE_IN=build/tcpnorm/5_place.def STAGE_OUT=doc/images/tcpnorm_place.png RESOLUTION=0.65 \
+	  $(VIEWER_RUN) flow/common/picture.tcl > build/tcpnorm/picture_doc.log 2>&1

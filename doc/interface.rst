@@ -158,7 +158,11 @@ a ring access before the core has seen the end of its   REFUSED, nothing is done
 reset flag
 a core reset while a ring access is open                the frame is answered REFUSED. The access may have
                                                         been done before the reset, whose clearing then
-                                                        undoes it. It is never done after the reset.
+                                                        undoes it. It is never done after the reset. A
+                                                        reset that starts less than three ring cycles
+                                                        before the frame leaves can come after the node has
+                                                        taken the answer DONE, and then clears the access
+                                                        that the frame reports.
 a ring reset while a ring access is open                the frame is lost with the ring node's state. The
                                                         access is done once or not at all.
 an own frame while the previous access is still open    BUSY, nothing is done

@@ -319,7 +319,9 @@ reset ends until the ring domain has answered it and the core sees no open
 request. While the node sees the flag, it raises no request, drops an open
 one, and answers its own frames with status REFUSED at the normal latency.
 The core takes no request while the flag is set. So an access is done at most
-once, and a frame that reports DONE was done after the last core reset.
+once, and a frame that reports DONE was done after every core reset that
+began before the node took the answer, about three ring cycles before the
+frame leaves.
 
 Ring node
 ---------
@@ -374,3 +376,94 @@ Configuration and counters
 
 The configuration and counters are in the core domain. Their map and access
 rules are in the interface description.
+
+Floorplan
+---------
+
+Utilization at a partition's start is its standard cells and macros over its
+core area. The figures below come from the first synthesis and placement
+(runs ``synth-slice-1``, ``place-slice-2`` and ``place-top-2`` in the run
+records) and are recomputed by the floorplan scripts on every run.
+
+**Slice.** The slice is 3,696 um2 of cells after synthesis, 612 um2 more
+once every flop is a scan flop, and 2,247 um2 of SRAM. At 54% that is a
+core of 12,160 um2. The eight SRAMs stand along the north edge as four
+face-to-face pairs (MY then R0), so the two pin edges of a pair meet across
+one 15 um channel and the backs of neighbouring pairs abut. The row is
+4 x (2 x 8.36 + 15) = 126.9 um wide. The channels carry wires only, under a
+placement blockage, because rows under 14 um get no taps. The SRAM inputs
+need about 27 ps of hold delay at the fast corner, and those buffers go in
+the rows below the macros, with the state and check logic. The header delay
+line and the parser lie near the pin edge. The pins are on the south edge.
+
+The slice's width is set by the top's outline rather than by the SRAM row.
+A 132 um die (129.8 um core) gives a core height of 93.7 um at 53.9% and a
+slice of 132.0 x 95.9 um.
+
+**Top.** The die holds two rows of four slices with the band between them.
+The top row is placed R0 with its pins facing down onto the band, and the
+bottom row MX with its pins facing up. Column c holds slices 2c (above) and
+2c + 1 (below), and the columns are 10 um apart. The band carries 1,098
+horizontal nets at any cut: 577 broadcast (512 data, 33 metadata bits that
+the slice reads, 32 offset bits) and 521 returned. At 60% of the M4 and M6
+tracks (20.8 and 15.6 tracks per um, 36.5 together) that needs
+1,098 / (0.6 x 36.5) = 50.2 um, which also holds the top's 17,600 cells at
+16% utilization. With top and bottom margins of 5 um:
+
+=============  ===================================================  =============
+Figure         Derivation                                           Value
+=============  ===================================================  =============
+die width      4 x 132.0 + 3 x 10.0 + 2 x 5.0                       568.0 um
+die height     2 x 95.9 + 50.2 + 2 x 5.1                            252.2 um
+outline        568.0 / 252.2                                        2.25 to 1
+die area                                                            0.143 mm2
+=============  ===================================================  =============
+
+The header wires cross the bottom row on M7, about 110 um from the pins to
+the band, with no repeaters. The slices route on M1 to M6 and the top on M1
+to M7, and M8 and M9 carry power.
+
+Boundary budgets
+----------------
+
+Every slice input goes straight to a flop and every slice output comes
+straight from one. In the slice's constraints the top's share is 40% of the
+period (470 ps) on inputs and on outputs, and the slice keeps 60%. At the top,
+pin to T0 and R2 to pin keep the required 470 ps and 530 ps outside the
+block. T0 to T1 and R1 to R2 each cross at most 570 um of band in one cycle
+on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier
+Multilevel Interconnect Architectures for Gigascale Integration (GSI)",
+section IV). At the top's first global placement these paths had 405 ps and
+223 ps of slack at the slow corner (run ``place-top-1``). Flat timing across
+both levels is the check of these budgets.
+
+Power
+-----
+
+A slice uses M1 and M2 rails, M5 and M6 straps and power pins on M6, with a
+macro grid joining the SRAMs' M4 pins from M5. The top adds M1 and M2 rails
+and M5 and M6 straps in the band, M7 straps over the whole die to join M6 to
+M8, and M8 and M9 straps. Each rail is fed along the M9 strap under every
+bump pad of the chip's array over the block (doc/integration.rst). Each SRAM
+is taken as 2 mW, 128 mW for the block. The static drop limit of 3% per rail
+is shared as 0.8% inside a slice and 2.2% at the top, since the drops of the
+two levels add. The whole block is estimated at 200 to 340 mW (1.4 to
+2.4 W/mm2), the low end because each slice's pipeline is clock gated on its
+own valid.
+
+Clock tree and scan
+-------------------
+
+The top's core tree enters from the top edge down the channel between the
+middle columns, runs as a buffered spine along the band, and reaches each
+slice's clock pin earlier than the band registers by the slice's insertion
+delay, which the slice's timing views give. Inside the slice a normal tree
+is built, with the SRAM clock pins on the register tree. The ring clock has
+its own small tree at the ring node.
+
+Every functional flop is a scan flop, except the first stage of each
+synchronizer, and every clock gate is an ICG with its test enable on
+``test_mode``. Chains stay in one clock domain. Each slice has four chains
+of about 2,100 flops brought straight to top ports, the top has four
+core-domain chains of about 1,500 flops and one ring-domain chain, and no
+chain is longer than 2,500 flops.

@@ -1,0 +1,155 @@
+TCP option normalizer: design review
+====================================
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it and recomputing its budgets.
+A second review of the plan worked through the pipeline's reset behaviour,
+connection reuse, the ring handshake and the reset release edges. Each
+finding below held for the plan as it stood, and the specification
+(doc/plan.rst) carries the fix. The last column names the bench run
+(``+test=NAME`` of ``tcpnorm_tb``) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - high
+     - The return combined four column nets per bit at R2, so about 1,650
+       nets crossed the middle of the band, which needed a 76 um band and
+       broke the 2.2 to 1 outline.
+     - Each return bit is an OR chain from the outer columns towards its
+       pin and crosses any cut of the band once (about 1,130 nets, 52 um
+       band).
+     - Global route of the top: horizontal overflow and track use in the
+       band. Outline check.
+   * - DR2
+     - high
+     - NOP was listed among the ends of the option walk, so TS after
+       NOP NOP (the common Linux layout) and WS after NOP were never found.
+     - A NOP moves the walk on by one byte. A list of 40 NOPs is the longest
+       walk and the parser's timing case.
+     - ``+test=options``. Placed timing of the walk stages.
+   * - DR3
+     - high
+     - During a core reset alone the ring node still took frames and held its
+       request open, then wrote the key into the cleared configuration. An
+       acknowledge cleared by a reset one core cycle after it rose was seen
+       by the ring side only part of the time, so the access could run
+       twice.
+     - The core's reset state is synchronized into the ring domain. While it
+       shows reset the node raises no request, drops an open one and answers
+       its own frames REFUSED. Both handshake sides return to idle on either
+       reset.
+     - ``+test=ring_reset``
+   * - DR4
+     - medium
+     - R1 and R2 left reset two edges before the slices, so after a short
+       core reset a header that was in s11 left with its valid set.
+     - The synchronized core reset lasts at least four edges, and every valid
+       register of the header path leaves reset on the same edge.
+     - ``+test=core_reset``
+   * - DR5
+     - medium
+     - Only headers during reset were said to be refused, but the
+       synchronizer also drops the first edges after the reset input rises,
+       so a header sent in the first cycle after reset was lost.
+     - The specification states the release edge of each port in edges after
+       the reset input rises. The neighbours hold off until then.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - DR6
+     - medium
+     - With six slices, slice 0 could not tell a header of a missing slice
+       from its own and rewrote the state of its context with the same low
+       bits.
+     - A pass bit per slice, decoded at T0, gates the state read, write and
+       forwarding selects.
+     - Six-slice bench ``tcpnorm_six_tb``
+   * - DR7
+     - medium
+     - After a core reset the key was zero but headers created state at
+       once, so early connections got predictable offsets, and between the
+       two key writes offsets came from half a key.
+     - The key is committed with its last word, and the enable bit, cleared
+       by reset, must be set before any state is created.
+     - ``+test=config``
+   * - DR8
+     - medium
+     - The kit's model of ``fakeregfile_128x64`` has one address and ORs a
+       write into the old word, so rewriting TS.Recent from 0xFF to 0x100
+       read back 0x1FF.
+     - The project's own two-port model with the macro's pins and a plain
+       write is used in every simulation.
+     - Every bench run, on RTL and netlists
+   * - DR9
+     - medium
+     - Channels of 12 um beside each SRAM pin edge had no room for the pins
+       of two SRAMs and their hold buffers, rows under 14 um get no taps, and
+       five channels did not fit the slice width.
+     - Face-to-face pairs share one 15 um channel under a placement
+       blockage. Hold buffers go in the rows below the macros.
+     - Slice placement and global route, floorplan check, hold at FF after
+       the clock tree
+   * - DR10
+     - medium
+     - The top's share of the IR-drop limit did not close with the M9 straps
+       fed at one point per bump, at 1.4 to 2.3 W/mm2.
+     - Each rail is fed along the strap under every bump pad. The limit is
+       split 0.8% to a slice and 2.2% to the top, and each slice's pipeline
+       is clock gated on its own valid.
+     - The top's ``ir`` check with the slices at their measured power
+   * - DR11
+     - high
+     - The slice's output register had no reset and was clock gated on
+       valid. At power-up, slices that never receive a valid keep random bits
+       in it, and the return OR adds them to every header. A short reset in
+       back-to-back traffic leaves a header in it the same way.
+     - The output register (s11) and R1 and R2 are clocked in every cycle
+       and load zero whenever the incoming valid is 0 or reset is active.
+     - Every run checks zero data and verdict without a valid. The random
+       start run of the simulator and gate-level simulation from random
+       states.
+   * - DR12
+     - high
+     - A retransmitted SYN and a reused context could not be told apart. If
+       a SYN always takes a new offset, the SYN-ACK to the first SYN is
+       translated with the wrong offset. If it never does, a new connection
+       on the same context keeps the old offset and state.
+     - A SYN reinitializes the scale, TS.Recent and bounds, and keeps the
+       stored offset while the handshake has not finished (EST clear). After
+       the final ACK of the handshake a SYN takes a new offset.
+     - ``+test=connections``
+   * - DR13
+     - high
+     - The ring domain could miss a core reset of a few core cycles. With a
+       request open and its acknowledge cleared by the reset, the core took
+       the still-open request as a new one and wrote the configuration twice.
+     - The core's reset flag is sticky. It is cleared only after the ring
+       domain has answered it with its request low, and the core takes no
+       request while it is set.
+     - ``+test=ring_reset`` with a core reset shorter than one ring cycle
+   * - DR14
+     - medium
+     - An own answer waited for the handshake while foreign frames passed at
+       a shorter fixed latency, so an own frame and a foreign frame three
+       cycles later needed the output in the same cycle. The ring has no
+       backpressure.
+     - Every frame leaves exactly 8 ring cycles after it entered, and an own
+       frame is answered in its own slot. An own frame that arrives while
+       the previous access is open is answered BUSY.
+     - ``+test=ring``
+   * - DR15
+     - medium
+     - The release edge was given as one count of edges, but an asynchronous
+       reset rising near a clock edge is captured on that edge or the next,
+       so silicon can release one edge later than simulation.
+     - The specification gives the latest release edge as the first on
+       which a neighbour may send, for both clocks, and the edge before it
+       as taken in simulation only.
+     - ``+test=core_reset`` and ``+test=ring_reset``, with the reset input
+       rising at several offsets from the clock edge
