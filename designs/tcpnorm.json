@@ -18,23 +18,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_ring", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tcpnorm_tb",
-    "files": ["tb/tcpnorm_tb.sv"],
-    "inc": [],
+    "files": [
+      "model/tcpnorm_ref_pkg.sv",
+      "tb/tcpnorm_tb_pkg.sv",
+      "tb/tcpnorm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=options",
+      "+test=checksum",
+      "+test=connections",
+      "+test=paws_window",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_access",
+      "+test=ring_frames",
+      "+test=key_enable",
+      "+test=counters"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
-  "macros": ["tcpnorm_slice", "fakeregfile_128x64"],
+  "model": "model/tcpnorm_ref_pkg.sv",
+  "macros": [
+    "tcpnorm_slice",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/tcpnorm.sdc"]},
-  "goal": {"figure": "bench_mheaders_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/tcpnorm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mheaders_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

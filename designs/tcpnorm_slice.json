@@ -41,10 +41,24 @@
     ],
     "data": [],
     "instance": "dut.gen_slice[0].u_slice",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=options",
+      "+test=checksum",
+      "+test=connections",
+      "+test=paws_window",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_access",
+      "+test=ring_frames",
+      "+test=key_enable",
+      "+test=counters"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/tcpnorm_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
