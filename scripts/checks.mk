@@ -1,0 +1,177 @@
+# Own checks: scan shift, reset from X, Vt census and flat timing
+
+include tools/checks.mk
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad xcheck xcheck-bad vt-census vt-census-bad \
+  flat-timing flat-timing-bad
+
+checks: scan-shift xcheck vt-census flat-timing
+checks-bad: scan-shift-bad xcheck-bad vt-census-bad flat-timing-bad
+
+# Netlists and layouts under check
+# The final ones by default. CHECK_STAGE=place takes the placed netlists,
+# which have stitched chains but no GDS yet.
+CHECK_STAGE ?= final
+ifeq ($(filter place final,$(CHECK_STAGE)),)
+$(error CHECK_STAGE is place or final, not '$(CHECK_STAGE)')
+endif
+CHECK_LEVELS := tcpnorm_slice tcpnorm
+CHECK_OUT := build/checks
+check_netlist = build/$(1)/$(if $(filter place,$(CHECK_STAGE)),5_place.v,final.v)
+check_gds = $(if $(filter final,$(CHECK_STAGE)),build/$(1)/final.gds)
+CHECK_MODEL := macros/fakeregfile_128x64.sv
+CHECK_PYTHON := python3 -u
+CENSUS_PYTHON := $(or $(PYTHON_EXE),python3) -u
+
+# Cell models for simulation
+# The kit has Verilog for its RVT cells only. Each other flavour gets a copy
+# with the module names changed, because the function is the same.
+CHECK_CELLS := $(CHECK_OUT)/cells
+$(CHECK_CELLS)/made: $(KIT_STAMP)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for vt in $(KIT_VTS); do \
+	  for file in $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v $(KIT)/verilog/stdcell/empty.v; do \
+	    name=$$(basename $$file .v | sed "s/_RVT_/_$${vt}VT_/"); \
+	    sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$${vt}/" $$file > $(@D)/$${name}_$${vt}.v; \
+	  done; \
+	done
+	@echo "cells: models of $(KIT_VTS) in $(@D)"
+	@touch $@
+
+# Scan shift
+# Every chain shifts on its own clock at the shift period of 10 ns, with the
+# resets held inactive.
+SCAN_SHIFT = $(CHECK_PYTHON) scripts/scan_shift.py --cells $(CHECK_CELLS) --simulator '$(CHECK_SIM)' \
+  --period 10 --hold scan_en=1 --hold test_mode=1 --hold rst_core_n=1 --hold rst_ring_n=1
+
+.PHONY: scan-shift-tcpnorm_slice scan-shift-tcpnorm
+scan-shift: scan-shift-tcpnorm_slice scan-shift-tcpnorm
+
+scan-shift-tcpnorm_slice: $(CHECK_CELLS)/made
+	@$(SCAN_SHIFT) --level tcpnorm_slice --netlist $(call check_netlist,tcpnorm_slice) \
+	  --report build/tcpnorm_slice/reports/scan_chains.txt --model $(CHECK_MODEL) \
+	  --out $(CHECK_OUT)/$(CHECK_STAGE)/tcpnorm_slice/scan_shift
+
+# The slices' chains are checked through the slice netlist at the top
+scan-shift-tcpnorm: $(CHECK_CELLS)/made
+	@$(SCAN_SHIFT) --level tcpnorm --netlist $(call check_netlist,tcpnorm) \
+	  --block $(call check_netlist,tcpnorm_slice) --report build/tcpnorm/reports/scan_chains.txt \
+	  --block-report tcpnorm_slice=build/tcpnorm_slice/reports/scan_chains.txt --model $(CHECK_MODEL) \
+	  --out $(CHECK_OUT)/$(CHECK_STAGE)/tcpnorm/scan_shift
+
+# Reset from X
+# Each reset is held for as many edges as its synchronizer has stages, then
+# released. Every other input is unknown unless held here, and a burst of
+# headers follows from the core release edge.
+XCHECK = $(CHECK_PYTHON) scripts/xcheck.py --cells $(CHECK_CELLS) --simulator '$(CHECK_SIM)'
+XCHECK_CORE = --clock clk_core=1.176 --reset rst_core_n=clk_core:4 --hold test_mode=0 --hold scan_en=0 \
+  --hold hdr_in_valid=0 --known clk_core=hdr_out_valid,hdr_out_verdict \
+  --zero hdr_out_data=hdr_out_valid --zero hdr_out_verdict=hdr_out_valid --cycles 64 --send-edge 8 --headers 32
+
+.PHONY: xcheck-tcpnorm_slice xcheck-tcpnorm
+xcheck: xcheck-tcpnorm_slice xcheck-tcpnorm
+
+xcheck-tcpnorm_slice: $(CHECK_CELLS)/made
+	@$(XCHECK) $(XCHECK_CORE) --level tcpnorm_slice --netlist $(call check_netlist,tcpnorm_slice) \
+	  --model $(CHECK_MODEL) --send clk_core:hdr_in_valid=hdr_in_data,hdr_in_meta,hdr_in_offset,hdr_in_pass \
+	  --out $(CHECK_OUT)/$(CHECK_STAGE)/tcpnorm_slice/xcheck
+
+xcheck-tcpnorm: $(CHECK_CELLS)/made
+	@$(XCHECK) $(XCHECK_CORE) --level tcpnorm --netlist $(call check_netlist,tcpnorm) \
+	  --block $(call check_netlist,tcpnorm_slice) --model $(CHECK_MODEL) \
+	  --clock clk_ring=8.0 --reset rst_ring_n=clk_ring:2 --hold ring_in_valid=0 --known clk_ring=ring_out_valid \
+	  --send clk_core:hdr_in_valid=hdr_in_data,hdr_in_meta \
+	  --out $(CHECK_OUT)/$(CHECK_STAGE)/tcpnorm/xcheck
+
+# Vt census
+vt-census:
+	@mkdir -p $(CHECK_OUT)/$(CHECK_STAGE)
+	$(if $(filter place,$(CHECK_STAGE)),@echo "vt census: the placed stage has no GDS and only its netlists are counted")
+	@$(CENSUS_PYTHON) scripts/vt_census.py \
+	  $(foreach level,$(CHECK_LEVELS),--netlist $(level)=$(call check_netlist,$(level)) \
+	    $(if $(call check_gds,$(level)),--gds $(level)=$(call check_gds,$(level)))) \
+	  | tee $(CHECK_OUT)/$(CHECK_STAGE)/vt_census.txt
+
+# Flat timing
+# The final netlists and parasitics are the sign-off run's, one folder per
+# level under FLAT_SIGNOFF. The slow corner judges the skew.
+FLAT_SIGNOFF ?= build/signoff
+FLAT_ENV = FLAT_TOP=tcpnorm FLAT_BLOCK=tcpnorm_slice FLAT_SDC=constraints/tcpnorm.sdc FLAT_MODE=func \
+  FLAT_TOP_NETLIST=$(FLAT_SIGNOFF)/tcpnorm/layout/final.v \
+  FLAT_BLOCK_NETLIST=$(FLAT_SIGNOFF)/tcpnorm_slice/layout/final.v \
+  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL)
+flat_libs = $(abspath $(call kit_libs,$(1)) $(SRAM_LIB))
+
+# Run one corner: $(call flat_corner,NAME,ENVIRONMENT)
+# The corner passes only with a clean exit and its PASS line.
+define flat_corner
+	@mkdir -p $(CHECK_OUT)/flat_timing
+	@echo "flat timing: $(1), log in $(CHECK_OUT)/flat_timing/$(1).log"
+	@status=0; \
+	  env $(2) $(CHECK_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_timing/$(1).log \
+	    | grep --line-buffered -E '^(flat timing|PASS|FAIL)' || status=$$?; \
+	  test $$status -eq 0 && grep -q '^PASS flat timing' $(CHECK_OUT)/flat_timing/$(1).log
+endef
+
+.PHONY: flat-timing-SS flat-timing-FF
+flat-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing-SS || status=1; \
+	$(MAKE) --no-print-directory flat-timing-FF || status=1; \
+	if [ $$status -eq 0 ]; then echo "PASS flat timing: both corners"; \
+	else echo "FAIL flat timing: see $(CHECK_OUT)/flat_timing"; exit 1; fi
+
+flat-timing-SS: kit
+	$(call flat_corner,SS,$(FLAT_ENV) FLAT_CORNER=SS FLAT_JUDGE_SKEW=1 FLAT_LIBS='$(call flat_libs,SS)' \
+	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/tcpnorm/parasitics/SS.spef \
+	  FLAT_BLOCK_SPEF=$(FLAT_SIGNOFF)/tcpnorm_slice/parasitics/SS.spef)
+
+flat-timing-FF: kit
+	$(call flat_corner,FF,$(FLAT_ENV) FLAT_CORNER=FF FLAT_JUDGE_SKEW=0 FLAT_LIBS='$(call flat_libs,FF)' \
+	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/tcpnorm/parasitics/FF.spef \
+	  FLAT_BLOCK_SPEF=$(FLAT_SIGNOFF)/tcpnorm_slice/parasitics/FF.spef)
+
+# Bad inputs that each check must fail on
+# Run a check that must fail, for the given reasons:
+#   $(call expect_fail,NAME,COMMAND,REASON,REASON)
+define expect_fail
+	@mkdir -p $(CHECK_OUT)/bad
+	@if $(2) > $(CHECK_OUT)/bad/$(1).log 2>&1; then \
+	  cat $(CHECK_OUT)/bad/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
+	@grep -E '^FAIL|error:' $(CHECK_OUT)/bad/$(1).log
+	@grep -qF '$(3)' $(CHECK_OUT)/bad/$(1).log && grep -qF '$(4)' $(CHECK_OUT)/bad/$(1).log \
+	  || { echo "$(1): failed, but not for the expected reasons"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+# A chain whose clock gate stays shut in shift, and a report one flop out
+SCAN_SHIFT_BAD = $(SCAN_SHIFT) --level scan_shift_bad --netlist tests/cases/scan_shift_bad/netlist.v \
+  --report tests/cases/scan_shift_bad/scan_chains.txt --out $(CHECK_OUT)/bad/scan_shift
+scan-shift-bad: $(CHECK_CELLS)/made
+	$(call expect_fail,scan-shift-bad,$(SCAN_SHIFT_BAD),chain 1: the output does not follow,chain 2 has 3 flops)
+
+# A verdict register without reset, and data returned without its valid
+XCHECK_BAD = $(XCHECK) --level xcheck_bad --netlist tests/cases/xcheck_bad/netlist.v \
+  --clock clk_core=1.176 --reset rst_core_n=clk_core:4 --hold hdr_in_valid=0 \
+  --known clk_core=hdr_out_valid,hdr_out_verdict --zero hdr_out_data=hdr_out_valid \
+  --zero hdr_out_verdict=hdr_out_valid --out $(CHECK_OUT)/bad/xcheck
+xcheck-bad: $(CHECK_CELLS)/made
+	$(call expect_fail,xcheck-bad,$(XCHECK_BAD),hdr_out_verdict is unknown,hdr_out_data is not 0)
+
+# An SLVT cell in a netlist and in a layout
+VT_CENSUS_BAD = $(CENSUS_PYTHON) scripts/vt_census.py --netlist census_case=tests/cases/vt_census_bad/netlist.v \
+  --gds census_case=$(CHECK_OUT)/bad/census_case.gds
+vt-census-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@$(CENSUS_PYTHON) tests/cases/vt_census_bad/make_gds.py $(CHECK_OUT)/bad/census_case.gds
+	$(call expect_fail,vt-census-bad,$(VT_CENSUS_BAD),netlist of census_case uses SLVT,gds of census_case uses SLVT)
+
+# A block behind a long path and a late clock, so setup, hold and skew all fail
+FLAT_BAD := tests/cases/flat_timing_bad
+FLAT_TIMING_BAD = env FLAT_CORNER=SS FLAT_TOP=case_top FLAT_BLOCK=case_block FLAT_LIBS='$(call flat_libs,SS)' \
+  FLAT_TOP_NETLIST=$(FLAT_BAD)/top.v FLAT_BLOCK_NETLIST=$(FLAT_BAD)/block.v FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef \
+  FLAT_BLOCK_SPEF=$(FLAT_BAD)/block.spef FLAT_SDC=$(FLAT_BAD)/case.sdc FLAT_SKEW_CLOCK=clk_core \
+  FLAT_SKEW_LIMIT=60 FLAT_JUDGE_SKEW=1 $(CHECK_TIMER) scripts/flat_timing.tcl
+flat-timing-bad: kit
+	$(call expect_fail,flat-timing-bad,$(FLAT_TIMING_BAD),setup slack -,skew)

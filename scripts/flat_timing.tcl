@@ -1,0 +1,150 @@
+# Flat timing across the levels
+
+proc setting {name {default ""}} {
+  if {[info exists ::env(FLAT_$name)] && $::env(FLAT_$name) ne ""} { return $::env(FLAT_$name) }
+  if {$default ne ""} { return $default }
+  puts "FAIL flat timing: FLAT_$name is not set"
+  exit 1
+}
+
+proc fail {text} {
+  puts "FAIL flat timing [setting CORNER]: $text"
+  exit 1
+}
+
+set corner [setting CORNER]
+set top [setting TOP]
+set block [setting BLOCK]
+set libs [setting LIBS]
+set top_netlist [setting TOP_NETLIST]
+set block_netlist [setting BLOCK_NETLIST]
+set top_spef [setting TOP_SPEF]
+set block_spef [setting BLOCK_SPEF]
+set sdc [setting SDC]
+set skew_clock [setting SKEW_CLOCK]
+set skew_limit [setting SKEW_LIMIT]
+set judge_skew [expr {[setting JUDGE_SKEW 0] != 0}]
+set typical_only [setting TYPICAL_ONLY none]
+
+# Check that every input exists
+set missing {}
+foreach file [concat $libs [list $block_netlist $top_netlist $block_spef $top_spef $sdc]] {
+  if {![file readable $file]} { lappend missing $file }
+}
+if {[llength $missing]} {
+  foreach file $missing { puts "flat timing: missing $file" }
+  fail "[llength $missing] input(s) missing, first [lindex $missing 0]"
+}
+
+if {[catch {
+  # Read the corner's libraries and both netlists
+  puts "flat timing: $corner, reading [llength $libs] libraries"
+  foreach lib $libs { read_liberty $lib }
+  puts "flat timing: reading $block_netlist and $top_netlist"
+  read_verilog $block_netlist
+  read_verilog $top_netlist
+  link_design $top
+
+  # Read the parasitics of the top and of every copy of the block
+  puts "flat timing: reading $top_spef"
+  read_spef $top_spef
+  set copies [get_cells -filter "ref_name == $block" *]
+  if {![llength $copies]} { error "$top holds no instance of $block" }
+  foreach copy $copies {
+    puts "flat timing: reading $block_spef for [get_full_name $copy]"
+    read_spef -path [get_full_name $copy] $block_spef
+  }
+
+  # Count the drivers that the parasitics miss
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+
+  # Apply the constraints with the clock trees built
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE [setting MODE func]
+  puts "flat timing: reading $sdc in the mode $::SIGNOFF_MODE"
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  # Derate the macros that have a typical view only, as their own level does.
+  # The block's constraints, which set this, are not read here.
+  if {$typical_only ne "none"} {
+    foreach name $typical_only {
+      set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$name]
+      set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$name]
+    }
+  }
+
+  # Report setup and hold
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 1 -digits 1
+  report_tns -digits 1
+
+  # Report the skew between launch and capture on the timed paths of every clock
+  report_clock_skew -setup -digits 3
+
+  # Report the clock latency at every register of both levels.
+  # The derates come off first, because their early and late factors would
+  # add a spread of their own to every latency.
+  unset_timing_derate
+  with_output_to_variable latency [list report_clock_latency -clocks $skew_clock -digits 3]
+  puts $latency
+} message]} {
+  puts $message
+  fail "the timer stopped: [lindex [split $message \n] 0]"
+}
+
+# Read the spread of latencies at the rising edge
+set spread ""
+set section ""
+foreach line [split $latency \n] {
+  if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} { set section "$from$to" }
+  if {$section eq "riserise" && [regexp {^\s*([-0-9.]+)\s+skew\s*$} $line -> value]} { set spread $value }
+}
+if {$spread eq ""} { fail "cannot read the clock latency report" }
+
+# Read the drivers without parasitics, and keep those whose nets have loads.
+# A net that nothing reads is not extracted, so its driver stays bare.
+set listed ""
+set missed {}
+set partial 0
+foreach line [split $annotation \n] {
+  regexp {Found (\d+) partially unannotated drivers} $line -> partial
+  if {[regexp {Found (\d+) unannotated drivers} $line -> count]} {
+    set listed $count
+    continue
+  }
+  if {[regexp {^Found } $line]} { set listed done }
+  if {$listed eq "" || $listed eq "done" || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  set object [get_pins -quiet $name]
+  if {![llength $object]} { set object [get_ports -quiet $name] }
+  set net [get_nets -quiet -of_objects $object]
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    lappend missed $name
+  }
+}
+if {$listed eq ""} { fail "cannot read the parasitic annotation report" }
+
+# Judge the corner
+set problems {}
+puts [format "flat timing: %-28s %10d (%d more in part)" "loaded nets without parasitics" [llength $missed] $partial]
+if {[llength $missed]} {
+  lappend problems "[llength $missed] loaded nets without parasitics, such as [join [lrange $missed 0 2] {, }]"
+}
+foreach {name slack} [list "worst setup slack" $setup "worst hold slack" $hold] {
+  if {abs($slack) > 1e20} {
+    puts [format "flat timing: %-28s %10s" $name "no path"]
+  } else {
+    puts [format "flat timing: %-28s %10.1f ps" $name $slack]
+  }
+}
+puts [format "flat timing: %-28s %10.1f ps (limit %s ps%s)" "$skew_clock latency spread" $spread $skew_limit \
+  [expr {$judge_skew ? "" : ", judged at the slow corner"}]]
+if {$setup < 0} { lappend problems "setup slack [format %.1f $setup] ps" }
+if {$hold < 0} { lappend problems "hold slack [format %.1f $hold] ps" }
+if {$judge_skew && $spread > $skew_limit} { lappend problems "$skew_clock skew [format %.1f $spread] ps over $skew_limit ps" }
+if {[llength $problems]} { fail [join $problems ", "] }
+puts "PASS flat timing $corner: setup and hold met[expr {$judge_skew ? " and skew within $skew_limit ps" : ""}]"
