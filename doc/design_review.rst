@@ -46,7 +46,7 @@ finding below held for the plan as it stood, and the specification
        shows reset the node raises no request, drops an open one and answers
        its own frames REFUSED. Both handshake sides return to idle on either
        reset.
-     - ``+test=ring_reset``
+     - ``+test=ring_access``
    * - DR4
      - medium
      - R1 and R2 left reset two edges before the slices, so after a short
@@ -77,7 +77,7 @@ finding below held for the plan as it stood, and the specification
        two key writes offsets came from half a key.
      - The key is committed with its last word, and the enable bit, cleared
        by reset, must be set before any state is created.
-     - ``+test=config``
+     - ``+test=key_enable``
    * - DR8
      - medium
      - The kit's model of ``fakeregfile_128x64`` has one address and ORs a
@@ -111,9 +111,9 @@ finding below held for the plan as it stood, and the specification
        back-to-back traffic leaves a header in it the same way.
      - The output register (s11) and R1 and R2 are clocked in every cycle
        and load zero whenever the incoming valid is 0 or reset is active.
-     - Every run checks zero data and verdict without a valid. The random
-       start run of the simulator and gate-level simulation from random
-       states.
+     - Every run checks zero data and verdict without a valid, also from a
+       random two-state start (``tests/bench/run.sh --four-state``). The
+       four-state reset check of each level's netlist (``make xcheck``).
    * - DR12
      - high
      - A retransmitted SYN and a reused context could not be told apart. If
@@ -132,7 +132,8 @@ finding below held for the plan as it stood, and the specification
      - The core's reset flag is sticky. It is cleared only after the ring
        domain has answered it with its request low, and the core takes no
        request while it is set.
-     - ``+test=ring_reset`` with a core reset shorter than one ring cycle
+     - ``+test=ring_access``, with core resets of 0.4 core cycles and 5 ns
+       inside a write
    * - DR14
      - medium
      - An own answer waited for the handshake while foreign frames passed at
@@ -142,7 +143,7 @@ finding below held for the plan as it stood, and the specification
      - Every frame leaves exactly 8 ring cycles after it entered, and an own
        frame is answered in its own slot. An own frame that arrives while
        the previous access is open is answered BUSY.
-     - ``+test=ring``
+     - ``+test=ring_frames``
    * - DR15
      - medium
      - The release edge was given as one count of edges, but an asynchronous
