@@ -23,6 +23,9 @@ PNR_HOOKS := $(CURDIR)/tools/hooks
 # Pictures of a layout come from OpenROAD, without a display
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
+# Streams and layout scripts run in KLayout, in batch
+STREAM_RUN = klayout -zz -r
+
 # Warnings of a constraint or query that matched nothing
 PNR_UNMATCHED := \[WARNING STA-0(101|349|351|354|361|363|366|471)\]
 
