@@ -11,18 +11,29 @@ include flow/common/stages.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
 
-.PHONY: help slice check-floorplan check-floorplan-bad ci
+.PHONY: help slice slice-final slice-picture check-floorplan check-floorplan-bad ci
 
 help:
 	@echo "make kit                   run-time copy of the ASAP7 platform in build/kit"
 	@echo "make slice                 tcpnorm_slice through global placement, and its abstract"
+	@echo "make slice-final           tcpnorm_slice routed, its GDS, abstract and timing views"
+	@echo "make slice-picture         picture of the routed tcpnorm_slice for the documents"
 	@echo "make LEVEL-STAGE           one stage: synth floorplan pdn scan place abstract equiv picture"
+	@echo "                           and for the slice: cts repair grt route fill final gds views"
 	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench)"
 	@echo "make LEVEL-early           sign-off of the constraints on the placed design"
+	@echo "make LEVEL-signoff         whole sign-off of the routed design (long)"
+	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
 	@echo "make ci                    the continuous-integration checks"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
+
+slice-final: tcpnorm_slice-gds tcpnorm_slice-views
+
+slice-picture: build/tcpnorm_slice/final.png
+	@mkdir -p doc/images
+	cp $< doc/images/tcpnorm_slice.png
 
 # Floorplan and scan targets
 SLICE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
@@ -71,3 +82,4 @@ pictures: build/tcpnorm/5_place.odb
 	@mkdir -p doc/images
 	env LEFS='$(tcpnorm.LEFS)' STAGE_IN=build/tcpnorm/5_place.def STAGE_OUT=doc/images/tcpnorm_place.png RESOLUTION=0.65 \
 	  $(VIEWER_RUN) flow/common/picture.tcl > build/tcpnorm/picture_doc.log 2>&1
+-include scripts/checks.mk

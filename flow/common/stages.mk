@@ -27,6 +27,23 @@ FLOW.SCAN_OUTPUT = QN
 FLOW.SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 FLOW.SCAN_ROW_BIN = 5
 FLOW.SCAN_MAX_LENGTH = 2500
+FLOW.CLOCK_WIRE_LAYER = M5
+FLOW.CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+FLOW.CTS_BUFFERS = BUFx12_ASAP7_75t_R
+FLOW.SETUP_MARGIN = 0
+FLOW.HOLD_MARGIN = 0
+FLOW.MAX_UTILIZATION = 80
+FLOW.ROUTE_ADJUSTMENT = 0.25
+FLOW.ROUTE_BOTTOM = M2
+FLOW.ROUTE_TOP = M6
+FLOW.FILL_CELLS = $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+FLOW.EXTRACTION_RULES = $(CURDIR)/$(KIT)/rcx_patterns.rules
+
+# Layouts of the kit's cells and the stream's layer map
+CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LYT := $(KIT)/KLayout/asap7.lyt
+ROUTE_THREADS ?= 8
+PICTURE_RESOLUTION ?= 0.3
 
 # Settings that the stages read
 COMMON_SETTINGS := THREADS KIT FLOW_COMMON HOOKS SIGNOFF_MODE TOP SDC LEFS LIBS DONT_USE REPORTS
@@ -40,6 +57,14 @@ STAGE_SETTINGS.place := SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER PLACE_DENSITY SCA
 STAGE_SETTINGS.abstract :=
 STAGE_SETTINGS.equiv_synth := SCAN_OUT NETLIST_DROP
 STAGE_SETTINGS.equiv_place := SCAN_OUT NETLIST_DROP
+STAGE_SETTINGS.cts := CLOCK_WIRE_LAYER MACRO_CLOCK_PINS MACRO_CLOCK_REACH MACRO_CLOCK_LEAD MACRO_CLOCK_BUFFER SRAM_HALO CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW
+STAGE_SETTINGS.repair := FAST_LIBS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION
+STAGE_SETTINGS.grt := FAST_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
+  MAX_UTILIZATION
+STAGE_SETTINGS.route := FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_BOTTOM ROUTE_TOP
+STAGE_SETTINGS.fill := FILL_CELLS TAP_CELL TAP_DISTANCE SUPPLY_NETS
+STAGE_SETTINGS.final := FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES NETLIST_DROP
+$(foreach corner,slow typical fast,$(eval STAGE_SETTINGS.views_$(corner) := TYPICAL_LIBS FAST_LIBS EXTRACTION_RULES))
 
 setting = $(if $(filter undefined,$(origin $(1).$(2))),$(FLOW.$(2)),$($(1).$(2)))
 stage_env = $(foreach name,$(COMMON_SETTINGS) $(STAGE_SETTINGS.$(2)),$(name)='$(call setting,$(1),$(name))')
@@ -126,8 +151,9 @@ build/$(1)/5_place.odb: build/$(1)/4_scan.odb FORCE
 build/$(1)/%.def: build/$(1)/%.odb ;
 
 # Abstract for the level above
+$(1).ABSTRACT_SOURCE ?= build/$(1)/5_place.odb
 $(1)-abstract: build/$(1)/$(1).lef
-build/$(1)/$(1).lef: build/$(1)/5_place.odb FORCE
+build/$(1)/$(1).lef: $$($(1).ABSTRACT_SOURCE) FORCE
 	$$(call pnr_stage,$(1),abstract,flow/common/abstract.tcl,$$<,$$@,flow/common/open.tcl)
 
 # Equivalence of the placed netlist, scan stitched, with the RTL, in two
@@ -171,3 +197,82 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# Back-end stages of a level: clock tree, repair, routing, fill, the final
+# database, its GDS and its views. A level's make file calls
+# $(eval $(call level_back,LEVEL)) after level_flow.
+define level_back
+$(1).FAST_LIBS ?= $$(abspath $$(call kit_libs,FF) $$($(1).MACRO_LIBS))
+$(1).TYPICAL_LIBS ?= $$(abspath $$(call kit_libs,TT) $$($(1).MACRO_LIBS))
+$(1).CTS_TCL ?= flow/common/cts.tcl
+$(1).GDS_SCRIPT ?= flow/common/gds.py
+
+.PHONY: $(1)-cts $(1)-repair $(1)-grt $(1)-route $(1)-fill $(1)-final $(1)-gds $(1)-views
+
+$(1)-cts: build/$(1)/6_cts.odb
+build/$(1)/6_cts.odb: build/$(1)/5_place.odb FORCE
+	$$(call pnr_stage,$(1),cts,$$($(1).CTS_TCL),$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
+
+$(1)-repair: build/$(1)/7_repair.odb
+build/$(1)/7_repair.odb: build/$(1)/6_cts.odb FORCE
+	$$(call pnr_stage,$(1),repair,flow/common/repair.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/corners.tcl flow/common/timing.tcl)
+
+$(1)-grt: build/$(1)/8_grt.odb
+build/$(1)/8_grt.odb: build/$(1)/7_repair.odb FORCE
+	$$(call pnr_stage,$(1),grt,flow/common/grt.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/corners.tcl flow/common/timing.tcl)
+
+# Detailed routing runs on ROUTE_THREADS, also where THREADS is given to make
+$(1)-route: build/$(1)/9_route.odb
+build/$(1)/9_route.odb: private THREADS = $$(ROUTE_THREADS)
+build/$(1)/9_route.odb: private $(1).THREADS = $$(ROUTE_THREADS)
+build/$(1)/9_route.odb: build/$(1)/8_grt.odb FORCE
+	$$(call pnr_stage,$(1),route,flow/common/route.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/corners.tcl $$(wildcard $$(call setting,$(1),HOOKS)/*.tcl))
+
+$(1)-fill: build/$(1)/10_fill.odb
+build/$(1)/10_fill.odb: build/$(1)/9_route.odb FORCE
+	$$(call pnr_stage,$(1),fill,flow/common/fill.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
+
+$(1)-final: build/$(1)/final.odb
+build/$(1)/final.odb: build/$(1)/10_fill.odb FORCE
+	$$(call pnr_stage,$(1),final,flow/common/final.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/corners.tcl flow/common/timing.tcl)
+build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
+
+# GDS: the routed DEF merged with the cell layouts, and with the layouts of
+# the level's hardened blocks (MACRO_GDS) where its GDS_SCRIPT takes them
+$(1)-gds: build/$(1)/final.gds
+build/$(1)/final.gds: build/$(1)/final.def FORCE
+	@$$(STAMP) check $$@ "$$($(1).GDS_ALLOW_EMPTY)" $$($(1).GDS_SCRIPT) $$< $$(CELL_GDS) $$(CELL_LYT) $$($(1).MACRO_GDS) \
+	  && echo "$(1) gds: up to date" || { \
+	  echo "$(1) gds: running $$($(1).GDS_SCRIPT)"; \
+	  $$(STAMP) begin $$@ "$$($(1).GDS_ALLOW_EMPTY)" $$($(1).GDS_SCRIPT) $$< $$(CELL_GDS) $$(CELL_LYT) $$($(1).MACRO_GDS); \
+	  $$(STREAM_RUN) $$($(1).GDS_SCRIPT) -rd routed=$$< -rd out=$$@ -rd top=$$($(1).TOP) \
+	    -rd lefs='$$($(1).LEFS)' -rd cells='$$(abspath $$(CELL_GDS))' -rd allow_empty='$$($(1).GDS_ALLOW_EMPTY)' \
+	    -rd macros='$$(abspath $$($(1).MACRO_GDS))' -rd tech=$$(abspath $$(CELL_LYT)) > build/$(1)/gds.log 2>&1 \
+	    || { tail -20 build/$(1)/gds.log; echo "$(1) gds: failed, see build/$(1)/gds.log"; exit 1; }; \
+	  $$(STAMP) commit $$@; }
+
+# Timing views, one session a corner, and the abstract of the routed block.
+# The abstract rule takes the routed database once it exists, so it is made
+# again after the Liberty views.
+$(1)-views: $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib)
+	@$$(MAKE) --no-print-directory $(1)-abstract
+build/$(1)/$(1)_%.lib: build/$(1)/final.odb FORCE
+	$$(call pnr_stage,$(1),views_$$*,flow/common/views.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
+
+# Sign-off of the routed block, whole or its timing alone
+.PHONY: $(1)-signoff $(1)-timing
+$(1)-signoff:
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --out build/signoff/$(1).full
+$(1)-timing:
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only slack,electrical --out build/signoff/$(1).timing
+
+# Layout picture of the routed block
+$(1)-final-picture: build/$(1)/final.png
+build/$(1)/final.png: build/$(1)/final.def
+	env LEFS='$$($(1).LEFS)' STAGE_IN=$$< STAGE_OUT=$$@ RESOLUTION=$$(PICTURE_RESOLUTION) $$(VIEWER_RUN) \
+	  flow/common/picture.tcl > build/$(1)/final_picture.log 2>&1
+endef

@@ -38,4 +38,25 @@ tcpnorm_slice.PLACE_DENSITY := 0.65
 # Sign-off of the constraints on the placed design
 tcpnorm_slice.EARLY_INPUT := build/tcpnorm_slice/5_place.def
 
+# Abstract for the top: from the routed block once it exists
+tcpnorm_slice.ABSTRACT_SOURCE = $(or $(wildcard build/tcpnorm_slice/final.odb),build/tcpnorm_slice/5_place.odb)
+
 $(eval $(call level_flow,tcpnorm_slice))
+
+# Clock tree
+# Each SRAM hangs on the register tree through a leaf buffer of its own. Its
+# clock aims 50 ps ahead of the registers' mean arrival, because every SRAM
+# path has over 600 ps of setup slack and each SRAM input needs 50 ps of hold.
+tcpnorm_slice.CTS_MAX_SKEW := 30
+tcpnorm_slice.MACRO_CLOCK_PINS := rclk wclk
+tcpnorm_slice.MACRO_CLOCK_BUFFER := BUFx24_ASAP7_75t_R
+tcpnorm_slice.MACRO_CLOCK_REACH := 90
+tcpnorm_slice.MACRO_CLOCK_LEAD := 50
+
+# Repair
+tcpnorm_slice.HOLD_MARGIN := 5
+
+# GDS: the SRAM has no layout and stays a black box
+tcpnorm_slice.GDS_ALLOW_EMPTY := $(SRAM_CELL)
+
+$(eval $(call level_back,tcpnorm_slice))

@@ -1,0 +1,184 @@
+# Clock tree
+
+source $::env(FLOW_COMMON)/open.tcl
+
+set block [ord::get_db_block]
+set reports [setting REPORTS]
+
+# Price clock wires as the layer they run on, not the platform's average
+set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock
+# The tree builder would give the macros a tree of their own, clocked apart
+# from the registers. They go back on a leaf of the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [setting MACRO_CLOCK_PINS] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
+
+# Build the tree
+clock_tree_synthesis -root_buf [setting CTS_ROOT_BUFFER] -buf_list [setting CTS_BUFFERS] \
+  -max_skew [setting CTS_MAX_SKEW]
+
+# Find the leaf buffers of the free clock
+# A leaf buffer drives register clock pins. Only nets reached from the clock
+# port through buffers count, since the SRAMs run on the free clock and not
+# behind a clock gate. Each leaf buffer is kept with the net that feeds it.
+proc driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
+
+set leaf_feeds {}
+set front [lsort -unique [lmap entry $macro_clocks { $block findNet [lindex $entry 1] }]]
+set seen {}
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set out [[$iterm getInst] findITerm Y]
+      if {[$out getNet] ne "NULL"} { lappend front [$out getNet] }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+  set source [driver $net]
+  if {$registers && $source ne "NULL" && [[$source getInst] findITerm A] ne "NULL"} {
+    lappend leaf_feeds [list [[[$source getInst] findITerm A] getNet] {*}[centre [[$source getInst] getBBox]]]
+  }
+}
+if {![llength $leaf_feeds]} { error "cts: the free clock has no leaf buffer" }
+puts "cts: [llength $leaf_feeds] leaf buffers on the free clock"
+
+# Hang each SRAM on the register tree
+# An SRAM clock pin loads some forty times a register, and the SRAM pins lie
+# at the far end of the channel, so no register leaf can take them. Each SRAM
+# gets a leaf buffer of its own below the channel, first fed from the net
+# that feeds the nearest leaf buffer of the free clock.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_master [[ord::get_db] findMaster [setting MACRO_CLOCK_BUFFER]]
+proc nearest_feed {x y} {
+  set best ""
+  foreach leaf $::leaf_feeds {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  return $best
+}
+
+set by_macro {}
+foreach entry $macro_clocks { dict lappend by_macro [[lindex $entry 0] getInst] [lindex $entry 0] }
+set buffers {}
+dict for {inst pins} $by_macro {
+  lassign [centre [[lindex $pins 0] getBBox]] x pin_y
+  set y [expr {[[$inst getBBox] yMin] - round([setting SRAM_HALO] * $dbu) - $row_height}]
+  set name "clkbuf_macro_[dict size $buffers]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [nearest_feed $x $y]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins { $iterm connect $net }
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  dict set buffers $buffer [lindex $pins 0]
+}
+global_connect
+detailed_placement
+
+# Move each feed up or down the tree to set the SRAM clock
+# The aim is the mean arrival at the registers, less MACRO_CLOCK_LEAD. The
+# buffer's own stage, measured where it hangs now, is taken as fixed, and the
+# buffer is fed from the tree net whose arrival plus that stage comes nearest
+# the aim.
+proc arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "cts: no arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+proc net_arrival {net} { arrival [get_pins [[[driver $net] getInst] getName]/Y] }
+proc iterm_pin {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+
+# The port budgets count from the mean arrival at the registers once the
+# tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc [setting SDC]
+estimate_parasitics -placement
+set mean [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]
+set aim [expr {$mean - [setting MACRO_CLOCK_LEAD]}]
+set feeds {}
+foreach name [dict keys $seen] {
+  set source [driver [$block findNet $name]]
+  if {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+    lappend feeds [$block findNet $name]
+  }
+}
+
+# Only feeds within reach count, so that the new wire slows no other branch.
+# The buffers are moved one at a time, since two on one feed slow it.
+set reach [expr {[setting MACRO_CLOCK_REACH] * $dbu}]
+set report {}
+dict for {buffer iterm} $buffers {
+  estimate_parasitics -placement
+  set stage [expr {[arrival [iterm_pin $iterm]] - [net_arrival [[$buffer findITerm A] getNet]]}]
+  lassign [centre [$buffer getBBox]] x y
+  set best [[$buffer findITerm A] getNet]
+  set best_miss [expr {abs([net_arrival $best] + $stage - $aim)}]
+  foreach net $feeds {
+    lassign [centre [[[driver $net] getInst] getBBox]] feed_x feed_y
+    if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} continue
+    set miss [expr {abs([net_arrival $net] + $stage - $aim)}]
+    if {$miss < $best_miss} { set best $net; set best_miss $miss }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  lappend report [list $buffer $iterm [$best getName] $stage]
+}
+estimate_parasitics -placement
+set lines [list [format "registers: mean clock arrival %.1f ps, SRAM aim %.1f ps" $mean $aim]]
+foreach entry $report {
+  lassign $entry buffer iterm feed stage
+  lappend lines [format "%-50s %-16s from %-28s stage %5.1f ps, arrival %5.1f ps" [[$iterm getInst] getName] \
+    [$buffer getName] $feed $stage [arrival [iterm_pin $iterm]]]
+}
+set file [open $reports/cts_macro_clocks.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+# Time the tree
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+report_worst_slack -max -digits 1 > $reports/cts_wns.txt
+report_worst_slack -min -digits 1 > $reports/cts_hold.txt
+report_tns -max -digits 1 > $reports/cts_tns.txt
+foreach file {cts_skew cts_wns cts_hold cts_tns} {
+  set channel [open $reports/$file.txt]
+  puts -nonewline [read $channel]
+  close $channel
+}
+
+hook cts
+
+write_db [setting STAGE_OUT]
+write_def [file rootname [setting STAGE_OUT]].def
