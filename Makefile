@@ -20,7 +20,7 @@ help:
 	@echo "make slice-picture         picture of the routed tcpnorm_slice for the documents"
 	@echo "make LEVEL-STAGE           one stage: synth floorplan pdn scan place abstract equiv picture"
 	@echo "                           and for the slice: cts repair grt route fill final gds views"
-	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench)"
+	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench, coverage, mutants, goals)"
 	@echo "make LEVEL-early           sign-off of the constraints on the placed design"
 	@echo "make LEVEL-signoff         whole sign-off of the routed design (long)"
 	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
@@ -64,7 +64,10 @@ check-floorplan-bad: kit
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
   tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
   $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
-  check-floorplan check-floorplan-bad
+  check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad
+
+# CI checks the placed slice, since it stops before routing
+ci: export CHECK_STAGE := place
 
 ci:
 	@passed=0; failed=0; \
