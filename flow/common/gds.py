@@ -1,6 +1,7 @@
 # GDS of a routed block
 
-# Run by KLayout with -rd: routed, out, top, lefs, cells, allow_empty, tech.
+# Run by KLayout with -rd: routed, out, top, lefs, cells, allow_empty, tech,
+# and macros, the GDS files of the level's hardened blocks (may be empty).
 import re
 import sys
 
@@ -29,6 +30,15 @@ for path in cells.split():
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)
+
+# Fill each hardened block's cell from its own GDS
+# Cells of the same name, the kit's cells and vias, are overwritten with the
+# block's copies, which come from the same kit, so that no shape is doubled.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in macros.split():
+    result.read(path, block_options)
+    print(f"gds: read {path} into its block's cell")
 
 # Every cell needs a layout, but for the macros that have none
 empty = re.compile(allow_empty) if allow_empty else None

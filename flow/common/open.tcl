@@ -1,8 +1,10 @@
 # Open a stage
 
 proc hook {name} {
-  set file [file join $::env(HOOKS) $name.tcl]
-  if {[file exists $file]} { source $file }
+  foreach folder $::env(HOOKS) {
+    set file [file join $folder $name.tcl]
+    if {[file exists $file]} { source $file }
+  }
 }
 
 proc setting {name} {

@@ -18,7 +18,9 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 # The scan enable and test ports sit under case analysis in the functional
 # mode, so they are named to get their buffer trees too.
 estimate_parasitics -placement
-repair_design -case_ports
+set ::repair_options {}
+hook repair_options
+repair_design {*}$::repair_options
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,9 @@ estimate_parasitics -placement
 report_stage cts
 
 # Repair limits, then setup at the slow corner and hold at both
-repair_design
+set ::repair_options {}
+hook repair_options
+repair_design {*}$::repair_options
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
 detailed_placement

@@ -32,6 +32,7 @@ FLOW.CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 FLOW.CTS_BUFFERS = BUFx12_ASAP7_75t_R
 FLOW.SETUP_MARGIN = 0
 FLOW.HOLD_MARGIN = 0
+FLOW.ECO_HOLD_MARGIN = 2
 FLOW.MAX_UTILIZATION = 80
 FLOW.ROUTE_ADJUSTMENT = 0.25
 FLOW.ROUTE_BOTTOM = M2
@@ -62,20 +63,24 @@ STAGE_SETTINGS.repair := FAST_LIBS CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN MAX
 STAGE_SETTINGS.grt := FAST_LIBS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
   MAX_UTILIZATION
 STAGE_SETTINGS.route := FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_BOTTOM ROUTE_TOP
+STAGE_SETTINGS.eco := FAST_LIBS SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_BOTTOM ROUTE_TOP EXTRACTION_RULES \
+  ECO_HOLD_MARGIN MAX_UTILIZATION
 STAGE_SETTINGS.fill := FILL_CELLS TAP_CELL TAP_DISTANCE SUPPLY_NETS
 STAGE_SETTINGS.final := FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES NETLIST_DROP
 $(foreach corner,slow typical fast,$(eval STAGE_SETTINGS.views_$(corner) := TYPICAL_LIBS FAST_LIBS EXTRACTION_RULES))
 
+hook_files = $(sort $(foreach folder,$(call setting,$(1),HOOKS),$(wildcard $(folder)/*.tcl)))
 setting = $(if $(filter undefined,$(origin $(1).$(2))),$(FLOW.$(2)),$($(1).$(2)))
 stage_env = $(foreach name,$(COMMON_SETTINGS) $(STAGE_SETTINGS.$(2)),$(name)='$(call setting,$(1),$(name))')
 
 # Run a layout stage: $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUT,OUTPUT,MORE INPUTS)
+# The hook scripts of the level's HOOKS folders count as inputs of every stage.
 # The stage fails on a constraint or query that matched nothing.
 define pnr_stage
-	@$(STAMP) check $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6) \
+	@$(STAMP) check $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6) $(call hook_files,$(1)) \
 	  && echo "$(1) $(2): up to date" || { \
 	  echo "$(1) $(2): running $(3)"; \
-	  $(STAMP) begin $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6); \
+	  $(STAMP) begin $(5) "$(call stage_env,$(1),$(2))" $(3) $(4) $(6) $(call hook_files,$(1)); \
 	  env $(call stage_env,$(1),$(2)) STAGE_IN=$(abspath $(4)) STAGE_OUT=$(abspath $(5)) \
 	    $(PNR_RUN) $(3) > build/$(1)/$(2).log 2>&1 \
 	    || { tail -30 build/$(1)/$(2).log; echo "$(1) $(2): failed, see build/$(1)/$(2).log"; exit 1; }; \
@@ -207,7 +212,7 @@ $(1).TYPICAL_LIBS ?= $$(abspath $$(call kit_libs,TT) $$($(1).MACRO_LIBS))
 $(1).CTS_TCL ?= flow/common/cts.tcl
 $(1).GDS_SCRIPT ?= flow/common/gds.py
 
-.PHONY: $(1)-cts $(1)-repair $(1)-grt $(1)-route $(1)-fill $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1)-cts $(1)-repair $(1)-grt $(1)-route $(1)-eco $(1)-fill $(1)-final $(1)-gds $(1)-views
 
 $(1)-cts: build/$(1)/6_cts.odb
 build/$(1)/6_cts.odb: build/$(1)/5_place.odb FORCE
@@ -229,10 +234,18 @@ build/$(1)/9_route.odb: private THREADS = $$(ROUTE_THREADS)
 build/$(1)/9_route.odb: private $(1).THREADS = $$(ROUTE_THREADS)
 build/$(1)/9_route.odb: build/$(1)/8_grt.odb FORCE
 	$$(call pnr_stage,$(1),route,flow/common/route.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
-	  flow/common/corners.tcl $$(wildcard $$(call setting,$(1),HOOKS)/*.tcl))
+	  flow/common/corners.tcl)
+
+# Hold repair on the extracted wires, only where routing left misses
+$(1)-eco: build/$(1)/9_eco.odb
+build/$(1)/9_eco.odb: private THREADS = $$(ROUTE_THREADS)
+build/$(1)/9_eco.odb: private $(1).THREADS = $$(ROUTE_THREADS)
+build/$(1)/9_eco.odb: build/$(1)/9_route.odb FORCE
+	$$(call pnr_stage,$(1),eco,flow/common/eco.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
+	  flow/common/corners.tcl flow/common/timing.tcl)
 
 $(1)-fill: build/$(1)/10_fill.odb
-build/$(1)/10_fill.odb: build/$(1)/9_route.odb FORCE
+build/$(1)/10_fill.odb: build/$(1)/9_eco.odb FORCE
 	$$(call pnr_stage,$(1),fill,flow/common/fill.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
 
 $(1)-final: build/$(1)/final.odb
@@ -242,7 +255,7 @@ build/$(1)/final.odb: build/$(1)/10_fill.odb FORCE
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 
 # GDS: the routed DEF merged with the cell layouts, and with the layouts of
-# the level's hardened blocks (MACRO_GDS) where its GDS_SCRIPT takes them
+# the level's hardened blocks (MACRO_GDS)
 $(1)-gds: build/$(1)/final.gds
 build/$(1)/final.gds: build/$(1)/final.def FORCE
 	@$$(STAMP) check $$@ "$$($(1).GDS_ALLOW_EMPTY)" $$($(1).GDS_SCRIPT) $$< $$(CELL_GDS) $$(CELL_LYT) $$($(1).MACRO_GDS) \

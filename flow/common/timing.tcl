@@ -13,9 +13,12 @@ proc report_stage {stage} {
       set channel [open $file]
       set text [read $channel]
       close $channel
+      # Take the least slack over every path group of the summary
       set worst "none"
       foreach line [split $text \n] {
-        if {[regexp {\s(-?[0-9]+\.[0-9])$} $line -> slack]} { set worst $slack; break }
+        if {[regexp {\s(-?[0-9]+\.[0-9])$} $line -> slack] && ($worst eq "none" || $slack < $worst)} {
+          set worst $slack
+        }
       }
       lappend summary [format "%-6s %-6s %-5s worst slack %s ps" $stage $corner $kind $worst]
     }

@@ -1,0 +1,79 @@
+# Hold repair on the routed design
+
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/corners.tcl
+source $::env(FLOW_COMMON)/timing.tcl
+
+set reports [setting REPORTS]
+set block [ord::get_db_block]
+set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_LAYERS]
+set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting ROUTE_ADJUSTMENT]
+
+# Time the routed wires at both corners
+set spef [file rootname [setting STAGE_OUT]].spef
+extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
+write_spef $spef
+foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+report_stage eco_start
+
+proc worst_hold {} {
+  with_output_to_variable text { report_worst_slack -min -digits 3 }
+  if {![regexp {worst slack (?:min )?(-?[0-9.]+)} $text -> slack]} { error "eco: no hold slack in '$text'" }
+  return $slack
+}
+
+# Repair only where routing left hold misses
+# The estimate of the clock tree at global route differs from the extracted
+# wires by some picoseconds at the leaves, mostly near the ports.
+set worst [worst_hold]
+if {$worst >= 0} {
+  puts "eco: hold met on the routed wires (worst $worst ps), nothing to repair"
+} else {
+  puts "eco: worst hold slack $worst ps on the routed wires, repairing"
+
+  # Note every cell's place, so that moved and new cells are found after
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+  detailed_placement
+  check_placement
+
+  # Take the wires off every net of a new or moved cell
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  set ::route_options {}
+  hook route_options
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer [setting ROUTE_BOTTOM] \
+    -top_routing_layer [setting ROUTE_TOP] -verbose 1 {*}$::route_options
+  set channel [open $reports/eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$markers} { error "eco: $markers markers left, see $reports/eco_drc.rpt" }
+
+  # Time the result
+  extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
+  write_spef $spef
+  foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+  puts "eco: worst hold slack [worst_hold] ps after the repair"
+}
+report_stage eco
+
+hook eco
+
+write_db [setting STAGE_OUT]
+write_def [file rootname [setting STAGE_OUT]].def
