@@ -266,7 +266,10 @@ R2         band, above the pins                OR of the columns, output registe
 The s11 register is clocked in every cycle and loads zero whenever its
 incoming valid is 0, so the OR at R1 and R2 never sees old data. The stages s0
 to s10 are clock gated on their own valid. R1 and R2 are also clocked in
-every cycle and load zero without a valid.
+every cycle and load zero without a valid. T0 is clocked in every cycle,
+because a clock gate enabled from ``hdr_in_valid`` would be clocked ahead of
+the register by its own branch of the tree, which the input budget has no
+room for. Each T1 copy is gated on the valids of its column.
 
 Clocks, resets and modes
 ------------------------

@@ -25,7 +25,6 @@ module tcpnorm_ingress #(
     logic [NUM_SLICES-1:0] slice_hit;
     logic                  routed;
     logic [NUM_SLICES-1:0] valid_next;
-    logic                  input_clock;
     logic [NUM_SLICES-1:0] input_valid;
     logic                  input_pass;
     logic [511:0]          input_data;
@@ -63,14 +62,10 @@ module tcpnorm_ingress #(
     // T0 header
     // Only the metadata fields that a slice reads are carried. The slice
     // number has been spent on the decode, and the ignored bits go out as 0.
-    tcpnorm_clock_gate u_input_gate (
-        .clk         (clk_core),
-        .enable      (hdr_in_valid),
-        .test_enable (test_mode),
-        .gclk        (input_clock)
-    );
-
-    always_ff @(posedge input_clock) begin
+    // The register is clocked in every cycle. A clock gate enabled from
+    // hdr_in_valid is clocked ahead of the registers by its own branch of the
+    // tree, and the port's budget has no room for that.
+    always_ff @(posedge clk_core) begin
         input_pass <= !routed;
         input_data <= hdr_in_data;
         input_meta <= {hdr_in_meta[39:16], hdr_in_meta[11], hdr_in_meta[7:0]};
