@@ -1,6 +1,8 @@
 # Dispatch top of the TCP option normalizer: implementation
-include = "signoff/tcpnorm.limits.toml"
+include = ["signoff/tcpnorm.limits.toml", "signoff/tcpnorm.sources.toml"]
 design = "designs/tcpnorm.json"
+# Eight slices and the band run long in simulation and layout checks
+patience = 3
 
 # Slice timing views: the slice flow's, or the top flow's budget model with -D
 [vars]
@@ -37,6 +39,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after placement, and the RTL leaves their inputs unread and ties their outputs low"
+
+# Metadata bits that the interface marks as ignored
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_in_meta[12]", "hdr_in_meta[13]", "hdr_in_meta[14]", "hdr_in_meta[15]", "hdr_in_meta[40]",
+  "hdr_in_meta[41]", "hdr_in_meta[42]", "hdr_in_meta[43]", "hdr_in_meta[44]", "hdr_in_meta[45]",
+  "hdr_in_meta[46]", "hdr_in_meta[47]", "hdr_in_meta[48]", "hdr_in_meta[49]", "hdr_in_meta[50]",
+  "hdr_in_meta[51]", "hdr_in_meta[52]", "hdr_in_meta[53]", "hdr_in_meta[54]", "hdr_in_meta[55]",
+  "hdr_in_meta[56]", "hdr_in_meta[57]", "hdr_in_meta[58]", "hdr_in_meta[59]", "hdr_in_meta[60]",
+  "hdr_in_meta[61]", "hdr_in_meta[62]", "hdr_in_meta[63]"
+]
+reason = "bits 15:12 and 63:40 of the metadata are ignored by the interface description, so nothing reads them"
 
 # Resets and clock-domain crossings
 [[crossing]]

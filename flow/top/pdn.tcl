@@ -19,11 +19,19 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.5
 
 # Straps over the whole die
-# M7 joins the slices' M6 pins and the band's M6 straps to M8. The header
-# wires cross the bottom row on M7 between these straps.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 6.0 -extend_to_boundary
+# M7 joins the slices' M6 pins and the band's M6 straps to M8, with a strap
+# of each rail every 5.4 um, so that no point of a slice pin lies more than
+# 2.7 um from one. The header wires cross the bottom row on M7 between
+# them. M8 and M9 carry nothing else, so their straps take the 2 um width
+# limit. M8 is as dense as the spacing rules allow. Each rail's M9 straps run
+# in groups of three, 14.8 um wide, under its column of bump pads every
+# 50 um, since the grid builder drops straps nearer than about 6 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0 -extend_to_boundary
+for {set strap 0} {$strap < 3} {incr strap} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset [expr {6.0 + 6.4 * $strap}] \
+    -extend_to_boundary
+}
 
 # Vias between the layers
 # The cut pitches keep V6 and V8 arrays at the kit's cut spacing.

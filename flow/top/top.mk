@@ -9,14 +9,20 @@ tcpnorm.NUM_SLICES := 8
 # Slice views
 # The layout takes the slice flow's abstract once it exists, and else a
 # placeholder of the planned size with its pins on the south edge. Timing
-# always takes the placeholder Liberty, which gives every slice pin the
-# slice's 60% share of the period as setup or clock-to-output.
+# takes the routed slice's Liberty of each corner once those exist, and else
+# the placeholder Liberty, which gives every slice pin the slice's 60% share
+# of the period as setup or clock-to-output at every corner.
 TOP_VIEWS := build/tcpnorm/views
-TOP_SLICE_VIEWS ?= $(if $(wildcard build/tcpnorm_slice/tcpnorm_slice.lef),abstract,placeholder)
-tcpnorm.SLICE_LEF := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),build/tcpnorm_slice/tcpnorm_slice.lef,$(TOP_VIEWS)/tcpnorm_slice.lef)
+SLICE_BUILD := build/tcpnorm_slice
+TOP_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_BUILD)/tcpnorm_slice.lef),abstract,placeholder)
+TOP_SLICE_TIMING ?= $(if $(wildcard $(foreach corner,slow typical fast,$(SLICE_BUILD)/tcpnorm_slice_$(corner).lib)),views,budget)
+tcpnorm.SLICE_LEF := $(if $(filter abstract,$(TOP_SLICE_VIEWS)),$(SLICE_BUILD)/tcpnorm_slice.lef,$(TOP_VIEWS)/tcpnorm_slice.lef)
+slice_lib = $(if $(filter views,$(TOP_SLICE_TIMING)),$(SLICE_BUILD)/tcpnorm_slice_$(1).lib,$(TOP_VIEWS)/tcpnorm_slice.lib)
 tcpnorm.MACRO_CELLS := tcpnorm_slice
 tcpnorm.MACRO_LEFS := $(tcpnorm.SLICE_LEF)
-tcpnorm.MACRO_LIBS := $(TOP_VIEWS)/tcpnorm_slice.lib
+tcpnorm.MACRO_LIBS := $(call slice_lib,slow)
+tcpnorm.TYPICAL_LIBS := $(abspath $(call kit_libs,TT) $(call slice_lib,typical))
+tcpnorm.FAST_LIBS := $(abspath $(call kit_libs,FF) $(call slice_lib,fast))
 tcpnorm.SYNTH_OVERRIDES := flow/common/tcpnorm_clock_gate.v $(TOP_VIEWS)/tcpnorm_slice.v
 TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period 1176 --share 0.6
 
@@ -29,9 +35,10 @@ $(TOP_VIEWS)/tcpnorm_slice.lib: FORCE
 	  $(STAMP) commit $@; }
 $(TOP_VIEWS)/tcpnorm_slice.lef $(TOP_VIEWS)/tcpnorm_slice.v: $(TOP_VIEWS)/tcpnorm_slice.lib ;
 
-# The stage stamps hold the view paths, so the contents go in as settings
-tcpnorm.SLICE_VIEWS_SHA = $(shell cat $(tcpnorm.SLICE_LEF) $(tcpnorm.MACRO_LIBS) 2>/dev/null | sha256sum | cut -c1-16)
-tcpnorm.HOOKS_SHA = $(shell cat flow/top/hooks/*.tcl | sha256sum | cut -c1-16)
+# The stage stamps hold the view paths, so the contents go in as settings.
+# A new abstract or Liberty of any corner redoes the floorplan and all after it.
+tcpnorm.SLICE_VIEWS_SHA = $(shell cat $(tcpnorm.SLICE_LEF) $(foreach corner,slow typical fast,$(call slice_lib,$(corner))) \
+  2>/dev/null | sha256sum | cut -c1-16)
 
 # Synthesis
 # The reset synchronizers need the flops with an asynchronous clear, which
@@ -70,28 +77,61 @@ tcpnorm.SCAN_CHAINS := clk_core 4 $(shell expr 4 \* $(tcpnorm.NUM_SLICES)) \
 
 # Placement
 # The column regions are made in the placement hook, after the scan swap
-# has replaced the flops.
-tcpnorm.HOOKS := $(CURDIR)/flow/top/hooks
+# has replaced the flops. The router's own settings for the top come first.
+tcpnorm.HOOKS := $(PNR_HOOKS) $(PNR_HOOKS)/top $(CURDIR)/flow/top/hooks
 tcpnorm.SIGNAL_LAYERS := M2-M7
 tcpnorm.CLOCK_LAYERS := M4-M7
 tcpnorm.PLACE_DENSITY := 0.2
 tcpnorm.REGION_SHARE := 0.5
-build/tcpnorm/5_place.odb: STAGE_SETTINGS.place += REGION_SHARE HOOKS_SHA
+build/tcpnorm/5_place.odb: STAGE_SETTINGS.place += REGION_SHARE
 
 # Band track use at global route
 tcpnorm.ROUTE_ADJUSTMENT := 0.25
 tcpnorm.BAND_LAYERS := M4 M6
 STAGE_SETTINGS.band_route := SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT BAND_LAYERS BAND_TRACK_SHARE
 
-.PHONY: tcpnorm-route top
-tcpnorm-route: build/tcpnorm/6_route.odb
-build/tcpnorm/6_route.odb: build/tcpnorm/5_place.odb FORCE
+.PHONY: tcpnorm-band top
+tcpnorm-band: build/tcpnorm/5_band.odb
+build/tcpnorm/5_band.odb: build/tcpnorm/5_place.odb FORCE
 	$(call pnr_stage,tcpnorm,band_route,flow/top/band_route.tcl,$<,$@,$(tcpnorm.SDC) flow/common/open.tcl)
 
 # Sign-off of the constraints on the placed design
 tcpnorm.EARLY_INPUT := build/tcpnorm/5_place.def
 
 $(eval $(call level_flow,tcpnorm))
+
+# Clock trees
+# The core tree takes the slices' clock pins as sinks with the insertion
+# delay of their Liberty. The ring clock gets a tree of its own. A clock
+# gate whose registers spread over more than GATE_SPAN (the column pitch) is
+# split into a copy for each column's registers.
+tcpnorm.CTS_TCL := flow/top/cts.tcl
+tcpnorm.CTS_MAX_SKEW := 30
+tcpnorm.GATE_SPAN := 142
+build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN
+
+# Repair with a hold margin
+# The header inputs go straight to T0, and with 5 ps they missed hold at
+# the fast corner by up to 7.4 ps after routing.
+tcpnorm.HOLD_MARGIN := 15
+
+# Routing on M2 to M7, since M8 and M9 carry the supply alone
+tcpnorm.ROUTE_TOP := M7
+
+# GDS: the slices' own layouts go into their cells. Their SRAMs have none.
+tcpnorm.MACRO_GDS := $(SLICE_BUILD)/final.gds
+tcpnorm.GDS_ALLOW_EMPTY := $(SRAM_CELL)
+
+$(eval $(call level_back,tcpnorm))
+
+# Routed top and its picture for the documents, coarse enough to commit
+.PHONY: top-final top-picture
+top-final: tcpnorm-gds
+
+build/tcpnorm/final.png: PICTURE_RESOLUTION = 0.8
+top-picture: build/tcpnorm/final.png
+	@mkdir -p doc/images
+	cp $< doc/images/tcpnorm.png
 
 # Floorplan checks of the top
 .PHONY: tcpnorm-check-floorplan tcpnorm-check-floorplan-bad
@@ -112,4 +152,18 @@ tcpnorm-check-floorplan-bad: build/tcpnorm/5_place.odb
 	    || { echo "tcpnorm-check-floorplan-bad: a fault went unseen"; exit 1; }; \
 	  echo "tcpnorm-check-floorplan-bad: failed as expected"; fi
 
-top: build/tcpnorm/6_route.odb tcpnorm-check-floorplan
+top: build/tcpnorm/5_band.odb tcpnorm-check-floorplan
+
+# Supply feed points for the sign-off's drop analysis, from the routed DEF
+# The file is committed. tcpnorm-sources-check fails when it no longer
+# matches the layout.
+.PHONY: tcpnorm-sources tcpnorm-sources-check
+TOP_SOURCES := signoff/tcpnorm.sources.toml
+tcpnorm-sources: build/tcpnorm/final.def
+	python3 scripts/power_sources.py --def $< --out $(TOP_SOURCES)
+
+tcpnorm-sources-check: build/tcpnorm/final.def
+	@python3 scripts/power_sources.py --def $< --out build/tcpnorm/sources.toml
+	@cmp -s build/tcpnorm/sources.toml $(TOP_SOURCES) \
+	  || { echo "tcpnorm-sources-check: $(TOP_SOURCES) does not match the layout, run make tcpnorm-sources"; exit 1; }
+	@echo "tcpnorm-sources-check: the feed points match the layout"

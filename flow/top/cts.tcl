@@ -1,0 +1,174 @@
+# Top clock trees
+
+source $::env(FLOW_COMMON)/open.tcl
+
+set block [ord::get_db_block]
+set reports [setting REPORTS]
+
+# Price clock wires as the layer they run on, not the platform's average
+set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
+estimate_parasitics -placement
+
+# Split clock gates that span the band
+# A gate whose registers lie along much of the band needs a deep tree of its
+# own below it, so it is clocked that much ahead of the registers and its
+# enable has that much less of the cycle. The registers are binned by x in
+# steps of GATE_SPAN, and each bin gets a copy of the gate, placed among its
+# registers.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set span [expr {round([setting GATE_SPAN] * $dbu)}]
+proc centre {box} { list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] }
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} { lappend gates [list $inst $iterm] }
+  }
+}
+foreach entry $gates {
+  lassign $entry gate output
+  set net [$output getNet]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend groups [expr {[lindex [centre [[$iterm getInst] getBBox]] 0] / $span}] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set kept [lindex [lsort -integer [dict keys $groups]] 0]
+  dict for {bin sinks} $groups {
+    set copy $gate
+    if {$bin != $kept} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$bin"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$bin"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $copy setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "cts: [$gate getName] split into [dict size $groups] copies"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Build the core and ring trees
+# The slices' clock pins are sinks of the core tree. The slice Liberty states
+# the slice's own insertion delay (min and max_clock_tree_path), and the
+# builder feeds each pin that much ahead of the band's registers, so that
+# the registers on both sides of the slice ports are clocked together.
+clock_tree_synthesis -root_buf [setting CTS_ROOT_BUFFER] -buf_list [setting CTS_BUFFERS] \
+  -max_skew [setting CTS_MAX_SKEW]
+
+# Give every clock a tree
+# A clock of ten registers or fewer can stay on its port net, which counts
+# as no tree at sign-off. Such a net gets one buffer.
+foreach clock [all_clocks] {
+  set net [$block findNet [get_full_name [lindex [get_property $clock sources] 0]]]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { incr sinks }
+  }
+  if {$sinks} {
+    set name [get_name $clock]_root
+    insert_buffer -net [$net getName] -buffer_cell [setting CTS_ROOT_BUFFER] -buffer_name $name -net_name $name
+    puts "cts: [get_name $clock] drove $sinks registers from its port, now through one buffer"
+  }
+}
+detailed_placement
+
+# Time the trees with the port budgets on their mean arrival
+set ::clock_tree_built 1
+read_sdc [setting SDC]
+estimate_parasitics -placement
+
+# Insertion delay of a hardened block at the slew on its clock pin
+# Read from the block's Liberty, the table of min or max_clock_tree_path
+# interpolated over its slew index. Empty if the Liberty has none.
+proc insertion {lib kind slew} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set table [format {timing_type : %s;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $kind]
+  if {![regexp $table $text -> template values]} { return "" }
+  regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set at 1} {$at < [llength $index] - 1 && [lindex $index $at] < $slew} {incr at} {}
+  set low [lindex $index $at-1]
+  set high [lindex $index $at]
+  set share [expr {min(1.0, max(0.0, ($slew - $low) / ($high - $low)))}]
+  expr {[lindex $values $at-1] + $share * ([lindex $values $at] - [lindex $values $at-1])}
+}
+
+proc arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "cts: no arrival at [get_full_name $pin]" }
+  list $early $late
+}
+
+# Report each slice's clock against the band's registers
+# The lead is the registers' mean arrival less the pin's. It should equal
+# the slice's insertion delay, which lies between its min and max tree path.
+set mean [mean_clock_arrival clk_core]
+set lines [list [format "clk_core registers: mean arrival %.1f ps" $mean] \
+  [format "%-26s %8s %8s %8s %10s %10s" slice early late lead "tree min" "tree max"]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set lib [lsearch -inline -glob [setting LIBS] */[$master getName]*.lib]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [arrival $pin] early late
+    set slew [get_property $pin slew_max]
+    set tree {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set value [insertion $lib $kind $slew]
+      lappend tree [expr {$value eq "" ? "none" : [format %.1f $value]}]
+    }
+    lappend lines [format "%-26s %8.1f %8.1f %8.1f %10s %10s" [$inst getName] $early $late \
+      [expr {$mean - ($early + $late) / 2}] {*}$tree]
+  }
+}
+set file [open $reports/cts_slice_clocks.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+# Time the trees
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_clock_skew -include_internal_latency -digits 1 > $reports/cts_skew_slices.txt
+report_clock_latency -digits 1 > $reports/cts_latency.txt
+report_worst_slack -max -digits 1 > $reports/cts_wns.txt
+report_worst_slack -min -digits 1 > $reports/cts_hold.txt
+report_tns -max -digits 1 > $reports/cts_tns.txt
+report_checks -path_delay max -group_path_count 20 -format summary -digits 1 > $reports/cts_worst.txt
+foreach file {cts_skew cts_skew_slices cts_wns cts_hold cts_tns} {
+  set channel [open $reports/$file.txt]
+  puts -nonewline [read $channel]
+  close $channel
+}
+
+hook cts
+
+write_db [setting STAGE_OUT]
+write_def [file rootname [setting STAGE_OUT]].def
