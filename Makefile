@@ -26,6 +26,7 @@ help:
 	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
 	@echo "make ci                    the continuous-integration checks"
+	@echo "make signoff               both levels rebuilt to GDS, their whole sign-off and the own checks (long)"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
 
@@ -78,6 +79,24 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Whole sign-off
+# Both levels are built to GDS and signed off in turn, since the top's IR
+# check takes the slice's power from the slice's own run. Every step runs,
+# and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-signoff \
+  scan-shift xcheck vt-census flat-timing checks-bad
+
+.PHONY: signoff
+signoff: export CHECK_STAGE := final
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # Layout picture of the README, small enough to commit
 .PHONY: pictures

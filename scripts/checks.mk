@@ -94,12 +94,13 @@ vt-census:
 	  | tee $(CHECK_OUT)/$(CHECK_STAGE)/vt_census.txt
 
 # Flat timing
-# The final netlists and parasitics are the sign-off run's, one folder per
-# level under FLAT_SIGNOFF. The slow corner judges the skew.
+# The final netlists and parasitics are those of each level's whole sign-off
+# run, in build/signoff/LEVEL.full. The slow corner judges the skew.
 FLAT_SIGNOFF ?= build/signoff
+flat_run = $(FLAT_SIGNOFF)/$(1).full
 FLAT_ENV = FLAT_TOP=tcpnorm FLAT_BLOCK=tcpnorm_slice FLAT_SDC=constraints/tcpnorm.sdc FLAT_MODE=func \
-  FLAT_TOP_NETLIST=$(FLAT_SIGNOFF)/tcpnorm/layout/final.v \
-  FLAT_BLOCK_NETLIST=$(FLAT_SIGNOFF)/tcpnorm_slice/layout/final.v \
+  FLAT_TOP_NETLIST=$(call flat_run,tcpnorm)/layout/final.v \
+  FLAT_BLOCK_NETLIST=$(call flat_run,tcpnorm_slice)/layout/final.v \
   FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL)
 flat_libs = $(abspath $(call kit_libs,$(1)) $(SRAM_LIB))
 
@@ -124,13 +125,13 @@ flat-timing:
 
 flat-timing-SS: kit
 	$(call flat_corner,SS,$(FLAT_ENV) FLAT_CORNER=SS FLAT_JUDGE_SKEW=1 FLAT_LIBS='$(call flat_libs,SS)' \
-	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/tcpnorm/parasitics/SS.spef \
-	  FLAT_BLOCK_SPEF=$(FLAT_SIGNOFF)/tcpnorm_slice/parasitics/SS.spef)
+	  FLAT_TOP_SPEF=$(call flat_run,tcpnorm)/parasitics/SS.spef \
+	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/SS.spef)
 
 flat-timing-FF: kit
 	$(call flat_corner,FF,$(FLAT_ENV) FLAT_CORNER=FF FLAT_JUDGE_SKEW=0 FLAT_LIBS='$(call flat_libs,FF)' \
-	  FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/tcpnorm/parasitics/FF.spef \
-	  FLAT_BLOCK_SPEF=$(FLAT_SIGNOFF)/tcpnorm_slice/parasitics/FF.spef)
+	  FLAT_TOP_SPEF=$(call flat_run,tcpnorm)/parasitics/FF.spef \
+	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/FF.spef)
 
 # Bad inputs that each check must fail on
 # Run a check that must fail, for the given reasons:
