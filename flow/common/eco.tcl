@@ -22,20 +22,22 @@ proc worst_hold {} {
   return $slack
 }
 
-# Repair only where routing left hold misses
+# Repair only where routing left hold misses or slews over their limits
 # The estimate of the clock tree at global route differs from the extracted
 # wires by some picoseconds at the leaves, mostly near the ports.
 set worst [worst_hold]
-if {$worst >= 0} {
-  puts "eco: hold met on the routed wires (worst $worst ps), nothing to repair"
+set slews [slew_violations]
+if {$worst >= 0 && $slews == 0} {
+  puts "eco: hold met (worst $worst ps) and no slew over its limit on the routed wires, nothing to repair"
 } else {
-  puts "eco: worst hold slack $worst ps on the routed wires, repairing"
+  puts "eco: worst hold slack $worst ps and $slews pins over their slew limit on the routed wires, repairing"
 
   # Note every cell's place, so that moved and new cells are found after
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 
   global_route -start_incremental
+  repair_limits
   repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
   detailed_placement
   check_placement
@@ -69,7 +71,7 @@ if {$worst >= 0} {
   extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
   write_spef $spef
   foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
-  puts "eco: worst hold slack [worst_hold] ps after the repair"
+  puts "eco: worst hold slack [worst_hold] ps and [slew_violations] pins over their slew limit after the repair"
 }
 report_stage eco
 

@@ -55,5 +55,8 @@ for name in orphans:
 if missing or orphans:
     sys.exit(1)
 
-result.write(out)
+# Write without time stamps, so that the same inputs give the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"gds: wrote {out}, {sum(1 for _ in result.each_cell())} cells")

@@ -16,9 +16,7 @@ report_stage grt_start
 
 # Repair on the global routes
 global_route -start_incremental
-set ::repair_options {}
-hook repair_options
-repair_design {*}$::repair_options
+repair_limits
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
 detailed_placement

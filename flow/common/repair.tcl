@@ -10,9 +10,7 @@ estimate_parasitics -placement
 report_stage cts
 
 # Repair limits, then setup at the slow corner and hold at both
-set ::repair_options {}
-hook repair_options
-repair_design {*}$::repair_options
+repair_limits
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
 detailed_placement

@@ -31,3 +31,26 @@ proc report_stage {stage} {
   close $channel
   puts [join $summary \n]
 }
+
+# Repair slew, load and fanout limits
+# The ports in CASE_FREE_PORTS lose their case analysis for the repair. Under
+# it the timer gives their nets the slews of a constant, 146 ps where the
+# extracted scan enable net had 411 ps, while sign-off holds them to the
+# limits in every mode. The constraints are read again afterwards.
+proc repair_limits {} {
+  set free [setting CASE_FREE_PORTS]
+  if {[llength $free]} { unset_case_analysis [get_ports $free] }
+  set ::repair_options {}
+  hook repair_options
+  repair_design {*}$::repair_options
+  if {[llength $free]} { read_sdc [setting SDC] }
+}
+
+# Count the pins over their slew limit, with CASE_FREE_PORTS free
+proc slew_violations {} {
+  set free [setting CASE_FREE_PORTS]
+  if {[llength $free]} { unset_case_analysis [get_ports $free] }
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  if {[llength $free]} { read_sdc [setting SDC] }
+  regexp -all {\(VIOLATED\)} $text
+}

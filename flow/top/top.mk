@@ -115,6 +115,11 @@ build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN
 # the fast corner by up to 7.4 ps after routing.
 tcpnorm.HOLD_MARGIN := 15
 
+# Repair the scan enable and test mode nets to the slew limit as well. The
+# functional constraints hold them constant, and with 6,300 flops their trees
+# broke the limit at sign-off (263 pins up to 398 ps against 320 ps).
+tcpnorm.CASE_FREE_PORTS := scan_en test_mode
+
 # Routing on M2 to M7, since M8 and M9 carry the supply alone
 tcpnorm.ROUTE_TOP := M7
 
