@@ -84,7 +84,7 @@ ci:
 # Both levels are built to GDS and signed off in turn, since the top's IR
 # check takes the slice's power from the slice's own run. Every step runs,
 # and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-signoff \
+SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-sources-check tcpnorm-signoff \
   scan-shift xcheck vt-census flat-timing checks-bad
 
 .PHONY: signoff

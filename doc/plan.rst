@@ -426,6 +426,23 @@ The header wires cross the bottom row on M7, about 110 um from the pins to
 the band, with no repeaters. The slices route on M1 to M6 and the top on M1
 to M7, and M8 and M9 carry power.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the change that clocks T0 in every
+cycle (pipeline section). The outline that 54% partition utilization gives
+is fixed with it:
+
+=================  ========================  ===================================
+Level              Die (width x height)      Core at the start
+=================  ========================  ===================================
+``tcpnorm_slice``  131.976 x 95.850 um       129.816 x 93.690 um, 53.9% utilized
+``tcpnorm``        568.026 x 252.180 um      2.252 to 1, band 50.22 um tall
+=================  ========================  ===================================
+
+A later RTL change needs a reason from a sign-off report, a review finding
+or a failing test, and the commit that makes it names that reason.
+
 Boundary budgets
 ----------------
 
@@ -453,6 +470,16 @@ is shared as 0.8% inside a slice and 2.2% at the top, since the drops of the
 two levels add. The whole block is estimated at 200 to 340 mW (1.4 to
 2.4 W/mm2), the low end because each slice's pipeline is clock gated on its
 own valid.
+
+The sign-off measures more, because each slice counts at the power of its own
+workload, a header in every cycle, while in the block a slice receives one
+header in eight on average: 57.5 mW a slice and 482 mW for the block
+(3.4 W/mm2). The top's grid is sized for that. M7 has a strap of each rail
+every 2.7 um over the slices, M8 2 um straps every 6.4 um, and M9 a group of
+three 2 um straps under each column of bump pads. The drop analysis takes a
+slice's current into the middle of each of its M6 supply pins, so the M7
+pitch sets how far that current runs along a pin before it reaches the top's
+grid (run record ``top-ir``).
 
 Clock tree and scan
 -------------------

@@ -8,3 +8,12 @@ slice-route-off-tracks,2026-12-22,uncommitted,tcpnorm_slice,route,,,,0,42,7304,w
 slice-route-no-timing,2026-12-22,uncommitted,tcpnorm_slice,final,92.4,0,6.9,0,0,7304,wires off the tracks without timing: no marker; extracted slack at the final stage (setup slow; hold fast)
 slice-signoff-1,2026-12-22,uncommitted,tcpnorm_slice,signoff,103.0,0,6.4,0,0,7304,whole sign-off: FAIL on structure (31 unread metadata inputs not listed) and record (no row yet); 26 checks pass; 57.5 mW; IR drop 0.37%
 slice-signoff-2,2026-12-22,uncommitted,tcpnorm_slice,signoff,103.0,0,6.4,0,0,7304,whole sign-off with the unread metadata bits listed and --record: PASS; 27 checks pass
+top-grt-xtalk,2026-12-22,c7ea70e,tcpnorm,grt,-191.0,-18938.6,1.4,,,105536,global route stopped on RSZ-0050: the repair put 24777 buffers against crosstalk into the band (19% to 78% full); setup missed at the split counter gates
+top-route-1,2026-12-22,c7ea70e,tcpnorm,final,10.8,0,-7.4,0,0,105773,crosstalk buffering off; routed with no marker; two header inputs into T0 miss hold at the fast corner
+top-route-2,2026-12-22,c7ea70e,tcpnorm,final,15.9,0,-8.1,0,0,105834,hold margin 15 ps at repair and global route; the same two inputs still miss
+top-eco-1,2026-12-22,c7ea70e,tcpnorm,final,15.9,0,10.5,0,0,105840,hold ECO on the extracted wires: 151 nets routed again
+top-ir-1,2026-12-22,c7ea70e,tcpnorm,signoff,,,,,,105840,power and ir only: 482 mW; drop 7.59% VDD and 6.39% VSS against 2.2% (M7 10.8 um; M8 and M9 1.6 um wide)
+top-ir-2,2026-12-22,8668dc6,tcpnorm,signoff,,,,,,105856,power and ir only: M8 and M9 at 2 um; M9 in groups of three; M7 5.4 um: 2.38% and 2.24%
+top-ir-3,2026-12-22,8668dc6,tcpnorm,signoff,,,,,,105864,power and ir only: M7 every 2.7 um: 1.73% and 1.85%
+top-signoff-1,2026-12-22,8668dc6,tcpnorm,signoff,,,,0,,105864,whole sign-off stopped during drc: electrical fails (263 scan-enable pins up to 398 ps against 320 ps); all other finished checks pass
+top-route-3,2026-12-22,4f4f5b7,tcpnorm,final,68.5,0,12.5,0,0,105851,scan_en and test_mode repaired with their case analysis lifted; no pin over its slew limit

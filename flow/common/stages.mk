@@ -287,6 +287,6 @@ $(1)-timing:
 # Layout picture of the routed block
 $(1)-final-picture: build/$(1)/final.png
 build/$(1)/final.png: build/$(1)/final.def
-	env LEFS='$$($(1).LEFS)' STAGE_IN=$$< STAGE_OUT=$$@ RESOLUTION=$$(PICTURE_RESOLUTION) $$(VIEWER_RUN) \
-	  flow/common/picture.tcl > build/$(1)/final_picture.log 2>&1
+	env LEFS='$$($(1).LEFS)' STAGE_IN=$$< STAGE_OUT=$$@ RESOLUTION=$$(PICTURE_RESOLUTION) \
+	  PICTURE_HIDE='$$($(1).PICTURE_HIDE)' $$(VIEWER_RUN) flow/common/picture.tcl > build/$(1)/final_picture.log 2>&1
 endef

@@ -134,6 +134,7 @@ $(eval $(call level_back,tcpnorm))
 top-final: tcpnorm-gds
 
 build/tcpnorm/final.png: PICTURE_RESOLUTION = 0.8
+tcpnorm.PICTURE_HIDE := Nets/Power Nets/Ground
 top-picture: build/tcpnorm/final.png
 	@mkdir -p doc/images
 	cp $< doc/images/tcpnorm.png
