@@ -125,6 +125,57 @@ proc arrival {pin} {
   list $early $late
 }
 
+# Latest clock arrival at the top's own registers, clock gates left out
+proc latest_register_arrival {} {
+  set latest 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10 && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+# Delay each slice's clock to the top's registers
+# The tree builder balances a slice pin against its Liberty insertion only
+# coarsely, and flat timing put the slices' registers up to 38 ps ahead of
+# the top's, 77 ps of spread across both levels against 60. A slice's
+# registers span 27 ps up to its max_clock_tree_path, less than the top's
+# 39 ps. So each slice pin gets buffers until its latest register is clocked
+# with the top's latest register: a first buffer where it is short by more
+# than SLICE_CLOCK_TOLERANCE, and another while it is short by more than half
+# of the last buffer's delay.
+set latest [latest_register_arrival]
+set tolerance [setting SLICE_CLOCK_TOLERANCE]
+set delayed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set lib [lsearch -inline -glob [setting LIBS] */[$master getName]*.lib]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set count 0
+    set step [expr {2 * $tolerance}]
+    while {$count < [setting SLICE_CLOCK_BUFFERS]} {
+      set aim [expr {$latest - [insertion $lib max_clock_tree_path [get_property $pin slew_max]]}]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$aim - $arrival <= $step / 2} break
+      incr count
+      set name "[string map {[ _ ] _ . _} [$inst getName]]_clock_delay$count"
+      insert_buffer -load_pins [list $pin] -buffer_cell [setting SLICE_CLOCK_BUFFER] -buffer_name $name -net_name $name
+      estimate_parasitics -placement
+      set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
+    }
+    lappend delayed [format "%-26s %d buffers, pin at %.1f ps, aim %.1f ps" [$inst getName] $count \
+      [get_property $pin arrival_max_rise] $aim]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: top registers clocked by %.1f ps at the latest" $latest]
+puts [join $delayed \n]
+
 # Report each slice's clock against the band's registers
 # The lead is the registers' mean arrival less the pin's. It should equal
 # the slice's insertion delay, which lies between its min and max tree path.

@@ -108,7 +108,10 @@ $(eval $(call level_flow,tcpnorm))
 tcpnorm.CTS_TCL := flow/top/cts.tcl
 tcpnorm.CTS_MAX_SKEW := 30
 tcpnorm.GATE_SPAN := 142
-build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN
+tcpnorm.SLICE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+tcpnorm.SLICE_CLOCK_BUFFERS := 4
+tcpnorm.SLICE_CLOCK_TOLERANCE := 15
+build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN SLICE_CLOCK_BUFFER SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE
 
 # Repair with a hold margin
 # The header inputs go straight to T0, and with 5 ps they missed hold at
