@@ -101,7 +101,7 @@ flat_run = $(FLAT_SIGNOFF)/$(1).full
 FLAT_ENV = FLAT_TOP=tcpnorm FLAT_BLOCK=tcpnorm_slice FLAT_SDC=constraints/tcpnorm.sdc FLAT_MODE=func \
   FLAT_TOP_NETLIST=$(call flat_run,tcpnorm)/layout/final.v \
   FLAT_BLOCK_NETLIST=$(call flat_run,tcpnorm_slice)/layout/final.v \
-  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL)
+  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL) FLAT_CLOCK_GATES='ICG*' 
 flat_libs = $(abspath $(call kit_libs,$(1)) $(SRAM_LIB))
 
 # Run one corner: $(call flat_corner,NAME,ENVIRONMENT)

@@ -90,19 +90,54 @@ if {[catch {
   unset_timing_derate
   with_output_to_variable latency [list report_clock_latency -clocks $skew_clock -digits 3]
   puts $latency
+
+  # Take the spread over the flip-flops' clock pins, of the late arrivals
+  # alone. The early arrivals of the same pins differ from the late ones by
+  # the timer's own minimum slews, which would add a spread that is no skew,
+  # so the spread from the earliest early to the latest late arrival is only
+  # reported. Clock gates are clocked
+  # ahead of their registers by their place in the tree, and the SRAM clocks
+  # (the macros of TYPICAL_ONLY) lead the registers on purpose, so their
+  # spread is reported apart.
+  set gates [setting CLOCK_GATES none]
+  set register_times {}
+  set register_early {}
+  set macro_times {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+    if {[get_property $pin direction] ne "input"} continue
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {$skew_clock ni $clocks} continue
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {$gates ne "none" && [string match $gates $ref]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || abs($late) > 1e10 || abs($early) > 1e10} continue
+    if {$ref in $typical_only} {
+      lappend macro_times $late
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend register_times $late
+      lappend register_early $early
+    } elseif {$ref ne $block} {
+      lappend macro_times $late
+    }
+  }
 } message]} {
   puts $message
   fail "the timer stopped: [lindex [split $message \n] 0]"
 }
 
-# Read the spread of latencies at the rising edge
-set spread ""
-set section ""
-foreach line [split $latency \n] {
-  if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} { set section "$from$to" }
-  if {$section eq "riserise" && [regexp {^\s*([-0-9.]+)\s+skew\s*$} $line -> value]} { set spread $value }
+# Spread of the latencies at the rising edge
+if {![llength $register_times]} { fail "no register clock pin has a clock arrival" }
+set register_times [lsort -real $register_times]
+set spread [expr {[lindex $register_times end] - [lindex $register_times 0]}]
+set register_early [lsort -real $register_early]
+set wide_spread [expr {[lindex $register_times end] - [lindex $register_early 0]}]
+set macro_spread ""
+if {[llength $macro_times]} {
+  set all [lsort -real [concat $register_times $macro_times]]
+  set macro_spread [expr {[lindex $all end] - [lindex $all 0]}]
 }
-if {$spread eq ""} { fail "cannot read the clock latency report" }
 
 # Read the drivers without parasitics, and keep those whose nets have loads.
 # A net that nothing reads is not extracted, so its driver stays bare.
@@ -141,8 +176,12 @@ foreach {name slack} [list "worst setup slack" $setup "worst hold slack" $hold] 
     puts [format "flat timing: %-28s %10.1f ps" $name $slack]
   }
 }
-puts [format "flat timing: %-28s %10.1f ps (limit %s ps%s)" "$skew_clock latency spread" $spread $skew_limit \
-  [expr {$judge_skew ? "" : ", judged at the slow corner"}]]
+puts [format "flat timing: %-28s %10.1f ps over %d register clock pins (limit %s ps%s)" "$skew_clock latency spread" \
+  $spread [llength $register_times] $skew_limit [expr {$judge_skew ? "" : ", judged at the slow corner"}]]
+puts [format "flat timing: %-28s %10.1f ps, not judged" "earliest early to latest late" $wide_spread]
+if {$macro_spread ne ""} {
+  puts [format "flat timing: %-28s %10.1f ps, not judged" "with macro clock pins" $macro_spread]
+}
 if {$setup < 0} { lappend problems "setup slack [format %.1f $setup] ps" }
 if {$hold < 0} { lappend problems "hold slack [format %.1f $hold] ps" }
 if {$judge_skew && $spread > $skew_limit} { lappend problems "$skew_clock skew [format %.1f $spread] ps over $skew_limit ps" }
