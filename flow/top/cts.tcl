@@ -162,7 +162,7 @@ foreach inst [$block getInsts] {
       set arrival [get_property $pin arrival_max_rise]
       if {$aim - $arrival <= $step / 2} break
       incr count
-      set name "[string map {[ _ ] _ . _} [$inst getName]]_clock_delay$count"
+      set name "slice[regsub -all {[^0-9]} [$inst getName] {}]_clock_delay$count"
       insert_buffer -load_pins [list $pin] -buffer_cell [setting SLICE_CLOCK_BUFFER] -buffer_name $name -net_name $name
       estimate_parasitics -placement
       set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
