@@ -3,7 +3,7 @@ Top back end: from placement to a routed top
 
 The top was taken from placement through the clock trees, repair, global
 and detailed routing, a hold ECO, fill and GDS with the slices' routed views.
-Five problems came up in turn. Each row of the table below is a run in
+Six problems came up in turn. Each row of the table below is a run in
 ``runs.csv``.
 
 Crosstalk buffers filled the band
@@ -90,6 +90,38 @@ miss. The repairs now lift the case analysis of the ports in
 ``CASE_FREE_PORTS`` while they repair limits, and the ECO also repairs any
 slew over its limit on the extracted wires. The same pin then read 207 ps,
 and no pin of the top was over its limit (``top-route-3``).
+
+Clock skew across the levels
+----------------------------
+
+Flat timing at SS on the signed-off top (``top-signoff-2``) read a latency
+spread of 124.6 ps for ``clk_core``, from an SRAM clock pin at 506.9 ps to a
+top register at 631.5 ps. Over the flip-flops' late arrivals alone the
+spread was 77.5 ps: the top's registers arrive from 592.3 to 631.5 ps, and
+the slices' from 554.0 to 607.6 ps, each slice's within 27 ps. The tree
+builder had put the slice clock pins 333 to 360 ps into the tree, short of
+what the slices' insertion delay asks.
+
+The tree stage now puts a buffer in front of a slice's clock pin while the
+slice's latest register, by its ``max_clock_tree_path``, is short of the top's
+latest register. Each slice took one, and the pins moved to 366 to 390 ps.
+
+==========================================  =============  =============
+Figure at SS (final stage's parasitics)     Before         After
+==========================================  =============  =============
+top registers                               592 to 632     587 to 629
+slice registers                             554 to 608     591 to 643
+spread of the flip-flops, late arrivals     77.5 ps        55.9 ps
+the same from the earliest early arrival    97.3 ps        72.3 ps
+with the SRAM clock pins                    124.7 ps       87.5 ps
+setup WNS (SS), hold WNS (FF)               +68.5, +12.5   +43.3, +9.9
+==========================================  =============  =============
+
+The flat check judges the late-arrival spread of the flip-flops against
+60 ps. It reports the other two figures without judging them: the SRAM
+clocks lead their registers by design (the slice's tree aims them 50 ps
+ahead, for the hold of their inputs), and the early arrivals differ from the
+late ones by the timer's minimum slews even with no derate.
 
 Not checked
 -----------

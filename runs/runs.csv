@@ -17,3 +17,8 @@ top-ir-2,2026-12-22,8668dc6,tcpnorm,signoff,,,,,,105856,power and ir only: M8 an
 top-ir-3,2026-12-22,8668dc6,tcpnorm,signoff,,,,,,105864,power and ir only: M7 every 2.7 um: 1.73% and 1.85%
 top-signoff-1,2026-12-22,8668dc6,tcpnorm,signoff,,,,0,,105864,whole sign-off stopped during drc: electrical fails (263 scan-enable pins up to 398 ps against 320 ps); all other finished checks pass
 top-route-3,2026-12-22,4f4f5b7,tcpnorm,final,68.5,0,12.5,0,0,105851,scan_en and test_mode repaired with their case analysis lifted; no pin over its slew limit
+top-signoff-2,2026-12-22,4f4f5b7,tcpnorm,signoff,81.5,0,11.8,0,0,105851,whole sign-off with the slice's run renewed: PASS (29 checks); flat timing then read 77.5 ps of register clock spread across the levels (124.6 ps with the SRAM clocks)
+top-route-4,2026-12-22,b8b160c,tcpnorm,final,43.3,0,9.9,0,0,105840,one buffer ahead of each slice clock pin: register clock spread across the levels 55.9 ps on the final stage's parasitics
+top-signoff-3,2026-12-22,b8b160c,tcpnorm,signoff,,,,0,,105840,whole sign-off with --record: the timer refused the extracted SPEF (STA-1670) at the slice clock delay buffers' names with escaped characters; 19 checks pass
+slice-signoff-3,2026-12-22,4f4f5b7,tcpnorm_slice,signoff,103.0,0,6.4,0,0,7304,whole sign-off again after the GDS lost its time stamps and the top's RTL changed: PASS; 28 checks pass; figures within the record
+top-signoff-4,2026-12-22,bf73462,tcpnorm,signoff,56.0,0,12.3,0,0,105840,whole sign-off with --record: PASS; 29 checks pass; 481.7 mW; drop 1.73% VDD and 1.85% VSS; flat timing skew 58.6 ps over the flip-flops
