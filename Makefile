@@ -27,6 +27,7 @@ help:
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
 	@echo "make ci                    the continuous-integration checks"
 	@echo "make signoff               both levels rebuilt to GDS, their whole sign-off and the own checks (long)"
+	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
 
@@ -97,6 +98,21 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Hand-off views of both levels: GDS, abstract, Liberty of each corner,
+# netlist, parasitics and constraints, copied to build/handoff/LEVEL/
+HANDOFF_LEVELS := tcpnorm_slice tcpnorm
+
+.PHONY: handoff
+handoff: slice-final top-final tcpnorm-views
+	@rm -rf build/handoff
+	@for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/$$level.lef \
+	    build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib \
+	    constraints/$$level.sdc build/handoff/$$level/; \
+	done
+	@ls -l build/handoff/*
 
 # Layout picture of the README, small enough to commit
 .PHONY: pictures

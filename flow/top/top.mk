@@ -98,6 +98,9 @@ build/tcpnorm/5_band.odb: build/tcpnorm/5_place.odb FORCE
 # Sign-off of the constraints on the placed design
 tcpnorm.EARLY_INPUT := build/tcpnorm/5_place.def
 
+# Abstract for chip integration: from the routed top once it exists
+tcpnorm.ABSTRACT_SOURCE = $(or $(wildcard build/tcpnorm/final.odb),build/tcpnorm/5_place.odb)
+
 $(eval $(call level_flow,tcpnorm))
 
 # Clock trees

@@ -103,6 +103,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs, then the own checks on the final netlists (long, outside CI) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
 | `make checks` | the project's own checks: scan shift, four-state reset, Vt census, flat timing |
 | `make top-picture`, `make slice-picture` | the layout pictures |
