@@ -101,8 +101,10 @@ finding below held for the plan as it stood, and the specification
        fed at one point per bump, at 1.4 to 2.3 W/mm2.
      - Each rail is fed along the strap under every bump pad. The limit is
        split 0.8% to a slice and 2.2% to the top, and each slice's pipeline
-       is clock gated on its own valid.
-     - The top's ``ir`` check with the slices at their measured power
+       is clock gated on its own valid. At the measured 3.4 W/mm2 the top's
+       M7, M8 and M9 straps were made denser (doc/plan.rst, Power).
+     - The top's ``ir`` check with the slices at their measured power:
+       1.73% and 1.85% (run ``top-signoff-4``)
    * - DR11
      - high
      - The slice's output register had no reset and was clock gated on

@@ -23,7 +23,8 @@ top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 
 Figures come from the whole sign-off runs whose figures stand in
 [runs/signoff.csv](runs/signoff.csv), or name a run in
-[runs/runs.csv](runs/runs.csv). The RTL is frozen, with the outline below
+[runs/runs.csv](runs/runs.csv). The RTL is frozen, and with it the outline:
+131.976 x 95.850 um for the slice and 568.026 x 252.180 um for the top
 (doc/plan.rst, section RTL freeze).
 
 Both levels are routed, streamed to GDS and end their whole sign-off runs in
