@@ -22,3 +22,4 @@ top-route-4,2026-12-22,b8b160c,tcpnorm,final,43.3,0,9.9,0,0,105840,one buffer ah
 top-signoff-3,2026-12-22,b8b160c,tcpnorm,signoff,,,,0,,105840,whole sign-off with --record: the timer refused the extracted SPEF (STA-1670) at the slice clock delay buffers' names with escaped characters; 19 checks pass
 slice-signoff-3,2026-12-22,4f4f5b7,tcpnorm_slice,signoff,103.0,0,6.4,0,0,7304,whole sign-off again after the GDS lost its time stamps and the top's RTL changed: PASS; 28 checks pass; figures within the record
 top-signoff-4,2026-12-22,bf73462,tcpnorm,signoff,56.0,0,12.3,0,0,105840,whole sign-off with --record: PASS; 29 checks pass; 481.7 mW; drop 1.73% VDD and 1.85% VSS; flat timing skew 58.6 ps over the flip-flops
+make-signoff-1,2026-12-22,aefff19,both,signoff,56.0,0,12.3,0,0,105840,make signoff from a clean checkout in 38.5 minutes: both levels rebuilt to GDS; SIGNOFF PASS on both with every recorded figure matched; every own check passes (flat skew 58.6 ps) and fails on its bad case

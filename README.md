@@ -30,6 +30,8 @@ Figures come from the whole sign-off runs whose figures stand in
 Both levels are routed, streamed to GDS and end their whole sign-off runs in
 both modes with **SIGNOFF PASS** (slice run `slice-signoff-3`, top run
 `top-signoff-4`), and the project's own checks pass on the final netlists.
+`make signoff` on a clean checkout rebuilt both levels and repeated all of it
+with the same figures in 38.5 minutes (run `make-signoff-1`).
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` |
 |---|---|---|---|
