@@ -36,11 +36,13 @@ set_load 10 $outputs
 
 # Port budgets
 # The top takes 40% of the period on each side, counted from the mean
-# clock arrival at the slice registers.
+# clock arrival at the slice registers. An input changes at the earliest
+# 10 ps after that mean (doc/plan.rst, Boundary budgets), so the slice
+# repairs hold only for its own skew beyond that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs

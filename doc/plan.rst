@@ -448,7 +448,22 @@ Boundary budgets
 
 Every slice input goes straight to a flop and every slice output comes
 straight from one. In the slice's constraints the top's share is 40% of the
-period (470 ps) on inputs and on outputs, and the slice keeps 60%. At the top,
+period (470 ps) on inputs and on outputs, and the slice keeps 60%.
+
+For hold, a slice input changes at the earliest 10 ps after the mean clock
+arrival at the slice's registers. The top launches every slice input from a
+band register, through its clock-to-output delay and the band wire, so the
+input changes well after the slice's clock. At the routed top, at the fast
+corner, the earliest arrival at any slice input came 27.4 ps after that
+slice's mean register clock (``scan_in[0]`` of slice 6; 28.6 ps on
+``hdr_in_data``, and 1% of the pins under 31.5 ps), measured across both
+levels by the flat timing check (run ``flat-boundary-1``). The budget keeps
+17.4 ps of that back: the top's own hold margin of 15 ps, so that the top's
+repair puts no buffer in front of a slice pin, and 2.4 ps for the slice clock
+pins moving between builds. The slice then repairs hold only for its own
+skew beyond 10 ps, once, and the top's side, where the wire is, carries the
+rest. Flat hold at the fast corner across both levels is the proof that the
+budget holds. At the top,
 pin to T0 and R2 to pin keep the required 470 ps and 530 ps outside the
 block. T0 to T1 and R1 to R2 each cross at most 570 um of band in one cycle
 on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier

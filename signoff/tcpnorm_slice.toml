@@ -39,10 +39,11 @@ names = [
 ]
 reason = "bits 10 to 8 of the context index are the slice number, which the top decodes into hdr_in_valid, and the interface marks bits 15 to 12 and 63 to 40 as ignored"
 
-# Port budgets: the top takes 40% of the period on each side
+# Port budgets: the top takes 40% of the period on each side, and an input
+# changes at the earliest 10 ps after the mean register clock
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 40.0]
+input_pct = [0.86, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

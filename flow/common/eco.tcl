@@ -14,6 +14,10 @@ set spef [file rootname [setting STAGE_OUT]].spef
 extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
 write_spef $spef
 foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+
+# Read the constraints again on the extracted wires, as sign-off does, so
+# that the port budgets take their reference register from these arrivals
+read_sdc [setting SDC]
 report_stage eco_start
 
 proc worst_hold {} {
@@ -22,13 +26,20 @@ proc worst_hold {} {
   return $slack
 }
 
+# Let the level change cells on the extracted wires first. The hook lists
+# the nets whose wires must be routed again in ::eco_nets.
+global_route -start_incremental
+set ::eco_nets {}
+hook eco_start
+
 # Repair only where routing left hold misses or slews over their limits
 # The estimate of the clock tree at global route differs from the extracted
 # wires by some picoseconds at the leaves, mostly near the ports.
 set worst [worst_hold]
 set slews [slew_violations]
-if {$worst >= 0 && $slews == 0} {
+if {$worst >= 0 && $slews == 0 && ![llength $::eco_nets]} {
   puts "eco: hold met (worst $worst ps) and no slew over its limit on the routed wires, nothing to repair"
+  global_route -end_incremental
 } else {
   puts "eco: worst hold slack $worst ps and $slews pins over their slew limit on the routed wires, repairing"
 
@@ -36,9 +47,8 @@ if {$worst >= 0 && $slews == 0} {
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 
-  global_route -start_incremental
   repair_limits
-  repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+  repair_hold [setting ECO_HOLD_MARGIN]
   detailed_placement
   check_placement
 
@@ -51,6 +61,10 @@ if {$worst >= 0 && $slews == 0} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
     }
+  }
+  foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

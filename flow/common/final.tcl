@@ -19,6 +19,10 @@ write_verilog -remove_cells [setting NETLIST_DROP] $stem.v
 extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
 write_spef $stem.spef
 foreach scene [sta::scenes] { read_spef -corner [$scene name] $stem.spef }
+
+# Read the constraints again on the extracted wires, as sign-off does, so
+# that the port budgets take their reference register from these arrivals
+read_sdc [setting SDC]
 report_stage final
 report_clock_skew -digits 1 > $reports/final_skew.txt
 report_clock_latency -digits 1 > $reports/final_latency.txt

@@ -7,6 +7,12 @@ source $::env(FLOW_COMMON)/timing.tcl
 set reports [setting REPORTS]
 set_wire_rc -clock -layer [setting CLOCK_WIRE_LAYER]
 
+# Estimate from the extraction rules
+# Without them the estimates on global routes put the top's registers 76 ps
+# later at the fast corner than extraction did, and the slices' clock pins
+# 29 ps later, and hold repair then buffered paths that met.
+set_extraction_rules_file [setting EXTRACTION_RULES]
+
 # Route
 set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_LAYERS]
 set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting ROUTE_ADJUSTMENT]
@@ -18,7 +24,7 @@ report_stage grt_start
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+repair_hold [setting HOLD_MARGIN]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt

@@ -12,7 +12,7 @@ report_stage cts
 # Repair limits, then setup at the slow corner and hold at both
 repair_limits
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_utilization [setting MAX_UTILIZATION]
+repair_hold [setting HOLD_MARGIN]
 detailed_placement
 check_placement
 

@@ -13,13 +13,34 @@ read_guides [file rootname [setting STAGE_IN]].guide
 # of the router's own.
 set ::route_options {}
 hook route_options
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [setting ROUTE_BOTTOM] \
-  -top_routing_layer [setting ROUTE_TOP] -verbose 1 {*}$::route_options
+proc route_all {report} {
+  detailed_route -output_drc $report -bottom_routing_layer [setting ROUTE_BOTTOM] \
+    -top_routing_layer [setting ROUTE_TOP] -verbose 1 {*}$::route_options
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set text [route_all $reports/route_drc.rpt]
+
+# Route the nets of the markers again
+# Markers stay where two nets reach neighbouring SRAM pins in a fixed order.
+# With the wires of the marked nets taken off, the router takes those pins
+# again with the rest of the layout in place.
+for {set round 1} {$round <= 2 && [regexp {violation type} $text]} {incr round} {
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+  puts "route: [regexp -all {violation type} $text] markers on [llength $names] nets, routing them again"
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  set text [route_all $reports/route_drc.rpt]
+}
 
 # Stop on markers that the router left
-set channel [open $reports/route_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
+set markers [regexp -all {violation type} $text]
 if {$markers} { error "route: $markers markers left, see $reports/route_drc.rpt" }
 puts "route: no markers left"
 

@@ -54,3 +54,10 @@ proc slew_violations {} {
   if {[llength $free]} { read_sdc [setting SDC] }
   regexp -all {\(VIOLATED\)} $text
 }
+
+# Repair hold to a margin, with the options of the hold_options hook
+proc repair_hold {margin} {
+  set ::hold_options {}
+  hook hold_options
+  repair_timing -hold -hold_margin $margin -max_utilization [setting MAX_UTILIZATION] {*}$::hold_options
+}

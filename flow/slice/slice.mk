@@ -56,6 +56,9 @@ tcpnorm_slice.MACRO_CLOCK_LEAD := 50
 # Repair
 tcpnorm_slice.HOLD_MARGIN := 5
 
+# Route the SRAM pins' nets first
+tcpnorm_slice.FIRST_NET_MACROS := $(SRAM_CELL)
+
 # GDS: the SRAM has no layout and stays a black box
 tcpnorm_slice.GDS_ALLOW_EMPTY := $(SRAM_CELL)
 
