@@ -100,24 +100,7 @@ set ::clock_tree_built 1
 read_sdc [setting SDC]
 estimate_parasitics -placement
 
-# Insertion delay of a hardened block at the slew on its clock pin
-# Read from the block's Liberty, the table of min or max_clock_tree_path
-# interpolated over its slew index. Empty if the Liberty has none.
-proc insertion {lib kind slew} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  set table [format {timing_type : %s;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $kind]
-  if {![regexp $table $text -> template values]} { return "" }
-  regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"} $template] $text -> index
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set at 1} {$at < [llength $index] - 1 && [lindex $index $at] < $slew} {incr at} {}
-  set low [lindex $index $at-1]
-  set high [lindex $index $at]
-  set share [expr {min(1.0, max(0.0, ($slew - $low) / ($high - $low)))}]
-  expr {[lindex $values $at-1] + $share * ([lindex $values $at] - [lindex $values $at-1])}
-}
+hook slice_clock
 
 proc arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
@@ -125,28 +108,21 @@ proc arrival {pin} {
   list $early $late
 }
 
-# Latest clock arrival at the top's own registers, clock gates left out
-proc latest_register_arrival {} {
-  set latest 0.0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival < 1e10 && $arrival > $latest} { set latest $arrival }
-  }
-  return $latest
-}
-
-# Delay each slice's clock to the top's registers
+# Delay each slice's clock to the middle of the top's registers
 # The tree builder balances a slice pin against its Liberty insertion only
-# coarsely, and flat timing put the slices' registers up to 38 ps ahead of
-# the top's, 77 ps of spread across both levels against 60. A slice's
-# registers span 27 ps up to its max_clock_tree_path, less than the top's
-# 39 ps. So each slice pin gets buffers until its latest register is clocked
-# with the top's latest register: a first buffer where it is short by more
-# than SLICE_CLOCK_TOLERANCE, and another while it is short by more than half
-# of the last buffer's delay.
-set latest [latest_register_arrival]
+# coarsely. Each slice pin gets delay cells until the middle of the slice's
+# registers, SLICE_REGISTER_SPAN / 2 before its max_clock_tree_path, is
+# clocked with the middle of the top's registers. Every cell of
+# SLICE_CLOCK_CELLS is tried in turn at the pin, and the one that leaves the
+# pin closest to its aim stays. Another cell follows while the pin is short by
+# more than SLICE_CLOCK_TOLERANCE. The derates are off meanwhile, as in the
+# flat timing check.
+unset_timing_derate
+lassign [register_window clk_core] earliest latest
+set middle [expr {($earliest + $latest) / 2}]
 set tolerance [setting SLICE_CLOCK_TOLERANCE]
+set half_span [expr {[setting SLICE_REGISTER_SPAN] / 2.0}]
+set cells [lmap name [setting SLICE_CLOCK_CELLS] { get_lib_cells */$name }]
 set delayed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -155,25 +131,39 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set count 0
-    set step [expr {2 * $tolerance}]
-    while {$count < [setting SLICE_CLOCK_BUFFERS]} {
-      set aim [expr {$latest - [insertion $lib max_clock_tree_path [get_property $pin slew_max]]}]
-      set arrival [get_property $pin arrival_max_rise]
-      if {$aim - $arrival <= $step / 2} break
-      incr count
-      set name "slice[regsub -all {[^0-9]} [$inst getName] {}]_clock_delay$count"
-      insert_buffer -load_pins [list $pin] -buffer_cell [setting SLICE_CLOCK_BUFFER] -buffer_name $name -net_name $name
+    set chosen {}
+    while {[llength $chosen] < [setting SLICE_CLOCK_BUFFERS]} {
+      set aim [expr {$middle - [insertion $lib max_clock_tree_path [get_property $pin slew_max]] + $half_span}]
+      set before [get_property $pin arrival_max_rise]
+      if {$aim - $before <= $tolerance} break
+      set name "slice[regsub -all {[^0-9]} [$inst getName] {}]_clock_delay[expr {[llength $chosen] + 1}]"
+      insert_buffer -load_pins [list $pin] -buffer_cell [lindex $cells 0] -buffer_name $name -net_name $name
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set best ""
+      foreach cell $cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set miss [expr {abs($aim - [get_property $pin arrival_max_rise])}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cell $miss] }
+      }
+      # Take the cell out again where even the best one overshoots further
+      if {[lindex $best 1] >= abs($aim - $before)} {
+        remove_buffers [list [get_full_name $buffer]]
+        estimate_parasitics -placement
+        break
+      }
+      replace_cell $buffer [lindex $best 0]
       estimate_parasitics -placement
-      set step [expr {[get_property $pin arrival_max_rise] - $arrival}]
+      lappend chosen [get_name [lindex $best 0]]
     }
-    lappend delayed [format "%-26s %d buffers, pin at %.1f ps, aim %.1f ps" [$inst getName] $count \
+    lappend delayed [format "%-26s %-40s pin at %.1f ps, aim %.1f ps" [$inst getName] [join $chosen " "] \
       [get_property $pin arrival_max_rise] $aim]
   }
 }
+read_sdc [setting SDC]
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: top registers clocked by %.1f ps at the latest" $latest]
+puts [format "cts: top registers clocked from %.1f to %.1f ps, middle %.1f ps" $earliest $latest $middle]
 puts [join $delayed \n]
 
 # Report each slice's clock against the band's registers

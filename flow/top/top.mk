@@ -111,10 +111,20 @@ $(eval $(call level_flow,tcpnorm))
 tcpnorm.CTS_TCL := flow/top/cts.tcl
 tcpnorm.CTS_MAX_SKEW := 30
 tcpnorm.GATE_SPAN := 142
-tcpnorm.SLICE_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+# Each slice clock pin is delayed to the middle of the top's registers by
+# cells chosen from SLICE_CLOCK_CELLS. A slice's registers span 27 ps of late
+# arrivals at SS (run slice-signoff-3).
+tcpnorm.SLICE_CLOCK_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
 tcpnorm.SLICE_CLOCK_BUFFERS := 4
-tcpnorm.SLICE_CLOCK_TOLERANCE := 15
-build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN SLICE_CLOCK_BUFFER SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE
+tcpnorm.SLICE_CLOCK_TOLERANCE := 2
+tcpnorm.SLICE_REGISTER_SPAN := 27
+build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN SLICE_CLOCK_CELLS SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE \
+  SLICE_REGISTER_SPAN
+
+# The ECO stage tries the delay cells again on the extracted wires
+tcpnorm.SLICE_SLOW_VIEW := $(CURDIR)/build/tcpnorm_slice/tcpnorm_slice_slow.lib
+build/tcpnorm/9_eco.odb: STAGE_SETTINGS.eco += SLICE_CLOCK_CELLS SLICE_REGISTER_SPAN SLICE_SLOW_VIEW
 
 # Repair with a hold margin
 # The header inputs go straight to T0, and with 5 ps they missed hold at
