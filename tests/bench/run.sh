@@ -12,6 +12,7 @@ design=rtl
 only=""
 seed=1
 jobs=4
+rtl_from=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) four_state=1 ;;
@@ -20,8 +21,9 @@ while [ $# -gt 0 ]; do
     --only)    only=",$2,"; shift ;;
     --seed)    seed=$2; shift ;;
     --jobs)    jobs=$2; shift ;;
+    --rtl-from) rtl_from=$2; shift ;;
     *)
-      echo "usage: tests/bench/run.sh [--four-state] [--standin] [--faults] [--only NAME,...] [--seed N] [--jobs N]"
+      echo "usage: tests/bench/run.sh [--four-state] [--standin] [--faults] [--only NAME,...] [--seed N] [--jobs N] [--rtl-from DIR]"
       exit 2 ;;
   esac
   shift
@@ -29,6 +31,7 @@ done
 
 period=1.176
 out=$root/build/tb/$design
+[ -n "$rtl_from" ] && out=$root/build/tb/rtl_from
 mkdir -p "$out"
 
 # Runs of each bench, one plusargs entry each
@@ -59,9 +62,13 @@ if [ "$design" = standin ]; then
 else
   mapfile -t design_files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/tcpnorm.json"))["files"]))' 2>/dev/null)
   [ ${#design_files[@]} -gt 0 ] || design_files=(rtl/*.sv)
+  # Read a copy of the RTL in another folder, such as a bad case
+  [ -n "$rtl_from" ] && design_files=("${design_files[@]/#/$rtl_from/}")
   design_files=(macros/fakeregfile_128x64.sv "${design_files[@]}")
 fi
 sources=("${design_files[@]}")
+# Every clock gate of the RTL is checked where it stands
+[ "$design" = rtl ] && sources+=(tb/tcpnorm_clock_gate_check.sv)
 
 selected() {
   [ -z "$only" ] || [[ "$only" == *",${1#+test=},"* ]]
