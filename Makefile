@@ -100,7 +100,9 @@ signoff:
 	echo "signoff: every step passed"
 
 # Hand-off views of both levels: GDS, abstract, Liberty of each corner,
-# netlist, parasitics and constraints, copied to build/handoff/LEVEL/
+# netlist, parasitics and constraints, copied to build/handoff/LEVEL/. The
+# rules of scripts/handoff.mk add the parasitics of each corner, the
+# constraints of each mode, a Vt census and the top's pin order.
 HANDOFF_LEVELS := tcpnorm_slice tcpnorm
 
 .PHONY: handoff
@@ -112,6 +114,7 @@ handoff: slice-final top-final tcpnorm-views
 	    build/$$level/$${level}_slow.lib build/$$level/$${level}_typical.lib build/$$level/$${level}_fast.lib \
 	    constraints/$$level.sdc build/handoff/$$level/; \
 	done
+	@$(MAKE) --no-print-directory handoff-files HANDOFF_FROM=build HANDOFF_OUT=build/handoff
 	@ls -l build/handoff/*
 
 # Layout picture of the README, small enough to commit
@@ -121,3 +124,4 @@ pictures: build/tcpnorm/5_place.odb
 	env LEFS='$(tcpnorm.LEFS)' STAGE_IN=build/tcpnorm/5_place.def STAGE_OUT=doc/images/tcpnorm_place.png RESOLUTION=0.65 \
 	  $(VIEWER_RUN) flow/common/picture.tcl > build/tcpnorm/picture_doc.log 2>&1
 -include scripts/checks.mk
+include scripts/handoff.mk
