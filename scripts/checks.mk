@@ -6,7 +6,7 @@ include tools/checks.mk
   flat-timing flat-timing-bad
 
 checks: scan-shift xcheck vt-census flat-timing
-checks-bad: scan-shift-bad xcheck-bad vt-census-bad flat-timing-bad
+checks-bad: scan-shift-bad xcheck-bad vt-census-bad flat-timing-bad clock-gate-check-bad pin-order-bad view-check-bad
 
 # Netlists and layouts under check
 # The final ones by default. CHECK_STAGE=place takes the placed netlists,
@@ -129,7 +129,7 @@ flat-timing-SS: kit
 	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/SS.spef)
 
 flat-timing-FF: kit
-	$(call flat_corner,FF,$(FLAT_ENV) FLAT_CORNER=FF FLAT_JUDGE_SKEW=0 FLAT_LIBS='$(call flat_libs,FF)' \
+	$(call flat_corner,FF,$(FLAT_ENV) FLAT_CORNER=FF FLAT_JUDGE_SKEW=0 FLAT_BOUNDARY=1 FLAT_LIBS='$(call flat_libs,FF)' \
 	  FLAT_TOP_SPEF=$(call flat_run,tcpnorm)/parasitics/FF.spef \
 	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/FF.spef)
 
@@ -176,3 +176,45 @@ FLAT_TIMING_BAD = env FLAT_CORNER=SS FLAT_TOP=case_top FLAT_BLOCK=case_block FLA
   FLAT_SKEW_LIMIT=60 FLAT_JUDGE_SKEW=1 $(CHECK_TIMER) scripts/flat_timing.tcl
 flat-timing-bad: kit
 	$(call expect_fail,flat-timing-bad,$(FLAT_TIMING_BAD),setup slack -,skew)
+
+# Hold buffer census
+# The hold buffers of each level's final database, classed by their paths at
+# the fast corner (scripts/hold_census.tcl). A report, not a judgement.
+.PHONY: hold-census hold-census-tcpnorm_slice hold-census-tcpnorm
+hold-census: hold-census-tcpnorm_slice hold-census-tcpnorm
+
+hold_census = @mkdir -p $(CHECK_OUT)/$(CHECK_STAGE); \
+  env CENSUS_DB=build/$(1)/final.odb CENSUS_SPEF=build/$(1)/final.spef CENSUS_SDC=constraints/$(1).sdc \
+  CENSUS_FREE_PORTS='scan_en test_mode' CENSUS_LIBS='$(abspath $(call kit_libs,FF) $(SRAM_LIB)) $(2)' \
+  CENSUS_SRAM=$(SRAM_CELL) CENSUS_LEVEL=$(3) CENSUS_OUT=$(CHECK_OUT)/final/hold_census_$(1).txt \
+  $(CHECK_TIMER) scripts/hold_census.tcl > $(CHECK_OUT)/final/hold_census_$(1).log 2>&1 \
+  && grep -q '^PASS hold census' $(CHECK_OUT)/final/hold_census_$(1).log \
+  && cat $(CHECK_OUT)/final/hold_census_$(1).txt \
+  || { tail -5 $(CHECK_OUT)/final/hold_census_$(1).log; exit 1; }
+
+hold-census-tcpnorm_slice: kit
+	$(call hold_census,tcpnorm_slice,,slice)
+
+hold-census-tcpnorm: kit
+	$(call hold_census,tcpnorm,$(abspath build/tcpnorm_slice/tcpnorm_slice_fast.lib),top)
+
+# Cell counts of both levels at placement and at the final stage
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(CHECK_OUT)/final
+	@python3 scripts/cell_counts.py \
+	  $(foreach level,$(CHECK_LEVELS),$(level)_place=build/$(level)/5_place.def $(level)_final=build/$(level)/final.def) \
+	  --macros $(SRAM_CELL) tcpnorm_slice --taps $(FLOW.TAP_CELL) --fill 'FILLER*' | tee $(CHECK_OUT)/final/cell_counts.txt
+
+# A clock gate whose latched enable is stuck at 1
+# The gated clock then follows the clock in every cycle, which no port shows.
+# The bench's clock gate checker must stop the run.
+GATE_BAD := $(CHECK_OUT)/bad/clock_gate
+.PHONY: clock-gate-check-bad
+clock-gate-check-bad:
+	@rm -rf $(GATE_BAD)
+	@mkdir -p $(GATE_BAD)/rtl
+	@cp rtl/*.sv $(GATE_BAD)/rtl/
+	@sed -i 's/assign gclk = clk & enable_latched;/assign gclk = clk;/' $(GATE_BAD)/rtl/tcpnorm_clock_gate.sv
+	@grep -q 'assign gclk = clk;' $(GATE_BAD)/rtl/tcpnorm_clock_gate.sv || { echo "clock-gate-check-bad: the stuck gate was not written"; exit 1; }
+	$(call expect_fail,clock-gate-check-bad,tests/bench/run.sh --rtl-from $(GATE_BAD) --only workload,Assertion failed in,u_check: gated clock rose)

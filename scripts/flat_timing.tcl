@@ -74,15 +74,73 @@ if {[catch {
     }
   }
 
-  # Report setup and hold
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -group_path_count 1 -digits 1
+  # Report setup and hold between registers
+  # The ports are left to the top's own sign-off. Their budgets count from
+  # the mean clock arrival at the registers, which in the flat design takes
+  # the registers of every block as well, so their paths here would not be
+  # timed as the top's constraints mean them.
+  set launch [all_registers -clock_pins]
+  set capture [all_registers -data_pins]
+  puts "flat timing: [llength $launch] register clock pins, [llength $capture] register data pins"
+  foreach {side name} {max setup min hold} {
+    set paths [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1 -sort_by_slack]
+    set $name [tcl::mathfunc::min 1e30 {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]]
+    report_checks -from $launch -to $capture -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 1
+  }
   report_tns -digits 1
 
   # Report the skew between launch and capture on the timed paths of every clock
   report_clock_skew -setup -digits 3
+
+  # Report the earliest data arrival at each block input against the
+  # block's mean register clock, midway between early and late as the
+  # block's own port budgets count it. The arrival is taken at the first
+  # cells behind the port, inside the block.
+  if {[setting BOUNDARY 0]} {
+    set boundary {}
+    foreach copy $copies {
+      set name [get_full_name $copy]
+      set clocks {}
+      foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+        if {[string first "$name/" [get_full_name $pin]] != 0} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || abs($early) > 1e10 || abs($late) > 1e10} continue
+        lappend clocks [expr {($early + $late) / 2}]
+      }
+      if {![llength $clocks]} { error "no register clock arrival in $name" }
+      set mean [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+      foreach port [get_pins -of_objects $copy -filter "direction == input"] {
+        set earliest ""
+        foreach load [get_fanout -from $port -pin_levels 1 -flat] {
+          if {[get_property $load direction] ne "input" || [string first "$name/" [get_full_name $load]] != 0} continue
+          if {[sta::is_clock $load]} { set earliest clock; break }
+          foreach edge {arrival_min_rise arrival_min_fall} {
+            set time [get_property $load $edge]
+            if {$time ne "" && abs($time) < 1e10 && ($earliest eq "" || $time < $earliest)} { set earliest $time }
+          }
+        }
+        if {$earliest eq "" || $earliest eq "clock"} continue
+        lappend boundary [list [expr {$earliest - $mean}] [get_full_name $port] $mean]
+      }
+    }
+    if {![llength $boundary]} { error "no block input has a data arrival" }
+    set boundary [lsort -real -index 0 $boundary]
+    puts "flat timing: block inputs, earliest arrival less the block's mean register clock"
+    foreach entry [lrange $boundary 0 9] {
+      puts [format "flat timing: boundary %8.1f ps at %s (mean clock %.1f ps)" {*}$entry]
+    }
+    set ports [lsort -unique [lmap entry $boundary { regsub {\[\d+\]$} [file tail [lindex $entry 1]] {} }]]
+    foreach port $ports {
+      set times {}
+      foreach entry $boundary {
+        if {[regsub {\[\d+\]$} [file tail [lindex $entry 1]] {}] eq $port} { lappend times [lindex $entry 0] }
+      }
+      set count [llength $times]
+      puts [format "flat timing: boundary %-16s %5d pins, earliest %6.1f ps, 1%% %6.1f, 10%% %6.1f, median %6.1f" $port $count \
+        {*}[lmap share {0 0.01 0.1 0.5} { lindex $times [expr {int($share * ($count - 1))}] }]]
+    }
+  }
 
   # Report the clock latency at every register of both levels.
   # The derates come off first, because their early and late factors would
@@ -103,6 +161,7 @@ if {[catch {
   set register_times {}
   set register_early {}
   set macro_times {}
+  set owner_times {}
   foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
     if {[get_property $pin direction] ne "input"} continue
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
@@ -118,6 +177,9 @@ if {[catch {
     } elseif {[get_property $pin is_register_clock]} {
       lappend register_times $late
       lappend register_early $early
+      set owner [lindex [split [get_full_name $pin] /] 0]
+      if {[get_property [get_cells -quiet $owner] ref_name] ne $block} { set owner $top }
+      dict lappend owner_times $owner $late
     } elseif {$ref ne $block} {
       lappend macro_times $late
     }
@@ -129,6 +191,11 @@ if {[catch {
 
 # Spread of the latencies at the rising edge
 if {![llength $register_times]} { fail "no register clock pin has a clock arrival" }
+dict for {owner times} $owner_times {
+  set times [lsort -real $times]
+  puts [format "flat timing: %-28s late arrivals %7.1f to %7.1f ps over %d registers" $owner \
+    [lindex $times 0] [lindex $times end] [llength $times]]
+}
 set register_times [lsort -real $register_times]
 set spread [expr {[lindex $register_times end] - [lindex $register_times 0]}]
 set register_early [lsort -real $register_early]
