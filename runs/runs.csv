@@ -23,3 +23,9 @@ top-signoff-3,2026-12-22,b8b160c,tcpnorm,signoff,,,,0,,105840,whole sign-off wit
 slice-signoff-3,2026-12-22,4f4f5b7,tcpnorm_slice,signoff,103.0,0,6.4,0,0,7304,whole sign-off again after the GDS lost its time stamps and the top's RTL changed: PASS; 28 checks pass; figures within the record
 top-signoff-4,2026-12-22,bf73462,tcpnorm,signoff,56.0,0,12.3,0,0,105840,whole sign-off with --record: PASS; 29 checks pass; 481.7 mW; drop 1.73% VDD and 1.85% VSS; flat timing skew 58.6 ps over the flip-flops
 make-signoff-1,2026-12-22,aefff19,both,signoff,56.0,0,12.3,0,0,105840,make signoff from a clean checkout in 38.5 minutes: both levels rebuilt to GDS; SIGNOFF PASS on both with every recorded figure matched; every own check passes (flat skew 58.6 ps) and fails on its bad case
+flat-boundary-1,2026-12-22,uncommitted,both,flat timing,27.5,0,1.1,,,,slice inputs at FF: earliest arrival 27.4 ps after the slice's mean register clock (scan_in[0] of slice 6; hdr_in_data 28.6 ps; 1% under 31.5 ps); slice with input -min 0 and the top's tree-stage choice of slice clock cells
+slice-route-5,2026-12-22,3abb6ec,tcpnorm_slice,final,56.5,0,2.7,0,0,7104,inputs change at the earliest 10 ps after the mean clock; global route on the extraction rules; hold repair pads only misses; 30 route markers at one SRAM's pins routed again (21; then none); 2819 hold buffers
+top-route-5,2026-12-22,e7eb537,tcpnorm,final,27.5,0,4.7,0,0,105301,slice clock cells chosen by size at the tree stage and again at the ECO on extracted wires; 1195 hold buffers; flat clk_core spread 44.0 ps on the final stage's parasitics
+slice-signoff-4,2026-12-22,e7eb537,tcpnorm_slice,signoff,74.1,0,0.6,0,0,7104,whole sign-off with --record: PASS; 28 checks pass; 57.5 mW; drop 0.33% VDD and 0.37% VSS; worst hold an SRAM write data input
+top-signoff-5,2026-12-22,e7eb537,tcpnorm,signoff,38.0,0,5.2,0,0,105301,whole sign-off with --record: PASS; 29 checks pass; 480.7 mW; drop 1.73% VDD and 1.84% VSS; the clock gate mutant survives
+flat-timing-4,2026-12-22,34f8a1d,both,flat timing,37.9,0,0.6,,,,make checks on the netlists and parasitics of slice-signoff-4 and top-signoff-5: clk_core spread 42.3 ps at SS (limit 60); register paths only; scan shift, four-state reset, Vt census and view checks pass
