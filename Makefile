@@ -27,7 +27,11 @@ help:
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
 	@echo "make ci                    the continuous-integration checks"
 	@echo "make signoff               both levels rebuilt to GDS, their whole sign-off and the own checks (long)"
-	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and Vt census in build/handoff"
+	@echo "make view-check            each level's Liberty timed against its routed netlist and SPEF"
+	@echo "make checks                the own checks on the final netlists; checks-bad shows each failing"
+	@echo "make hold-census           hold buffers of both final databases by path class"
+	@echo "make cell-counts           cells, taps and fill of both levels at placement and final"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
 
@@ -83,13 +87,15 @@ ci:
 
 # Whole sign-off
 # Both levels are built to GDS and signed off in turn, since the top's IR
-# check takes the slice's power from the slice's own run. Every step runs,
+# check takes the slice's power from the slice's own run. The runs apply
+# the release bars, so each figure must equal its record. Every step runs,
 # and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-sources-check tcpnorm-signoff \
-  scan-shift xcheck vt-census flat-timing checks-bad
+SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
+  scan-shift xcheck vt-census flat-timing view-check pin-order hold-census cell-counts checks-bad
 
 .PHONY: signoff
 signoff: export CHECK_STAGE := final
+signoff: export SIGNOFF_FLAGS := --release
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

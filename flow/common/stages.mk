@@ -281,7 +281,7 @@ build/$(1)/$(1)_%.lib: build/$(1)/final.odb FORCE
 # Sign-off of the routed block, whole or its timing alone
 .PHONY: $(1)-signoff $(1)-timing
 $(1)-signoff:
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --out build/signoff/$(1).full
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out build/signoff/$(1).full
 $(1)-timing:
 	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only slack,electrical --out build/signoff/$(1).timing
 
