@@ -1,18 +1,83 @@
 TCP option normalizer: integration notes
 ========================================
 
-The block ``tcpnorm`` is handed to chip integration as a GDS, an abstract
-(LEF), timing views (Liberty) for the slow, typical and fast corners, the
-final netlist, its parasitics (SPEF) and the constraints (SDC) of the modes
-``func`` and ``shift``. The chip carries four copies, one per pipe. This note
-gives what you need to place and connect one copy. Figures that come from a
-layout name the run that made them in the run records (runs/).
+The block ``tcpnorm`` checks and rewrites the TCP options of one 400G pipe.
+It is a dispatch top with eight hardened slices ``tcpnorm_slice``, each of
+which holds eight SRAM macros ``fakeregfile_128x64``. The chip carries four
+copies of the block, one per pipe. This note gives what you need to place,
+connect, time and test one copy from the hand-off alone.
+
+``make handoff`` writes the hand-off to ``build/handoff/tcpnorm/``:
+
+=====================================  ===============================================================
+File                                   Content
+=====================================  ===============================================================
+``final.gds``                          layout with the slices, SRAM cells left empty (section Memories)
+``tcpnorm.lef``                        abstract
+``tcpnorm_slow.lib``                   timing view at SS, 0.63 V, 100 C
+``tcpnorm_typical.lib``                timing view at TT, 0.70 V, 25 C
+``tcpnorm_fast.lib``                   timing view at FF, 0.77 V, 0 C
+``final.v``                            netlist of the top, with the slices as blocks
+``final.spef``                         parasitics of the routed top
+``tcpnorm_slow.spef`` and the others   parasitics of each corner, as its timing view was made from them
+``tcpnorm.sdc``                        constraints of both modes as the team wrote them
+``tcpnorm_func.sdc``,                  constraints of each mode with every value resolved
+``tcpnorm_shift.sdc``                  (section Constraints)
+``pin_order.rst``                      every signal pin with its layer, edge and position
+``vt_census.txt``                      threshold-voltage census of the netlist and the GDS
+=====================================  ===============================================================
+
+The slice's own hand-off lies beside it in ``build/handoff/tcpnorm_slice/``.
+You need it only to time the block from its netlist.
+
+Layout figures come from the routed top of run ``top-route-5`` and the routed
+slice of run ``slice-route-5``. Sign-off figures come from the runs
+``slice-signoff-4`` (slice) and ``top-signoff-5`` (top). The run records
+describe each run.
+
+Outline and placement
+---------------------
+
+The die is 568.026 um wide and 252.180 um tall (0.143 mm2), with its origin at
+the lower left corner. The abstract declares a block macro (``CLASS BLOCK``)
+and gives neither a site nor a symmetry. The eight slices stand in two rows
+around a band that holds the top's own cells. Slice 2c is placed R0 at
+x = 5.040 + 141.984c um, y = 151.200 um, and slice 2c + 1 is placed MX at the
+same x and y = 5.130 um, for the columns c = 0 to 3. The top's own standard
+cells stand in the band, in 162 rows of the kit's site ``asap7sc7p5t``
+(0.054 x 0.270 um) that start at x = 5.022 um and span y = 104.220 um to
+147.960 um.
+
+Place every copy R0 with its origin on a grid of 1.728 um in x and 0.270 um
+in y. Every signal pin is centred on an M7 track of the kit's track
+definition, x = 0.016 + 0.064k um from the block's origin. An origin at a
+multiple of 0.064 um in x therefore puts the pins on your M7 tracks, and
+1.728 um is the least common multiple of that pitch and the site width, so
+the block's rows then fall on your site grid as well. MX keeps both. MY and
+R180 move the pins off your tracks, because the die width is not a multiple
+of 0.064 um. Within this grid, choose the position so that your bump array
+lies over the block's M9 straps as section Power describes.
 
 Pins
 ----
 
-The bottom (long) edge carries the header buses and the verdict in the
-header pipeline's bit order, left to right:
+The block has 1,244 signal pins and the two supply pins. Every signal pin is
+a 0.032 x 0.5 um rectangle on M7 at the die edge. The generated table
+``pin_order.rst`` of the hand-off (title "Pin order of tcpnorm") lists each
+pin with its direction, layer, edge and position. In summary:
+
+======  =====  ======  =======  ================================  ================================  =====================
+Edge    Pins   Inputs  Outputs  First (um)                        Last (um)                         Spacing (um)
+======  =====  ======  =======  ================================  ================================  =====================
+bottom  1,098  577     521      ``hdr_in_valid`` at 5.008         ``hdr_out_data[511]`` at 563.024  0.192 to 1.088, 0.509
+                                                                                                    on average
+top     146    76      70       ``scan_out[7]`` at 61.584         ``scan_out[30]`` at 505.808       at least 0.512
+left    0
+right   0
+======  =====  ======  =======  ================================  ================================  =====================
+
+The bottom edge faces the header pipeline and carries the header buses and
+the verdict in the pipeline's bit order, left to right:
 
 1. ``hdr_in_valid``
 2. ``hdr_in_meta[0]`` to ``hdr_in_meta[63]``
@@ -21,57 +86,255 @@ header pipeline's bit order, left to right:
 5. for each byte lane k from 0 to 63: ``hdr_in_data[8k]`` to
    ``hdr_in_data[8k+7]``, then ``hdr_out_data[8k]`` to ``hdr_out_data[8k+7]``
 
-The pins are on M7, so the header pipeline can reach them from above the
-block's bottom edge without crossing. The top edge carries ``ring_in_*``,
-``ring_out_*``, both clocks and resets, ``test_mode``, ``scan_en``,
-``scan_in`` and ``scan_out``. The left and right edges have no pins.
+The bottom pins use the M7 tracks that the block's M7 supply straps leave
+free, so their spacing varies. The top edge carries 82 pins around the
+channel between the middle columns, from 234.256 um to 332.944 um: both
+clocks (``clk_ring`` at 282.896 um, ``clk_core`` at 284.176 um), both resets,
+``ring_in_*``, ``ring_out_*``, ``test_mode``, ``scan_en`` and the top's own
+five scan chains. The slices' scan pins stand above their columns in four
+groups of 16, each holding the chains of its two slices.
+
+Layers
+------
+
+The top routes its signals on M1 to M7 and the slices on M1 to M6. M8 and M9
+carry only the supply grid. The abstract obstructs the whole die on every
+metal layer from M1 to M9, and on the threshold-voltage layers LVTN, LVTP,
+RVTN and RVTP. You cannot route over the block on any layer up to M9. The
+Pad layer above M9 is the only routing layer that the abstract leaves free.
+Reach the signal pins at the die edge on M7, and connect the supply on M9
+from above.
 
 Clocks
 ------
 
 ``clk_core`` runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz
-in the mode ``shift``. ``clk_ring`` runs at 125 MHz (8.0 ns) in ``func`` and at
-100 MHz in ``shift``, and is asynchronous to ``clk_core``. The core clock
-enters at the top edge and is distributed inside the block. The block's
-timing views include its own insertion delay, so you balance the chip's tree
-to the clock pin as the views give it.
+in the mode ``shift``. ``clk_ring`` runs at 125 MHz (8.0 ns) in ``func`` and
+at 100 MHz in ``shift``, and is asynchronous to ``clk_core``. Both enter at
+the top edge and are distributed inside the block.
 
-The header ports are timed against ``clk_core`` with 470 ps of input delay
-and 530 ps of output delay outside the block, counted from the mean arrival
-of the clock at the block's port registers. The ring ports have 4.0 ns on
-each side against ``clk_ring``.
+The timing views give the insertion delay from each clock pin to the block's
+clocked pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
+columns Min and Max below give them for the rising edge at an input
+transition of 40 ps (views of run ``top-route-5``). At 80 ps they are 6 ps (FF) to 12 ps (SS) later.
+
+The port budgets (section Constraints) count from the mean clock arrival at
+the block's registers on port paths. The last column gives that mean as the
+sign-off measured it behind the constraints' driving cell (run
+``top-signoff-5``). Every port register lies within 16.7 ps of it on
+``clk_core`` and within 6.8 ps on ``clk_ring``, at SS.
+
+=============  ======  ========  ========  =========================
+Clock          Corner  Min (ps)  Max (ps)  Port registers, mean (ps)
+=============  ======  ========  ========  =========================
+``clk_core``   SS      484.2     572.7     571.9
+``clk_core``   TT      358.4     414.5     405.8
+``clk_core``   FF      280.0     333.8     312.3
+``clk_ring``   SS      386.1     414.9     424.5
+``clk_ring``   TT      279.7     301.7     301.9
+``clk_ring``   FF      215.5     234.4     231.5
+=============  ======  ========  ========  =========================
+
+Balance your tree so that the clock reaches each copy's clock pin earlier
+than your own registers that exchange data with it, by the mean arrival at
+the port registers. Give the four copies the same arrival at their clock
+pins. The views' port arcs include the block's tree, so timing the chip with
+the views checks the balance.
+
+Constraints
+-----------
+
+The block is signed off in two modes. Both use the same clocks and budgets
+except for the periods and the case analysis:
+
+=====================  ================================  ================================
+Setting                ``func``                          ``shift``
+=====================  ================================  ================================
+``clk_core`` period    1.176 ns                          10 ns
+``clk_ring`` period    8.0 ns                            10 ns
+case analysis          ``scan_en`` = 0,                  ``scan_en`` = 1,
+                       ``test_mode`` = 0                 ``test_mode`` = 1
+scan port budget       117.6 ps on the core chains,      1.0 ns on every chain
+                       800 ps on the ring chain
+=====================  ================================  ================================
+
+In both modes the clock uncertainty is 35 ps for setup and 8 ps for hold, on
+both clocks. Cell and net delays are derated by 0.95 early and 1.05 late.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF. Neither mode times a capture cycle (``scan_en`` low with
+``test_mode`` high).
+
+=======================================  ==========  ==================  ==================
+Ports                                    Clock       Input delay         Output delay
+                                                     (max, min)          (max, min)
+=======================================  ==========  ==================  ==================
+``hdr_in_*``                             clk_core    470 ps, 0
+``hdr_out_*``                            clk_core                        530 ps, 0
+``ring_in_*``                            clk_ring    4.0 ns, 0
+``ring_out_*``                           clk_ring                        4.0 ns, 0
+``scan_in[35:0]``, ``scan_out[35:0]``    clk_core    10% of period, 0    10% of period, 0
+``scan_in[36]``, ``scan_out[36]``        clk_ring    10% of period, 0    10% of period, 0
+=======================================  ==========  ==================  ==================
+
+The delays are outside the block and count from the mean arrival of the
+clock at the block's registers on port paths. The resets have no input
+delay. Each is bounded by ``set_max_delay`` of 1.176 ns from its pin,
+ignoring clock latency, and has no hold check. The crossings between
+``clk_core`` and ``clk_ring`` are bounded the same way in both directions,
+and have no hold check.
+
+``tcpnorm.sdc`` selects the mode from the variable ``SIGNOFF_MODE``
+(default ``func``) and finds the mean clock arrival through a procedure that
+the sign-off tool supplies (``at_mean_arrival``), which you will not have. ``tcpnorm_func.sdc`` and
+``tcpnorm_shift.sdc`` are these constraints read in each mode on the routed
+block at SS, behind its clock tree, and written out with every value
+resolved. Their port delays carry ``-reference_pin`` on the clock pin of a
+register inside the block, so you can read them only together with the
+block's netlist (``final.v``, with the slice's netlist or views under it).
+When you time the chip with the Liberty views, take the budgets from the
+table above.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ring_n`` are active low and may be asserted and
+``rst_core_n`` and ``rst_ring_n`` are active low and can be asserted and
 released at any time, asynchronously to both clocks. The block synchronizes
-each in its own domain. After ``rst_core_n`` rises, the header pipeline must
-not present a header before the eighth rising edge of ``clk_core``, counting
-the first edge after the rise as edge 1. After ``rst_ring_n`` rises, the ring
-master must not send a beat before the fifth rising edge of ``clk_ring``. The
-specification (doc/plan.rst, "Clocks, resets and modes") gives what each reset
-alone does.
+each in its own domain. Count the rising edges of each clock from the first
+one after the reset rises, which is edge 1:
+
+==============  ============  ============================  ==========================
+Reset           Clock         First edge you may use        Never taken
+==============  ============  ============================  ==========================
+``rst_core_n``  ``clk_core``  edge 8 (header presented)     edge 6 and earlier
+``rst_ring_n``  ``clk_ring``  edge 5 (ring beat sent)       edge 3 and earlier
+==============  ============  ============================  ==========================
+
+Simulation also takes edge 7 and edge 4, but silicon may not. Hold both resets
+high while the chains shift, as the sign-off and the shift check assumed.
+What each reset clears is given in TCP option normalizer: specification and
+plan, section Clocks, resets and modes.
 
 Test
 ----
 
 ``test_mode`` and ``scan_en`` are held at 0 in function and at 1 in scan
-shift. Each scan chain has one input and one output pin, shifts on the clock
-of its domain, and inverts along its length, because the kit's scan flop has
-only an inverted output. Chain c of slice s is on bit 4s+c of ``scan_in`` and
-``scan_out``, the top's four core-domain chains follow, and the ring-domain
-chain is the last bit.
+shift. The block has 37 scan chains with 73,486 flops between them. Each
+chain has one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising
+edge of its domain's clock. Chain c of slice s is on bit 4s + c, the top's
+four core-domain chains follow, and the ring-domain chain is the last bit.
+The lengths come from the chain reports of runs ``slice-route-5`` and
+``top-route-5``, and the inversions from tracing the final netlists:
+
+===================  ====================  ============  =====  ========
+Bits                 Chains                Clock         Flops  Output
+===================  ====================  ============  =====  ========
+4s to 4s + 2         0 to 2 of slice s     ``clk_core``  2,099  inverted
+4s + 3               3 of slice s          ``clk_core``  2,098  true
+32 to 35             top, core domain      ``clk_core``  1,491  inverted
+36                   top, ring domain      ``clk_ring``  362    true
+===================  ====================  ============  =====  ========
+
+The kit's scan flop has an inverted output only, so a bit comes out of a
+chain inverted when the chain holds an odd number of inverting stages. The
+column Output gives the result for each chain.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 0.7 V nominal. Its top metal
-for power is M9, with straps of each rail running under the chip's bump array.
-The static IR-drop figures assume that the chip feeds each rail along the M9
-strap under every bump pad of its array over the block, with pads about
-16 um wide at a pitch of 50 um for each rail, so that every M9 strap of the
-block lies under a row of pads of its own rail. With a sparser array the
-drop inside the block rises above its 2.2% share at the top level.
+The block has one supply pair, VDD and VSS, at 0.70 V nominal. Connect each
+rail on M9 from above:
 
-The SRAMs are taken at 2 mW each, 128 mW for the 64 macros of the block.
+=====  =====  ====================================================================
+Pin    Layer  Shapes
+=====  =====  ====================================================================
+VDD    M9     33 straps, 2 um wide, over the full height, in 11 groups of three
+              straps 6.4 um apart, groups centred at x = 42.422 + 50k um
+              (k = 0 to 10)
+VSS    M9     34 straps, 2 um wide, over the full height, in 11 groups of three
+              centred at x = 17.422 + 50k um (k = 0 to 10), and one strap at
+              x = 561.022 um
+=====  =====  ====================================================================
+
+The abstract also shows each rail's M8 straps where they meet the left and
+right edges (38 straps a rail, 2 um tall, every 6.4 um) and its M7 straps
+where they meet the top and bottom edges (206 straps a rail, 0.544 um wide,
+every 2.7 um). These layers are obstructed, so make no connection there.
+
+The static drop analysis of the top assumed that your bump array feeds each
+rail along every one of its M9 straps. The pads are taken as 16 um tall in
+rows 50 um apart, centred at y = 25, 75, 125, 175 and 225 um in block
+coordinates, with a pad of each rail over each of its strap groups in every
+row. The analysis feeds 1,485 points on VDD and 1,530 on VSS, every 2 um
+along each strap under each pad. With a sparser array the drop inside the
+block rises above its share.
+
+The requirement is a static drop of at most 3% per rail (21 mV at 0.70 V).
+The block's share is 0.8% inside a slice and 2.2% at the top, and the two
+add, because the top's analysis feeds each slice's current into the slice's
+supply pins.
+
+The measured drops leave the chip this much of the 3%. The slice figures
+come from run ``slice-signoff-4`` and the top's from run ``top-signoff-5``.
+
+=====  ======  ======  ======  ====================
+Rail   Slice   Top     Block   Left for the chip
+=====  ======  ======  ======  ====================
+VDD    0.33%   1.73%   2.06%   0.94% (6.6 mV)
+VSS    0.37%   1.84%   2.21%   0.79% (5.5 mV)
+=====  ======  ======  ======  ====================
+
+The worst drop of each rail lies inside a slice of the top row (slice 0 for
+VDD, slice 6 for VSS). The block draws 480.6 mW at TT on the bench's workload
+(run ``top-signoff-5``). Of that, 459.7 mW are the eight slices at 57.46 mW
+each (run ``slice-signoff-4``) and 21.0 mW the top's own cells. Section
+Estimates gives what these figures rest on.
+
+Memories
+--------
+
+The kit has no layout for the SRAM ``fakeregfile_128x64``, so the GDS leaves
+that cell empty. Its 64 instances, eight in every slice, are placed in the
+GDS as references to the empty cell. Supply your memory's layout under the
+same cell name, and the merge fills all 64. It must match the kit's abstract
+of the cell:
+
+===============  ===================================================================
+Property         Value
+===============  ===================================================================
+cell             ``fakeregfile_128x64``, 128 words of 64 bits with a write mask
+size             8.360 x 33.600 um
+signal pins      210, on M4 along the left long edge (x = 0 to 0.024 um), from
+                 y = 0.048 um to 31.824 um
+supply pins      VDD and VSS on M4, stripes across the cell, each rail every 0.768 um
+obstruction      M1 to M3 over the whole cell, M4 from x = 0.1 um to 8.26 um
+===============  ===================================================================
+
+Inside a slice the eight macros stand in one row at y = 61.152 um as four
+face-to-face pairs. Word w of bank 0 is mirrored (MY) at
+x = 2.548 + 31.72w um, and word w of bank 1 is R0 at x = 25.908 + 31.72w um.
+In block coordinates this puts the macros of the top row of slices at
+y = 212.352 um to 245.952 um, and those of the bottom row at y = 6.228 um to
+39.828 um. The sign-off ran DRC and LVS with the cell as a black box taken
+from its abstract, so no check has yet seen a memory layout in place.
+
+Estimates
+---------
+
+These figures rest on views and numbers that are not silicon data:
+
+* The kit gives the SRAM a typical view only. The slice's constraints derate
+  its delays by 10% each way (0.90 early, 1.10 late) at every corner, so the
+  slice's slack on SRAM paths at SS and FF is an estimate. These paths stay
+  inside the slices, because every slice input goes straight to a flop and
+  every output comes straight from one, so the block's timing views hold none
+  of them.
+* Each SRAM is taken as 2 mW, which the sign-off adds to the 4.71 mW that the
+  SRAM's own view gives on the workload at TT. That is 6.71 mW an instance,
+  53.6 mW a slice and 429 mW for the block's 64 macros (run
+  ``slice-signoff-4``). Power and drop are therefore estimates.
+* Each slice counts at the power of its own workload, a header in every
+  cycle, while in the block a slice receives one header in eight on average.
+  The block's power and the top's drop count every slice at that load.
+* The top's drop analysis takes each slice's current into the middle of each
+  of its M6 supply pins, and no analysis spread a slice's current over its
+  area.
