@@ -22,76 +22,117 @@ top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 ## Targets and results
 
 Figures come from the whole sign-off runs whose figures stand in
-[runs/signoff.csv](runs/signoff.csv), or name a run in
+[runs/signoff.csv](runs/signoff.csv) (slice run `slice-signoff-4`, top run
+`top-signoff-5`, both on commit `e7eb537`), or name a run in
 [runs/runs.csv](runs/runs.csv). The RTL is frozen, and with it the outline:
 131.976 x 95.850 um for the slice and 568.026 x 252.180 um for the top
-(doc/plan.rst, section RTL freeze).
+(TCP option normalizer: specification and plan, section RTL freeze).
 
 Both levels are routed, streamed to GDS and end their whole sign-off runs in
-both modes with **SIGNOFF PASS** (slice run `slice-signoff-3`, top run
-`top-signoff-4`), and the project's own checks pass on the final netlists.
-`make signoff` on a clean checkout rebuilt both levels and repeated all of it
-with the same figures in 38.5 minutes (run `make-signoff-1`).
+both modes with **SIGNOFF PASS**, the outline goals included, and the
+project's own checks pass on the final netlists (run `flat-timing-4`).
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +103.0 ps (SS), hold +6.4 ps (FF) | setup +56.0 ps (SS), hold +12.3 ps (FF); shift: setup +135.3 ps, hold +12.3 ps |
+| Core clock, SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +74.1 ps (SS), hold +0.6 ps (FF) | setup +38.0 ps (SS), hold +5.2 ps (FF); shift: setup +162.0 ps, hold +5.2 ps |
 | Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 |
-| Cells | about 224,000 | 24,116 at synthesis | 17,463 at synthesis; 210,391 for the block |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um | 568.026 x 252.180 um, 2.252:1 |
+| Cells | about 224,000 placed | see below | 265,488 standard cells for the block at the final stage |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) |
 | Partition utilization at start | 54% | 53.9% | |
 | Channels between partitions | at most 12 um | | 10.0 um |
 | Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow (`place-top-2`) |
 | Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099 | 4 of 1,491 and one of 362; all 37 shift (own check, final netlists) |
 | SLVT instances | none | none in netlist or GDS (own census, final) | none in netlist or GDS (own census, final) |
-| Static IR drop | 0.8% slice, 2.2% top | 0.37% | 1.73% VDD, 1.85% VSS, with each slice at 57.5 mW |
-| Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 481.7 mW, 21.5 mW of it the top's own cells |
-| Core clock skew across both levels, SS | at most 60 ps | 27 ps (sign-off) | 58.6 ps over 73,130 flip-flops (own flat check; 85.3 ps with the SRAM clocks, which lead on purpose) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.5 mW |
+| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) |
+| Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 21.0 mW of it the top's own cells |
+| Core clock skew across both levels, SS | at most 60 ps | 27.2 ps (sign-off) | 42.3 ps over 73,130 flip-flops (own flat check; 74.1 ps with the SRAM clocks, which lead on purpose) |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% |
+
+Cells of each level, standard cells without taps and fill (`make
+cell-counts`, runs `slice-route-5` and `top-route-5`):
+
+| Level | At synthesis | At placement | Final | Taps | Fill |
+|---|---|---|---|---|---|
+| `tcpnorm_slice` | 24,116 | 26,639 | 29,829 | 972 | 96,144 |
+| `tcpnorm` (its own cells) | 17,458 | 25,263 | 26,856 | 2,128 | 702,166 |
+| block (eight slices and the top) | 210,386 | 238,375 | 265,488 | 9,904 | |
 
 Notes on the figures:
 
-- The sign-off takes a slice's core as its rows, which stop under the SRAM
-  row, so it reports a core 58.05 um tall and 96.9% utilization. The
-  floorplan's core is 129.816 x 93.690 um at 53.9% at the start.
-- At the top the sign-off counts the rows of the band alone as the core, so
-  its utilization figure (433%) sets the slices' area against the band.
+- Against the requirements' "about 224,000 placed cells", the block has
+  238,375 cells at placement (6% over) and 265,488 at the final stage (19%
+  over). The clock trees, timing repair and 23,747 hold buffers (2,819 a
+  slice, 1,195 at the top) make the difference (run record
+  2026-12-22-hold-and-skew). The locked limits set 52,000 cells for the
+  slice and 32,000 for the top as ceilings, twice each level's estimate.
+- The sign-off counts the SRAM power twice over: each SRAM's own Liberty
+  view gives 4.71 mW on the workload at TT, and the sign-off adds the stated
+  2 mW for each macro on top, so a slice counts 53.6 mW for its eight SRAMs,
+  not 16 mW. Power and the drop figures are therefore above what 2 mW a
+  macro would give. The SRAM view is also typical only.
 - A slice counts at the power of its own workload, a header in every cycle,
-  which is eight times its mean share of the block's traffic. The SRAM
-  figures rest on the kit's typical-only SRAM view and the stated 2 mW each,
-  so power and drop are estimates.
+  which is eight times its mean share of the block's traffic.
+- The drops of the two levels add, so the requirement of 3% per rail is
+  shared as 0.8% inside a slice and 2.2% at the top. The chip has 0.94%
+  (VDD) and 0.79% (VSS) left of the 3%.
+- The sign-off takes a slice's core as its rows, which stop under the SRAM
+  row, so it reports a core 58.05 um tall and 94.3% utilization. The
+  floorplan's core is 129.816 x 93.690 um at 53.9% at the start. At the top
+  it counts the rows of the band alone as the core (431% utilization).
 - The one surviving mutant of the top's run holds a clock gate's latched
-  enable at 1. The gated registers then load in every cycle, and every output is
-  still zero without a valid, so no port can tell; it changes power only.
+  enable at 1. The gated registers then load in every cycle, and every output
+  is still zero without a valid, so no port can tell. The bench checks every
+  clock gate's output against its enables, and that check stops the run on
+  this fault (`make clock-gate-check-bad`). The sign-off's mutant runs do not
+  see it, because they read the RTL flattened into one module with the
+  testbench's checkers unbound.
 
 ## What is closed and what is open
 
 Closed: the specification and interface description, the reference model and
 self-checking testbench with every run on every slice, the full RTL of both
 levels (frozen), constraints of both modes at both levels, and both levels
-from RTL to a routed database, GDS and a whole sign-off run in both modes.
-The slice ends with SIGNOFF PASS. The own checks run on the final netlists:
-scan shift through all 4 slice chains and all 37 top chains, the four-state
-reset check, the Vt census of netlists and GDS, and flat timing across both
-levels at SS and FF (setup +55.5 ps at SS, hold +6.4 ps at FF).
+from RTL to a routed database, GDS and a whole sign-off run in both modes
+with SIGNOFF PASS. Hold is repaired once: the hold buffers of the block fell
+from 51,158 to 23,747 after a census by path class found the causes, and the
+slice's inputs are budgeted from the top's measured arrivals (run record
+2026-12-22-hold-and-skew). Each slice clock is balanced to the middle of the
+top's registers by a cell chosen for it, and the skew across both levels is
+42.3 ps against 60. The own checks run on the final netlists: scan shift
+through all 37 chains, the four-state reset check, the Vt census of
+netlists and GDS, flat timing across both levels at SS and FF, and the check
+of each level's timing views against its layout.
 
 Open or not checked:
 
-- The skew across the levels meets its 60 ps with 1.4 ps to spare, and the
-  slice clock pins are balanced by whole buffers of about 30 ps.
+- The slice's hold at the fast corner is +0.6 ps at sign-off and in flat
+  timing, on an SRAM write data input whose view is typical only.
+- The scan hops keep 857 hold buffers in each slice and 773 at the top. A
+  chain order that follows the clock tree's leaves was not tried.
+- The clock spread across the levels (42.3 ps) is now the width of the top's
+  own registers (557.3 to 601.2 ps late arrivals at SS).
 - The drop analysis counts each slice at a header in every cycle, and takes
   its current into the middle of each of its supply pins; no analysis spread
   a slice's current over its area.
-- The SRAM figures rest on the kit's typical-only view (derated 10%) and the
-  stated 2 mW each.
 - The DRC deck of the sign-off runs on a sample of windows (297 of 1,482 at
   the top, 36 of 140 at the slice); markers of rules that stock blocks also
   break are not judged.
-- The locked limits name 52,000 planned cells for the slice and 32,000 for the
-  top, twice the 26,000 and 16,000 that the block's 224,000 cells come to;
-  the sign-off bounds the netlist at 1.5 times that figure, so nothing fails
-  under either.
+- The sign-off's mutant runs cannot see the clock gate mutant (see above);
+  the bench check that catches it runs outside the sign-off.
+
+## Hand-off
+
+`make handoff` writes, for `tcpnorm` and for `tcpnorm_slice`, into
+`build/handoff/LEVEL/`: the GDS (the top's with the slices' layouts merged
+in), the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF of
+each corner, the constraints of `func` and `shift`, the Vt census of the
+final netlist and GDS, and for the top the pin order as built (committed as
+[doc/pin_order.rst](doc/pin_order.rst)). The GDS leaves the 64
+`fakeregfile_128x64` cells empty, because the kit has no layout for them.
+[doc/integration.rst](doc/integration.rst) gives the chip team what it
+needs to place and connect a copy.
 
 ## Using the repository
 
@@ -105,10 +146,12 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make slice`, `make top` | each level through global placement |
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run |
-| `make signoff` | both levels rebuilt to GDS, both whole sign-off runs, then the own checks on the final netlists (long, outside CI) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make signoff` | both levels rebuilt to GDS, both whole sign-off runs with the release bars, then the own checks on the final netlists and on their bad cases (long, outside CI) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, pin order) in `build/handoff/` |
+| `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
+| `make hold-census`, `make cell-counts` | the hold buffers of both final databases by path class, and the cells of both levels |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
-| `make checks` | the project's own checks: scan shift, four-state reset, Vt census, flat timing |
+| `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, Vt census, flat timing), and each of them failing on its bad case |
 | `make top-picture`, `make slice-picture` | the layout pictures |
 
 Documents: the specification and plan ([doc/plan.rst](doc/plan.rst)), the
