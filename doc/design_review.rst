@@ -156,3 +156,62 @@ finding below held for the plan as it stood, and the specification
        as taken in simulation only.
      - ``+test=core_reset`` and ``+test=ring_reset``, with the reset input
        rising at several offsets from the clock edge
+
+Findings on the signed-off layouts
+----------------------------------
+
+The first signed-off runs of both levels were read for what they left
+thin. Each finding names the run or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - medium
+     - About 51,000 hold buffers in the block, 5,481 in each slice. Every
+       slice input was budgeted to change with the slice's mean clock.
+     - A census by path class found three more causes (clock estimates at
+       global route, padding of ends that met the margin, scan hops). The
+       slice's inputs now change at the earliest 10 ps after its mean clock
+       (section Boundary budgets of the specification). 23,747 remain.
+     - ``make hold-census``, flat timing at FF (``flat-timing-4``)
+   * - H2
+     - medium
+     - The clock spread across the levels met 60 ps with 1.4 ps to spare,
+       with each slice pin delayed by whole buffers of about 30 ps.
+     - Each slice pin gets the buffer size that puts its registers nearest
+       the middle of the top's, chosen at the tree stage and again on the
+       extracted wires. The spread is 42.3 ps, the width of the top's own
+       registers.
+     - Flat timing at SS (``flat-timing-4``)
+   * - H3
+     - low
+     - A clock gate's latched enable stuck at 1 survives every test. It
+       changes power only.
+     - The bench checks every clock gate's output against its enables. The
+       sign-off's mutant runs read a flattened RTL without the bench's
+       checkers, so the figure there stays at 96.7%.
+     - ``make clock-gate-check-bad``
+   * - H4
+     - low
+     - The SRAM power was stated as 2 mW each, while the sign-off adds 2 mW
+       to each SRAM view's own power.
+     - The README and the integration notes state how the power is counted.
+     - Power check of ``slice-signoff-4``
+   * - H5
+     - low
+     - The drops of the two levels add, but only each level's share was
+       reported.
+     - The README gives the sum per rail against 3%.
+     - IR check of ``slice-signoff-4`` and ``top-signoff-5``
+   * - H6
+     - low
+     - The slice's flow notes cited documents outside the repository.
+     - They cite the specification and plan and this review by title.
+     - Reading
