@@ -20,7 +20,7 @@ help:
 	@echo "make slice-picture         picture of the routed tcpnorm_slice for the documents"
 	@echo "make LEVEL-STAGE           one stage: synth floorplan pdn scan place abstract equiv picture"
 	@echo "                           and for the slice: cts repair grt route fill final gds views"
-	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench, coverage, mutants, goals)"
+	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench, coverage, mutants)"
 	@echo "make LEVEL-early           sign-off of the constraints on the placed design"
 	@echo "make LEVEL-signoff         whole sign-off of the routed design (long)"
 	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
@@ -91,7 +91,7 @@ ci:
 # the release bars, so each figure must equal its record. Every step runs,
 # and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
-  scan-shift xcheck vt-census flat-timing view-check pin-order hold-census cell-counts checks-bad
+  scan-shift xcheck vt-census flat-timing view-check pin-order hold-census cell-counts checks-bad handoff-checks-bad
 
 .PHONY: signoff
 signoff: export CHECK_STAGE := final

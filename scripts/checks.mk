@@ -6,7 +6,7 @@ include tools/checks.mk
   flat-timing flat-timing-bad
 
 checks: scan-shift xcheck vt-census flat-timing
-checks-bad: scan-shift-bad xcheck-bad vt-census-bad flat-timing-bad clock-gate-check-bad pin-order-bad view-check-bad
+checks-bad: scan-shift-bad xcheck-bad vt-census-bad flat-timing-bad clock-gate-check-bad
 
 # Netlists and layouts under check
 # The final ones by default. CHECK_STAGE=place takes the placed netlists,

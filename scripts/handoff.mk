@@ -13,6 +13,10 @@ HANDOFF_MODES := func shift
 
 handoff-files: handoff-parasitics handoff-constraints handoff-census pin-order
 
+# The checks of the views on their bad cases, which need the routed levels
+.PHONY: handoff-checks-bad
+handoff-checks-bad: pin-order-bad view-check-bad
+
 # Libraries of a level at a corner: $(call handoff_libs,LEVEL,CORNER)
 # The top reads the slice's own view of the corner, the slice its SRAM's
 # typical view.

@@ -196,7 +196,7 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb
 
 # Sign-off: the sources, and the constraints on the placed design
 $(1)-static:
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/$(1).static
+	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(1).static
 
 $(1)-early: $$($(1).EARLY_INPUT)
 	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --early $$< --out build/signoff/$(1).early

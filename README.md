@@ -142,7 +142,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants, goals), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, and the own checks on the placed slice and on their bad cases |
+| `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, and the own checks on the placed slice and on their bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
 | `make slice`, `make top` | each level through global placement |
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run |
