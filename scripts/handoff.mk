@@ -56,14 +56,17 @@ handoff-sdc-$(1)-$(2): kit
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# Vt census of each level's final netlist and GDS
+# Vt census of each level's final netlist and GDS, with the area of each
+# class from the cells' LEF sizes
+HANDOFF_CENSUS_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(HANDOFF_FROM)/tcpnorm_slice/tcpnorm_slice.lef
 handoff-census:
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF_OUT)/$$level; \
 	  $(CENSUS_PYTHON) scripts/vt_census.py --netlist $$level=$(HANDOFF_FROM)/$$level/final.v \
-	    --gds $$level=$(HANDOFF_FROM)/$$level/final.gds > $(HANDOFF_OUT)/$$level/vt_census.txt \
+	    --gds $$level=$(HANDOFF_FROM)/$$level/final.gds $(foreach lef,$(HANDOFF_CENSUS_LEFS),--lef $(lef)) \
+	    > $(HANDOFF_OUT)/$$level/vt_census.txt \
 	    || { cat $(HANDOFF_OUT)/$$level/vt_census.txt; exit 1; }; \
-	  grep -E "^vt census: (level|$$level) |^PASS" $(HANDOFF_OUT)/$$level/vt_census.txt; \
+	  grep -E "^vt census: (level|area|$$level) |^PASS" $(HANDOFF_OUT)/$$level/vt_census.txt; \
 	done
 
 # Pin order of the top

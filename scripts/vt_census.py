@@ -66,11 +66,31 @@ def count_gds(path):
     return top.name, masters, referenced
 
 
+def read_sizes(paths):
+    """Area in um2 of every MACRO of the LEF files."""
+    sizes = {}
+    macro = None
+    for path in paths:
+        print("vt census: reading sizes from %s" % path)
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = float(words[1]) * float(words[3])
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE")
     parser.add_argument("--gds", action="append", default=[], help="LEVEL=FILE")
+    parser.add_argument("--lef", action="append", default=[], help="LEF whose sizes give the area of each class")
     args = parser.parse_args()
+    sizes = read_sizes(args.lef)
 
     entries = [("netlist", entry) for entry in args.netlist] + [("gds", entry) for entry in args.gds]
     if not entries:
@@ -97,23 +117,34 @@ def main():
         if not masters:
             problems.append("%s places no instance" % path)
         counts = Counter()
+        areas = Counter()
         for master, number in masters.items():
             counts[flavour(master)] += number
+            if sizes:
+                if master not in sizes:
+                    problems.append("%s of %s: no LEF size for %s" % (kind, level, master))
+                    continue
+                areas[flavour(master)] += number * sizes[master]
         forbidden = sorted(master for master in referenced if flavour(master) == FORBIDDEN)
         if forbidden:
             problems.append("%s of %s uses %s masters: %s" % (kind, level, FORBIDDEN, ", ".join(forbidden[:10])))
         others = sorted((master, number) for master, number in masters.items() if flavour(master) == "other")
-        rows.append((level, kind, cell, counts, others))
+        rows.append((level, kind, cell, counts, others, areas))
 
     # Print the table
     names = [name for _, name in FLAVOURS]
     print("vt census: %-15s %-8s %9s %9s %9s %9s %9s %9s"
           % ("level", "source", *names, "other", "total"))
-    for level, kind, cell, counts, others in rows:
+    for level, kind, cell, counts, others, areas in rows:
         total = sum(counts.values())
         print("vt census: %-15s %-8s %9d %9d %9d %9d %9d %9d"
               % (level, kind, *[counts[name] for name in names], counts["other"], total))
-    for level, kind, cell, counts, others in rows:
+    if sizes:
+        print("vt census: area in um2")
+        for level, kind, cell, counts, others, areas in rows:
+            print("vt census: %-15s %-8s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f"
+                  % (level, kind, *[areas[name] for name in names], areas["other"], sum(areas.values())))
+    for level, kind, cell, counts, others, areas in rows:
         if others:
             print("vt census: other in %s %s: %s" % (level, kind, ", ".join("%s %d" % item for item in others)))
     for problem in problems:
