@@ -29,3 +29,5 @@ top-route-5,2026-12-22,e7eb537,tcpnorm,final,27.5,0,4.7,0,0,105301,slice clock c
 slice-signoff-4,2026-12-22,e7eb537,tcpnorm_slice,signoff,74.1,0,0.6,0,0,7104,whole sign-off with --record: PASS; 28 checks pass; 57.5 mW; drop 0.33% VDD and 0.37% VSS; worst hold an SRAM write data input
 top-signoff-5,2026-12-22,e7eb537,tcpnorm,signoff,38.0,0,5.2,0,0,105301,whole sign-off with --record: PASS; 29 checks pass; 480.7 mW; drop 1.73% VDD and 1.84% VSS; the clock gate mutant survives
 flat-timing-4,2026-12-22,34f8a1d,both,flat timing,37.9,0,0.6,,,,make checks on the netlists and parasitics of slice-signoff-4 and top-signoff-5: clk_core spread 42.3 ps at SS (limit 60); register paths only; scan shift, four-state reset, Vt census and view checks pass
+make-signoff-2,2026-12-23,c497952,both,signoff,38.0,0,5.2,0,0,105301,make signoff from a clean checkout with the release bars in 41.9 minutes: both levels rebuilt; SIGNOFF PASS on both with every recorded figure equal; every own check passes and each bad case fails
+make-handoff-1,2026-12-23,c101127,both,handoff,,,,,,,make handoff on the same checkout in 63 s: GDS; LEF; Liberty and SPEF of three corners; netlist; SDC of func and shift; Vt census with areas; pin order

@@ -32,6 +32,14 @@ Both levels are routed, streamed to GDS and end their whole sign-off runs in
 both modes with **SIGNOFF PASS**, the outline goals included, and the
 project's own checks pass on the final netlists (run `flat-timing-4`).
 
+**Release 1.0.** `make signoff` from a clean checkout of commit `c497952`
+rebuilt both levels and ran both whole sign-off runs with the release bars,
+which passed with every figure equal to its record, then every own check
+and bad case, in 41.9 minutes (run `make-signoff-2`). `make handoff` on the
+same checkout wrote the hand-off in 63 s (run `make-handoff-1`). Nothing
+stands open in a pending list. The table, the pictures and the open list
+below come from these runs (run record 2026-12-23-release).
+
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +74.1 ps (SS), hold +0.6 ps (FF) | setup +38.0 ps (SS), hold +5.2 ps (FF); shift: setup +162.0 ps, hold +5.2 ps |
@@ -129,7 +137,10 @@ Open or not checked:
 in), the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF of
 each corner, the constraints of `func` and `shift`, the Vt census of the
 final netlist and GDS, and for the top the pin order as built (committed as
-[doc/pin_order.rst](doc/pin_order.rst)). The GDS leaves the 64
+[doc/pin_order.rst](doc/pin_order.rst)). The Vt census finds no SLVT
+instance: the slice's GDS has 121,977 RVT and 4,968 LVT instances (7,260.0
+and 275.8 um2, taps and fill included) and the top's 687,088 RVT and 44,062
+LVT (22,932.9 and 1,473.2 um2), besides the macros. The GDS leaves the 64
 `fakeregfile_128x64` cells empty, because the kit has no layout for them.
 [doc/integration.rst](doc/integration.rst) gives the chip team what it
 needs to place and connect a copy.
