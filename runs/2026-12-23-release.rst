@@ -45,6 +45,15 @@ The instance counts include taps and fill (the netlist leaves out the
 taps). By area the slice is 7,260.0 um2 RVT and 275.8 um2 LVT in its GDS,
 and the top 22,932.9 um2 RVT and 1,473.2 um2 LVT.
 
+The view check's bad case was meant to be a view written from constraints
+that keep ``set_driving_cell``. Such a slow view of the slice came out byte
+for byte equal to the flow's own: the timing model writer of the router
+ignores the driving cell. ``view-check-bad`` therefore reads a view written
+with ideal clocks, as before a clock tree, and fails on 23 buses (setup off
+by 228 ps). The abstracts of both levels were compared with their routed
+DEFs: pin names, directions, layers and shapes agree, and the obstructions
+cover the whole die on every layer that the DEF uses.
+
 Not checked: the per-mode constraints of the hand-off were read back by the
 timer as they were written, but not used to time the chip's view of a
 copy.
