@@ -55,7 +55,7 @@ below come from these runs (run record 2026-12-23-release).
 | Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.5 mW |
 | Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) |
 | Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 21.0 mW of it the top's own cells |
-| Core clock skew across both levels, SS | at most 60 ps | 27.2 ps (sign-off) | 42.3 ps over 73,130 flip-flops (own flat check; 74.1 ps with the SRAM clocks, which lead on purpose) |
+| Core clock skew across both levels, SS | at most 60 ps | 27.2 ps (sign-off) | 42.3 ps over 73,130 flip-flops, 17.7 ps inside the limit (own flat check; 35.7 ps at FF; 74.1 ps with the SRAM clocks, which lead on purpose) |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% |
 
 Cells of each level, standard cells without taps and fill (`make
