@@ -116,7 +116,10 @@ of each level's timing views against its layout.
 Open or not checked:
 
 - The slice's hold at the fast corner is +0.6 ps at sign-off and in flat
-  timing, on an SRAM write data input whose view is typical only.
+  timing, on an SRAM write data input whose view is typical only. A trial
+  with a hold margin of 5 ps in the slice's ECO, in place of 2 ps, added 71
+  hold buffers and left +5.1 ps at the final stage (against +2.7 ps); it was
+  not taken through sign-off.
 - The scan hops keep 857 hold buffers in each slice and 773 at the top. A
   chain order that follows the clock tree's leaves was not tried.
 - The clock spread across the levels (42.3 ps) is now the width of the top's
