@@ -36,9 +36,9 @@ set_load 10 $outputs
 
 # Port budgets
 # The top takes 40% of the period on each side, counted from the mean
-# clock arrival at the slice registers. An input changes at the earliest
-# 10 ps after that mean (doc/plan.rst, Boundary budgets), so the slice
-# repairs hold only for its own skew beyond that.
+# clock arrival at the slice registers. For hold, each input bus changes at
+# the earliest its own budget after that mean (doc/plan.rst, Boundary
+# budgets), so the slice repairs hold only for its own skew beyond that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.4 * $period}]
@@ -46,3 +46,10 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Earliest input changes, in ps after the mean register clock
+foreach {pattern earliest} {
+  hdr_in_data* 20 hdr_in_meta* 30 hdr_in_offset* 37 hdr_in_valid 39 hdr_in_pass 41 rst_core_n 48 scan_in* 13
+} {
+  set_input_delay {*}$outside -min $earliest [get_ports $pattern]
+}

@@ -8,10 +8,18 @@ HANDOFF_CHECKS = $(CHECK_OUT)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-.PHONY: handoff-files handoff-parasitics handoff-constraints handoff-census pin-order pin-order-doc pin-order-bad \
-  view-check view-check-bad
+.PHONY: handoff-files handoff-parasitics handoff-constraints handoff-census handoff-spares pin-order pin-order-doc \
+  pin-order-bad view-check view-check-bad
 
-handoff-files: handoff-parasitics handoff-constraints handoff-census pin-order
+handoff-files: handoff-parasitics handoff-constraints handoff-census handoff-spares pin-order
+
+# Spare cells of each level, with their places in the routed layout
+handoff-spares:
+	@for level in $(HANDOFF_LEVELS); do \
+	  mkdir -p $(HANDOFF_OUT)/$$level; \
+	  python3 scripts/spare_list.py $(HANDOFF_FROM)/$$level/final.def --out $(HANDOFF_OUT)/$$level/$${level}_spares.csv \
+	    || exit 1; \
+	done
 
 # The checks of the views on their bad cases, which need the routed levels
 .PHONY: handoff-checks-bad

@@ -7,9 +7,21 @@ set faults {}
 set report [setting CHECK_REPORT]
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set file [open $report]
-set unconstrained [string trim [read $file]]
+set lines [split [string trim [read $file]] \n]
 close $file
-if {$unconstrained ne ""} { lappend faults "unconstrained timing, see $report" }
+
+# Leave out the spare flops, whose clock pins are tied on purpose
+set unconstrained {}
+set group {}
+foreach line [concat $lines [list "Warning: end"]] {
+  if {[string match Warning:* $line]} {
+    if {[llength $group] > 1} { lappend unconstrained {*}$group }
+    set group [list $line]
+  } elseif {![string match spare_* [string trim $line]] && [string trim $line] ne ""} {
+    lappend group $line
+  }
+}
+if {[llength $unconstrained]} { lappend faults "unconstrained timing, see $report" }
 
 # Check the macro placement
 set core [$block getCoreArea]

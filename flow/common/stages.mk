@@ -39,6 +39,10 @@ FLOW.ROUTE_ADJUSTMENT = 0.25
 FLOW.ROUTE_BOTTOM = M2
 FLOW.ROUTE_TOP = M6
 FLOW.FIRST_NET_MACROS =
+FLOW.SPARE_TIE = TIELOx1_ASAP7_75t_R
+FLOW.SPARE_CELLS = INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 \
+  AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 \
+  OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1
 FLOW.FILL_CELLS = $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FLOW.EXTRACTION_RULES = $(CURDIR)/$(KIT)/rcx_patterns.rules
 
@@ -51,7 +55,8 @@ PICTURE_RESOLUTION ?= 0.3
 # Settings that the stages read
 COMMON_SETTINGS := THREADS KIT FLOW_COMMON HOOKS SIGNOFF_MODE TOP SDC LEFS LIBS DONT_USE REPORTS
 STAGE_SETTINGS.floorplan := PLACE_SITE UTILIZATION CORE_MARGIN DIE_WIDTH SRAM_CHANNEL SRAM_HALO SRAM_CELL \
-  PIN_LAYER PIN_TRACKS TAP_DISTANCE TAP_CELL SCAN_FLOPS SCAN_SWAP SCAN_EXCLUDE SCAN_ASYNC_PORTS
+  PIN_LAYER PIN_TRACKS TAP_DISTANCE TAP_CELL SCAN_FLOPS SCAN_SWAP SCAN_EXCLUDE SCAN_ASYNC_PORTS \
+  SPARE_TIE SPARE_CELLS SPARE_GRID
 STAGE_SETTINGS.pdn := SRAM_CELL
 STAGE_SETTINGS.scan := SCAN_FLOPS SCAN_SWAP SCAN_EXCLUDE SCAN_ASYNC_PORTS SCAN_ENABLE
 STAGE_SETTINGS.place := SIGNAL_LAYERS CLOCK_LAYERS PORT_BUFFER PLACE_DENSITY SCAN_SWAP SCAN_CHAINS \
@@ -140,7 +145,8 @@ build/$(1)/1_synth.v: FORCE | $$(KIT_STAMP)
 # Floorplan, power grid, scan swap and global placement
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v FORCE
-	$$(call pnr_stage,$(1),floorplan,$$($(1).FLOORPLAN_TCL),$$<,$$@,$$($(1).SDC) flow/common/open.tcl flow/common/scan.tcl)
+	$$(call pnr_stage,$(1),floorplan,$$($(1).FLOORPLAN_TCL),$$<,$$@,$$($(1).SDC) flow/common/open.tcl flow/common/scan.tcl \
+	  flow/common/spares.tcl)
 
 $(1)-pdn: build/$(1)/3_pdn.odb
 build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb FORCE
@@ -250,8 +256,9 @@ $(1)-fill: build/$(1)/10_fill.odb
 build/$(1)/10_fill.odb: build/$(1)/9_eco.odb FORCE
 	$$(call pnr_stage,$(1),fill,flow/common/fill.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
 
+$(1).FINAL_INPUT ?= build/$(1)/10_fill.odb
 $(1)-final: build/$(1)/final.odb
-build/$(1)/final.odb: build/$(1)/10_fill.odb FORCE
+build/$(1)/final.odb: $$($(1).FINAL_INPUT) FORCE
 	$$(call pnr_stage,$(1),final,flow/common/final.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl \
 	  flow/common/corners.tcl flow/common/timing.tcl)
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;

@@ -192,6 +192,12 @@ foreach name $order {
 tapcell -distance [setting TAP_DISTANCE] -tapcell_master [setting TAP_CELL] -endcap_master [setting TAP_CELL] \
   -halo_width_x [expr {$channel / 2.0}] -halo_width_y [setting SRAM_HALO]
 
+# Place the spare cell islands in the logic rows below the SRAMs
+source $::env(FLOW_COMMON)/spares.tcl
+set spare_area [place_spares [list $margin $margin [expr {$margin + $core_width}] [expr {$sram_y - [setting SRAM_HALO]}]]]
+puts [format "floorplan: utilization at start with the spare cells %.2f%% (%.2f%% without)" \
+  [expr {100.0 * ($start_area + $spare_area + $macro_area) / ($core_width * $core_height)}] $utilization_start]
+
 hook floorplan
 
 write_db [setting STAGE_OUT]

@@ -21,6 +21,7 @@ tcpnorm_slice.SRAM_HALO := 2
 tcpnorm_slice.MACRO_ORIENTS := MY R0
 tcpnorm_slice.PIN_LAYER := M5
 tcpnorm_slice.PIN_TRACKS := 2
+tcpnorm_slice.SPARE_GRID := 5 4
 
 # Power grid
 tcpnorm_slice.PDN_TCL := flow/slice/pdn.tcl
@@ -55,6 +56,7 @@ tcpnorm_slice.MACRO_CLOCK_LEAD := 50
 
 # Repair
 tcpnorm_slice.HOLD_MARGIN := 5
+tcpnorm_slice.ECO_HOLD_MARGIN := 5
 
 # Route the SRAM pins' nets first
 tcpnorm_slice.FIRST_NET_MACROS := $(SRAM_CELL)

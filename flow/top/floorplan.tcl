@@ -125,6 +125,26 @@ tapcell -distance [setting TAP_DISTANCE] \
   -halo_width_x $row_halo -halo_width_y $row_halo \
   -row_min_width [expr {2 * $column_gap}]
 
+# Place the spare cell islands along the band
+source $::env(FLOW_COMMON)/spares.tcl
+set spare_area [place_spares [list [um [[$block getCoreArea] xMin]] $band_bottom [um [[$block getCoreArea] xMax]] $band_top]]
+
+# Report the band's utilization with the spares
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set cell_master [$inst getMaster]
+  if {![$cell_master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$cell_master getWidth]] * [um [$cell_master getHeight]]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+puts [format "floorplan: band rows %.1f um2, cells %.1f um2 with taps and %.1f um2 of spares, %.1f%% utilized" \
+  $row_area $cell_area $spare_area [expr {100.0 * $cell_area / $row_area}]]
+
 hook floorplan
 
 write_db [setting STAGE_OUT]

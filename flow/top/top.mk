@@ -53,11 +53,12 @@ build/tcpnorm/1_synth.v: $(TOP_VIEWS)/tcpnorm_slice.lib
 tcpnorm.FLOORPLAN_TCL := flow/top/floorplan.tcl
 tcpnorm.DIE_MARGIN := 5
 tcpnorm.COLUMN_GAP := 10
+tcpnorm.SPARE_GRID := 10 2
 tcpnorm.BAND_TRACK_SHARE := 0.6
 tcpnorm.ROW_HALO := 3.24
 tcpnorm.MACRO_ORIENTS := R0 MX
 build/tcpnorm/2_floorplan.odb: STAGE_SETTINGS.floorplan = PLACE_SITE TAP_CELL TAP_DISTANCE DIE_MARGIN \
-  COLUMN_GAP BAND_TRACK_SHARE ROW_HALO SLICE_VIEWS_SHA
+  COLUMN_GAP BAND_TRACK_SHARE ROW_HALO SLICE_VIEWS_SHA SPARE_TIE SPARE_CELLS SPARE_GRID
 
 # Power grid and pins
 # Pins go on after the grid, so that none sits under an M7 strap.
