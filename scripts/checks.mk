@@ -174,8 +174,15 @@ FLAT_TIMING_BAD = env FLAT_CORNER=SS FLAT_TOP=case_top FLAT_BLOCK=case_block FLA
   FLAT_TOP_NETLIST=$(FLAT_BAD)/top.v FLAT_BLOCK_NETLIST=$(FLAT_BAD)/block.v FLAT_TOP_SPEF=$(FLAT_BAD)/top.spef \
   FLAT_BLOCK_SPEF=$(FLAT_BAD)/block.spef FLAT_SDC=$(FLAT_BAD)/case.sdc FLAT_SKEW_CLOCK=clk_core \
   FLAT_SKEW_LIMIT=60 FLAT_JUDGE_SKEW=1 $(CHECK_TIMER) scripts/flat_timing.tcl
+
+# Port budgets that only the top's own flip-flops, clocked late, make miss
+FLAT_PORTS_BAD = env FLAT_CORNER=SS FLAT_TOP=case_ports_top FLAT_BLOCK=case_block FLAT_LIBS='$(call flat_libs,SS)' \
+  FLAT_TOP_NETLIST=$(FLAT_BAD)/ports_top.v FLAT_BLOCK_NETLIST=$(FLAT_BAD)/block.v \
+  FLAT_TOP_SPEF=$(FLAT_BAD)/ports_top.spef FLAT_BLOCK_SPEF=$(FLAT_BAD)/block.spef FLAT_SDC=$(FLAT_BAD)/ports.sdc \
+  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_JUDGE_SKEW=0 $(CHECK_TIMER) scripts/flat_timing.tcl
 flat-timing-bad: kit
 	$(call expect_fail,flat-timing-bad,$(FLAT_TIMING_BAD),setup slack -,skew)
+	$(call expect_fail,flat-timing-ports-bad,$(FLAT_PORTS_BAD),input to register setup slack -,register to output hold slack -)
 
 # Hold buffer census
 # The hold buffers of each level's final database, classed by their paths at

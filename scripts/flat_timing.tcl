@@ -12,6 +12,75 @@ proc fail {text} {
   exit 1
 }
 
+# Read the clock edges and port delays back as the timer writes them.
+# The SDC is evaluated in a safe interpreter that records these commands and
+# ignores every other. Returns {clock rise_edge ...} and a list of
+# {command clock options value port reference}.
+proc port_budgets {} {
+  set stream [file tempfile path flat.sdc]
+  close $stream
+  write_sdc -no_timestamp $path
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  file delete $path
+
+  set reader [interp create -safe]
+  $reader eval {
+    set clocks {}
+    set delays {}
+    proc unknown {args} {}
+    proc get_clocks {args} { lindex $args end }
+    proc get_ports {args} { list port {*}[lindex $args end] }
+    proc get_pins {args} { list pin {*}[lindex $args end] }
+    proc create_clock {args} {
+      set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
+      set rise 0.0
+      set at [lsearch -exact $args -waveform]
+      if {$at >= 0} { set rise [lindex $args $at+1 0] }
+      lappend ::clocks $name $rise
+    }
+    proc set_input_delay {args} { lappend ::delays [list set_input_delay {*}$args] }
+    proc set_output_delay {args} { lappend ::delays [list set_output_delay {*}$args] }
+  }
+  $reader eval $text
+  set clocks [$reader eval {set clocks}]
+  set written [$reader eval {set delays}]
+  interp delete $reader
+
+  set delays {}
+  foreach entry $written {
+    set words [lassign $entry command]
+    set objects [lindex $words end]
+    set clock ""
+    set reference ""
+    set options {}
+    set values {}
+    for {set index 0} {$index < [llength $words] - 1} {incr index} {
+      set word [lindex $words $index]
+      switch -- $word {
+        -clock { set clock [lindex $words [incr index]] }
+        -reference_pin { set reference [get_full_name [get_pins [lindex $words [incr index] 1]]] }
+        -add_delay {}
+        -clock_fall - -rise - -fall - -min - -max - -source_latency_included - -network_latency_included {
+          lappend options $word
+        }
+        default {
+          if {![string is double -strict $word]} { error "cannot read the written delay '$entry'" }
+          lappend values $word
+        }
+      }
+    }
+    if {[llength $values] != 1 || $clock eq "" || [lindex $objects 0] ne "port"} {
+      error "cannot read the written delay '$entry'"
+    }
+    foreach port [lrange $objects 1 end] {
+      lappend delays [list $command $clock $options [lindex $values 0] $port $reference]
+    }
+  }
+  return [list $clocks $delays]
+}
+
 set corner [setting CORNER]
 set top [setting TOP]
 set block [setting BLOCK]
@@ -58,8 +127,11 @@ if {[catch {
   # Count the drivers that the parasitics miss
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
-  # Apply the constraints with the clock trees built
-  set ::clock_tree_built 1
+  # Apply the constraints as before the clock tree, so that no port delay
+  # takes a reference pin yet. The delays are set again below from the top's
+  # own registers, and OpenSTA can crash once a delay with a reference pin
+  # has been removed.
+  set ::clock_tree_built 0
   set ::SIGNOFF_MODE [setting MODE func]
   puts "flat timing: reading $sdc in the mode $::SIGNOFF_MODE"
   read_sdc $sdc
@@ -74,18 +146,112 @@ if {[catch {
     }
   }
 
-  # Report setup and hold between registers
-  # The ports are left to the top's own sign-off. Their budgets count from
-  # the mean clock arrival at the registers, which in the flat design takes
-  # the registers of every block as well, so their paths here would not be
-  # timed as the top's constraints mean them.
+  # Read back the port budgets
+  lassign [port_budgets] edges budgets
+  if {![llength $budgets]} { error "the constraints set no port delay" }
+  foreach budget $budgets {
+    if {[lindex $budget 5] ne ""} { error "[lindex $budget 4] has a reference pin before the clock tree" }
+  }
+  set budget_clocks [lsort -unique [lmap budget $budgets { lindex $budget 1 }]]
+
+  # Find the mean clock arrival over the top's own flip-flops.
+  # The top's port budgets count from this mean, and its sign-off sees each
+  # copy of the block as a macro whose clock pin is no sink, so the block's
+  # registers stay out. Macros, clock gates and dividers are no sinks of
+  # the tree and are left out as well.
+  set gates [setting CLOCK_GATES none]
+  set copy_names [lmap copy $copies { get_full_name $copy }]
+  set references {}
+  foreach clock $budget_clocks {
+    if {![dict exists $edges $clock]} { error "no rising edge is known for $clock" }
+    set rise [dict get $edges $clock]
+    set own {}
+    set all {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [get_property $cell ref_name] in $typical_only} continue
+      if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
+      set name [get_full_name $pin]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || abs($early) > 1e10 || abs($late) > 1e10} { error "$name has no $clock arrival" }
+      set time [expr {($early + $late) / 2 - $rise}]
+      lappend all $time
+      if {[lindex [split $name /] 0] ni $copy_names} { lappend own [list $time $name $pin] }
+    }
+    if {![llength $own]} { error "no flip-flop of $top itself is clocked by $clock" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $own { lindex $entry 0 }]] / [llength $own]}]
+    set ranked [lmap entry $own { list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset time name pin
+    dict set references $clock $pin
+    puts [format "flat timing: %-8s reference mean %7.1f ps over %d registers of %s (%.1f ps over all %d), at %s (%.1f ps)" \
+      $clock $mean [llength $own] $top [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] [llength $all] $name $time]
+  }
+
+  # Set the port budgets again from the reference registers.
+  # Every old delay is removed first, because a delay with a new reference
+  # pin is added beside an old one instead of replacing it.
+  set cleared {}
+  foreach budget $budgets {
+    lassign $budget command clock options value port
+    set edge [lsearch -inline -all -exact $options -clock_fall]
+    if {[dict exists $cleared [list $command $clock $edge $port]]} continue
+    dict set cleared [list $command $clock $edge $port] 1
+    set objects [get_ports -quiet $port]
+    if {[llength $objects] != 1} { error "cannot find the port $port" }
+    un$command -clock $clock {*}$edge $objects
+  }
+  foreach budget $budgets {
+    lassign $budget command clock options value port
+    $command $value -clock $clock {*}$options -reference_pin [dict get $references $clock] -add_delay [get_ports $port]
+  }
+
+  # Check the budgets as the timer now holds them
+  set expected [lsort [lmap budget $budgets {
+    lreplace $budget 5 5 [get_full_name [dict get $references [lindex $budget 1]]]
+  }]]
+  if {[lsort [lindex [port_budgets] 1]] ne $expected} { error "the port delays read back differ from those set" }
+  foreach clock $budget_clocks {
+    set count [llength [lsearch -all -index 1 -exact $budgets $clock]]
+    puts "flat timing: $clock port budgets set again ($count delays) from [get_full_name [dict get $references $clock]]"
+  }
+
+  # Report setup and hold by class of path
+  # Clock-gate enables are checked against their clock as a register's data
+  # pin is, so they count as capturing pins.
   set launch [all_registers -clock_pins]
   set capture [all_registers -data_pins]
-  puts "flat timing: [llength $launch] register clock pins, [llength $capture] register data pins"
-  foreach {side name} {max setup min hold} {
-    set paths [find_timing_paths -from $launch -to $capture -path_delay $side -group_path_count 1 -sort_by_slack]
-    set $name [tcl::mathfunc::min 1e30 {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]]
-    report_checks -from $launch -to $capture -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 1
+  set enables {}
+  if {$gates ne "none"} {
+    set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ $gates"] \
+      -filter "direction == input && is_clock == 0"]
+  }
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  puts "flat timing: [llength $launch] register clock pins, [llength $capture] register data pins,\
+    [llength $enables] clock-gate inputs, [llength $inputs] inputs, [llength $outputs] outputs"
+  set capture [concat $capture $enables]
+  set worst {}
+  foreach {class from to} [list "register to register" $launch $capture "input to register" $inputs $capture \
+                             "register to output" $launch $outputs] {
+    foreach {side check} {max setup min hold} {
+      set slack 1e30
+      set endpoint ""
+      foreach path [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set time [sta::time_sta_ui [$path slack]]
+        if {$time < $slack} {
+          set slack $time
+          set endpoint [get_full_name [$path pin]]
+        }
+      }
+      dict set worst "$class $check" [list $slack $endpoint]
+      if {$slack > 1e20} {
+        puts [format "flat timing: %-20s %-5s %10s" $class $check "no path"]
+      } else {
+        puts [format "flat timing: %-20s %-5s %8.1f ps at %s" $class $check $slack $endpoint]
+      }
+      report_checks -from $from -to $to -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 1
+    }
   }
   report_tns -digits 1
 
@@ -157,7 +323,6 @@ if {[catch {
   # ahead of their registers by their place in the tree, and the SRAM clocks
   # (the macros of TYPICAL_ONLY) lead the registers on purpose, so their
   # spread is reported apart.
-  set gates [setting CLOCK_GATES none]
   set register_times {}
   set register_early {}
   set macro_times {}
@@ -236,21 +401,20 @@ puts [format "flat timing: %-28s %10d (%d more in part)" "loaded nets without pa
 if {[llength $missed]} {
   lappend problems "[llength $missed] loaded nets without parasitics, such as [join [lrange $missed 0 2] {, }]"
 }
-foreach {name slack} [list "worst setup slack" $setup "worst hold slack" $hold] {
-  if {abs($slack) > 1e20} {
-    puts [format "flat timing: %-28s %10s" $name "no path"]
-  } else {
-    puts [format "flat timing: %-28s %10.1f ps" $name $slack]
-  }
-}
 puts [format "flat timing: %-28s %10.1f ps over %d register clock pins (limit %s ps%s)" "$skew_clock latency spread" \
   $spread [llength $register_times] $skew_limit [expr {$judge_skew ? "" : ", judged at the slow corner"}]]
 puts [format "flat timing: %-28s %10.1f ps, not judged" "earliest early to latest late" $wide_spread]
 if {$macro_spread ne ""} {
   puts [format "flat timing: %-28s %10.1f ps, not judged" "with macro clock pins" $macro_spread]
 }
-if {$setup < 0} { lappend problems "setup slack [format %.1f $setup] ps" }
-if {$hold < 0} { lappend problems "hold slack [format %.1f $hold] ps" }
+dict for {name result} $worst {
+  lassign $result slack endpoint
+  if {$slack > 1e20} {
+    lappend problems "no timed $name path"
+  } elseif {$slack < 0} {
+    lappend problems "$name slack [format %.1f $slack] ps at $endpoint"
+  }
+}
 if {$judge_skew && $spread > $skew_limit} { lappend problems "$skew_clock skew [format %.1f $spread] ps over $skew_limit ps" }
 if {[llength $problems]} { fail [join $problems ", "] }
-puts "PASS flat timing $corner: setup and hold met[expr {$judge_skew ? " and skew within $skew_limit ps" : ""}]"
+puts "PASS flat timing $corner: setup and hold met on register and port paths[expr {$judge_skew ? " and skew within $skew_limit ps" : ""}]"
