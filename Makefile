@@ -8,8 +8,10 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/kit.mk
 include flow/common/stages.mk
+include flow/common/eco.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
+include flow/eco_rehearsal.mk
 
 .PHONY: help slice slice-final slice-picture check-floorplan check-floorplan-bad ci
 
