@@ -11,9 +11,11 @@ synth = "build/tcpnorm_slice_eco/1_synth.v"
 def = "build/tcpnorm_slice_eco/final.def"
 gds = "build/tcpnorm_slice_eco/final.gds"
 
-# Metal only: the same cells in the same places, and no wire or via above M4
+# Metal only: the same cells in the same places. The change needs every
+# layer of the slice, M1 to M6, since the STRIKE bit's SRAM pins leave the
+# macro row on M5 and M6; the layers above the slice's own stay empty.
 [frozen]
 start = "build/tcpnorm_slice/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6"]
-reason = "the rehearsal's change of function goes onto the spare cells with new wires on M1 to M4"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the rehearsal's change of function goes onto the spare cells with new wires on M1 to M6"

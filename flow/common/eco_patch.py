@@ -683,6 +683,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-gates", type=int, default=120)
+    parser.add_argument("--load-cost", type=float, default=4000, help="database units of distance a load of a net counts as")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -849,7 +850,10 @@ def main():
             for candidate_word, inverted in ((word, False), (~word & mask, True)):
                 candidates = by_word.get(candidate_word)
                 if candidates:
-                    best = min(candidates, key=lambda name: distance(place_of(name), near))
+                    # Prefer a lightly loaded copy of the signal, so that
+                    # the patch slows no busy net of the released design
+                    best = min(candidates, key=lambda name: distance(place_of(name), near)
+                               + arguments.load_cost * len(old_design.loads.get(name, [])))
                     handle = ("not", ("old", best)) if inverted else ("old", best)
                     break
         if handle is None:
