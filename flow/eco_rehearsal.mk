@@ -9,7 +9,10 @@ ECO_CASE := tests/cases/eco_rehearsal
 ECO_BUILD := build/eco_rehearsal
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(ECO_CASE)/rtl.patch $(ECO_CASE)/model.patch $(ECO_CASE)/bench.patch
-ECO_PLUSARGS := +test=paws_strike
+
+# The sign-off takes at most twelve bench runs, so the variant's strike test
+# runs inside +test=paws_window there, and on its own in the bench script.
+ECO_PLUSARGS :=
 
 # Patch a copy of the sources
 .PHONY: eco-rehearsal-sources

@@ -325,8 +325,16 @@ class Design:
         self.functions = {}
 
     def source_value(self, key, random_words):
+        # In one pattern of eight every source takes the same value, so that
+        # buses compare equal there. Random values alone almost never make
+        # two buses equal, and then a compare looks like a constant.
         if key not in random_words:
-            random_words[key] = random.getrandbits(self.mask.bit_length())
+            if "common" not in random_words:
+                width = self.mask.bit_length()
+                random_words["shared"] = int("00000001" * (width // 8), 2)
+                random_words["common"] = random.getrandbits(width) & random_words["shared"]
+            word = random.getrandbits(self.mask.bit_length())
+            random_words[key] = (word & ~random_words["shared"]) | random_words["common"]
         return random_words[key]
 
     def value(self, net, random_words):
@@ -1187,6 +1195,12 @@ def main():
     for key, net in list(node_nets.items()):
         if isinstance(key, tuple) and key[0] == "register" and key[1] in old["instances"] and f"{key[1]}/{key[2]}" not in connected:
             connect(key[1], key[2], net)
+
+    # Give each spare flop the name of the register that it now is, so that
+    # registers keep their names through the change
+    for name, spare in sorted(register_assignment.items()):
+        odb_name = name.replace("[", "\\[").replace("]", "\\]")
+        lines.append(f"eco_rename {{{spare}}} {{{odb_name}}}")
 
     # Report
     with open(arguments.tcl, "w") as handle:

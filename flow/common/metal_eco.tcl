@@ -72,6 +72,14 @@ proc eco_connect {instance pin net_name} {
   foreach object $held { $object setDoNotTouch 1 }
 }
 
+proc eco_rename {instance name} {
+  set inst [$::block findInst $instance]
+  if {$inst eq "NULL"} { error "eco: no instance $instance" }
+  $inst setDoNotTouch 0
+  if {![$inst rename $name]} { error "eco: cannot rename $instance to $name" }
+  puts "eco: $instance is now $name"
+}
+
 global_route -start_incremental
 source $edits
 
