@@ -25,7 +25,10 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
-    bench["inc"] = [moved(path) for path in bench.get("inc", [])]
+    # The bench includes its files by paths from the root, such as
+    # tb/tcpnorm_tb_tests.svh, so the copy's root leads the include paths
+    bench["inc"] = [arguments.sources] + [moved(path) for path in bench.get("inc", [])]
+    design["inc"] = [arguments.sources] + [moved(path) for path in design.get("inc", [])]
     bench["plusargs"] = bench["plusargs"] + [arg for arg in arguments.plusarg if arg not in bench["plusargs"]]
     design["model"] = moved(design["model"])
 

@@ -128,11 +128,11 @@ $(1).SYNTH_ENV = SYNTH_TOP='$$($(1).TOP)' SYNTH_FILES='$$($(1).SNAPSHOT)' \
 $(1)-synth: build/$(1)/1_synth.v
 build/$(1)/1_synth.v: FORCE | $$(KIT_STAMP)
 	@mkdir -p build/$(1)/reports
-	@$$(STAMP) check $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) \
+	@$$(STAMP) check $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) $$($(1).MACRO_LIBS) \
 	  $$($(1).SYNTH_OVERRIDES) $$($(1).SDC) && echo "$(1) synth: up to date" || { \
 	  echo "$(1) synth: running"; \
 	  rm -rf build/$(1)/synth/rtl; \
-	  $$(STAMP) begin $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) \
+	  $$(STAMP) begin $$@ "$$($(1).SYNTH_ENV)" tools/synth.tcl $$($(1).DESIGN) $$($(1).RTL) $$($(1).MACRO_LIBS) \
 	    $$($(1).SYNTH_OVERRIDES) $$($(1).SDC); \
 	  for file in $$($(1).RTL); do install -D -m 644 $$$$file build/$(1)/synth/rtl/$$$$file; done; \
 	  env $$($(1).SYNTH_ENV) $$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 \
