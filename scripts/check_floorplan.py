@@ -9,6 +9,7 @@ import sys
 from collections import defaultdict
 
 # Targets from the architecture ("Floorplan", "Clock tree and scan")
+SPARE_PREFIX = "spare_"
 UTILIZATION_TOLERANCE = 2.0  # percentage points around the start target
 TOP_LAYER = 6                # M1 to M6 for the slice
 EDGE_SNAP_UM = 0.05          # SRAM to core edge, and SRAM to SRAM
@@ -296,10 +297,16 @@ def main():
                           and domains == {clock} and f"{settings['SCAN_OUT']}[{bit}]" in out_ports,
                           f"{len(chain)} flops on {' '.join(sorted(str(d) for d in domains))}, "
                           f"ends at {' '.join(out_ports) or 'nothing'}")
-    stray = len(scan_flops - seen)
+    # Spare flip-flops stay off the chains, since their clocks are tied
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    stray = len(scan_flops - seen - spares)
     found = len([length for length in lengths if length])
     report.result("chain count", found == sum(c for _, c, _ in expected) and stray == 0,
                   f"{found} chains, {stray} scan flops on no chain")
+    chained_spares = sorted(spares & seen)
+    report.result("spare flops", not chained_spares,
+                  f"{len(spares)} spare flops, {len(chained_spares)} of them on a chain"
+                  + (f" ({', '.join(chained_spares[:3])})" if chained_spares else ""))
 
     print(f"check_floorplan: {report.failures} failed")
     return 1 if report.failures else 0

@@ -14,7 +14,7 @@ COMPONENTS 12 ;
     - sram_6 fakeregfile_128x64 + FIXED ( 96000 63600 ) N ;
     - sram_7 fakeregfile_128x64 + FIXED ( 104360 63600 ) N ;
     - flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 20000 70000 ) N ;
-    - flop_1 SDFHx1_ASAP7_75t_R + PLACED ( 20000 10000 ) N ;
+    - spare_c0_r0_SDFHx1_01 SDFHx1_ASAP7_75t_R + PLACED ( 20000 10000 ) N ;
     - flop_2 DFFHQNx1_ASAP7_75t_R + PLACED ( 30000 10000 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
 END COMPONENTS
@@ -39,9 +39,9 @@ SPECIALNETS 2 ;
       + ROUTED M7 288 + SHAPE STRIPE ( 6144 0 ) ( 6144 98280 ) ;
 END SPECIALNETS
 NETS 4 ;
-    - clk_core ( PIN clk_core ) ( flop_0 CLK ) ( flop_1 CLK ) ( flop_2 CLK ) + USE SIGNAL ;
+    - clk_core ( PIN clk_core ) ( flop_0 CLK ) ( spare_c0_r0_SDFHx1_01 CLK ) ( flop_2 CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_0 SI ) + USE SIGNAL ;
-    - chain_1 ( flop_0 QN ) ( flop_1 SI ) + USE SIGNAL ;
+    - chain_1 ( flop_0 QN ) ( spare_c0_r0_SDFHx1_01 SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
