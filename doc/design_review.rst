@@ -215,3 +215,53 @@ thin. Each finding names the run or check that now covers it.
      - The slice's flow notes cited documents outside the repository.
      - They cite the specification and plan and this review by title.
      - Reading
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 was read again before the base layers were laid out for
+release 1.1. Each finding names the run or check that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - medium
+     - The slice's hold at FF was +0.6 ps at sign-off and in flat timing, on
+       an SRAM write data input whose view is typical only.
+     - The slice's hold repair on the extracted wires now keeps a margin of
+       5 ps. The slice's sign-off gives +3.5 ps at FF.
+     - Slack check of ``slice-signoff-5``, flat timing at FF
+       (``flat-timing-5``)
+   * - R2
+     - medium
+     - Flat timing judged register-to-register paths only, and the README
+       gave its hold figure without saying so.
+     - Flat timing sets the top's port budgets again from the mean clock of
+       the top's own registers, the set that the top's sign-off uses, and
+       judges input and output paths as classes of their own.
+     - ``make flat-timing``, ``make flat-timing-bad`` (port case)
+   * - R3
+     - low
+     - The figures of release 1.0 would be lost when the README moved to
+       release 1.1.
+     - Each figure of the README's table names its run, and release 1.0's
+       figures stand in a history table with their commit.
+     - Reading
+   * - R4
+     - medium
+     - Every slice input was budgeted at 10 ps for hold, while the top
+       delivers no input earlier than 20.7 ps, and most buses 37 ps or more,
+       after the slice's mean clock. The slice repaired hold for the
+       difference with 1,131 buffers on its inputs.
+     - Each bus is budgeted at its earliest measured arrival less a 7 ps
+       margin derived from two builds (specification, Boundary budgets).
+       The slice input hold buffers fell from 1,131 to 491 a slice.
+     - ``make hold-census``, flat timing at FF (``flat-timing-5``),
+       run record ``2026-12-23-release-1.1``

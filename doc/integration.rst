@@ -25,6 +25,7 @@ File                                   Content
 ``tcpnorm_shift.sdc``                  (section Constraints)
 ``pin_order.rst``                      every signal pin with its layer, edge and position
 ``vt_census.txt``                      threshold-voltage census of the netlist and the GDS
+``tcpnorm_spares.csv``                 every spare cell with its cell, function and place (section Spare cells and ECOs)
 =====================================  ===============================================================
 
 The slice's own hand-off lies beside it in ``build/handoff/tcpnorm_slice/``.
@@ -316,6 +317,57 @@ In block coordinates this puts the macros of the top row of slices at
 y = 212.352 um to 245.952 um, and those of the bottom row at y = 6.228 um to
 39.828 um. The sign-off ran DRC and LVS with the cell as a black box taken
 from its abstract, so no check has yet seen a memory layout in place.
+
+Spare cells and ECOs
+--------------------
+
+Both levels hold 400 spare cells in 20 islands, with two tie cells for each
+island: inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21,
+OAI21, AOI22, scan flip-flops and clock gates, all RVT. The specification
+gives the mix, the grids and the farthest distance from any cell to an
+island (doc/plan.rst, Spare cells). ``tcpnorm_spares.csv`` (and
+``tcpnorm_slice_spares.csv`` beside the slice's hand-off) lists each spare
+with its instance, cell, function and lower-left corner in the level's own
+coordinates, in um, and its orientation. Tie cells appear there as "tie
+low".
+
+Every spare input is tied low and every output is open, so a spare draws
+leakage only. The spare flip-flops and clock gates have their clock pins
+tied low too, and sit on no clock tree and in no scan chain. The spares are
+marked don't-touch in the databases, and the timing views and the sign-off
+ignore them.
+
+A late fix of function can be made on the metal masks alone. The flow's
+metal-only ECO stage (``flow/common/metal_eco.tcl`` with
+``flow/common/eco_patch.py``) starts from a level's released routed
+database and the synthesis of the changed RTL:
+
+1. It simulates both netlists on 8,192 random patterns from matching
+   registers, ports and macro outputs, and marks each register, macro input
+   and output whose next state differs. A register of the changed netlist
+   that only has a new name is matched to the released one by its next
+   state and clock.
+2. It walks back from each changed input through the changed netlist until
+   it meets a net whose function the released layout already has, and takes
+   the gates passed as the patch.
+3. It maps the patch onto the spare functions, with the latest inputs of
+   each cone entering last, and gives each gate and new register the
+   nearest free spare to its neighbours. A new register's clock pin goes on
+   the nearest leaf net of the clock that the changed netlist gives it.
+4. It moves the pins onto their new nets, takes the wires off every changed
+   net, and routes those nets again. Their global routes stay on M2 to M4,
+   and the detailed router may still use M5 and M6 near the pins.
+
+No instance, fill or tap is added, moved, resized or removed. The sign-off
+then proves the result against the changed synthesis (``equiv``), and its
+``[frozen]`` check holds the base layers, pins, pin order and outline
+against the released layout, and the layers above the change. The slice's
+rehearsal on a change of function is in run record
+``2026-12-23-eco-rehearsal``. It changed the eleven masks of the slice's own
+layers, M1 to M6 and V1 to V5, because a rerouted net keeps none of its old
+wires and the new STRIKE bit's SRAM nets leave the macro row on M5 and M6.
+The top's layout stayed the released DEF itself, and so every mask of its
+own layers.
 
 Estimates
 ---------

@@ -450,21 +450,39 @@ Every slice input goes straight to a flop and every slice output comes
 straight from one. In the slice's constraints the top's share is 40% of the
 period (470 ps) on inputs and on outputs, and the slice keeps 60%.
 
-For hold, a slice input changes at the earliest 10 ps after the mean clock
-arrival at the slice's registers. The top launches every slice input from a
-band register, through its clock-to-output delay and the band wire, so the
-input changes well after the slice's clock. At the routed top, at the fast
-corner, the earliest arrival at any slice input came 27.4 ps after that
-slice's mean register clock (``scan_in[0]`` of slice 6; 28.6 ps on
-``hdr_in_data``, and 1% of the pins under 31.5 ps), measured across both
-levels by the flat timing check (run ``flat-boundary-1``). The budget keeps
-17.4 ps of that back: the top's own hold margin of 15 ps, so that the top's
-repair puts no buffer in front of a slice pin, and 2.4 ps for the slice clock
-pins moving between builds. The slice then repairs hold only for its own
-skew beyond 10 ps, once, and the top's side, where the wire is, carries the
-rest. Flat hold at the fast corner across both levels is the proof that the
-budget holds. At the top,
-pin to T0 and R2 to pin keep the required 470 ps and 530 ps outside the
+For hold, each slice input bus changes at the earliest its own budget after
+the mean clock arrival at the slice's registers. The top launches every
+slice input from a band register, through its clock-to-output delay and the
+band wire, so the input changes well after the slice's clock. The budgets
+come from the earliest arrivals that flat timing across both levels measured
+at the fast corner on release 1.0 (run ``make-signoff-2``), less one margin
+for the arrivals moving between builds:
+
+=================  =========  ================  ========
+Bus                Pins       Earliest arrival  Budget
+=================  =========  ================  ========
+``hdr_in_data``    4,096      27.4 ps           20 ps
+``hdr_in_meta``    264        37.5 ps           30 ps
+``hdr_in_offset``  256        44.6 ps           37 ps
+``hdr_in_valid``   8          46.5 ps           39 ps
+``hdr_in_pass``    1          48.7 ps           41 ps
+``rst_core_n``     8          55.3 ps           48 ps
+``scan_in``        32         20.7 ps           13 ps
+=================  =========  ================  ========
+
+The margin is 7 ps. Between two builds with the same RTL, the earlier
+(``flat-boundary-1``) and release 1.0, the earliest arrival on ``scan_in``
+moved by 6.7 ps (27.4 to 20.7 ps) and on ``hdr_in_data`` by 1.2 ps, the
+largest moves recorded, and each budget is the bus's earliest arrival less
+7 ps, rounded down to a picosecond. The test controls ``scan_en`` and
+``test_mode`` are held by case analysis and keep 10 ps. The 8 ps hold
+uncertainty of the slice's own constraints comes on top of each budget, as
+it does at the top. The top's hold repair margin of 15 ps is a repair
+setting and not a delay, so it is no longer kept back. The slice then
+repairs hold only for its own skew beyond each budget, and flat hold at the
+fast corner across both levels is the proof that the budgets hold.
+
+At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps outside the
 block. T0 to T1 and R1 to R2 each cross at most 570 um of band in one cycle
 on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier
 Multilevel Interconnect Architectures for Gigascale Integration (GSI)",
@@ -512,3 +530,95 @@ synchronizer, and every clock gate is an ICG with its test enable on
 of about 2,100 flops brought straight to top ports, the top has four
 core-domain chains of about 1,500 flops and one ring-domain chain, and no
 chain is longer than 2,500 flops.
+
+Spare cells
+-----------
+
+Both levels hold spare cells, so that a late fix of function or timing
+needs new metal masks only. The spares are grouped in islands of the same
+mix, RVT only, placed at the floorplan stage:
+
+==========================  =====  =====================================
+Cell                        Count  Function
+==========================  =====  =====================================
+``INVx1_ASAP7_75t_R``       2      inverter
+``BUFx2_ASAP7_75t_R``       2      buffer
+``NAND2x1_ASAP7_75t_R``     3      NAND2
+``NOR2x1_ASAP7_75t_R``      3      NOR2
+``AND2x2_ASAP7_75t_R``      1      AND2
+``OR2x2_ASAP7_75t_R``       1      OR2
+``XOR2x1_ASAP7_75t_R``      1      XOR2
+``XNOR2x1_ASAP7_75t_R``     1      XNOR2
+``AOI21x1_ASAP7_75t_R``     1      AOI21
+``OAI21x1_ASAP7_75t_R``     1      OAI21
+``AOI22x1_ASAP7_75t_R``     1      AOI22, also a 2-to-1 mux with an inverter
+``SDFHx1_ASAP7_75t_R``      2      scan flip-flop, the type of both levels
+``ICGx1_ASAP7_75t_R``       1      clock gate
+``TIELOx1_ASAP7_75t_R``     2      tie low, one for each of the island's two rows
+==========================  =====  =====================================
+
+An island holds 20 spare cells and two tie cells in about 2.65 um2, two
+rows of about 5.3 um.
+
+==========  ===========================  ============  ==============  ===============
+Level       Region                       Grid          Pitch (x, y)    Farthest cell
+==========  ===========================  ============  ==============  ===============
+slice       logic rows below the SRAMs   5 x 4 = 20    25.96, 14.52 um 20.2 um
+top         the whole band               10 x 2 = 20   55.80, 25.11 um 40.5 um
+==========  ===========================  ============  ==============  ===============
+
+An island stands at the centre of each grid cell, so no standard cell of
+the level lies further from an island, and so from every spare function,
+than half a pitch in x plus half a pitch in y (the last column, as
+Manhattan distance). In the slice no island lies in the SRAM channels,
+which hold no rows. At the top the ten columns run from end to end of the
+band, five on each side of its middle, so the ingress, return, offset
+generator, configuration and ring logic each have a full island within
+40.5 um. Each level holds 400 spare cells and 40 tie cells, 53.1 um2 of
+cell area. Against the placed standard cells of release 1.0 (26,639 in the
+slice, 25,263 at the top) that is 1.5% and 1.6%.
+
+The spares are placed before global placement, so the utilization at the
+start counts them. The outline is frozen, so the slice starts at 54.33%
+with the spares against the requirement's 54% (53.90% without them), as the
+floorplan script estimates the scan swap. The floorplan check reads 54.6%
+from the scan netlist itself, within its tolerance of 2 points. The band starts at 11.2% of
+its rows, since its height is set by the wires that cross it.
+
+Every input of a spare is tied low through its island's tie cells, and
+every output is left open. The cells are fixed and marked don't-touch, so
+that no repair, resizing, tree or removal step changes them, and the scan
+stitching leaves the spare flip-flops out, since their clock pins are not on
+a clock. The clock pins of the spare flip-flops and clock gates are tied
+low as well: on the tree, each would load a leaf buffer and draw clock
+power in every cycle for nothing, and would skew its leaf. A spare
+flip-flop that an ECO uses is joined to the nearest leaf net of the clock
+that the changed netlist gives it, which changes that leaf net's wires and
+adds one load to it.
+
+Rehearsal variant: PAWS strike
+------------------------------
+
+This section is not part of the released function. It describes the change
+of function that rehearses a metal-only ECO on the slice (see Spare cells and
+the integration notes). Its RTL, model and testbench changes are kept as
+patches beside the rehearsal's test case and are never applied to the
+released sources.
+
+The state row takes bit 240 as STRIKE, so the spare field becomes bits 255
+to 241. STRIKE is set by a PAWS failure and cleared by an accepted segment or
+a SYN, so a context with STRIKE set has failed PAWS since its last accepted
+segment.
+
+* A SYN (rule 3) clears STRIKE with the rest of the row.
+* A segment that fails PAWS (rule 5) sets STRIKE and writes the row back with
+  no other field changed. If STRIKE was already set, the verdict is MALFORMED
+  in place of PAWS, and the verdict counters count it as MALFORMED. The
+  header is still returned unchanged.
+* An accepted segment (rule 7) clears STRIKE.
+* WINDOW, NO_CONTEXT, MALFORMED option lists and passed headers leave STRIKE
+  as it is, and still write no state.
+
+Forwarding covers STRIKE like every other field of the row, so the second of
+two back-to-back failing segments on one context sees the first one's
+STRIKE. The latency, the ports and the verdict codes are unchanged.

@@ -44,13 +44,14 @@ $(eval $(call metal_eco_stage,tcpnorm_slice_eco,tcpnorm_slice))
 LEVELS := $(filter-out tcpnorm_slice_eco,$(LEVELS))
 build/tcpnorm_slice_eco/1_synth.v: $(ECO_BUILD)/tcpnorm_slice.json
 
-# Variant top: the released top's layout with the variant slice's GDS
+# Variant top: the released top's layout, streamed with the variant slice's
+# GDS
 build/tcpnorm_eco/final.gds: build/tcpnorm/final.def build/tcpnorm_slice_eco/final.gds FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) check $@ "$(tcpnorm.GDS_ALLOW_EMPTY)" $(tcpnorm.GDS_SCRIPT) $^ $(CELL_GDS) $(CELL_LYT) \
+	@$(STAMP) check $@ "$(tcpnorm.GDS_ALLOW_EMPTY)" $(tcpnorm.GDS_SCRIPT) $(filter-out FORCE,$^) $(CELL_GDS) $(CELL_LYT) \
 	  && echo "tcpnorm_eco gds: up to date" || { \
 	  echo "tcpnorm_eco gds: running $(tcpnorm.GDS_SCRIPT)"; \
-	  $(STAMP) begin $@ "$(tcpnorm.GDS_ALLOW_EMPTY)" $(tcpnorm.GDS_SCRIPT) $^ $(CELL_GDS) $(CELL_LYT); \
+	  $(STAMP) begin $@ "$(tcpnorm.GDS_ALLOW_EMPTY)" $(tcpnorm.GDS_SCRIPT) $(filter-out FORCE,$^) $(CELL_GDS) $(CELL_LYT); \
 	  $(STREAM_RUN) $(tcpnorm.GDS_SCRIPT) -rd routed=$< -rd out=$@ -rd top=tcpnorm \
 	    -rd lefs='$(tcpnorm.LEFS)' -rd cells='$(abspath $(CELL_GDS))' -rd allow_empty='$(tcpnorm.GDS_ALLOW_EMPTY)' \
 	    -rd macros='$(abspath build/tcpnorm_slice_eco/final.gds)' -rd tech=$(abspath $(CELL_LYT)) > $(@D)/gds.log 2>&1 \
@@ -59,7 +60,7 @@ build/tcpnorm_eco/final.gds: build/tcpnorm/final.def build/tcpnorm_slice_eco/fin
 
 .PHONY: tcpnorm_eco-signoff
 tcpnorm_eco-signoff:
-	signoff run signoff/tcpnorm_eco.toml -j $(THREADS) --out build/signoff/tcpnorm_eco.full
+	signoff run signoff/tcpnorm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tcpnorm_eco.full
 
 # The whole rehearsal: the bench on both RTLs, the ECO, and both levels'
 # sign-off of the variant. Every step runs, and the target fails at the end

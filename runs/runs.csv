@@ -31,3 +31,15 @@ top-signoff-5,2026-12-22,e7eb537,tcpnorm,signoff,38.0,0,5.2,0,0,105301,whole sig
 flat-timing-4,2026-12-22,34f8a1d,both,flat timing,37.9,0,0.6,,,,make checks on the netlists and parasitics of slice-signoff-4 and top-signoff-5: clk_core spread 42.3 ps at SS (limit 60); register paths only; scan shift, four-state reset, Vt census and view checks pass
 make-signoff-2,2026-12-23,c497952,both,signoff,38.0,0,5.2,0,0,105301,make signoff from a clean checkout with the release bars in 41.9 minutes: both levels rebuilt; SIGNOFF PASS on both with every recorded figure equal; every own check passes and each bad case fails
 make-handoff-1,2026-12-23,c101127,both,handoff,,,,,,,make handoff on the same checkout in 63 s: GDS; LEF; Liberty and SPEF of three corners; netlist; SDC of func and shift; Vt census with areas; pin order
+slice-signoff-spares-1,2026-12-23,uncommitted,tcpnorm_slice,signoff,,,,,,,first slice with spare cells: 8 checks fail; netlist readers stop on a tie cell and its net of one name; 40 don't-touch tie nets left unrouted (no parasitics); tie nets renamed and freed
+slice-route-6,2026-12-23,05095f7,tcpnorm_slice,final,52.4,0,5.1,0,0,7132,release 1.1 base: 20 spare islands (400 cells and 40 ties; 54.33% at the start); input hold budgets per bus (20 to 48 ps); ECO hold margin 5 ps; 2309 hold buffers (491 on inputs)
+top-signoff-stale-1,2026-12-23,uncommitted,tcpnorm,signoff,,,,,,,whole sign-off PASS on a top netlist synthesized against release 1.0's slice views (the synthesis stamp held only the view's path); not recorded; stamp fixed in 0c35a33
+top-route-6,2026-12-23,05095f7,tcpnorm,final,35.6,0,3.7,0,0,105405,release 1.1 base: 20 spare islands along the band; synthesized against the release 1.1 slice views; 1302 hold buffers
+slice-signoff-5,2026-12-23,05095f7,tcpnorm_slice,signoff,59.9,0,3.5,0,0,7132,whole sign-off with --record: PASS; 28 checks pass; 57.5 mW; drop 0.33% VDD and 0.37% VSS
+top-signoff-6,2026-12-23,05095f7,tcpnorm,signoff,45.1,0,2.7,0,0,105405,whole sign-off with --record: PASS; 29 checks pass; 480.6 mW; drop 1.73% VDD and 1.84% VSS; the clock gate mutant survives
+flat-timing-5,2026-12-23,05095f7,both,flat timing,44.9,0,2.7,,,,make checks on the netlists and parasitics of slice-signoff-5 and top-signoff-6: port paths timed against the top's own registers; clk_core spread 45.2 ps at SS; slice input arrivals 34.5 to 70.1 ps (hdr_in_valid 39.1 against 39); scan shift and four-state reset pass; no SLVT
+cell-counts-2,2026-12-23,05095f7,both,final,,,,,,,make cell-counts and make hold-census on the release 1.1 base: slice 27106 placed and 29850 final; top 26189 and 28011; hold buffers 2309 a slice and 1302 at the top
+eco-slice-1,2026-12-23,uncommitted,tcpnorm_slice_eco,final,-62.5,,4.3,0,0,7132,first rehearsal RTL with the strike applied to the s6 verdict: verdict_s7[1] misses setup behind the PAWS compare; strike then registered in s7 and applied after it
+eco-slice-2,2026-12-23,uncommitted,tcpnorm_slice_eco,signoff,,,,,,,equiv fails on row_s7[240] and write_s7: random patterns matched a net without the PAWS compare's inequality; one pattern in eight now gives every source the same value
+tcpnorm_slice_eco-signoff-1,2026-12-23,05095f7,tcpnorm_slice_eco,signoff,59.9,0,3.5,0,0,7132,variant slice whole sign-off with --record: PASS; 29 checks with frozen (base layers; V6 to M9 held) and equiv; 32 spare gates and 5 spare flops; 91 nets rerouted; M1 to M6 and V1 to V5 changed
+make-handoff-2,2026-12-23,05095f7,both,handoff,,,,,,,make handoff on the release 1.1 base in 60 s: spare cell lists added; Vt census slice GDS 123575 RVT and 2557 LVT; top GDS 692539 RVT and 36224 LVT

@@ -3,33 +3,49 @@ tcpnorm,bench_cycles,3000
 tcpnorm,bench_latency_max_cycles,16
 tcpnorm,bench_latency_min_cycles,16
 tcpnorm,bench_mheaders_per_s,850.3
-tcpnorm,cell_area_um2,4039.27
+tcpnorm,cell_area_um2,4143.49
 tcpnorm,core_area_um2,24406.1
 tcpnorm,die_area_um2,143245
-tcpnorm,excepted_endpoints,1688
+tcpnorm,excepted_endpoints,1660
 tcpnorm,exceptions,8
-tcpnorm,hold_slack_ns,0.005233
+tcpnorm,hold_slack_ns,0.002683
 tcpnorm,latency_spread_cycles,0
 tcpnorm,max_delays_ns,1.176
 tcpnorm,period_ns,1.176
-tcpnorm,power_mw,480.647
-tcpnorm,setup_slack_ns,0.03799
-tcpnorm,synth_cells,17458
-tcpnorm,timed_endpoints,35926
-tcpnorm,wire_length_um,1.21035e+06
+tcpnorm,power_mw,480.637
+tcpnorm,setup_slack_ns,0.045112
+tcpnorm,synth_cells,17436
+tcpnorm,timed_endpoints,35906
+tcpnorm,wire_length_um,1.19482e+06
 tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
 tcpnorm_slice,bench_mheaders_per_s,850.3
-tcpnorm_slice,cell_area_um2,4828.63
+tcpnorm_slice,cell_area_um2,4856.66
 tcpnorm_slice,core_area_um2,7535.82
 tcpnorm_slice,die_area_um2,12649.9
 tcpnorm_slice,excepted_endpoints,0
 tcpnorm_slice,exceptions,2
-tcpnorm_slice,hold_slack_ns,0.000595
+tcpnorm_slice,hold_slack_ns,0.003543
 tcpnorm_slice,period_ns,1.176
-tcpnorm_slice,power_mw,57.4571
-tcpnorm_slice,setup_slack_ns,0.07411
+tcpnorm_slice,power_mw,57.4654
+tcpnorm_slice,setup_slack_ns,0.059919
 tcpnorm_slice,synth_cells,24116
 tcpnorm_slice,timed_endpoints,35872
-tcpnorm_slice,wire_length_um,194573
+tcpnorm_slice,wire_length_um,195568
+tcpnorm_slice_eco,bench_cycles,3000
+tcpnorm_slice_eco,bench_latency_max_cycles,16
+tcpnorm_slice_eco,bench_latency_min_cycles,16
+tcpnorm_slice_eco,bench_mheaders_per_s,850.3
+tcpnorm_slice_eco,cell_area_um2,4856.66
+tcpnorm_slice_eco,core_area_um2,7535.82
+tcpnorm_slice_eco,die_area_um2,12649.9
+tcpnorm_slice_eco,excepted_endpoints,0
+tcpnorm_slice_eco,exceptions,2
+tcpnorm_slice_eco,hold_slack_ns,0.003538
+tcpnorm_slice_eco,period_ns,1.176
+tcpnorm_slice_eco,power_mw,57.4673
+tcpnorm_slice_eco,setup_slack_ns,0.059937
+tcpnorm_slice_eco,synth_cells,24161
+tcpnorm_slice_eco,timed_endpoints,35886
+tcpnorm_slice_eco,wire_length_um,196751
