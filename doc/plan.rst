@@ -478,13 +478,19 @@ largest moves recorded, and each budget is the bus's earliest arrival less
 ``test_mode`` are held by case analysis and keep 10 ps. The 8 ps hold
 uncertainty of the slice's own constraints comes on top of each budget, as
 it does at the top. The top's hold repair margin of 15 ps is a repair
-setting and not a delay, so it is no longer kept back. The slice then
-repairs hold only for its own skew beyond each budget, and flat hold at the
-fast corner across both levels is the proof that the budgets hold.
+setting and not a delay, so no budget keeps it back. The slice then repairs
+hold only for its own skew beyond each budget, and flat hold at the fast
+corner across both levels is the proof that the budgets hold.
 
-At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps outside the
-block. T0 to T1 and R1 to R2 each cross at most 570 um of band in one cycle
-on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier
+On release 1.1 (run ``flat-timing-5``) every bus arrives after its budget,
+``hdr_in_valid`` by 0.1 ps only, and flat hold at FF passes. Between
+release 1.0 and release 1.1 the earliest arrivals moved by up to 14.8 ps
+(``rst_core_n``), twice the margin, so the margin rests on fewer builds
+than it should.
+
+At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
+outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band
+in one cycle on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier
 Multilevel Interconnect Architectures for Gigascale Integration (GSI)",
 section IV). At the top's first global placement these paths had 405 ps and
 223 ps of slack at the slow corner (run ``place-top-1``). Flat timing across
@@ -569,21 +575,23 @@ top         the whole band               10 x 2 = 20   55.80, 25.11 um 40.5 um
 
 An island stands at the centre of each grid cell, so no standard cell of
 the level lies further from an island, and so from every spare function,
-than half a pitch in x plus half a pitch in y (the last column, as
-Manhattan distance). In the slice no island lies in the SRAM channels,
+than half a pitch in x plus half a pitch in y, the table's last column as a
+Manhattan distance. In the slice no island lies in the SRAM channels,
 which hold no rows. At the top the ten columns run from end to end of the
 band, five on each side of its middle, so the ingress, return, offset
 generator, configuration and ring logic each have a full island within
 40.5 um. Each level holds 400 spare cells and 40 tie cells, 53.1 um2 of
-cell area. Against the placed standard cells of release 1.0 (26,639 in the
-slice, 25,263 at the top) that is 1.5% and 1.6%.
+cell area. Against the placed standard cells of release 1.1 (27,106 in the
+slice and 26,189 at the top, the spares included) that is 1.5% at each
+level.
 
 The spares are placed before global placement, so the utilization at the
 start counts them. The outline is frozen, so the slice starts at 54.33%
 with the spares against the requirement's 54% (53.90% without them), as the
 floorplan script estimates the scan swap. The floorplan check reads 54.6%
-from the scan netlist itself, within its tolerance of 2 points. The band starts at 11.2% of
-its rows, since its height is set by the wires that cross it.
+from the scan netlist itself, within its tolerance of 2 points. The band
+starts at 11.2% of its rows, since its height is set by the wires that
+cross it.
 
 Every input of a spare is tied low through its island's tie cells, and
 every output is left open. The cells are fixed and marked don't-touch, so
