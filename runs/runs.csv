@@ -43,3 +43,4 @@ eco-slice-1,2026-12-23,uncommitted,tcpnorm_slice_eco,final,-62.5,,4.3,0,0,7132,f
 eco-slice-2,2026-12-23,uncommitted,tcpnorm_slice_eco,signoff,,,,,,,equiv fails on row_s7[240] and write_s7: random patterns matched a net without the PAWS compare's inequality; one pattern in eight now gives every source the same value
 tcpnorm_slice_eco-signoff-1,2026-12-23,05095f7,tcpnorm_slice_eco,signoff,59.9,0,3.5,0,0,7132,variant slice whole sign-off with --record: PASS; 29 checks with frozen (base layers; V6 to M9 held) and equiv; 32 spare gates and 5 spare flops; 91 nets rerouted; M1 to M6 and V1 to V5 changed
 make-handoff-2,2026-12-23,05095f7,both,handoff,,,,,,,make handoff on the release 1.1 base in 60 s: spare cell lists added; Vt census slice GDS 123575 RVT and 2557 LVT; top GDS 692539 RVT and 36224 LVT
+tcpnorm_eco-signoff-1,2026-12-23,d467b1f,tcpnorm_eco,signoff,45.1,0,2.7,0,0,105405,variant top whole sign-off with --record: PASS; 29 checks; released top DEF with the variant slice's GDS and views; no [frozen] table (the sign-off refuses a start that is the final layout itself)

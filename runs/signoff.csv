@@ -17,6 +17,24 @@ tcpnorm,setup_slack_ns,0.045112
 tcpnorm,synth_cells,17436
 tcpnorm,timed_endpoints,35906
 tcpnorm,wire_length_um,1.19482e+06
+tcpnorm_eco,bench_cycles,3000
+tcpnorm_eco,bench_latency_max_cycles,16
+tcpnorm_eco,bench_latency_min_cycles,16
+tcpnorm_eco,bench_mheaders_per_s,850.3
+tcpnorm_eco,cell_area_um2,4143.49
+tcpnorm_eco,core_area_um2,24406.1
+tcpnorm_eco,die_area_um2,143245
+tcpnorm_eco,excepted_endpoints,1660
+tcpnorm_eco,exceptions,8
+tcpnorm_eco,hold_slack_ns,0.002683
+tcpnorm_eco,latency_spread_cycles,0
+tcpnorm_eco,max_delays_ns,1.176
+tcpnorm_eco,period_ns,1.176
+tcpnorm_eco,power_mw,480.652
+tcpnorm_eco,setup_slack_ns,0.045112
+tcpnorm_eco,synth_cells,17436
+tcpnorm_eco,timed_endpoints,35906
+tcpnorm_eco,wire_length_um,1.19482e+06
 tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
