@@ -31,9 +31,9 @@ File                                   Content
 The slice's own hand-off lies beside it in ``build/handoff/tcpnorm_slice/``.
 You need it only to time the block from its netlist.
 
-Layout figures come from the routed top of run ``top-route-5`` and the routed
-slice of run ``slice-route-5``. Sign-off figures come from the runs
-``slice-signoff-4`` (slice) and ``top-signoff-5`` (top). The run records
+Layout figures come from the routed top of run ``top-route-6`` and the routed
+slice of run ``slice-route-6``. Sign-off figures come from the runs
+``slice-signoff-5`` (slice) and ``top-signoff-6`` (top). The run records
 describe each run.
 
 Outline and placement
@@ -117,23 +117,23 @@ the top edge and are distributed inside the block.
 The timing views give the insertion delay from each clock pin to the block's
 clocked pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
 columns Min and Max below give them for the rising edge at an input
-transition of 40 ps (views of run ``top-route-5``). At 80 ps they are 6 ps (FF) to 12 ps (SS) later.
+transition of 40 ps (views of run ``top-route-6``). At 80 ps they are 6 ps (FF) to 12 ps (SS) later.
 
 The port budgets (section Constraints) count from the mean clock arrival at
 the block's registers on port paths. The last column gives that mean as the
 sign-off measured it behind the constraints' driving cell (run
-``top-signoff-5``). Every port register lies within 16.7 ps of it on
-``clk_core`` and within 6.8 ps on ``clk_ring``, at SS.
+``top-signoff-6``). Every port register lies within 22.4 ps of it on
+``clk_core`` and within 11.0 ps on ``clk_ring``, at SS.
 
 =============  ======  ========  ========  =========================
 Clock          Corner  Min (ps)  Max (ps)  Port registers, mean (ps)
 =============  ======  ========  ========  =========================
-``clk_core``   SS      484.2     572.7     571.9
-``clk_core``   TT      358.4     414.5     405.8
-``clk_core``   FF      280.0     333.8     312.3
-``clk_ring``   SS      386.1     414.9     424.5
-``clk_ring``   TT      279.7     301.7     301.9
-``clk_ring``   FF      215.5     234.4     231.5
+``clk_core``   SS      377.5     514.1     526.8
+``clk_core``   TT      290.5     379.5     378.0
+``clk_core``   FF      235.9     299.8     293.2
+``clk_ring``   SS      266.1     297.7     307.9
+``clk_ring``   TT      195.2     219.6     220.0
+``clk_ring``   FF      152.0     173.3     170.5
 =============  ======  ========  ========  =========================
 
 Balance your tree so that the clock reaches each copy's clock pin earlier
@@ -223,8 +223,8 @@ shift. The block has 37 scan chains with 73,486 flops between them. Each
 chain has one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising
 edge of its domain's clock. Chain c of slice s is on bit 4s + c, the top's
 four core-domain chains follow, and the ring-domain chain is the last bit.
-The lengths come from the chain reports of runs ``slice-route-5`` and
-``top-route-5``, and the inversions from tracing the final netlists:
+The lengths come from the chain reports of runs ``slice-route-6`` and
+``top-route-6``, and the inversions from tracing the final netlists:
 
 ===================  ====================  ============  =====  ========
 Bits                 Chains                Clock         Flops  Output
@@ -275,7 +275,7 @@ add, because the top's analysis feeds each slice's current into the slice's
 supply pins.
 
 The measured drops leave the chip this much of the 3%. The slice figures
-come from run ``slice-signoff-4`` and the top's from run ``top-signoff-5``.
+come from run ``slice-signoff-5`` and the top's from run ``top-signoff-6``.
 
 =====  ======  ======  ======  ====================
 Rail   Slice   Top     Block   Left for the chip
@@ -286,8 +286,8 @@ VSS    0.37%   1.84%   2.21%   0.79% (5.5 mV)
 
 The worst drop of each rail lies inside a slice of the top row (slice 0 for
 VDD, slice 6 for VSS). The block draws 480.6 mW at TT on the bench's workload
-(run ``top-signoff-5``). Of that, 459.7 mW are the eight slices at 57.46 mW
-each (run ``slice-signoff-4``) and 21.0 mW the top's own cells. Section
+(run ``top-signoff-6``). Of that, 459.7 mW are the eight slices at 57.47 mW
+each (run ``slice-signoff-5``) and 20.9 mW the top's own cells. Section
 Estimates gives what these figures rest on.
 
 Memories
@@ -383,7 +383,7 @@ These figures rest on views and numbers that are not silicon data:
 * Each SRAM is taken as 2 mW, which the sign-off adds to the 4.71 mW that the
   SRAM's own view gives on the workload at TT. That is 6.71 mW an instance,
   53.6 mW a slice and 429 mW for the block's 64 macros (run
-  ``slice-signoff-4``). Power and drop are therefore estimates.
+  ``slice-signoff-5``). Power and drop are therefore estimates.
 * Each slice counts at the power of its own workload, a header in every
   cycle, while in the block a slice receives one header in eight on average.
   The block's power and the top's drop count every slice at that load.

@@ -21,60 +21,76 @@ top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs whose figures stand in
-[runs/signoff.csv](runs/signoff.csv) (slice run `slice-signoff-4`, top run
-`top-signoff-5`, both on commit `e7eb537`), or name a run in
-[runs/runs.csv](runs/runs.csv). The RTL is frozen, and with it the outline:
-131.976 x 95.850 um for the slice and 568.026 x 252.180 um for the top
-(TCP option normalizer: specification and plan, section RTL freeze).
+Release 1.1 adds spare cells to both levels, a scripted metal-only ECO
+stage with its rehearsal on the slice, and the fixes of the review of
+release 1.0 (design review, findings R1 to R4). The RTL and the outline are
+those of release 1.0: 131.976 x 95.850 um for the slice and 568.026 x
+252.180 um for the top (TCP option normalizer: specification and plan,
+section RTL freeze).
 
-Both levels are routed, streamed to GDS and end their whole sign-off runs in
-both modes with **SIGNOFF PASS**, the outline goals included, and the
-project's own checks pass on the final netlists (run `flat-timing-4`).
+Each figure below names its run. `slice-signoff-5` and `top-signoff-6` are
+the whole sign-off runs whose figures stand in
+[runs/signoff.csv](runs/signoff.csv), and `flat-timing-5` ran the project's
+own checks on their netlists and parasitics; all three ran on the layouts
+that commit `05095f7` builds. **Release 1.1.** A clean checkout of commit
+`5f3dbaf` built both levels from the RTL into an empty build folder, each
+layout equal to those of the recorded runs, and then ran `make signoff`:
+both whole sign-off runs with the release bars ended with **SIGNOFF PASS**,
+the goals included, every figure equal to its record, and every own check
+and bad case passed (run `make-signoff-3`, run record
+2026-12-23-release-1.1). Nothing stands open in a pending list.
 
-**Release 1.0.** `make signoff` from a clean checkout of commit `c497952`
-rebuilt both levels and ran both whole sign-off runs with the release bars,
-which passed with every figure equal to its record, then every own check
-and bad case, in 41.9 minutes (run `make-signoff-2`). `make handoff` on the
-same checkout wrote the hand-off in 63 s (run `make-handoff-1`). Nothing
-stands open in a pending list. The table, the pictures and the open list
-below come from these runs (run record 2026-12-23-release).
-
-| Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` |
-|---|---|---|---|
-| Core clock, SS, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +74.1 ps (SS), hold +0.6 ps (FF) | setup +38.0 ps (SS), hold +5.2 ps (FF); shift: setup +162.0 ps, hold +5.2 ps |
-| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s |
-| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 |
-| Cells | about 224,000 placed | see below | 265,488 standard cells for the block at the final stage |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) |
-| Partition utilization at start | 54% | 53.9% | |
-| Channels between partitions | at most 12 um | | 10.0 um |
-| Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow (`place-top-2`) |
-| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099 | 4 of 1,491 and one of 362; all 37 shift (own check, final netlists) |
-| SLVT instances | none | none in netlist or GDS (own census, final) | none in netlist or GDS (own census, final) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.5 mW |
-| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) |
-| Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 21.0 mW of it the top's own cells |
-| Core clock skew across both levels, SS | at most 60 ps | 27.2 ps (sign-off) | 42.3 ps over 73,130 flip-flops, 17.7 ps inside the limit (own flat check; 35.7 ps at FF; 74.1 ps with the SRAM clocks, which lead on purpose) |
-| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% |
+| Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
+|---|---|---|---|---|
+| Core clock, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +59.9 ps (SS), hold +3.5 ps (FF) | setup +45.1 ps (SS), hold +2.7 ps (FF); shift: setup +99.4 ps, hold +2.7 ps | `slice-signoff-5`, `top-signoff-6` |
+| Timing across both levels, flat | as above | | register paths: setup +44.9 ps (SS), hold +3.5 ps (FF); input paths: +153.4 and +2.7 ps; output paths: +144.1 and +45.6 ps, each against the top's own registers | `flat-timing-5` |
+| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s | `slice-signoff-5`, `top-signoff-6` |
+| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | `slice-signoff-5`, `top-signoff-6` |
+| Cells | about 224,000 placed | 27,106 placed, 29,850 final | block: 243,037 placed, 266,811 final | `cell-counts-2` |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-5`, `top-signoff-6` |
+| Partition utilization at start | 54% | 54.33% with the spare cells (53.90% without); 54.6% in the floorplan check | | `slice-route-6`, `ci` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands, 1.5% | 400 in 20 islands, 1.5% | `slice-route-6`, `top-route-6` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-6` |
+| Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow | `place-top-2` |
+| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099 | 4 of 1,491 and one of 362; all 37 shift | `flat-timing-5` (own check, final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `flat-timing-5` (own census) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.5 mW | `slice-signoff-5`, `top-signoff-6` |
+| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) | `slice-signoff-5`, `top-signoff-6` |
+| Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 20.9 mW of it the top's own cells | `slice-signoff-5`, `top-signoff-6` |
+| Core clock skew across both levels, SS | at most 60 ps | 19.1 ps (sign-off) | 45.2 ps over 73,130 flip-flops (own flat check; 32.6 ps at FF; 125.7 ps at SS with the SRAM clocks, which lead on purpose, one of them by 73 ps) | `slice-signoff-5`, `flat-timing-5` |
+| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-5`, `top-signoff-6` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | PAWS strike on 32 spare gates and 5 spare flip-flops, 91 nets rerouted, M1 to M6 and V1 to V5 changed; SIGNOFF PASS with `frozen` and `equiv`; setup +59.9 ps, hold +3.5 ps | the released layout file with the variant slice's GDS merged in; SIGNOFF PASS (no `[frozen]` table: the sign-off refuses a start that is the final layout itself) | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1` |
 
 Cells of each level, standard cells without taps and fill (`make
-cell-counts`, runs `slice-route-5` and `top-route-5`):
+cell-counts`, run `cell-counts-2`), the spare and tie cells included:
 
 | Level | At synthesis | At placement | Final | Taps | Fill |
 |---|---|---|---|---|---|
-| `tcpnorm_slice` | 24,116 | 26,639 | 29,829 | 972 | 96,144 |
-| `tcpnorm` (its own cells) | 17,458 | 25,263 | 26,856 | 2,128 | 702,166 |
-| block (eight slices and the top) | 210,386 | 238,375 | 265,488 | 9,904 | |
+| `tcpnorm_slice` | 24,116 | 27,106 | 29,850 | 972 | 95,310 |
+| `tcpnorm` (its own cells) | 17,444 | 26,189 | 28,011 | 2,128 | 698,624 |
+| block (eight slices and the top) | 210,372 | 243,037 | 266,811 | 9,904 | |
+
+Release 1.0, for comparison (commit `c497952`, runs `slice-signoff-4`,
+`top-signoff-5`, `flat-timing-4` and `make-signoff-2`):
+
+| Figure | Slice | Top |
+|---|---|---|
+| Core clock | setup +74.1 ps, hold +0.6 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
+| Flat timing | | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
+| Cells, placed and final | 26,639 and 29,829 | block 238,375 and 265,488 |
+| Hold buffers | 2,819 a slice, 1,131 of them on inputs | 1,195; block 23,747 |
+| IR drop | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS |
+| Power | 57.5 mW | 480.6 mW |
 
 Notes on the figures:
 
 - Against the requirements' "about 224,000 placed cells", the block has
-  238,375 cells at placement (6% over) and 265,488 at the final stage (19%
-  over). The clock trees, timing repair and 23,747 hold buffers (2,819 a
-  slice, 1,195 at the top) make the difference (run record
-  2026-12-22-hold-and-skew). The locked limits set 52,000 cells for the
-  slice and 32,000 for the top as ceilings, twice each level's estimate.
+  243,037 cells at placement (8% over) and 266,811 at the final stage (19%
+  over), 880 of them spare and tie cells. The clock trees, timing repair and
+  19,774 hold buffers (2,309 a slice, 1,302 at the top) make most of the
+  difference (run record 2026-12-23-release-1.1). The locked limits set
+  52,000 cells for the slice and 32,000 for the top as ceilings, twice each
+  level's estimate.
 - The sign-off counts the SRAM power twice over: each SRAM's own Liberty
   view gives 4.71 mW on the workload at TT, and the sign-off adds the stated
   2 mW for each macro on top, so a slice counts 53.6 mW for its eight SRAMs,
@@ -86,9 +102,13 @@ Notes on the figures:
   shared as 0.8% inside a slice and 2.2% at the top. The chip has 0.94%
   (VDD) and 0.79% (VSS) left of the 3%.
 - The sign-off takes a slice's core as its rows, which stop under the SRAM
-  row, so it reports a core 58.05 um tall and 94.3% utilization. The
-  floorplan's core is 129.816 x 93.690 um at 53.9% at the start. At the top
-  it counts the rows of the band alone as the core (431% utilization).
+  row, so it reports a core 58.05 um tall. The floorplan's core is
+  129.816 x 93.690 um. At the top it counts the rows of the band alone as
+  the core.
+- Flat timing judges the top's port paths against the mean clock of the
+  top's own registers, the set that the top's sign-off uses. Output paths
+  read about 60 ps stricter there than at the top's sign-off (run record
+  2026-12-23-release-1.1).
 - The one surviving mutant of the top's run holds a clock gate's latched
   enable at 1. The gated registers then load in every cycle, and every output
   is still zero without a valid, so no port can tell. The bench checks every
@@ -99,37 +119,51 @@ Notes on the figures:
 
 ## What is closed and what is open
 
-Closed: the specification and interface description, the reference model and
-self-checking testbench with every run on every slice, the full RTL of both
-levels (frozen), constraints of both modes at both levels, and both levels
-from RTL to a routed database, GDS and a whole sign-off run in both modes
-with SIGNOFF PASS. Hold is repaired once: the hold buffers of the block fell
-from 51,158 to 23,747 after a census by path class found the causes, and the
-slice's inputs are budgeted from the top's measured arrivals (run record
-2026-12-22-hold-and-skew). Each slice clock is balanced to the middle of the
-top's registers by a cell chosen for it, and the skew across both levels is
-42.3 ps against 60. The own checks run on the final netlists: scan shift
-through all 37 chains, the four-state reset check, the Vt census of
-netlists and GDS, flat timing across both levels at SS and FF, and the check
-of each level's timing views against its layout.
+Closed: the specification and interface description, the reference model
+and self-checking testbench, the full RTL of both levels (frozen),
+constraints of both modes at both levels, and both levels from RTL to a
+routed database, GDS and a whole sign-off run in both modes with SIGNOFF
+PASS. Both levels hold spare cells, and the flow's metal-only ECO stage put
+a change of function into the routed slice on them, which both levels'
+sign-off passed with the base layers unchanged (run record
+2026-12-23-eco-rehearsal). The slice's inputs are budgeted bus by bus from
+the top's measured arrivals, which took 640 hold buffers out of each slice.
+The own checks run on the final netlists: scan shift through all 37 chains,
+the four-state reset check, the Vt census of netlists and GDS, flat timing
+across both levels at SS and FF with the port paths, and the check of each
+level's timing views against its layout.
 
 Open or not checked:
 
-- The slice's hold at the fast corner is +0.6 ps at sign-off and in flat
-  timing, on an SRAM write data input whose view is typical only. A trial
-  with a hold margin of 5 ps in the slice's ECO, in place of 2 ps, added 71
-  hold buffers and left +5.1 ps at the final stage (against +2.7 ps); it was
-  not taken through sign-off.
-- The scan hops keep 857 hold buffers in each slice and 773 at the top. A
+- Hold at FF is thin at both levels: +3.5 ps in the slice (a 5 ps repair
+  margin, R1) and +2.7 ps at the top, on a band input. `hdr_in_valid`
+  arrives at the slices 39.1 ps after their mean clock against a budget of
+  39 ps; between releases 1.0 and 1.1 the slice input arrivals moved by up
+  to 14.8 ps, twice the 7 ps margin that the budgets keep. Flat hold across
+  both levels passes at +2.7 ps.
+- The scan hops keep 1,332 hold buffers in each slice and 923 at the top. A
   chain order that follows the clock tree's leaves was not tried.
-- The clock spread across the levels (42.3 ps) is now the width of the top's
-  own registers (557.3 to 601.2 ps late arrivals at SS).
+- The slice's tree feeds one SRAM clock (word 1 of bank 0) from the root
+  net, 73 ps ahead of the registers' mean instead of the 50 ps aimed at,
+  because no leaf within reach came nearer the aim. Its paths pass at
+  sign-off; the spread with the SRAM clocks rose from 74.1 to 125.7 ps at
+  SS, which no check judges.
+- The rehearsal changed all eleven masks of the slice's own layers: the ECO
+  stage reroutes each net that it taps in full, and the STRIKE bit's SRAM
+  nets leave the macro row on M5 and M6. No change that leaves the upper
+  layers as released was tried.
+- The variant top has no `[frozen]` table. Its layout is the released DEF
+  itself, and the sign-off refuses a start that is the final layout
+  ("frozen.start is the final layout itself"), so the top's base layers are
+  the released ones by construction rather than by a check.
+- The ECO stage finds equal nets by random simulation; the sign-off's
+  equivalence check is what proves a patch, and it caught one wrong match
+  in the rehearsal before the patterns were widened.
 - The drop analysis counts each slice at a header in every cycle, and takes
   its current into the middle of each of its supply pins; no analysis spread
   a slice's current over its area.
-- The DRC deck of the sign-off runs on a sample of windows (297 of 1,482 at
-  the top, 36 of 140 at the slice); markers of rules that stock blocks also
-  break are not judged.
+- The DRC deck of the sign-off runs on a sample of windows; markers of
+  rules that stock blocks also break are not judged.
 - The sign-off's mutant runs cannot see the clock gate mutant (see above);
   the bench check that catches it runs outside the sign-off.
 
@@ -139,14 +173,17 @@ Open or not checked:
 `build/handoff/LEVEL/`: the GDS (the top's with the slices' layouts merged
 in), the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF of
 each corner, the constraints of `func` and `shift`, the Vt census of the
-final netlist and GDS, and for the top the pin order as built (committed as
+final netlist and GDS, the list of spare cells with their functions and
+places (`LEVEL_spares.csv`, 400 spare and 40 tie cells each), and for the
+top the pin order as built (committed as
 [doc/pin_order.rst](doc/pin_order.rst)). The Vt census finds no SLVT
-instance: the slice's GDS has 121,977 RVT and 4,968 LVT instances (7,260.0
-and 275.8 um2, taps and fill included) and the top's 687,088 RVT and 44,062
-LVT (22,932.9 and 1,473.2 um2), besides the macros. The GDS leaves the 64
-`fakeregfile_128x64` cells empty, because the kit has no layout for them.
-[doc/integration.rst](doc/integration.rst) gives the chip team what it
-needs to place and connect a copy.
+instance: the slice's GDS has 123,575 RVT and 2,557 LVT instances (7,378.7
+and 157.2 um2, taps and fill included) and the top's 692,539 RVT and 36,224
+LVT (23,228.4 and 1,177.7 um2), besides the macros (run `make-handoff-2`).
+The GDS leaves the 64 `fakeregfile_128x64` cells empty, because the kit has
+no layout for them. [doc/integration.rst](doc/integration.rst) gives the
+chip team what it needs to place and connect a copy, and how a late fix
+goes onto the spare cells.
 
 ## Using the repository
 
@@ -161,7 +198,8 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run |
 | `make signoff` | both levels rebuilt to GDS, both whole sign-off runs with the release bars, then the own checks on the final netlists and on their bad cases (long, outside CI) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, pin order) in `build/handoff/` |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, spare cell lists, pin order) in `build/handoff/` |
+| `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant (long, outside CI) |
 | `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
 | `make hold-census`, `make cell-counts` | the hold buffers of both final databases by path class, and the cells of both levels |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
