@@ -34,6 +34,7 @@ help:
 	@echo "make checks                the own checks on the final netlists; checks-bad shows each failing"
 	@echo "make hold-census           hold buffers of both final databases by path class"
 	@echo "make cell-counts           cells, taps and fill of both levels at placement and final"
+	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
 
