@@ -6,6 +6,35 @@ them (specification and plan, section Spare cells), and takes three
 findings on release 1.0 with the rebuild (design review, R1 to R4). The RTL
 is that of release 1.0.
 
+Release run
+-----------
+
+A clean checkout of commit ``5f3dbaf`` with an empty build folder built the
+slice (``make slice-final``) and then the top (``make top-final``) in 11
+minutes, and ran ``make signoff THREADS=8`` (run ``make-signoff-3``), which
+ended with exit status 0 after 39 minutes. Every layout equalled the one
+that the recorded runs signed off, byte for byte.
+
+========================  ===========================================================
+Step                      Result
+========================  ===========================================================
+``tcpnorm_slice-signoff``  SIGNOFF PASS, 29 checks, record 18 of 18 figures equal
+``tcpnorm-signoff``        SIGNOFF PASS, 30 checks, record 20 of 20 figures equal
+scan shift                4 slice chains and 37 top chains shift through
+xcheck                    every watched output known and qualified after reset
+Vt census                 no SLVT master in either netlist or GDS
+flat timing               both corners pass on register and port paths, spread 45.2 ps
+view check                both levels at SS and FF within their limits
+pin order                 the bottom edge follows the interface description
+bad cases                 each of the eight fails for its expected reason
+========================  ===========================================================
+
+A first attempt built both levels in one call of make, which fixes the
+slice's timing views at the start of the call: the top then took the
+placeholder views and its tree stage stopped on an empty insertion delay
+(``can't use empty string as operand of "-"``). ``make signoff`` calls make
+once for each step, as the top needs.
+
 Spare cells
 -----------
 

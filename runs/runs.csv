@@ -44,3 +44,4 @@ eco-slice-2,2026-12-23,uncommitted,tcpnorm_slice_eco,signoff,,,,,,,equiv fails o
 tcpnorm_slice_eco-signoff-1,2026-12-23,05095f7,tcpnorm_slice_eco,signoff,59.9,0,3.5,0,0,7132,variant slice whole sign-off with --record: PASS; 29 checks with frozen (base layers; V6 to M9 held) and equiv; 32 spare gates and 5 spare flops; 91 nets rerouted; M1 to M6 and V1 to V5 changed
 make-handoff-2,2026-12-23,05095f7,both,handoff,,,,,,,make handoff on the release 1.1 base in 60 s: spare cell lists added; Vt census slice GDS 123575 RVT and 2557 LVT; top GDS 692539 RVT and 36224 LVT
 tcpnorm_eco-signoff-1,2026-12-23,d467b1f,tcpnorm_eco,signoff,45.1,0,2.7,0,0,105405,variant top whole sign-off with --record: PASS; 29 checks; released top DEF with the variant slice's GDS and views; no [frozen] table (the sign-off refuses a start that is the final layout itself)
+make-signoff-3,2026-12-23,5f3dbaf,both,signoff,45.1,0,2.7,0,0,105405,clean checkout into an empty build folder: make slice-final then make top-final (11 min) and make signoff with the release bars (39 min): SIGNOFF PASS on both with every recorded figure equal; every own check passes and each of the eight bad cases fails; layouts equal to those of slice-signoff-5 and top-signoff-6
