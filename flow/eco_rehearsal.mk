@@ -34,9 +34,9 @@ tcpnorm_slice_eco.FINAL_INPUT := build/tcpnorm_slice_eco/10_metal_eco.odb
 tcpnorm_slice_eco.ABSTRACT_SOURCE := build/tcpnorm_slice_eco/final.odb
 tcpnorm_slice_eco.ECO_NETLIST = $(CURDIR)/build/tcpnorm_slice_eco/1_synth.v
 
-# Guide the changed nets onto M2 to M4, so that M5, M6 and their vias keep
-# the released masks. The detailed router keeps its top layer, since the
-# released wires above M4 would else count as faults.
+# Guide the changed nets onto M2 to M4. The detailed router keeps its top
+# layer, since the released wires above M4 would else count as faults, and
+# it still takes M5 and M6 where a pin needs them.
 tcpnorm_slice_eco.SIGNAL_LAYERS := M2-M4
 $(eval $(call level_flow,tcpnorm_slice_eco))
 $(eval $(call level_back,tcpnorm_slice_eco))
