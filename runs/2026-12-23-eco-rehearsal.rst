@@ -121,5 +121,18 @@ table: with the released DEF as both start and final layout, the check
 stopped with ``frozen.start is the final layout itself``, and a copy of the
 DEF stopped the same way.
 
+On the clean checkout of commit ``5f3dbaf`` that ran release 1.1's ``make
+signoff``, ``make eco-rehearsal`` (run ``eco-rehearsal-1``) ended with exit
+status 0 after 49 minutes. It ran the bench script, built the variant, whose
+netlist, DEF, GDS and views came out equal to those of the recorded runs,
+and repeated both sign-off runs with every figure equal to its record:
+
+=====================  ============  ======  ========
+Run                    Verdict       Checks  Time
+=====================  ============  ======  ========
+``tcpnorm_slice_eco``  SIGNOFF PASS  30      516 s
+``tcpnorm_eco``        SIGNOFF PASS  30      1,756 s
+=====================  ============  ======  ========
+
 Not tried: a change that reads no SRAM pin, which could leave M5 and M6 of
 the slice as released.

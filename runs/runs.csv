@@ -45,3 +45,4 @@ tcpnorm_slice_eco-signoff-1,2026-12-23,05095f7,tcpnorm_slice_eco,signoff,59.9,0,
 make-handoff-2,2026-12-23,05095f7,both,handoff,,,,,,,make handoff on the release 1.1 base in 60 s: spare cell lists added; Vt census slice GDS 123575 RVT and 2557 LVT; top GDS 692539 RVT and 36224 LVT
 tcpnorm_eco-signoff-1,2026-12-23,d467b1f,tcpnorm_eco,signoff,45.1,0,2.7,0,0,105405,variant top whole sign-off with --record: PASS; 29 checks; released top DEF with the variant slice's GDS and views; no [frozen] table (the sign-off refuses a start that is the final layout itself)
 make-signoff-3,2026-12-23,5f3dbaf,both,signoff,45.1,0,2.7,0,0,105405,clean checkout into an empty build folder: make slice-final then make top-final (11 min) and make signoff with the release bars (39 min): SIGNOFF PASS on both with every recorded figure equal; every own check passes and each of the eight bad cases fails; layouts equal to those of slice-signoff-5 and top-signoff-6
+eco-rehearsal-1,2026-12-23,5f3dbaf,both,signoff,45.1,0,2.7,0,0,105405,make eco-rehearsal on the clean checkout of make-signoff-3 in 49 minutes: bench fails on the released RTL and passes on the variant; variant layouts equal to those of the recorded runs; tcpnorm_slice_eco SIGNOFF PASS in 516 s (30 checks with frozen; equiv and record); tcpnorm_eco SIGNOFF PASS in 1756 s (30 checks)

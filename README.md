@@ -59,7 +59,7 @@ and bad case passed (run `make-signoff-3`, run record
 | Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 20.9 mW of it the top's own cells | `slice-signoff-5`, `top-signoff-6` |
 | Core clock skew across both levels, SS | at most 60 ps | 19.1 ps (sign-off) | 45.2 ps over 73,130 flip-flops (own flat check; 32.6 ps at FF; 125.7 ps at SS with the SRAM clocks, which lead on purpose, one of them by 73 ps) | `slice-signoff-5`, `flat-timing-5` |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-5`, `top-signoff-6` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | PAWS strike on 32 spare gates and 5 spare flip-flops, 91 nets rerouted, M1 to M6 and V1 to V5 changed; SIGNOFF PASS with `frozen` and `equiv`; setup +59.9 ps, hold +3.5 ps | the released layout file with the variant slice's GDS merged in; SIGNOFF PASS (no `[frozen]` table: the sign-off refuses a start that is the final layout itself) | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | PAWS strike on 32 spare gates and 5 spare flip-flops, 91 nets rerouted, M1 to M6 and V1 to V5 changed; SIGNOFF PASS with `frozen` and `equiv`; setup +59.9 ps, hold +3.5 ps | the released layout file with the variant slice's GDS merged in; SIGNOFF PASS (no `[frozen]` table: the sign-off refuses a start that is the final layout itself) | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1`, `eco-rehearsal-1` |
 
 Cells of each level, standard cells without taps and fill (`make
 cell-counts`, run `cell-counts-2`), the spare and tie cells included:
@@ -125,8 +125,9 @@ constraints of both modes at both levels, and both levels from RTL to a
 routed database, GDS and a whole sign-off run in both modes with SIGNOFF
 PASS. Both levels hold spare cells, and the flow's metal-only ECO stage put
 a change of function into the routed slice on them, which both levels'
-sign-off passed with the base layers unchanged (run record
-2026-12-23-eco-rehearsal). The slice's inputs are budgeted bus by bus from
+sign-off passed with the base layers unchanged; `make eco-rehearsal` on the
+clean checkout of release 1.1 repeated it in 49 minutes (run
+`eco-rehearsal-1`, run record 2026-12-23-eco-rehearsal). The slice's inputs are budgeted bus by bus from
 the top's measured arrivals, which took 640 hold buffers out of each slice.
 The own checks run on the final netlists: scan shift through all 37 chains,
 the four-state reset check, the Vt census of netlists and GDS, flat timing
