@@ -213,6 +213,55 @@ cell-counts:
 	  $(foreach level,$(CHECK_LEVELS),$(level)_place=build/$(level)/5_place.def $(level)_final=build/$(level)/final.def) \
 	  --macros $(SRAM_CELL) tcpnorm_slice --taps $(FLOW.TAP_CELL) --fill 'FILLER*' | tee $(CHECK_OUT)/final/cell_counts.txt
 
+# Clock census
+# The clock tree, clock arrivals and cells of each level's sign-off layout at
+# the slow and fast corners (scripts/clock_census.tcl). A report, not a
+# judgement. The sign-off folder's final.odb is written in a schema that the
+# layout tool does not read, so its final.def is read over the LEFs instead.
+CENSUS_SIGNOFF ?= build/signoff
+CENSUS_CORNERS := SS FF
+census_run = $(CENSUS_SIGNOFF)/$(1).full
+CENSUS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+# Run one level at one corner:
+#   $(call clock_census,LEVEL,CORNER,slice or top,SLICE VIEW,SLICE LEF)
+clock_census = @mkdir -p $(CHECK_OUT)/final; \
+  env CENSUS_DB=$(call census_run,$(1))/layout/final.def CENSUS_LEFS='$(abspath $(CENSUS_LEFS) $(5))' \
+  CENSUS_SPEF=$(call census_run,$(1))/parasitics/$(2).spef CENSUS_SDC=constraints/$(1).sdc \
+  CENSUS_LIBS='$(abspath $(call kit_libs,$(2)) $(SRAM_LIB) $(4))' CENSUS_SRAM=$(SRAM_CELL) CENSUS_CLOCK=clk_core \
+  CENSUS_LEVEL=$(3) CENSUS_CORNER=$(2) CENSUS_OUT=$(CHECK_OUT)/final/clock_census_$(1)_$(2).txt \
+  $(CHECK_TIMER) scripts/clock_census.tcl > $(CHECK_OUT)/final/clock_census_$(1)_$(2).log 2>&1 \
+  && grep -q '^PASS clock census' $(CHECK_OUT)/final/clock_census_$(1)_$(2).log \
+  && cat $(CHECK_OUT)/final/clock_census_$(1)_$(2).txt \
+  || { tail -5 $(CHECK_OUT)/final/clock_census_$(1)_$(2).log; exit 1; }
+
+.PHONY: clock-census
+clock-census: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CENSUS_CORNERS),clock-census-$(level)-$(corner)))
+
+.PHONY: clock-census-tcpnorm_slice-SS clock-census-tcpnorm_slice-FF clock-census-tcpnorm-SS clock-census-tcpnorm-FF
+clock-census-tcpnorm_slice-SS: kit
+	$(call clock_census,tcpnorm_slice,SS,slice)
+
+clock-census-tcpnorm_slice-FF: kit
+	$(call clock_census,tcpnorm_slice,FF,slice)
+
+clock-census-tcpnorm-SS: kit
+	$(call clock_census,tcpnorm,SS,top,build/tcpnorm_slice/tcpnorm_slice_slow.lib,build/tcpnorm_slice/tcpnorm_slice.lef)
+
+clock-census-tcpnorm-FF: kit
+	$(call clock_census,tcpnorm,FF,top,build/tcpnorm_slice/tcpnorm_slice_fast.lib,build/tcpnorm_slice/tcpnorm_slice.lef)
+
+# Release figures
+# The census reports, cell counts and each level's sign-off report go into
+# one folder, so that two releases can be compared later with
+# scripts/release_figures.py --before DIR --after DIR.
+.PHONY: release-figures
+release-figures: clock-census hold-census cell-counts
+	@python3 scripts/release_figures.py --dir $(CHECK_OUT)/final \
+	  $(foreach level,$(CHECK_LEVELS),--report $(level)=$(call census_run,$(level))/report.json) \
+	  | tee $(CHECK_OUT)/final/release_figures.rst
+	@for level in $(CHECK_LEVELS); do cp $(CENSUS_SIGNOFF)/$$level.full/report.json $(CHECK_OUT)/final/signoff_$$level.json; done
+
 # A clock gate whose latched enable is stuck at 1
 # The gated clock then follows the clock in every cycle, which no port shows.
 # The bench's clock gate checker must stop the run.

@@ -11,7 +11,9 @@
 #   slice outputs         at the top, it starts at a slice's output pin
 #   register to register  between registers of the level
 #   ..., scan             the path ends on a scan input
-# CENSUS_LEVEL is slice or top.
+# A scan class that has no line of its own is listed after the others, and
+# each line ends with the cell area of the class's buffers. CENSUS_LEVEL is
+# slice or top.
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -56,6 +58,7 @@ set classes {"slice inputs" "SRAM inputs" "top inputs" "top inputs, scan" "regis
 foreach class $classes {
   dict set buffers $class 0
   dict set endpoints $class {}
+  dict set class_area $class 0.0
 }
 
 # The kind of a startpoint or endpoint pin: port, sram, slice, register
@@ -74,7 +77,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   incr count
-  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {$area + $cell_area}]
   set name [$inst getName]
   set input ""
   set output ""
@@ -112,6 +116,14 @@ foreach inst [$block getInsts] {
   if {[regexp {/SI$|/scan_in\[\d+\]$} $end_name] && $class ne "other"} { set class "$class, scan" }
   dict incr buffers $class
   dict lappend endpoints $class $end_name
+  if {![dict exists $class_area $class]} { dict set class_area $class 0.0 }
+  dict set class_area $class [expr {[dict get $class_area $class] + $cell_area}]
+}
+
+# List the scan classes that have no line of their own
+# The total counts their buffers, so the table must show them too.
+foreach class [dict keys $buffers] {
+  if {$class ni $classes} { lappend classes $class }
 }
 
 if {$count == 0} {
@@ -120,10 +132,10 @@ if {$count == 0} {
 }
 
 set lines [list "Hold buffers of $db ($level), cells named ${prefix}*" \
-  [format "%-28s %8s %10s" class buffers endpoints]]
+  [format "%-28s %8s %10s %10s" class buffers endpoints "area um2"]]
 foreach class $classes {
-  lappend lines [format "%-28s %8d %10d" $class [dict get $buffers $class] \
-    [llength [lsort -unique [dict get $endpoints $class]]]]
+  lappend lines [format "%-28s %8d %10d %10.1f" $class [dict get $buffers $class] \
+    [llength [lsort -unique [dict get $endpoints $class]]] [dict get $class_area $class]]
 }
 lappend lines [format "%-28s %8d %10s" total $count ""] [format "hold buffer area %.1f um2" $area]
 foreach class $classes {
