@@ -27,6 +27,7 @@ help:
 	@echo "make LEVEL-signoff         whole sign-off of the routed design (long)"
 	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
+	@echo "make check-scan-order      chain rules of both levels after the chains are ordered along the tree"
 	@echo "make ci                    the continuous-integration checks"
 	@echo "make signoff               both levels rebuilt to GDS, their whole sign-off and the own checks (long)"
 	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and Vt census in build/handoff"
@@ -34,6 +35,8 @@ help:
 	@echo "make checks                the own checks on the final netlists; checks-bad shows each failing"
 	@echo "make hold-census           hold buffers of both final databases by path class"
 	@echo "make cell-counts           cells, taps and fill of both levels at placement and final"
+	@echo "make clock-census          clock trees, clock arrivals and Vt of both sign-off layouts"
+	@echo "make release-figures       the census tables of both levels for a run record"
 	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
@@ -59,6 +62,22 @@ check-floorplan: tcpnorm_slice-place build/tcpnorm_slice/settings.json
 	python3 scripts/check_floorplan.py --settings build/tcpnorm_slice/settings.json \
 	  --start build/tcpnorm_slice/4_scan.def --placed build/tcpnorm_slice/5_place.def \
 	  --lef $(SLICE_LEFS)
+
+# Chain rules on the chains as the clock tree ordered them, with the flops
+# and both ends of each chain as placement stitched them
+SCAN_CHECK_SETTINGS := SCAN_CHAINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT SCAN_DATA SCAN_OUTPUT SCAN_SWAP SCAN_EXCLUDE
+
+.PHONY: check-scan-order
+check-scan-order: $(foreach level,$(LEVELS),check-scan-order-$(level))
+
+build/%/scan_settings.json: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print(json.dumps(dict(word.split("=", 1) for word in sys.argv[1:]), indent=1))' \
+	  LEVEL=$* $(foreach name,$(SCAN_CHECK_SETTINGS),$(name)='$(call setting,$*,$(name))') > $@
+
+check-scan-order-%: build/%/6_order.odb build/%/scan_settings.json
+	python3 scripts/check_floorplan.py --chains-only --settings build/$*/scan_settings.json \
+	  --placed build/$*/6_order.def --ends-from build/$*/5_place.def --lef $($*.LEFS)
 
 # The check must fail on a floorplan that breaks its targets
 check-floorplan-bad: kit
@@ -94,7 +113,7 @@ ci:
 # the release bars, so each figure must equal its record. Every step runs,
 # and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
-  scan-shift xcheck vt-census flat-timing view-check pin-order hold-census cell-counts checks-bad handoff-checks-bad
+  check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order release-figures checks-bad handoff-checks-bad
 
 .PHONY: signoff
 signoff: export CHECK_STAGE := final

@@ -98,6 +98,10 @@ def read_def(path):
     return design
 
 
+# Pin edges face each other across the channel in these pairs of orientations
+DEF_ORIENTS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+
+
 def layer_number(layer):
     match = re.fullmatch(r"M(\d+)", layer or "")
     return int(match.group(1)) if match else None
@@ -125,18 +129,141 @@ class Report:
             self.failures += 1
 
 
+def check_chains(placed, masters, settings, report):
+    """Scan chains, traced from the scan inputs."""
+    flop_from, flop_to = settings["SCAN_SWAP"].split()
+    scan_data, scan_output = settings["SCAN_DATA"], settings["SCAN_OUTPUT"]
+    loads = defaultdict(list)
+    driver = {}
+    for net, connections in placed["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                continue
+            direction = masters[placed["components"][component]["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (component, pin)
+            else:
+                loads[net].append((component, pin))
+    pin_net = {}
+    for net, connections in placed["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    port_net = {name: pin["net"] for name, pin in placed["pins"].items()}
+
+    chains = settings["SCAN_CHAINS"].split()
+    expected = [(chains[i], int(chains[i + 1]), int(chains[i + 2])) for i in range(0, len(chains), 3)]
+    scan_flops = {name for name, c in placed["components"].items() if c["master"].startswith(flop_to)}
+    excluded = settings.get("SCAN_EXCLUDE", "").split()
+    plain_flops = [name for name, c in placed["components"].items() if c["master"].startswith(flop_from)
+                   and not any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in excluded)]
+    report.result("scan swap", not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops left plain")
+
+    def clock_root(flop):
+        net = pin_net.get((flop, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [c[1] for c in placed["nets"].get(net, []) if c[0] == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            cell, _ = driver[net]
+            pins = masters[placed["components"][cell]["master"]]["pins"]
+            inputs = [p for p in ("CLK", "A") if p in pins]
+            net = pin_net.get((cell, inputs[0])) if inputs else None
+        return None
+
+    # Scan inputs that a net reaches, directly or through buffers and inverters
+    def scan_followers(net):
+        found, front, visited = [], [net], set()
+        while front:
+            current = front.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for component, pin in loads.get(current, []):
+                master = placed["components"][component]["master"]
+                if pin == scan_data and component in scan_flops and component not in seen:
+                    found.append(component)
+                elif pin == "A" and re.match(r"(BUF|INV)", master) and (component, "Y") in pin_net:
+                    front.append(pin_net[(component, "Y")])
+        return found
+
+    seen = set()
+    lengths = []
+    chain_ends = {}
+    for clock, count, first in expected:
+        for bit in range(first, first + count):
+            name = f"{settings['SCAN_IN']}[{bit}]"
+            net = port_net.get(name)
+            chain = []
+            domains = set()
+            while net is not None:
+                followers = scan_followers(net)
+                if not followers:
+                    break
+                flop = followers[0]
+                seen.add(flop)
+                chain.append(flop)
+                domains.add(clock_root(flop))
+                net = pin_net.get((flop, scan_output))
+            ends = net
+            for _ in range(8):
+                ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"]
+                if ports or ends not in loads:
+                    break
+                buffers = [c for c, p in loads[ends] if p == "A" and placed["components"][c]["master"].startswith("BUF")]
+                ends = pin_net.get((buffers[0], "Y")) if buffers else None
+            out_ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"] if ends else []
+            lengths.append(len(chain))
+            chain_ends[bit] = (chain[0], chain[-1], frozenset(chain)) if chain else None
+            report.result(f"chain {bit}", 0 < len(chain) <= int(settings["SCAN_MAX_LENGTH"])
+                          and domains == {clock} and f"{settings['SCAN_OUT']}[{bit}]" in out_ports,
+                          f"{len(chain)} flops on {' '.join(sorted(str(d) for d in domains))}, "
+                          f"ends at {' '.join(out_ports) or 'nothing'}")
+    # Spare flip-flops stay off the chains, since their clocks are tied
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    stray = len(scan_flops - seen - spares)
+    found = len([length for length in lengths if length])
+    report.result("chain count", found == sum(c for _, c, _ in expected) and stray == 0,
+                  f"{found} chains, {stray} scan flops on no chain")
+    chained_spares = sorted(spares & seen)
+    report.result("spare flops", not chained_spares,
+                  f"{len(spares)} spare flops, {len(chained_spares)} of them on a chain"
+                  + (f" ({', '.join(chained_spares[:3])})" if chained_spares else ""))
+    return chain_ends
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True, help="flow settings of the level (JSON)")
-    parser.add_argument("--start", required=True, help="DEF at the start of placement, scan flops in")
+    parser.add_argument("--start", help="DEF at the start of placement, scan flops in")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains-only", action="store_true", help="check the scan chains alone, on any level")
+    parser.add_argument("--ends-from", help="DEF whose chains must have the same flops at both ends")
     args = parser.parse_args()
+    if not args.chains_only and not args.start:
+        parser.error("--start is needed unless --chains-only is given")
 
     settings = json.load(open(args.settings))
     masters = read_lef(args.lef)
     report = Report()
     print(f"check_floorplan: {settings['LEVEL']}, {args.placed}")
+    if args.chains_only:
+        chain_ends = check_chains(read_def(args.placed), masters, settings, report)
+        if args.ends_from:
+            print(f"check_floorplan: chain ends of {args.ends_from}")
+            before = check_chains(read_def(args.ends_from), masters, settings, Report())
+            for bit in sorted(before):
+                now = chain_ends.get(bit)
+                same = before[bit] is not None and now == before[bit]
+                report.result(f"chain {bit} ends", same, "the same flops, first and last flop" if same else
+                              f"{before[bit] and before[bit][:2]} with {before[bit] and len(before[bit][2])} flops before, "
+                              f"{now and now[:2]} with {now and len(now[2])} now")
+        print(f"check_floorplan: {report.failures} failed")
+        return 1 if report.failures else 0
 
     # Utilization at the start, cells and macros over the core
     start = read_def(args.start)
@@ -167,9 +294,11 @@ def main():
     channels = []
     for index, pair in enumerate(pairs):
         (left, left_orient, left_name), (right, right_orient, right_name) = pair
-        report.result(f"pair {index} orientation", [left_orient, right_orient] == ["FN", "N"]
-                      if orients == ["MY", "R0"] else False,
-                      f"{left_name} {left_orient}, {right_name} {right_orient} (DEF FN is MY, N is R0)")
+        expected = [DEF_ORIENTS.get(orient) for orient in orients]
+        report.result(f"pair {index} orientation", [left_orient, right_orient] == expected
+                      and None not in expected and len(expected) == 2,
+                      f"{left_name} {left_orient}, {right_name} {right_orient}, "
+                      f"{' and '.join(str(orient) for orient in expected)} expected")
         gap = right[0] - left[2]
         report.result(f"pair {index} channel", abs(gap - channel) < EDGE_SNAP_UM and left[1] == right[1],
                       f"{gap:.3f} um between the pin edges, {channel} expected")
@@ -225,88 +354,7 @@ def main():
     report.result("supply layers", all((layer_number(l) or 99) <= TOP_LAYER for l in special),
                   "supply wiring on " + " ".join(special))
 
-    # Scan chains, traced from the scan inputs
-    flop_from, flop_to = settings["SCAN_SWAP"].split()
-    scan_data, scan_output = settings["SCAN_DATA"], settings["SCAN_OUTPUT"]
-    loads = defaultdict(list)
-    driver = {}
-    for net, connections in placed["nets"].items():
-        for component, pin in connections:
-            if component == "PIN":
-                continue
-            direction = masters[placed["components"][component]["master"]]["pins"].get(pin, "INPUT")
-            if direction == "OUTPUT":
-                driver[net] = (component, pin)
-            else:
-                loads[net].append((component, pin))
-    pin_net = {}
-    for net, connections in placed["nets"].items():
-        for component, pin in connections:
-            pin_net[(component, pin)] = net
-    port_net = {name: pin["net"] for name, pin in placed["pins"].items()}
-
-    chains = settings["SCAN_CHAINS"].split()
-    expected = [(chains[i], int(chains[i + 1]), int(chains[i + 2])) for i in range(0, len(chains), 3)]
-    scan_flops = {name for name, c in placed["components"].items() if c["master"].startswith(flop_to)}
-    plain_flops = [name for name, c in placed["components"].items() if c["master"].startswith(flop_from)]
-    report.result("scan swap", not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops left plain")
-
-    def clock_root(flop):
-        net = pin_net.get((flop, "CLK"))
-        for _ in range(64):
-            if net is None:
-                return None
-            ports = [c[1] for c in placed["nets"].get(net, []) if c[0] == "PIN"]
-            if ports:
-                return ports[0]
-            if net not in driver:
-                return None
-            cell, _ = driver[net]
-            pins = masters[placed["components"][cell]["master"]]["pins"]
-            inputs = [p for p in ("CLK", "A") if p in pins]
-            net = pin_net.get((cell, inputs[0])) if inputs else None
-        return None
-
-    seen = set()
-    lengths = []
-    for clock, count, first in expected:
-        for bit in range(first, first + count):
-            name = f"{settings['SCAN_IN']}[{bit}]"
-            net = port_net.get(name)
-            chain = []
-            domains = set()
-            while net is not None:
-                followers = [c for c, p in loads.get(net, []) if p == scan_data and c in scan_flops and c not in seen]
-                if not followers:
-                    break
-                flop = followers[0]
-                seen.add(flop)
-                chain.append(flop)
-                domains.add(clock_root(flop))
-                net = pin_net.get((flop, scan_output))
-            ends = net
-            for _ in range(8):
-                ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"]
-                if ports or ends not in loads:
-                    break
-                buffers = [c for c, p in loads[ends] if p == "A" and placed["components"][c]["master"].startswith("BUF")]
-                ends = pin_net.get((buffers[0], "Y")) if buffers else None
-            out_ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"] if ends else []
-            lengths.append(len(chain))
-            report.result(f"chain {bit}", 0 < len(chain) <= int(settings["SCAN_MAX_LENGTH"])
-                          and domains == {clock} and f"{settings['SCAN_OUT']}[{bit}]" in out_ports,
-                          f"{len(chain)} flops on {' '.join(sorted(str(d) for d in domains))}, "
-                          f"ends at {' '.join(out_ports) or 'nothing'}")
-    # Spare flip-flops stay off the chains, since their clocks are tied
-    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
-    stray = len(scan_flops - seen - spares)
-    found = len([length for length in lengths if length])
-    report.result("chain count", found == sum(c for _, c, _ in expected) and stray == 0,
-                  f"{found} chains, {stray} scan flops on no chain")
-    chained_spares = sorted(spares & seen)
-    report.result("spare flops", not chained_spares,
-                  f"{len(spares)} spare flops, {len(chained_spares)} of them on a chain"
-                  + (f" ({', '.join(chained_spares[:3])})" if chained_spares else ""))
+    check_chains(placed, masters, settings, report)
 
     print(f"check_floorplan: {report.failures} failed")
     return 1 if report.failures else 0

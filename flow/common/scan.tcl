@@ -32,3 +32,21 @@ proc scan_master {master} {
   if {$twin eq "NULL"} { error "scan: no scan twin $name for [$master getName]" }
   return $twin
 }
+
+# Remove cells left driving nothing, back towards their inputs
+proc sweep {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} return
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs { sweep $input }
+}

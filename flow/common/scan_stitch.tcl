@@ -1,5 +1,7 @@
 # Scan chain stitching by location
 
+source $::env(FLOW_COMMON)/scan.tcl
+
 set block [ord::get_db_block]
 
 proc centre {inst} {
@@ -26,24 +28,6 @@ proc output_net {inst} {
     $iterm connect $net
   }
   return $net
-}
-
-# Remove cells left driving nothing, back towards their inputs
-proc sweep {net} {
-  if {[llength [$net getBTerms]]} return
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq ""} return
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-  }
-  odb::dbInst_destroy $driver
-  foreach input $inputs { sweep $input }
 }
 
 # Order a chain as a U: up the west half in a serpentine, down the east half,
