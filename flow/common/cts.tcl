@@ -65,11 +65,13 @@ while {[llength $front]} {
 if {![llength $leaf_feeds]} { error "cts: the free clock has no leaf buffer" }
 puts "cts: [llength $leaf_feeds] leaf buffers on the free clock"
 
-# Hang each SRAM on the register tree
-# An SRAM clock pin loads some forty times a register, and the SRAM pins lie
-# at the far end of the channel, so no register leaf can take them. Each SRAM
-# gets a leaf buffer of its own below the channel, first fed from the net
-# that feeds the nearest leaf buffer of the free clock.
+# Hang the SRAMs on the register tree
+# An SRAM clock pin loads some forty times a register, so no register leaf
+# can take it. Each SRAM gets a leaf buffer of its own just below its clock
+# pins, and one trunk buffer in the middle of the row drives all of them, so
+# that the SRAM clocks stay together and load the register tree at one input.
+# The trunk is first fed from the net that feeds the nearest leaf buffer of
+# the free clock.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set buffer_master [[ord::get_db] findMaster [setting MACRO_CLOCK_BUFFER]]
@@ -83,9 +85,12 @@ proc nearest_feed {x y} {
   return $best
 }
 
+set trunk_net [odb::dbNet_create $block clkbuf_macro_trunk_net]
+$trunk_net setSigType CLOCK
 set by_macro {}
 foreach entry $macro_clocks { dict lappend by_macro [[lindex $entry 0] getInst] [lindex $entry 0] }
 set buffers {}
+set sum_x 0
 dict for {inst pins} $by_macro {
   lassign [centre [[lindex $pins 0] getBBox]] x pin_y
   set y [expr {[[$inst getBBox] yMin] - round([setting SRAM_HALO] * $dbu) - $row_height}]
@@ -93,21 +98,31 @@ dict for {inst pins} $by_macro {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [nearest_feed $x $y]
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
   foreach iterm $pins { $iterm connect $net }
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
-  dict set buffers $buffer [lindex $pins 0]
+  dict set buffers $buffer $pins
+  set sum_x [expr {$sum_x + $x}]
 }
+set trunk_sizes [setting MACRO_CLOCK_TRUNK_BUFFERS]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trunk_sizes 0]] clkbuf_macro_trunk]
+set trunk_x [expr {$sum_x / [dict size $buffers]}]
+set trunk_y [expr {$y - $row_height}]
+[$trunk findITerm A] connect [nearest_feed $trunk_x $trunk_y]
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation $trunk_x $trunk_y
+$trunk setPlacementStatus PLACED
 global_connect
 detailed_placement
 
-# Move each feed up or down the tree to set the SRAM clock
-# The aim is the mean arrival at the registers, less MACRO_CLOCK_LEAD. The
-# buffer's own stage, measured where it hangs now, is taken as fixed, and the
-# buffer is fed from the tree net whose arrival plus that stage comes nearest
-# the aim.
+# Move the trunk's feed up or down the tree to set the SRAM clock
+# The aim is the mean arrival at the registers, less MACRO_CLOCK_LEAD, for
+# the mean arrival at the SRAM clock pins. Every tree net of the free clock
+# within MACRO_CLOCK_REACH of the trunk buffer is tried as its feed, and then
+# every size of MACRO_CLOCK_TRUNK_BUFFERS on the feed that came nearest,
+# within the slew limit at the SRAM leaf buffers.
 proc arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "cts: no arrival at [get_full_name $pin]" }
@@ -115,6 +130,21 @@ proc arrival {pin} {
 }
 proc net_arrival {net} { arrival [get_pins [[[driver $net] getInst] getName]/Y] }
 proc iterm_pin {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+proc sram_arrival {} {
+  set sum 0.0
+  set count 0
+  dict for {buffer pins} $::buffers {
+    foreach iterm $pins { set sum [expr {$sum + [arrival [iterm_pin $iterm]]}]; incr count }
+  }
+  expr {$sum / $count}
+}
+proc trunk_slew {} {
+  set worst 0.0
+  dict for {buffer pins} $::buffers {
+    set worst [expr {max($worst, [get_property [get_pins [$buffer getName]/A] slew_max_rise])}]
+  }
+  return $worst
+}
 
 # The port budgets count from the mean arrival at the registers once the
 # tree is built, so the constraints are read again.
@@ -131,32 +161,46 @@ foreach name [dict keys $seen] {
   }
 }
 
-# Only feeds within reach count, so that the new wire slows no other branch.
-# The buffers are moved one at a time, since two on one feed slow it.
+# Try the feeds
 set reach [expr {[setting MACRO_CLOCK_REACH] * $dbu}]
-set report {}
-dict for {buffer iterm} $buffers {
+lassign [centre [$trunk getBBox]] x y
+set input [$trunk findITerm A]
+set best [$input getNet]
+set best_miss ""
+foreach net $feeds {
+  lassign [centre [[[driver $net] getInst] getBBox]] feed_x feed_y
+  if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} continue
+  $input disconnect
+  $input connect $net
   estimate_parasitics -placement
-  set stage [expr {[arrival [iterm_pin $iterm]] - [net_arrival [[$buffer findITerm A] getNet]]}]
-  lassign [centre [$buffer getBBox]] x y
-  set best [[$buffer findITerm A] getNet]
-  set best_miss [expr {abs([net_arrival $best] + $stage - $aim)}]
-  foreach net $feeds {
-    lassign [centre [[[driver $net] getInst] getBBox]] feed_x feed_y
-    if {abs($feed_x - $x) + abs($feed_y - $y) > $reach} continue
-    set miss [expr {abs([net_arrival $net] + $stage - $aim)}]
-    if {$miss < $best_miss} { set best $net; set best_miss $miss }
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
-  lappend report [list $buffer $iterm [$best getName] $stage]
+  set miss [expr {abs([sram_arrival] - $aim)}]
+  if {$best_miss eq "" || $miss < $best_miss} { set best $net; set best_miss $miss }
 }
+$input disconnect
+$input connect $best
+
+# Try the sizes
+set best_size ""
+foreach name $trunk_sizes {
+  $trunk swapMaster [[ord::get_db] findMaster $name]
+  estimate_parasitics -placement
+  if {[trunk_slew] > [setting MACRO_CLOCK_SLEW]} continue
+  set miss [expr {abs([sram_arrival] - $aim)}]
+  if {$best_size eq "" || $miss < $best_size_miss} { set best_size $name; set best_size_miss $miss }
+}
+if {$best_size eq ""} { error "cts: no size of MACRO_CLOCK_TRUNK_BUFFERS keeps the SRAM trunk within the slew limit" }
+$trunk swapMaster [[ord::get_db] findMaster $best_size]
+
 estimate_parasitics -placement
-set lines [list [format "registers: mean clock arrival %.1f ps, SRAM aim %.1f ps" $mean $aim]]
-foreach entry $report {
-  lassign $entry buffer iterm feed stage
-  lappend lines [format "%-50s %-16s from %-28s stage %5.1f ps, arrival %5.1f ps" [[$iterm getInst] getName] \
-    [$buffer getName] $feed $stage [arrival [iterm_pin $iterm]]]
+set lines [list [format "registers: mean clock arrival %.1f ps, SRAM aim %.1f ps" $mean $aim] \
+  [format "trunk %s from %s, arrival %.1f ps at the trunk net's sinks" $best_size [$best getName] [net_arrival $trunk_net]]]
+dict for {buffer pins} $buffers {
+  foreach iterm $pins {
+    set pin [iterm_pin $iterm]
+    lappend lines [format "%-50s %-6s %-16s arrival %5.1f ps, lead %5.1f ps, slew %5.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$buffer getName] [arrival $pin] [expr {$mean - [arrival $pin]}] \
+      [get_property $pin slew_max_rise]]
+  }
 }
 set file [open $reports/cts_macro_clocks.txt w]
 puts $file [join $lines \n]

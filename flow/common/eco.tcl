@@ -1,4 +1,4 @@
-# Hold repair on the routed design
+# Timing repair on the routed design
 
 set ::clock_tree_built 1
 source $::env(FLOW_COMMON)/corners.tcl
@@ -20,11 +20,12 @@ foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
 read_sdc [setting SDC]
 report_stage eco_start
 
-proc worst_hold {} {
-  with_output_to_variable text { report_worst_slack -min -digits 3 }
-  if {![regexp {worst slack (?:min )?(-?[0-9.]+)} $text -> slack]} { error "eco: no hold slack in '$text'" }
+proc worst_slack {side} {
+  with_output_to_variable text { report_worst_slack -$side -digits 3 }
+  if {![regexp {worst slack (?:min |max )?(-?[0-9.]+)} $text -> slack]} { error "eco: no $side slack in '$text'" }
   return $slack
 }
+proc worst_hold {} { worst_slack min }
 
 # Let the level change cells on the extracted wires first. The hook lists
 # the nets whose wires must be routed again in ::eco_nets.
@@ -32,22 +33,25 @@ global_route -start_incremental
 set ::eco_nets {}
 hook eco_start
 
-# Repair only where routing left hold misses or slews over their limits
-# The estimate of the clock tree at global route differs from the extracted
-# wires by some picoseconds at the leaves, mostly near the ports.
+# Repair only where routing left setup or hold misses or slews over their
+# limits. The estimate of the clock tree at global route differs from the
+# extracted wires by some picoseconds at the leaves, mostly near the ports,
+# and a detour of the router can cost a long path more than its margin.
 set worst [worst_hold]
+set worst_setup [worst_slack max]
 set slews [slew_violations]
-if {$worst >= 0 && $slews == 0 && ![llength $::eco_nets]} {
-  puts "eco: hold met (worst $worst ps) and no slew over its limit on the routed wires, nothing to repair"
+if {$worst >= 0 && $worst_setup >= [setting ECO_SETUP_MARGIN] && $slews == 0 && ![llength $::eco_nets]} {
+  puts "eco: setup and hold met (worst $worst_setup and $worst ps) and no slew over its limit on the routed wires, nothing to repair"
   global_route -end_incremental
 } else {
-  puts "eco: worst hold slack $worst ps and $slews pins over their slew limit on the routed wires, repairing"
+  puts "eco: worst setup slack $worst_setup ps, worst hold slack $worst ps and $slews pins over their slew limit on the routed wires, repairing"
 
   # Note every cell's place, so that moved and new cells are found after
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 
   repair_limits
+  if {$worst_setup < [setting ECO_SETUP_MARGIN]} { repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] }
   repair_hold [setting ECO_HOLD_MARGIN]
   detailed_placement
   check_placement
@@ -85,7 +89,7 @@ if {$worst >= 0 && $slews == 0 && ![llength $::eco_nets]} {
   extract_parasitics -ext_model_file [setting EXTRACTION_RULES]
   write_spef $spef
   foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
-  puts "eco: worst hold slack [worst_hold] ps and [slew_violations] pins over their slew limit after the repair"
+  puts "eco: worst setup slack [worst_slack max] ps, worst hold slack [worst_hold] ps and [slew_violations] pins over their slew limit after the repair"
 }
 report_stage eco
 

@@ -26,8 +26,9 @@ set text [route_all $reports/route_drc.rpt]
 # Route the nets of the markers again
 # Markers stay where two nets reach neighbouring SRAM pins in a fixed order.
 # With the wires of the marked nets taken off, the router takes those pins
-# again with the rest of the layout in place.
-for {set round 1} {$round <= 2 && [regexp {violation type} $text]} {incr round} {
+# again with the rest of the layout in place. With the SRAM clock and
+# control pins at the south end of the pin edge, the slice took three rounds.
+for {set round 1} {$round <= 6 && [regexp {violation type} $text]} {incr round} {
   set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
   puts "route: [regexp -all {violation type} $text] markers on [llength $names] nets, routing them again"
   global_route -start_incremental

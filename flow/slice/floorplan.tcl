@@ -111,13 +111,18 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization at
 
 # Place the SRAMs along the north edge
 # The SRAM sits just below the core top, on the grid of the tracks of its pin
-# layer, so that its pins land on tracks.
+# layer, so that its pins land on tracks. Both orientations of MACRO_ORIENTS
+# are mirrored about the x axis, which puts the clock and control pins at the
+# south end of the pin edge, next to the logic and the SRAM clock buffers.
+lassign [setting MACRO_ORIENTS] left_orient right_orient
+set flipped [expr {$right_orient in {MX R180}}]
 set pin_centre ""
 foreach mterm [$sram_master getMTerms] {
   if {[$mterm getSigType] ne "SIGNAL"} continue
   foreach mpin [$mterm getMPins] {
     foreach shape [$mpin getGeometry] {
       set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {$flipped} { set centre [expr {[$sram_master getHeight] - $centre}] }
       if {$pin_centre eq "" || $centre < $pin_centre} { set pin_centre $centre; set pin_layer [$shape getTechLayer] }
     }
   }
@@ -131,8 +136,9 @@ set sram_y [um [expr {($top - $shift) / $track_pitch * $track_pitch + $shift}]]
 set x [expr {$margin + ($core_width - $row_width) / 2}]
 foreach pair $pairs {
   lassign $pair left right
-  place_macro -macro_name [$left getName] -location [list $x $sram_y] -orientation MY -exact
-  place_macro -macro_name [$right getName] -location [list [expr {$x + $sram_width + $channel}] $sram_y] -orientation R0 -exact
+  place_macro -macro_name [$left getName] -location [list $x $sram_y] -orientation $left_orient -exact
+  place_macro -macro_name [$right getName] -location [list [expr {$x + $sram_width + $channel}] $sram_y] \
+    -orientation $right_orient -exact
   $left setPlacementStatus FIRM
   $right setPlacementStatus FIRM
 

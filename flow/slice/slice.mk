@@ -18,7 +18,7 @@ tcpnorm_slice.DIE_WIDTH := 132
 tcpnorm_slice.SRAM_CELL := $(SRAM_CELL)
 tcpnorm_slice.SRAM_CHANNEL := 15
 tcpnorm_slice.SRAM_HALO := 2
-tcpnorm_slice.MACRO_ORIENTS := MY R0
+tcpnorm_slice.MACRO_ORIENTS := R180 MX
 tcpnorm_slice.PIN_LAYER := M5
 tcpnorm_slice.PIN_TRACKS := 2
 tcpnorm_slice.SPARE_GRID := 5 4
@@ -48,9 +48,11 @@ $(eval $(call level_flow,tcpnorm_slice))
 # Each SRAM hangs on the register tree through a leaf buffer of its own. Its
 # clock aims 50 ps ahead of the registers' mean arrival, because every SRAM
 # path has over 600 ps of setup slack and each SRAM input needs 50 ps of hold.
-tcpnorm_slice.CTS_MAX_SKEW := 30
+tcpnorm_slice.CTS_MAX_SKEW := 60
 tcpnorm_slice.MACRO_CLOCK_PINS := rclk wclk
 tcpnorm_slice.MACRO_CLOCK_BUFFER := BUFx24_ASAP7_75t_R
+tcpnorm_slice.MACRO_CLOCK_TRUNK_BUFFERS := $(foreach size,24 16f 12 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_R)
+tcpnorm_slice.MACRO_CLOCK_SLEW := 60
 tcpnorm_slice.MACRO_CLOCK_REACH := 90
 tcpnorm_slice.MACRO_CLOCK_LEAD := 50
 

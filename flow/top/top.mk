@@ -132,6 +132,11 @@ build/tcpnorm/9_eco.odb: STAGE_SETTINGS.eco += SLICE_CLOCK_CELLS SLICE_REGISTER_
 # the fast corner by up to 7.4 ps after routing.
 tcpnorm.HOLD_MARGIN := 15
 
+# Repair setup on the routed wires up to the slack that release 1.1 signed
+# off. Routing took one ring-to-core read path from +62.6 ps at global
+# route to -92.9 ps (a detour of an eight-load net).
+tcpnorm.ECO_SETUP_MARGIN := 45
+
 # Repair the scan enable and test mode nets to the slew limit as well. The
 # functional constraints hold them constant, and with 6,300 flops their trees
 # broke the limit at sign-off (263 pins up to 398 ps against 320 ps).
