@@ -49,7 +49,7 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # Earliest input changes, in ps after the mean register clock
 foreach {pattern earliest} {
-  hdr_in_data* 20 hdr_in_meta* 30 hdr_in_offset* 37 hdr_in_valid 39 hdr_in_pass 41 rst_core_n 48 scan_in* 13
+  hdr_in_data* 1 hdr_in_meta* 5 hdr_in_offset* 21 hdr_in_valid 1 hdr_in_pass 12 rst_core_n 22 scan_in* 1
 } {
   set_input_delay {*}$outside -min $earliest [get_ports $pattern]
 }

@@ -34,37 +34,37 @@ reason = "bits 10 to 8 of the context index are the slice number, which the top 
 
 # Port budgets: the top takes 40% of the period on each side, and each
 # input bus changes at the earliest its own hold budget after the mean
-# register clock (20 to 48 ps, 10 ps for the test controls)
+# register clock (1 to 22 ps, 10 ps for the test controls)
 [[timing.port]]
 name = "*"
-input_pct = [4.09, 40.0]
+input_pct = [1.88, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
 name = "hdr_in_data*"
-input_pct = [1.71, 40.0]
+input_pct = [0.09, 40.0]
 
 [[timing.port]]
 name = "hdr_in_meta*"
-input_pct = [2.56, 40.0]
+input_pct = [0.43, 40.0]
 
 [[timing.port]]
 name = "hdr_in_offset*"
-input_pct = [3.15, 40.0]
+input_pct = [1.79, 40.0]
 
 [[timing.port]]
 name = "hdr_in_valid"
-input_pct = [3.32, 40.0]
+input_pct = [0.09, 40.0]
 
 [[timing.port]]
 name = "hdr_in_pass"
-input_pct = [3.49, 40.0]
+input_pct = [1.03, 40.0]
 
 [[timing.port]]
 name = "scan_in*"
-input_pct = [1.11, 40.0]
+input_pct = [0.09, 40.0]
 
 [[timing.port]]
 name = "scan_en"
