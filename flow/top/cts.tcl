@@ -75,6 +75,21 @@ estimate_parasitics -placement
 # the slice's own insertion delay (min and max_clock_tree_path), and the
 # builder feeds each pin that much ahead of the band's registers, so that
 # the registers on both sides of the slice ports are clocked together.
+# Take the slice clock pins off the core clock
+# Balanced against their Liberty insertion, the slice pins had the builder
+# delay the whole register tree behind a deep branch to them: the registers
+# came at 567 to 600 ps with the pins on the tree, and at 450 to 477 ps
+# without. They go back on the built tree below.
+set slice_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk_core]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend slice_clocks $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $slice_clocks] slice clock pins taken off the clock"
+
 clock_tree_synthesis -root_buf [setting CTS_ROOT_BUFFER] -buf_list [setting CTS_BUFFERS] \
   -max_skew [setting CTS_MAX_SKEW]
 
@@ -123,6 +138,93 @@ set middle [expr {($earliest + $latest) / 2}]
 set tolerance [setting SLICE_CLOCK_TOLERANCE]
 set half_span [expr {[setting SLICE_REGISTER_SPAN] / 2.0}]
 set cells [lmap name [setting SLICE_CLOCK_CELLS] { get_lib_cells */$name }]
+
+# Feed each slice clock pin through a spine of its own
+# The pins lie up to 210 um from the root buffer along the band, where the
+# register tree is several levels deep. Each pin gets a chain of
+# SLICE_SPINE_CELL buffers from the root net, the first beside the root
+# buffer, one more every SLICE_SPINE_STEP um along the band and the last at
+# the pin, so that it arrives ahead of the registers by the slice's
+# insertion. The root net then carries no long wire, and the pin gets a
+# sharp edge, since the slice's insertion grows with the slew at its pin.
+# The delay cells below make up what the spine leaves short.
+set port_net [[$block findBTerm clk_core] getNet]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+}
+lassign [centre [$root getBBox]] root_x root_y
+set spine_master [[ord::get_db] findMaster [setting SLICE_SPINE_CELL]]
+
+# The spines start from a root cell of their own beside the tree's root
+# buffer, so that they skip the root buffer's load
+set spine_root [odb::dbInst_create $block $spine_master clk_core_spine_root]
+[$spine_root findITerm A] connect $port_net
+set root_net [odb::dbNet_create $block clk_core_spine_root]
+$root_net setSigType CLOCK
+[$spine_root findITerm Y] connect $root_net
+$spine_root setLocation $root_x $root_y
+$spine_root setPlacementStatus PLACED
+set step [expr {[setting SLICE_SPINE_STEP] * $dbu}]
+foreach iterm $slice_clocks {
+  set inst [$iterm getInst]
+  set number [regsub -all {[^0-9]} [$inst getName] {}]
+  lassign [centre [$iterm getBBox]] pin_x pin_y
+  set count [expr {int(ceil(abs($pin_x - $root_x) / double($step))) + 1}]
+  set net $root_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set name "slice${number}_clock_spine$index"
+    set buffer [odb::dbInst_create $block $spine_master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$root_x + ($pin_x - $root_x) * ($index - 1) / ($count - 1)}] \
+      [expr {$index == $count ? $pin_y : $root_y}]
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm connect $net
+  puts "cts: [$inst getName] fed through $count spine cells"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Slow the register tree where a spine comes late
+# A far slice's spine can bring its pin later than its aim. The tree's root
+# buffer then takes the size of SLICE_CLOCK_CELLS that delays the registers
+# nearest that lateness, and the register window is taken again.
+proc lateness {} {
+  set late 0.0
+  foreach iterm $::slice_clocks {
+    set inst [$iterm getInst]
+    set lib [lsearch -inline -glob [setting LIBS] */[[$inst getMaster] getName]*.lib]
+    set pin [get_pins [$inst getName]/clk_core]
+    set aim [expr {$::middle - [insertion $lib max_clock_tree_path [get_property $pin slew_max]] + $::half_span}]
+    set late [expr {max($late, [get_property $pin arrival_max_rise] - $aim)}]
+  }
+  return $late
+}
+set late [lateness]
+if {$late > $tolerance} {
+  set root_cell [get_cells [$root getName]]
+  set original [get_property $root_cell ref_name]
+  set best [list $original $late]
+  foreach cell $cells {
+    replace_cell $root_cell $cell
+    estimate_parasitics -placement
+    lassign [register_window clk_core] earliest latest
+    set shift [expr {($earliest + $latest) / 2 - $middle}]
+    if {abs($shift - $late) < [lindex $best 1]} { set best [list [get_name $cell] [expr {abs($shift - $late)}]] }
+  }
+  replace_cell $root_cell [lindex [get_lib_cells */[lindex $best 0]] 0]
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [register_window clk_core] earliest latest
+  set middle [expr {($earliest + $latest) / 2}]
+  puts [format "cts: root buffer %s for a spine %.1f ps late, registers now from %.1f to %.1f ps, %.1f ps late" \
+    [lindex $best 0] $late $earliest $latest [lateness]]
+}
+
 set delayed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -105,23 +105,29 @@ tcpnorm.ABSTRACT_SOURCE = $(or $(wildcard build/tcpnorm/final.odb),build/tcpnorm
 $(eval $(call level_flow,tcpnorm))
 
 # Clock trees
-# The core tree takes the slices' clock pins as sinks with the insertion
-# delay of their Liberty. The ring clock gets a tree of its own. A clock
-# gate whose registers spread over more than GATE_SPAN (the column pitch) is
-# split into a copy for each column's registers.
+# The core tree is built for the top's registers alone. Each slice clock
+# pin then gets a spine of its own from a root cell beside the tree's root,
+# a SLICE_SPINE_CELL every SLICE_SPINE_STEP um along the band and one at
+# the pin. The ring clock gets a tree of its own. A clock gate whose
+# registers spread over more than GATE_SPAN (the column pitch) is split into
+# a copy for each column's registers. A skew target of 76 ps made the
+# registers 47 ps later than 30 ps did.
 tcpnorm.CTS_TCL := flow/top/cts.tcl
 tcpnorm.CTS_MAX_SKEW := 30
 tcpnorm.GATE_SPAN := 142
 # Each slice clock pin is delayed to the middle of the top's registers by
-# cells chosen from SLICE_CLOCK_CELLS. A slice's registers span 27 ps of late
-# arrivals at SS (run slice-signoff-3).
+# cells chosen from SLICE_CLOCK_CELLS, and where a spine comes late the
+# tree's root buffer takes the size of that list that waits for it. A
+# slice's registers span 27 ps of late arrivals at SS (run slice-signoff-3).
 tcpnorm.SLICE_CLOCK_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
 tcpnorm.SLICE_CLOCK_BUFFERS := 4
+tcpnorm.SLICE_SPINE_CELL := BUFx16f_ASAP7_75t_R
+tcpnorm.SLICE_SPINE_STEP := 110
 tcpnorm.SLICE_CLOCK_TOLERANCE := 2
 tcpnorm.SLICE_REGISTER_SPAN := 27
 build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN SLICE_CLOCK_CELLS SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE \
-  SLICE_REGISTER_SPAN
+  SLICE_REGISTER_SPAN SLICE_SPINE_CELL SLICE_SPINE_STEP
 
 # The ECO stage tries the delay cells again on the extracted wires
 tcpnorm.SLICE_SLOW_VIEW := $(CURDIR)/build/tcpnorm_slice/tcpnorm_slice_slow.lib
