@@ -159,7 +159,7 @@ set spine_master [[ord::get_db] findMaster [setting SLICE_SPINE_CELL]]
 # buffer, so that they skip the root buffer's load
 set spine_root [odb::dbInst_create $block $spine_master clk_core_spine_root]
 [$spine_root findITerm A] connect $port_net
-set root_net [odb::dbNet_create $block clk_core_spine_root]
+set root_net [odb::dbNet_create $block clk_core_spine_root_net]
 $root_net setSigType CLOCK
 [$spine_root findITerm Y] connect $root_net
 $spine_root setLocation $root_x $root_y
@@ -175,7 +175,7 @@ foreach iterm $slice_clocks {
     set name "slice${number}_clock_spine$index"
     set buffer [odb::dbInst_create $block $spine_master $name]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$root_x + ($pin_x - $root_x) * ($index - 1) / ($count - 1)}] \
