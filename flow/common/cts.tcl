@@ -191,14 +191,49 @@ foreach name $trunk_sizes {
 if {$best_size eq ""} { error "cts: no size of MACRO_CLOCK_TRUNK_BUFFERS keeps the SRAM trunk within the slew limit" }
 $trunk swapMaster [[ord::get_db] findMaster $best_size]
 
+# Trim each leaf
+# The trunk sets the SRAMs' mean arrival, but the leaves differ by their
+# wires to the trunk. Each leaf buffer then takes the size of
+# MACRO_CLOCK_LEAF_BUFFERS whose mean arrival at its own SRAM's clock pins
+# comes nearest the aim, within MACRO_CLOCK_PIN_SLEW at those pins and
+# MACRO_CLOCK_SLEW on the trunk. Two passes
+# let each leaf see its neighbours' final sizes on the trunk net.
+proc leaf_arrival {pins} {
+  set sum 0.0
+  foreach iterm $pins { set sum [expr {$sum + [arrival [iterm_pin $iterm]]}] }
+  expr {$sum / [llength $pins]}
+}
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach iterm $pins { set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max_rise])}] }
+  return $worst
+}
+estimate_parasitics -placement
+foreach pass {1 2} {
+  dict for {buffer pins} $buffers {
+    set best_leaf ""
+    foreach name [setting MACRO_CLOCK_LEAF_BUFFERS] {
+      $buffer swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      puts [format "cts: pass %d %s as %s: arrival %.1f ps against %.1f ps, slew %.1f ps at the SRAM, %.1f ps on the trunk" \
+        $pass [$buffer getName] $name [leaf_arrival $pins] $aim [leaf_slew $pins] [trunk_slew]]
+      if {[leaf_slew $pins] > [setting MACRO_CLOCK_PIN_SLEW] || [trunk_slew] > [setting MACRO_CLOCK_SLEW]} continue
+      set miss [expr {abs([leaf_arrival $pins] - $aim)}]
+      if {$best_leaf eq "" || $miss < $best_leaf_miss} { set best_leaf $name; set best_leaf_miss $miss }
+    }
+    if {$best_leaf eq ""} { error "cts: no size of MACRO_CLOCK_LEAF_BUFFERS keeps [$buffer getName] within the slew limit" }
+    $buffer swapMaster [[ord::get_db] findMaster $best_leaf]
+  }
+}
+
 estimate_parasitics -placement
 set lines [list [format "registers: mean clock arrival %.1f ps, SRAM aim %.1f ps" $mean $aim] \
   [format "trunk %s from %s, arrival %.1f ps at the trunk net's sinks" $best_size [$best getName] [net_arrival $trunk_net]]]
 dict for {buffer pins} $buffers {
   foreach iterm $pins {
     set pin [iterm_pin $iterm]
-    lappend lines [format "%-50s %-6s %-16s arrival %5.1f ps, lead %5.1f ps, slew %5.1f ps" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$buffer getName] [arrival $pin] [expr {$mean - [arrival $pin]}] \
+    lappend lines [format "%-50s %-6s %-16s %-20s arrival %5.1f ps, lead %5.1f ps, slew %5.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$buffer getName] [[$buffer getMaster] getName] [arrival $pin] [expr {$mean - [arrival $pin]}] \
       [get_property $pin slew_max_rise]]
   }
 }

@@ -51,8 +51,15 @@ $(eval $(call level_flow,tcpnorm_slice))
 tcpnorm_slice.CTS_MAX_SKEW := 60
 tcpnorm_slice.MACRO_CLOCK_PINS := rclk wclk
 tcpnorm_slice.MACRO_CLOCK_BUFFER := BUFx24_ASAP7_75t_R
+tcpnorm_slice.MACRO_CLOCK_LEAF_BUFFERS := $(foreach size,24 16f 12 10 8 6f,BUFx$(size)_ASAP7_75t_R)
 tcpnorm_slice.MACRO_CLOCK_TRUNK_BUFFERS := $(foreach size,24 16f 12 8 6f 4f 3 2,BUFx$(size)_ASAP7_75t_R)
 tcpnorm_slice.MACRO_CLOCK_SLEW := 60
+# Each SRAM's leaf buffer is trimmed from MACRO_CLOCK_LEAF_BUFFERS so that
+# its clock pins come nearest the aim. Only BUFx24 and BUFx12 lie near it
+# (BUFx16f is as fast as BUFx24), and BUFx12 leaves a 62 ps edge at SS. The
+# sign-off holds clock pins to 60 ps at the typical corner, where the same
+# edge is faster, so the estimate at SS may reach 70 ps at the SRAM pins.
+tcpnorm_slice.MACRO_CLOCK_PIN_SLEW := 70
 tcpnorm_slice.MACRO_CLOCK_REACH := 90
 tcpnorm_slice.MACRO_CLOCK_LEAD := 50
 
