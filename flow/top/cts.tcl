@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $slice_clocks] slice clock pins taken off the clock"
 
 clock_tree_synthesis -root_buf [setting CTS_ROOT_BUFFER] -buf_list [setting CTS_BUFFERS] \
-  -max_skew [setting CTS_MAX_SKEW]
+  -max_skew [setting CTS_MAX_SKEW] {*}[setting CTS_TREE_ARGS]
 
 # Give every clock a tree
 # A clock of ten registers or fewer can stay on its port net, which counts
@@ -165,12 +165,14 @@ $root_net setSigType CLOCK
 $spine_root setLocation $root_x $root_y
 $spine_root setPlacementStatus PLACED
 set step [expr {[setting SLICE_SPINE_STEP] * $dbu}]
+set spines {}
 foreach iterm $slice_clocks {
   set inst [$iterm getInst]
   set number [regsub -all {[^0-9]} [$inst getName] {}]
   lassign [centre [$iterm getBBox]] pin_x pin_y
   set count [expr {int(ceil(abs($pin_x - $root_x) / double($step))) + 1}]
   set net $root_net
+  set cells_of_spine {}
   for {set index 1} {$index <= $count} {incr index} {
     set name "slice${number}_clock_spine$index"
     set buffer [odb::dbInst_create $block $spine_master $name]
@@ -181,8 +183,10 @@ foreach iterm $slice_clocks {
     $buffer setLocation [expr {$root_x + ($pin_x - $root_x) * ($index - 1) / ($count - 1)}] \
       [expr {$index == $count ? $pin_y : $root_y}]
     $buffer setPlacementStatus PLACED
+    lappend cells_of_spine $buffer
   }
   $iterm connect $net
+  dict set spines $iterm $cells_of_spine
   puts "cts: [$inst getName] fed through $count spine cells"
 }
 global_connect
@@ -224,6 +228,37 @@ if {$late > $tolerance} {
   puts [format "cts: root buffer %s for a spine %.1f ps late, registers now from %.1f to %.1f ps, %.1f ps late" \
     [lindex $best 0] $late $earliest $latest [lateness]]
 }
+
+# Weaken the spines that come early
+# A near slice's spine brings its pin ahead of its aim, and delay cells would
+# then make up the difference. Each spine instead takes the weakest cell of
+# SLICE_SPINE_WEAKER (weakest first) that still brings its pin no later than
+# its aim plus SLICE_CLOCK_TOLERANCE, which saves clock power in the spine and
+# in the delay cells. The far spines keep SLICE_SPINE_CELL.
+proc pin_aim {iterm} {
+  set inst [$iterm getInst]
+  set lib [lsearch -inline -glob [setting LIBS] */[[$inst getMaster] getName]*.lib]
+  set pin [get_pins [$inst getName]/clk_core]
+  expr {$::middle - [insertion $lib max_clock_tree_path [get_property $pin slew_max]] + $::half_span}
+}
+proc pin_late {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/clk_core]
+  expr {[get_property $pin arrival_max_rise] - [pin_aim $iterm]}
+}
+dict for {iterm spine} $spines {
+  if {[pin_late $iterm] > $tolerance} continue
+  set kept [setting SLICE_SPINE_CELL]
+  foreach name [setting SLICE_SPINE_WEAKER] {
+    foreach buffer $spine { $buffer swapMaster [[ord::get_db] findMaster $name] }
+    estimate_parasitics -placement
+    if {[pin_late $iterm] <= $tolerance} { set kept $name; break }
+  }
+  foreach buffer $spine { $buffer swapMaster [[ord::get_db] findMaster $kept] }
+  estimate_parasitics -placement
+  puts [format "cts: %s spine of %s, pin %.1f ps from its aim" [[$iterm getInst] getName] $kept [pin_late $iterm]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 set delayed {}
 foreach inst [$block getInsts] {

@@ -114,6 +114,11 @@ $(eval $(call level_flow,tcpnorm))
 # registers 47 ps later than 30 ps did.
 tcpnorm.CTS_TCL := flow/top/cts.tcl
 tcpnorm.CTS_MAX_SKEW := 30
+# Leaves of at most 32 registers. Left to itself the builder made leaves of
+# 20 to 25 registers on one placement and of 25 to 37 on another, 360 and
+# 264 leaf buffers for the same 5,970 registers; at 32 it makes 322, the
+# largest slew at a register staying near 53 ps at SS.
+tcpnorm.CTS_TREE_ARGS := -sink_clustering_size 32
 tcpnorm.GATE_SPAN := 142
 # Each slice clock pin is delayed to the middle of the top's registers by
 # cells chosen from SLICE_CLOCK_CELLS, and where a spine comes late the
@@ -123,11 +128,12 @@ tcpnorm.SLICE_CLOCK_CELLS := BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
 tcpnorm.SLICE_CLOCK_BUFFERS := 4
 tcpnorm.SLICE_SPINE_CELL := BUFx16f_ASAP7_75t_R
+tcpnorm.SLICE_SPINE_WEAKER := $(foreach size,4 5 6f 8 10 12,BUFx$(size)_ASAP7_75t_R)
 tcpnorm.SLICE_SPINE_STEP := 110
 tcpnorm.SLICE_CLOCK_TOLERANCE := 2
 tcpnorm.SLICE_REGISTER_SPAN := 27
-build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += GATE_SPAN SLICE_CLOCK_CELLS SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE \
-  SLICE_REGISTER_SPAN SLICE_SPINE_CELL SLICE_SPINE_STEP
+build/tcpnorm/6_cts.odb: STAGE_SETTINGS.cts += CTS_TREE_ARGS GATE_SPAN SLICE_CLOCK_CELLS SLICE_CLOCK_BUFFERS SLICE_CLOCK_TOLERANCE \
+  SLICE_REGISTER_SPAN SLICE_SPINE_CELL SLICE_SPINE_WEAKER SLICE_SPINE_STEP
 
 # The ECO stage tries the delay cells again on the extracted wires
 tcpnorm.SLICE_SLOW_VIEW := $(CURDIR)/build/tcpnorm_slice/tcpnorm_slice_slow.lib
