@@ -46,3 +46,25 @@ make-handoff-2,2026-12-23,05095f7,both,handoff,,,,,,,make handoff on the release
 tcpnorm_eco-signoff-1,2026-12-23,d467b1f,tcpnorm_eco,signoff,45.1,0,2.7,0,0,105405,variant top whole sign-off with --record: PASS; 29 checks; released top DEF with the variant slice's GDS and views; no [frozen] table (the sign-off refuses a start that is the final layout itself)
 make-signoff-3,2026-12-23,5f3dbaf,both,signoff,45.1,0,2.7,0,0,105405,clean checkout into an empty build folder: make slice-final then make top-final (11 min) and make signoff with the release bars (39 min): SIGNOFF PASS on both with every recorded figure equal; every own check passes and each of the eight bad cases fails; layouts equal to those of slice-signoff-5 and top-signoff-6
 eco-rehearsal-1,2026-12-23,5f3dbaf,both,signoff,45.1,0,2.7,0,0,105405,make eco-rehearsal on the clean checkout of make-signoff-3 in 49 minutes: bench fails on the released RTL and passes on the variant; variant layouts equal to those of the recorded runs; tcpnorm_slice_eco SIGNOFF PASS in 516 s (30 checks with frozen; equiv and record); tcpnorm_eco SIGNOFF PASS in 1756 s (30 checks)
+slice-signoff-6,2026-12-23,1ccfa0b,tcpnorm_slice,signoff,107.1,0,2.7,0,0,7132,first release 1.2 slice (scan order; mirrored SRAMs with one clock trunk; skew target 60 ps) with the budgets of release 1.1: every check passes but record (figures moved)
+flat-timing-6,2026-12-23,1ccfa0b,both,flat timing,41.4,0,,,,,first release 1.2 layouts: PASS; earliest slice input arrivals at FF: data 25.8; meta 29.5; offset 45.7; pass 36.9; valid 25.6; rst_core_n 46.7; scan_in 25.4 ps; four of them earlier than release 1.1's budgets
+slice-signoff-7,2026-12-23,d31b785,tcpnorm_slice,signoff,107.2,0,1.7,0,0,7132,slice inputs budgeted from flat-timing-6 less 24 ps; whole sign-off with --record: PASS; 57.469 mW
+top-signoff-7,2026-12-23,1ccfa0b,tcpnorm,signoff,61.7,0,,0,0,105405,first release 1.2 top against slice-signoff-6's views: fails only levels and record
+top-signoff-8,2026-12-23,5c4156b,tcpnorm,signoff,,,-31.5,,,105405,slice clock spines: FAIL parasitics (spine nets named like their cells and left without parasitics); hold -31.5 ps
+top-signoff-9,2026-12-23,560cc1c,tcpnorm,signoff,37.8,0,5.4,0,0,105405,spine nets named apart: PASS with --record; setup +37.8 ps on the u_config counter's carry chain between two copies of its clock gate; 480.77 mW
+slice-signoff-8,2026-12-23,560cc1c,tcpnorm_slice,signoff,107.2,0,1.7,0,0,7132,slice-signoff-7 repeated on a new machine with --record: every figure equal
+top-signoff-10,2026-12-23,560cc1c,tcpnorm,signoff,37.8,0,5.4,0,0,105405,top-signoff-9 repeated on a new machine with --record: every figure equal; clock power 2.853 mW and logic 21.022 mW against release 1.1's 2.796 and 20.914
+flat-timing-7,2026-12-23,560cc1c,both,flat timing,37.6,0,3.8,,,,on slice-signoff-8 and top-signoff-10: PASS; spread 51.8 ps at SS; earliest slice input arrivals data 9.7; meta 18.6; offset 29.7; valid 33.8; pass 34.2; rst_core_n 40.5; scan_in 19.7 ps
+release-figures-1,2026-12-23,5f3dbaf,both,figures,,,,,,,release 1.1 built again from a clean checkout; sign-off parasitics and power checks only (slice 57.465 mW as recorded); this release's make release-figures on it: the figures before
+top-spine-x12,2026-12-23,uncommitted,tcpnorm,final,29.9,0,2.8,,,,every spine cell BUFx12 instead of BUFx16f: far slices 20 to 23 ps late even with a BUFx2 root buffer
+top-spine-x8,2026-12-23,uncommitted,tcpnorm,final,37.0,0,5.3,,,,every spine cell BUFx8: far slices up to 40 ps late
+slice-sram-leaf-1,2026-12-23,uncommitted,tcpnorm_slice,cts,,,,,,,each SRAM leaf buffer sized to its own SRAM within 60 ps of edge: every leaf stays BUFx24 (BUFx16f is as fast and BUFx12 gives 62 ps)
+top-spine-weakest,2026-12-23,uncommitted,tcpnorm,final,28.8,0,2.9,,,,each spine the weakest cell that brings its pin in time (near four BUFx4): power check alone 2.785 mW of clock and 20.886 mW of logic
+slice-signoff-9,2026-12-23,cdde4c2,tcpnorm_slice,signoff,109.6,0,4.5,0,0,7132,each SRAM leaf buffer sized to its own SRAM (six BUFx12 and one BUFx10): whole sign-off with --record: PASS; 57.438 mW; SRAM leads 47.4 to 57.9 ps at SS
+top-signoff-11,2026-12-23,cdde4c2,tcpnorm,signoff,50.9,0,2.0,0,0,105405,weakest spines against slice-signoff-9's views: PASS with --record; tree of 422 buffers with leaves of 20 to 25 registers; clock power 2.976 mW and logic 21.033 mW
+flat-timing-8,2026-12-23,cdde4c2,both,flat timing,50.8,0,4.5,,,,on slice-signoff-9 and top-signoff-11: PASS; spread 51.6 ps at SS; earliest slice input arrivals data 2.8; meta 12.0; offset 34.6; valid 32.4; pass 35.2; rst_core_n 23.7; scan_in 23.0 ps
+top-cluster-32,2026-12-23,uncommitted,tcpnorm,final,41.1,0,7.1,,,,tree leaves capped at 32 registers: 368 buffers and 322 leaves; power check alone 2.754 mW of clock and 20.739 mW of logic; the layout that top-signoff-12 signs off
+top-cluster-32-d80,2026-12-23,uncommitted,tcpnorm,final,54.0,0,3.7,,,,leaves capped at 32 registers and 80 um: 352 buffers; power check alone 2.809 mW of clock
+top-signoff-12,2026-12-23,659abe0,tcpnorm,signoff,50.8,0,8.4,0,0,105405,tree leaves capped at 32 registers: whole sign-off with --record: PASS; 29 checks pass; 480.24 mW; clock power 2.754 mW and logic 20.739 mW
+flat-timing-9,2026-12-23,659abe0,both,flat timing,51.4,0,4.5,,,,on slice-signoff-9 and top-signoff-12: PASS; spread 49.7 ps at SS; earliest slice input arrivals data 13.0; meta 8.4; offset 20.8 (budget 21); valid 18.3; pass 23.1; rst_core_n 27.6; scan_in 10.7 ps
+release-figures-2,2026-12-23,659abe0,both,figures,,,,,,,make release-figures on slice-signoff-9 and top-signoff-12: hold buffers 1179 a slice and 458 at the top (2309 and 1302 in release 1.1); cells 28791 and 26588

@@ -3,20 +3,20 @@ tcpnorm,bench_cycles,3000
 tcpnorm,bench_latency_max_cycles,16
 tcpnorm,bench_latency_min_cycles,16
 tcpnorm,bench_mheaders_per_s,850.3
-tcpnorm,cell_area_um2,4143.49
+tcpnorm,cell_area_um2,4056.45
 tcpnorm,core_area_um2,24406.1
 tcpnorm,die_area_um2,143245
-tcpnorm,excepted_endpoints,1660
+tcpnorm,excepted_endpoints,1696
 tcpnorm,exceptions,8
-tcpnorm,hold_slack_ns,0.002683
+tcpnorm,hold_slack_ns,0.008409
 tcpnorm,latency_spread_cycles,0
 tcpnorm,max_delays_ns,1.176
 tcpnorm,period_ns,1.176
-tcpnorm,power_mw,480.637
-tcpnorm,setup_slack_ns,0.045112
-tcpnorm,synth_cells,17436
-tcpnorm,timed_endpoints,35906
-tcpnorm,wire_length_um,1.19482e+06
+tcpnorm,power_mw,480.242
+tcpnorm,setup_slack_ns,0.050827
+tcpnorm,synth_cells,17445
+tcpnorm,timed_endpoints,35926
+tcpnorm,wire_length_um,1.19026e+06
 tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
@@ -39,18 +39,18 @@ tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
 tcpnorm_slice,bench_mheaders_per_s,850.3
-tcpnorm_slice,cell_area_um2,4856.66
-tcpnorm_slice,core_area_um2,7535.82
+tcpnorm_slice,cell_area_um2,4787.47
+tcpnorm_slice,core_area_um2,7500.77
 tcpnorm_slice,die_area_um2,12649.9
 tcpnorm_slice,excepted_endpoints,0
 tcpnorm_slice,exceptions,2
-tcpnorm_slice,hold_slack_ns,0.003543
+tcpnorm_slice,hold_slack_ns,0.004502
 tcpnorm_slice,period_ns,1.176
-tcpnorm_slice,power_mw,57.4654
-tcpnorm_slice,setup_slack_ns,0.059919
+tcpnorm_slice,power_mw,57.4378
+tcpnorm_slice,setup_slack_ns,0.109612
 tcpnorm_slice,synth_cells,24116
 tcpnorm_slice,timed_endpoints,35872
-tcpnorm_slice,wire_length_um,195568
+tcpnorm_slice,wire_length_um,200626
 tcpnorm_slice_eco,bench_cycles,3000
 tcpnorm_slice_eco,bench_latency_max_cycles,16
 tcpnorm_slice_eco,bench_latency_min_cycles,16
