@@ -37,6 +37,7 @@ help:
 	@echo "make cell-counts           cells, taps and fill of both levels at placement and final"
 	@echo "make clock-census          clock trees, clock arrivals and Vt of both sign-off layouts"
 	@echo "make release-figures       the census tables of both levels for a run record"
+	@echo "make sram-clock-slew       the edge at the slice's SRAM clock pins at SS, TT and FF"
 	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract

@@ -274,3 +274,18 @@ clock-gate-check-bad:
 	@sed -i 's/assign gclk = clk & enable_latched;/assign gclk = clk;/' $(GATE_BAD)/rtl/tcpnorm_clock_gate.sv
 	@grep -q 'assign gclk = clk;' $(GATE_BAD)/rtl/tcpnorm_clock_gate.sv || { echo "clock-gate-check-bad: the stuck gate was not written"; exit 1; }
 	$(call expect_fail,clock-gate-check-bad,tests/bench/run.sh --rtl-from $(GATE_BAD) --only workload,Assertion failed in,u_check: gated clock rose)
+
+# Edge at the slice's SRAM clock pins at SS, TT and FF
+# The sign-off's clock check judges register pins only, so the SRAM clock
+# pins' slew is reported here, from the slice's sign-off layout.
+.PHONY: sram-clock-slew
+sram-clock-slew: $(foreach corner,SS TT FF,sram-clock-slew-$(corner))
+sram-clock-slew-%: kit
+	@mkdir -p $(CHECK_OUT)/final
+	@env SLEW_CORNER=$* SLEW_LIBS='$(abspath $(call kit_libs,$*) $(SRAM_LIB))' SLEW_LEFS='$(abspath $(CENSUS_LEFS))' \
+	  SLEW_DEF=$(call census_run,tcpnorm_slice)/layout/final.def SLEW_SDC=constraints/tcpnorm_slice.sdc \
+	  SLEW_SPEF=$(call census_run,tcpnorm_slice)/parasitics/$*.spef SLEW_SRAM=$(SRAM_CELL) \
+	  $(CHECK_TIMER) scripts/sram_clock_slew.tcl > $(CHECK_OUT)/final/sram_clock_slew_$*.log 2>&1 \
+	  && grep -q '^PASS sram clock slew' $(CHECK_OUT)/final/sram_clock_slew_$*.log \
+	  && grep ' slew \|^PASS' $(CHECK_OUT)/final/sram_clock_slew_$*.log \
+	  || { tail -5 $(CHECK_OUT)/final/sram_clock_slew_$*.log; exit 1; }
