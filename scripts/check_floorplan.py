@@ -208,14 +208,19 @@ def check_chains(placed, masters, settings, report):
                 chain.append(flop)
                 domains.add(clock_root(flop))
                 net = pin_net.get((flop, scan_output))
-            ends = net
-            for _ in range(8):
-                ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"]
-                if ports or ends not in loads:
-                    break
-                buffers = [c for c, p in loads[ends] if p == "A" and placed["components"][c]["master"].startswith("BUF")]
-                ends = pin_net.get((buffers[0], "Y")) if buffers else None
-            out_ports = [p for c, p in placed["nets"].get(ends, []) if c == "PIN"] if ends else []
+            # The chain's last scan output reaches its port through buffers
+            # and inverters, which timing repair may have added in pairs
+            out_ports, front, visited = [], [net] if net is not None else [], set()
+            while front and len(visited) < 64:
+                current = front.pop(0)
+                if current in visited:
+                    continue
+                visited.add(current)
+                out_ports += [p for c, p in placed["nets"].get(current, []) if c == "PIN"]
+                for component, pin in loads.get(current, []):
+                    if pin == "A" and re.match(r"(BUF|INV)", placed["components"][component]["master"]) \
+                            and (component, "Y") in pin_net:
+                        front.append(pin_net[(component, "Y")])
             lengths.append(len(chain))
             chain_ends[bit] = (chain[0], chain[-1], frozenset(chain)) if chain else None
             report.result(f"chain {bit}", 0 < len(chain) <= int(settings["SCAN_MAX_LENGTH"])
