@@ -265,3 +265,71 @@ release 1.1. Each finding names the run or check that covers it now.
        The slice input hold buffers fell from 1,131 to 491 a slice.
      - ``make hold-census``, flat timing at FF (``flat-timing-5``),
        run record ``2026-12-23-release-1.1``
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 was read again for cells, area and clock power that repair
+nothing before the base layers were laid out for release 1.2. The figures
+before and after are in run record ``2026-12-23-release-1.2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - R5
+     - medium
+     - The chains were stitched by location before the clock tree existed.
+       A hop between two leaves whose clocks differ by more than its delay
+       took hold buffers: 1,332 a slice and 923 at the top, while hops
+       within one leaf needed none.
+     - A flow stage orders each chain after the tree is built, leaf by leaf
+       and from later to earlier leaves, with its flops and both ends kept
+       (specification, Clock tree and scan).
+     - ``make check-scan-order``, scan shift on the final netlists, the
+       shift mode's sign-off (``make-signoff-4``), ``make hold-census``
+       (``release-figures-2``: 69 scan-hop buffers a slice, 96 at the top)
+   * - R6
+     - medium
+     - Each SRAM's clock buffer stood below the macro row and drove 34 um
+       of wire to the clock pins at the far end of the pin edge. That
+       wire's delay does not scale with the corner, so the SRAMs led by 24
+       to 33 ps at SS (one by 90 ps from the root net) and trailed the
+       registers by up to 8 ps at FF, and 478 SRAM inputs a slice took hold
+       buffers.
+     - The SRAMs are mirrored about x so their clock pins face the logic,
+       each has a leaf buffer below its clock pins, one trunk buffer sets
+       all eight about 50 ps ahead of the registers' mean at SS, and each
+       leaf buffer is sized to bring its own SRAM nearest that aim.
+     - Clock census at SS and FF (``make clock-census``), ``make
+       sram-clock-slew``, ``make hold-census`` (``release-figures-2``: leads
+       47.4 to 57.9 ps at SS, no SRAM input hold buffer)
+   * - R7
+     - medium
+     - The slice's tree builder kept 45 to 48 ps back for skew on purpose
+       within a 30 ps target and built trees of up to 8 levels. At the top
+       the slice clock pins were sinks of the core tree, and the builder
+       delayed every register behind the branch to them.
+     - The slice's target is 60 ps. The top's tree is built for its
+       registers alone and each slice pin is fed through a spine of its
+       own, whose cells are as weak as its pin's timing allows
+       (specification, Clock tree and scan).
+     - Clock census, the sign-off's clock power (``top-signoff-12``: 2.754
+       mW against 2.796 mW), flat timing skew (``flat-timing-9``)
+   * - R8
+     - medium
+     - The budgets kept a 7 ps margin, while the arrivals moved by up to
+       14.8 ps between releases 1.0 and 1.1, and on the first build of
+       release 1.2 four buses arrived earlier than their budgets.
+     - The margin is the largest move over the three builds, 24 ps, and
+       the budgets come from release 1.2's arrivals (specification,
+       Boundary budgets). The slice's input hold buffers rise from 491 to
+       1,101. Later builds of the top moved ``hdr_in_offset`` by 24.9 ps,
+       0.2 ps past its budget; this stays open.
+     - Flat hold at FF across both levels (``make flat-timing``,
+       ``flat-timing-9``: +4.5 ps)

@@ -117,24 +117,29 @@ the top edge and are distributed inside the block.
 The timing views give the insertion delay from each clock pin to the block's
 clocked pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
 columns Min and Max below give them for the rising edge at an input
-transition of 40 ps (views of run ``top-route-6``). At 80 ps they are 6 ps (FF) to 12 ps (SS) later.
+transition of 40 ps (views of run ``top-signoff-12``).
 
 The port budgets (section Constraints) count from the mean clock arrival at
 the block's registers on port paths. The last column gives that mean as the
 sign-off measured it behind the constraints' driving cell (run
-``top-signoff-6``). Every port register lies within 22.4 ps of it on
-``clk_core`` and within 11.0 ps on ``clk_ring``, at SS.
+``top-signoff-12``). Every port register lies within 15.7 ps of it on
+``clk_core`` and within 18.7 ps on ``clk_ring``, at SS.
 
 =============  ======  ========  ========  =========================
 Clock          Corner  Min (ps)  Max (ps)  Port registers, mean (ps)
 =============  ======  ========  ========  =========================
-``clk_core``   SS      377.5     514.1     526.8
-``clk_core``   TT      290.5     379.5     378.0
-``clk_core``   FF      235.9     299.8     293.2
-``clk_ring``   SS      266.1     297.7     307.9
-``clk_ring``   TT      195.2     219.6     220.0
-``clk_ring``   FF      152.0     173.3     170.5
+``clk_core``   SS      360.7     461.8     460.3
+``clk_core``   TT      261.5     341.8     325.7
+``clk_core``   FF      200.9     271.7     250.1
+``clk_ring``   SS      365.8     409.4     413.5
+``clk_ring``   TT      268.9     298.8     297.4
+``clk_ring``   FF      210.2     233.0     230.3
 =============  ======  ========  ========  =========================
+
+Release 1.2 moved these figures: ``clk_core`` comes about 52 ps earlier at
+SS than in release 1.1 (max 514.1 ps), and ``clk_ring`` about 100 ps later
+(max 297.7 ps): its tree now has 10 levels and 59 buffers, where release
+1.1's had 6 and 39 (run record 2026-12-23-release-1.2).
 
 Balance your tree so that the clock reaches each copy's clock pin earlier
 than your own registers that exchange data with it, by the mean arrival at
@@ -310,12 +315,12 @@ supply pins      VDD and VSS on M4, stripes across the cell, each rail every 0.7
 obstruction      M1 to M3 over the whole cell, M4 from x = 0.1 um to 8.26 um
 ===============  ===================================================================
 
-Inside a slice the eight macros stand in one row at y = 61.152 um as four
-face-to-face pairs. Word w of bank 0 is mirrored (MY) at
-x = 2.548 + 31.72w um, and word w of bank 1 is R0 at x = 25.908 + 31.72w um.
-In block coordinates this puts the macros of the top row of slices at
-y = 212.352 um to 245.952 um, and those of the bottom row at y = 6.228 um to
-39.828 um. The sign-off ran DRC and LVS with the cell as a black box taken
+Inside a slice the eight macros stand in one row at y = 61.128 um as four
+face-to-face pairs. Word w of bank 0 is R180 at x = 2.548 + 31.72w um, and
+word w of bank 1 is MX at x = 25.908 + 31.72w um, so that the clock pins of
+every macro lie at the south end of its pin edge. In block coordinates this
+puts the macros of the top row of slices at y = 212.328 um to 245.928 um,
+and those of the bottom row at y = 6.252 um to 39.852 um. The sign-off ran DRC and LVS with the cell as a black box taken
 from its abstract, so no check has yet seen a memory layout in place.
 
 Spare cells and ECOs

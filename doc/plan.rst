@@ -391,12 +391,14 @@ records) and are recomputed by the floorplan scripts on every run.
 **Slice.** The slice is 3,696 um2 of cells after synthesis, 612 um2 more
 once every flop is a scan flop, and 2,247 um2 of SRAM. At 54% that is a
 core of 12,160 um2. The eight SRAMs stand along the north edge as four
-face-to-face pairs (MY then R0), so the two pin edges of a pair meet across
-one 15 um channel and the backs of neighbouring pairs abut. The row is
+face-to-face pairs (R180 then MX), so the two pin edges of a pair meet across
+one 15 um channel and the backs of neighbouring pairs abut. Both
+orientations are mirrored about the x axis, which puts the clock, enable and
+mask pins at the south end of each pin edge and the read data at the north
+end. The row is
 4 x (2 x 8.36 + 15) = 126.9 um wide. The channels carry wires only, under a
-placement blockage, because rows under 14 um get no taps. The SRAM inputs
-need about 27 ps of hold delay at the fast corner, and those buffers go in
-the rows below the macros, with the state and check logic. The header delay
+placement blockage, because rows under 14 um get no taps. Each SRAM's clock
+buffer stands in the row just below its clock pins (Clock tree and scan). The header delay
 line and the parser lie near the pin edge. The pins are on the south edge.
 
 The slice's width is set by the top's outline rather than by the SRAM row.
@@ -454,39 +456,47 @@ For hold, each slice input bus changes at the earliest its own budget after
 the mean clock arrival at the slice's registers. The top launches every
 slice input from a band register, through its clock-to-output delay and the
 band wire, so the input changes well after the slice's clock. The budgets
-come from the earliest arrivals that flat timing across both levels measured
-at the fast corner on release 1.0 (run ``make-signoff-2``), less one margin
-for the arrivals moving between builds:
+come from the earliest arrivals that flat timing across both levels
+measures at the fast corner, less one margin:
 
-=================  =========  ================  ========
-Bus                Pins       Earliest arrival  Budget
-=================  =========  ================  ========
-``hdr_in_data``    4,096      27.4 ps           20 ps
-``hdr_in_meta``    264        37.5 ps           30 ps
-``hdr_in_offset``  256        44.6 ps           37 ps
-``hdr_in_valid``   8          46.5 ps           39 ps
-``hdr_in_pass``    1          48.7 ps           41 ps
-``rst_core_n``     8          55.3 ps           48 ps
-``scan_in``        32         20.7 ps           13 ps
-=================  =========  ================  ========
+=================  =========  ===========  ===========  ===========  ========
+Bus                Pins       Release 1.0  Release 1.1  Release 1.2  Budget
+=================  =========  ===========  ===========  ===========  ========
+``hdr_in_data``    4,096      27.4 ps      34.5 ps      25.8 ps      1 ps
+``hdr_in_meta``    264        37.5 ps      41.5 ps      29.5 ps      5 ps
+``hdr_in_offset``  256        44.6 ps      55.2 ps      45.7 ps      21 ps
+``hdr_in_valid``   8          46.5 ps      39.1 ps      25.6 ps      1 ps
+``hdr_in_pass``    1          48.7 ps      48.3 ps      36.9 ps      12 ps
+``rst_core_n``     8          55.3 ps      70.1 ps      46.7 ps      22 ps
+``scan_in``        32         20.7 ps      34.8 ps      25.4 ps      1 ps
+=================  =========  ===========  ===========  ===========  ========
 
-The margin is 7 ps. Between two builds with the same RTL, the earlier
-(``flat-boundary-1``) and release 1.0, the earliest arrival on ``scan_in``
-moved by 6.7 ps (27.4 to 20.7 ps) and on ``hdr_in_data`` by 1.2 ps, the
-largest moves recorded, and each budget is the bus's earliest arrival less
-7 ps, rounded down to a picosecond. The test controls ``scan_en`` and
-``test_mode`` are held by case analysis and keep 10 ps. The 8 ps hold
-uncertainty of the slice's own constraints comes on top of each budget, as
-it does at the top. The top's hold repair margin of 15 ps is a repair
-setting and not a delay, so no budget keeps it back. The slice then repairs
-hold only for its own skew beyond each budget, and flat hold at the fast
-corner across both levels is the proof that the budgets hold.
+The arrivals are those of runs ``make-signoff-2``, ``flat-timing-5`` and
+``flat-timing-6``. The slice is hardened once, while the top is laid out
+again whenever its netlist, its tree or the slice's views change, and every
+such build moves the band registers' clocks against the slice's. The
+margin protects the slice against that movement, so that a later build of
+the top needs no new slice. It is the largest move of any bus between two
+of the three builds, 23.4 ps (``rst_core_n``, release 1.1 to 1.2), rounded
+up to 24 ps, and each budget is the bus's release 1.2 arrival less 24 ps,
+rounded down to a picosecond. No structure of the top bounds the move more
+tightly: the band registers can sit anywhere in the top's register window,
+which is 34.5 ps wide at FF on the final layouts (run
+``release-figures-2``). The test controls ``scan_en`` and ``test_mode``
+are held by case analysis and keep 10 ps. The 8 ps hold uncertainty of
+the slice's own constraints comes on top of each budget, as it does at the
+top. The top's hold repair margin of 15 ps is a repair setting and not a
+delay, so no budget keeps it back. The slice then repairs hold for its own
+skew beyond each budget, and flat hold at the fast corner across both
+levels is the proof that the budgets hold.
 
-On release 1.1 (run ``flat-timing-5``) every bus arrives after its budget,
-``hdr_in_valid`` by 0.1 ps only, and flat hold at FF passes. Between
-release 1.0 and release 1.1 the earliest arrivals moved by up to 14.8 ps
-(``rst_core_n``), twice the margin, so the margin rests on fewer builds
-than it should.
+The top was laid out three times more after the budgets were set (runs
+``flat-timing-7`` to ``flat-timing-9``), and the earliest arrivals moved by
+up to 24.9 ps from those of the table (``hdr_in_offset``, which arrives
+20.8 ps after the slices' mean clock on the final layouts, 0.2 ps before its
+budget). Flat hold at the fast corner passes there, since the slice repairs
+5 ps beyond each budget; a margin that bounds these moves needs a bound on
+the top's tree, which the plan does not yet have.
 
 At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
 outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band
@@ -523,19 +533,77 @@ grid (run record ``top-ir``).
 Clock tree and scan
 -------------------
 
-The top's core tree enters from the top edge down the channel between the
-middle columns, runs as a buffered spine along the band, and reaches each
-slice's clock pin earlier than the band registers by the slice's insertion
-delay, which the slice's timing views give. Inside the slice a normal tree
-is built, with the SRAM clock pins on the register tree. The ring clock has
-its own small tree at the ring node.
+The top's core tree enters from the top edge and is built for the top's
+own registers alone, with the slice clock pins taken off. Each slice clock
+pin then gets a spine of its own: a root cell beside the tree's root
+buffer, one cell every 110 um along the band and one at the pin. The pin
+must be clocked earlier than the band registers by the slice's insertion
+delay, which the slice's timing views give. A far slice's spine is built of
+``BUFx16f`` cells; where even those come late, the tree's root buffer takes
+the size that delays the registers by the lateness. A near slice's spine,
+which would come early, takes the weakest cell that still brings its pin in
+time, and delay cells at the pin make up the rest. Fed as sinks of the
+register tree instead, the slice pins made the builder delay every register
+behind the long branch to them. The ring clock has its own small tree at
+the ring node.
+
+Inside the slice a normal tree is built for the registers. The tree
+builder's skew target is 60 ps in the slice and 30 ps at the top. It keeps
+back 45 to 64 ps for skew on purpose, so a target below that leaves it no
+room. In the slice a 30 ps target gave a tree of 8 levels and 539 buffers
+with 318 ps of latency, and 60 ps gives 5 levels and 439 buffers with 237
+to 248 ps, the skew at the registers staying near 12 ps. At the top 76 ps
+made the registers 47 ps later, so the top keeps 30 ps (run record
+2026-12-23-release-1.2).
+
+The SRAM clock pins are taken off before the tree is built and hung on it
+afterwards. Each SRAM has a leaf buffer in the row below its clock pins, and
+one trunk buffer in the middle of the row drives all eight leaf buffers.
+The trunk is fed from the tree net, and given the size, whose mean arrival
+at the SRAM clock pins comes nearest the registers' mean arrival less 50 ps
+at the slow corner. Each leaf buffer then takes the size (``BUFx24`` to
+``BUFx6f``) whose arrival at its own SRAM comes nearest that aim, with an
+edge of at most 70 ps at SS at the SRAM pins; the sign-off holds clock pins
+to 60 ps at the typical corner. Every SRAM clock pin must lead the
+registers' mean by 50 ps within 10 ps at SS. The lead keeps the SRAM
+inputs, whose view asks for 50 ps of hold at every corner, clear of hold
+repair, and the SRAM paths have over 600 ps of setup slack to give.
+
+The lead has to scale with the corner. In release 1.1 each leaf buffer
+stood below the macro row and drove 34 um of wire to the clock pins at the
+far end of the pin edge. The delay of that wire is the same at every
+corner, so the SRAMs led by 24 to 33 ps at SS and trailed the registers by
+up to 8 ps at FF, and 478 SRAM inputs a slice took hold buffers.
 
 Every functional flop is a scan flop, except the first stage of each
 synchronizer, and every clock gate is an ICG with its test enable on
 ``test_mode``. Chains stay in one clock domain. Each slice has four chains
 of about 2,100 flops brought straight to top ports, the top has four
 core-domain chains of about 1,500 flops and one ring-domain chain, and no
-chain is longer than 2,500 flops.
+chain is longer than 2,500 flops. Spare flip-flops stay off the chains.
+
+Placement stitches each chain by location, before the clock tree exists.
+Once the tree is built, a stage of the flow orders each chain again by the
+tree, with these rules:
+
+- A chain keeps its flops, its first and its last flop, so its scan ports,
+  the ``scan_in`` budget and the integration notes stay true. Only the
+  flops between the ends move.
+- The flops of one clock leaf net follow each other. A hop within a leaf
+  needs no hold delay, since both flops see the same clock.
+- The leaves are visited in the order of least cost, where a hop between
+  leaves costs its length in um and 4 um for each ps by which the capturing
+  leaf's clock arrives later than the launching leaf's, less an allowance of
+  5 ps (arrivals at SS). A hop from a later leaf to an earlier one thus
+  gains the skew on its hold check instead of losing it.
+- Inside a leaf the chain enters at the flop nearest the previous leaf and
+  leaves at the one nearest the next.
+
+The stage rewrites the chain report, and the floorplan check's chain rules
+run on the ordered database against the placed one (``make
+check-scan-order``): each chain in one domain, at most 2,500 flops, with the
+same flops and ends, and no spare flop on a chain. The scan shift check on
+the final netlists and the shift mode's sign-off remain the proof.
 
 Spare cells
 -----------

@@ -68,3 +68,6 @@ top-cluster-32-d80,2026-12-23,uncommitted,tcpnorm,final,54.0,0,3.7,,,,leaves cap
 top-signoff-12,2026-12-23,659abe0,tcpnorm,signoff,50.8,0,8.4,0,0,105405,tree leaves capped at 32 registers: whole sign-off with --record: PASS; 29 checks pass; 480.24 mW; clock power 2.754 mW and logic 20.739 mW
 flat-timing-9,2026-12-23,659abe0,both,flat timing,51.4,0,4.5,,,,on slice-signoff-9 and top-signoff-12: PASS; spread 49.7 ps at SS; earliest slice input arrivals data 13.0; meta 8.4; offset 20.8 (budget 21); valid 18.3; pass 23.1; rst_core_n 27.6; scan_in 10.7 ps
 release-figures-2,2026-12-23,659abe0,both,figures,,,,,,,make release-figures on slice-signoff-9 and top-signoff-12: hold buffers 1179 a slice and 458 at the top (2309 and 1302 in release 1.1); cells 28791 and 26588
+make-signoff-4,2026-12-23,2ea16a4,both,signoff,50.8,0,8.4,0,0,105405,clean checkout into an empty build folder: layouts equal to those of slice-signoff-9 and top-signoff-12; make signoff with the release bars in 39 min: SIGNOFF PASS on both with every recorded figure equal; every own check and bad case passes but check-scan-order (top chain 32 ends through an inverter pair that the end trace did not follow; fixed in 4d0a17f and passed alone in the same checkout)
+make-handoff-3,2026-12-23,4d0a17f,both,handoff,,,,,,,make handoff in the clean checkout of make-signoff-4: GDS; LEF; Liberty and SPEF of each corner; netlist; SDC of each mode; Vt census; spare cell lists; pin order
+ci-dry-run-4,2026-12-23,2ea16a4,both,ci,,,,,,,.ci/run in a clean checkout: 14 passed; 0 failed; 629 s

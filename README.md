@@ -21,76 +21,106 @@ top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 
 ## Targets and results
 
-Release 1.1 adds spare cells to both levels, a scripted metal-only ECO
-stage with its rehearsal on the slice, and the fixes of the review of
-release 1.0 (design review, findings R1 to R4). The RTL and the outline are
-those of release 1.0: 131.976 x 95.850 um for the slice and 568.026 x
-252.180 um for the top (TCP option normalizer: specification and plan,
-section RTL freeze).
+Release 1.2 lays the base layers of both levels again to recover the hold
+buffers, cells and clock power of release 1.1 that repair nothing (design
+review, findings R5 to R8): the scan chains are ordered along the clock
+tree after it is built, the slice's SRAMs are mirrored and clocked through
+one trunk with leaf buffers sized to each SRAM, the top clocks its slices
+through spines of its own, and the slice's input budgets come from this
+release's arrivals less a margin of 24 ps. The RTL, the outline, the pins
+and pin order, the spare cells and the testbench are those of release 1.1:
+131.976 x 95.850 um for the slice and 568.026 x 252.180 um for the top (TCP
+option normalizer: specification and plan, section RTL freeze). Every
+figure before and after is in run record 2026-12-23-release-1.2.
 
-Each figure below names its run. `slice-signoff-5` and `top-signoff-6` are
+Each figure below names its run. `slice-signoff-9` and `top-signoff-12` are
 the whole sign-off runs whose figures stand in
-[runs/signoff.csv](runs/signoff.csv), and `flat-timing-5` ran the project's
-own checks on their netlists and parasitics; all three ran on the layouts
-that commit `05095f7` builds. **Release 1.1.** A clean checkout of commit
-`5f3dbaf` built both levels from the RTL into an empty build folder, each
-layout equal to those of the recorded runs, and then ran `make signoff`:
-both whole sign-off runs with the release bars ended with **SIGNOFF PASS**,
-the goals included, every figure equal to its record, and every own check
-and bad case passed (run `make-signoff-3`, run record
-2026-12-23-release-1.1). Nothing stands open in a pending list.
+[runs/signoff.csv](runs/signoff.csv), and `flat-timing-9` and
+`release-figures-2` ran the project's own checks and census on their
+netlists and parasitics; all four ran on the layouts that commit `659abe0`
+builds. **Release 1.2.** A clean checkout of commit `2ea16a4`
+built both levels from the RTL into an empty build folder, each layout
+equal to those of the recorded runs, and ran `make signoff` in 39 minutes
+(run `make-signoff-4`, run record 2026-12-23-release-1.2): both whole
+sign-off runs with the release bars ended with **SIGNOFF PASS**, the goals
+included and every recorded figure equal, and every own check and bad case
+passed but one. `make check-scan-order` failed on top chain 32, whose end
+the check could not trace through an inverter pair that timing repair had
+put before `scan_out[32]`. The check now follows inverters too (commit
+`4d0a17f`), and it passed in the same checkout; `make signoff` was not run
+end to end again after that fix. `make handoff` then wrote every view of
+both levels, the spare cell lists included.
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
-| Core clock, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +59.9 ps (SS), hold +3.5 ps (FF) | setup +45.1 ps (SS), hold +2.7 ps (FF); shift: setup +99.4 ps, hold +2.7 ps | `slice-signoff-5`, `top-signoff-6` |
-| Timing across both levels, flat | as above | | register paths: setup +44.9 ps (SS), hold +3.5 ps (FF); input paths: +153.4 and +2.7 ps; output paths: +144.1 and +45.6 ps, each against the top's own registers | `flat-timing-5` |
-| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s | `slice-signoff-5`, `top-signoff-6` |
-| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | `slice-signoff-5`, `top-signoff-6` |
-| Cells | about 224,000 placed | 27,106 placed, 29,850 final | block: 243,037 placed, 266,811 final | `cell-counts-2` |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-5`, `top-signoff-6` |
+| Core clock, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +109.6 ps (SS), hold +4.5 ps (FF) | setup +50.8 ps (SS), hold +8.4 ps (FF); shift: setup +181.7 ps, hold +8.4 ps | `slice-signoff-9`, `top-signoff-12` |
+| Timing across both levels, flat | as above | | register paths: setup +51.4 ps (SS), hold +4.5 ps (FF); input paths: +51.6 and +9.0 ps; each against the top's own registers | `flat-timing-9` |
+| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s | `slice-signoff-9`, `top-signoff-12` |
+| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | `slice-signoff-9`, `top-signoff-12` |
+| Cells | about 224,000 placed | 27,163 placed, 28,791 final | block: 242,709 placed, 256,916 final | `release-figures-2` |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-9`, `top-signoff-12` |
 | Partition utilization at start | 54% | 54.33% with the spare cells (53.90% without); 54.6% in the floorplan check | | `slice-route-6`, `ci` |
-| Spare cells | 1 to 2% of placed cells | 400 in 20 islands, 1.5% | 400 in 20 islands, 1.5% | `slice-route-6`, `top-route-6` |
-| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-6` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands, 1.5% | 400 in 20 islands, 1.6% | `slice-route-6`, `top-route-6` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-12` |
 | Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow | `place-top-2` |
-| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099 | 4 of 1,491 and one of 362; all 37 shift | `flat-timing-5` (own check, final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `flat-timing-5` (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.5 mW | `slice-signoff-5`, `top-signoff-6` |
-| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) | `slice-signoff-5`, `top-signoff-6` |
-| Power (TT, bench workload) | | 57.5 mW, 53.6 mW of it the SRAMs | 480.6 mW, 20.9 mW of it the top's own cells | `slice-signoff-5`, `top-signoff-6` |
-| Core clock skew across both levels, SS | at most 60 ps | 19.1 ps (sign-off) | 45.2 ps over 73,130 flip-flops (own flat check; 32.6 ps at FF; 125.7 ps at SS with the SRAM clocks, which lead on purpose, one of them by 73 ps) | `slice-signoff-5`, `flat-timing-5` |
-| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-5`, `top-signoff-6` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | PAWS strike on 32 spare gates and 5 spare flip-flops, 91 nets rerouted, M1 to M6 and V1 to V5 changed; SIGNOFF PASS with `frozen` and `equiv`; setup +59.9 ps, hold +3.5 ps | the released layout file with the variant slice's GDS merged in; SIGNOFF PASS (no `[frozen]` table: the sign-off refuses a start that is the final layout itself) | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1`, `eco-rehearsal-1` |
+| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099, ordered along the tree | 4 of 1,491 and one of 362; all 37 shift | `make-signoff-4` (own checks, final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-4` (own census) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.4 mW | `slice-signoff-9`, `top-signoff-12` |
+| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) | `slice-signoff-9`, `top-signoff-12` |
+| Power (TT, bench workload) | | 57.438 mW; logic 3.788 mW, of it clock 1.225 mW | 480.24 mW; the top's own logic 20.739 mW, of it clock 2.754 mW | `slice-signoff-9`, `top-signoff-12` |
+| Core clock skew across both levels, SS | at most 60 ps | 14.8 ps (sign-off) | 49.7 ps over 73,130 flip-flops (own flat check; 53.6 ps at FF); 65.4 ps in the slice with the SRAM clocks, which lead by 47.4 to 57.9 ps on purpose | `slice-signoff-9`, `flat-timing-9`, `release-figures-2` |
+| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-9`, `top-signoff-12` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | release 1.1: PAWS strike on 32 spare gates and 5 spare flip-flops, SIGNOFF PASS with `frozen` and `equiv`; not yet repeated on release 1.2 to the end (see the open list) | release 1.1: SIGNOFF PASS | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1`, `eco-rehearsal-1` |
+
+Release 1.2 against release 1.1 (runs `release-figures-1`, on release 1.1
+built again from its commit, and `release-figures-2`):
+
+| Figure | Slice, 1.1 | Slice, 1.2 | Top, 1.1 | Top, 1.2 |
+|---|---|---|---|---|
+| Hold buffers, all | 2,309 | 1,179 | 1,302 | 458 |
+| on scan hops | 1,332 | 69 | 923 | 96 |
+| on SRAM inputs | 478 | 0 | | |
+| on slice inputs (larger margin, R8) | 491 | 1,101 | | |
+| on top inputs | | | 379 | 361 |
+| Final standard cells | 29,850 | 28,791 | 28,011 | 26,588 |
+| Cell area, um2 | 4,856.7 | 4,787.5 | 4,143.5 | 4,056.4 |
+| Clock power at TT, mW | 1.271 | 1.225 | 2.796 | 2.754 |
+| Logic power at TT, mW | 3.820 | 3.788 | 20.914 | 20.739 |
+| Latest register clock at SS, ps | 248.1 | 236.3 | 539.6 | 482.6 |
+| SRAM clock lead at SS, ps | 23.5 to 90.3 | 47.4 to 57.9 | | |
+| Clock buffers, clock wire | 442, 18,337 um | 448, 17,938 um | 432, 18,942 um | 395, 19,268 um |
+| LVT cells | 1,154 | 1,891 | 2,509 | 2,261 |
 
 Cells of each level, standard cells without taps and fill (`make
-cell-counts`, run `cell-counts-2`), the spare and tie cells included:
+cell-counts`, run `release-figures-2`), the spare and tie cells included:
 
 | Level | At synthesis | At placement | Final | Taps | Fill |
 |---|---|---|---|---|---|
-| `tcpnorm_slice` | 24,116 | 27,106 | 29,850 | 972 | 95,310 |
-| `tcpnorm` (its own cells) | 17,444 | 26,189 | 28,011 | 2,128 | 698,624 |
-| block (eight slices and the top) | 210,372 | 243,037 | 266,811 | 9,904 | |
+| `tcpnorm_slice` | 24,116 | 27,163 | 28,791 | 968 | 96,352 |
+| `tcpnorm` (its own cells) | 17,445 | 25,405 | 26,588 | 2,128 | 701,774 |
+| block (eight slices and the top) | 210,373 | 242,709 | 256,916 | 9,872 | |
 
-Release 1.0, for comparison (commit `c497952`, runs `slice-signoff-4`,
-`top-signoff-5`, `flat-timing-4` and `make-signoff-2`):
+Earlier releases, for comparison:
 
-| Figure | Slice | Top |
+| Figure | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
 |---|---|---|
-| Core clock | setup +74.1 ps, hold +0.6 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
-| Flat timing | | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
-| Cells, placed and final | 26,639 and 29,829 | block 238,375 and 265,488 |
-| Hold buffers | 2,819 a slice, 1,131 of them on inputs | 1,195; block 23,747 |
-| IR drop | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS |
-| Power | 57.5 mW | 480.6 mW |
+| Core clock, slice | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
+| Core clock, top | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
+| Flat timing | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
+| Cells, placed and final | block 243,037 and 266,811 | block 238,375 and 265,488 |
+| Hold buffers | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
+| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same |
+| Power | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
 
 Notes on the figures:
 
 - Against the requirements' "about 224,000 placed cells", the block has
-  243,037 cells at placement (8% over) and 266,811 at the final stage (19%
+  242,709 cells at placement (8% over) and 256,916 at the final stage (15%
   over), 880 of them spare and tie cells. The clock trees, timing repair and
-  19,774 hold buffers (2,309 a slice, 1,302 at the top) make most of the
-  difference (run record 2026-12-23-release-1.1). The locked limits set
-  52,000 cells for the slice and 32,000 for the top as ceilings, twice each
-  level's estimate.
+  9,890 hold buffers (1,179 a slice, 458 at the top) make most of the
+  difference (run `release-figures-2`). The locked limits set 52,000 cells
+  for the slice and 32,000 for the top as ceilings, twice each level's
+  estimate.
 - The sign-off counts the SRAM power twice over: each SRAM's own Liberty
   view gives 4.71 mW on the workload at TT, and the sign-off adds the stated
   2 mW for each macro on top, so a slice counts 53.6 mW for its eight SRAMs,
@@ -102,13 +132,17 @@ Notes on the figures:
   shared as 0.8% inside a slice and 2.2% at the top. The chip has 0.94%
   (VDD) and 0.79% (VSS) left of the 3%.
 - The sign-off takes a slice's core as its rows, which stop under the SRAM
-  row, so it reports a core 58.05 um tall. The floorplan's core is
+  row, so it reports a core 57.78 um tall. The floorplan's core is
   129.816 x 93.690 um. At the top it counts the rows of the band alone as
   the core.
 - Flat timing judges the top's port paths against the mean clock of the
-  top's own registers, the set that the top's sign-off uses. Output paths
-  read about 60 ps stricter there than at the top's sign-off (run record
+  top's own registers, the set that the top's sign-off uses (run record
   2026-12-23-release-1.1).
+- The README of release 1.1 put the SRAM clock of word 1 of bank 0 73 ps
+  ahead of the registers and the spread with the SRAM clocks at 125.7 ps
+  (against 74.1 ps, which was in fact release 1.0's slice setup slack). The
+  census of release 1.1's layouts measures 90.2 ps and 102.6 ps
+  (`release-figures-1`).
 - The one surviving mutant of the top's run holds a clock gate's latched
   enable at 1. The gated registers then load in every cycle, and every output
   is still zero without a valid, so no port can tell. The bench checks every
@@ -123,43 +157,54 @@ Closed: the specification and interface description, the reference model
 and self-checking testbench, the full RTL of both levels (frozen),
 constraints of both modes at both levels, and both levels from RTL to a
 routed database, GDS and a whole sign-off run in both modes with SIGNOFF
-PASS. Both levels hold spare cells, and the flow's metal-only ECO stage put
+PASS. Both levels hold spare cells, and the flow's metal-only ECO stage puts
 a change of function into the routed slice on them, which both levels'
-sign-off passed with the base layers unchanged; `make eco-rehearsal` on the
-clean checkout of release 1.1 repeated it in 49 minutes (run
-`eco-rehearsal-1`, run record 2026-12-23-eco-rehearsal). The slice's inputs are budgeted bus by bus from
-the top's measured arrivals, which took 640 hold buffers out of each slice.
+sign-off passes with the base layers unchanged (release 1.1, run `eco-rehearsal-1`). The scan
+chains follow the clock tree, the SRAM clocks lead by their planned 50 ps
+within 10 ps, and the hold buffers of the block fell from 19,774 to 9,890.
 The own checks run on the final netlists: scan shift through all 37 chains,
 the four-state reset check, the Vt census of netlists and GDS, flat timing
-across both levels at SS and FF with the port paths, and the check of each
-level's timing views against its layout.
+across both levels at SS and FF with the port paths, the check of each
+level's timing views against its layout, and the chain rules on the
+ordered chains.
 
 Open or not checked:
 
-- Hold at FF is thin at both levels: +3.5 ps in the slice (a 5 ps repair
-  margin, R1) and +2.7 ps at the top, on a band input. `hdr_in_valid`
-  arrives at the slices 39.1 ps after their mean clock against a budget of
-  39 ps; between releases 1.0 and 1.1 the slice input arrivals moved by up
-  to 14.8 ps, twice the 7 ps margin that the budgets keep. Flat hold across
-  both levels passes at +2.7 ps.
-- The scan hops keep 1,332 hold buffers in each slice and 923 at the top. A
-  chain order that follows the clock tree's leaves was not tried.
-- The slice's tree feeds one SRAM clock (word 1 of bank 0) from the root
-  net, 73 ps ahead of the registers' mean instead of the 50 ps aimed at,
-  because no leaf within reach came nearer the aim. Its paths pass at
-  sign-off; the spread with the SRAM clocks rose from 74.1 to 125.7 ps at
-  SS, which no check judges.
-- The rehearsal changed all eleven masks of the slice's own layers: the ECO
-  stage reroutes each net that it taps in full, and the STRIKE bit's SRAM
-  nets leave the macro row on M5 and M6. No change that leaves the upper
-  layers as released was tried.
+- The slice input budgets keep a margin of 24 ps, the largest move between
+  releases 1.0, 1.1 and the first build of 1.2. The three later builds of
+  the top moved the earliest arrivals by up to 24.9 ps (`hdr_in_offset`), and
+  on the final layouts that bus arrives 20.8 ps after the slices' mean
+  clock against a budget of 21 ps. Flat hold at FF across both levels
+  passes (+4.5 ps on register paths, +9.0 ps on input paths), because the
+  slice repairs 5 ps beyond each budget. Nothing in the top bounds the
+  moves; they follow its clock tree, which each rebuild reshapes.
+- The larger margin costs 1,101 hold buffers on 554 slice input pins, 610
+  more than release 1.1's 491.
+- Hold at FF stays thin: +4.5 ps in the slice and +4.5 ps in flat timing,
+  on a scan input of a slice register.
+- The scan hops are 28% longer in the slice and 7% at the top (centre to
+  centre), the price of following the tree; the slice has 737 more LVT
+  cells than in release 1.1 (1,891).
+- The ring clock's tree has 10 levels and 59 buffers (6 and 39 in release
+  1.1), and its insertion at SS rose from 297.7 to 409.4 ps (max); the
+  cause was not traced. The ring runs at 125 MHz, and its paths pass at
+  sign-off.
+- The SRAM leaf buffers of `BUFx12` and `BUFx10` give the SRAM clock pins
+  an edge of 45.3 to 73.0 ps at SS and 35.5 to 50.7 ps at TT (`make
+  sram-clock-slew` on `slice-signoff-9`), within the 60 ps that the
+  sign-off holds register clock pins to at TT. The sign-off's clock check
+  does not judge the SRAM pins, and the SRAM's view is typical only.
+- `make eco-rehearsal` on the release 1.2 base was started in the clean
+  checkout of `make-signoff-4` and had not ended when this release was
+  recorded, so the variant rows of runs/signoff.csv are still release
+  1.1's. The rehearsal changed all eleven masks of the slice's own layers
+  in release 1.1: the ECO stage reroutes each net that it taps in full.
 - The variant top has no `[frozen]` table. Its layout is the released DEF
   itself, and the sign-off refuses a start that is the final layout
   ("frozen.start is the final layout itself"), so the top's base layers are
   the released ones by construction rather than by a check.
 - The ECO stage finds equal nets by random simulation; the sign-off's
-  equivalence check is what proves a patch, and it caught one wrong match
-  in the rehearsal before the patterns were widened.
+  equivalence check is what proves a patch.
 - The drop analysis counts each slice at a header in every cycle, and takes
   its current into the middle of each of its supply pins; no analysis spread
   a slice's current over its area.
@@ -203,6 +248,8 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant (long, outside CI) |
 | `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
 | `make hold-census`, `make cell-counts` | the hold buffers of both final databases by path class, and the cells of both levels |
+| `make clock-census`, `make release-figures`, `make sram-clock-slew` | the clock trees and arrivals of both sign-off layouts, the census tables of a release, and the edge at the slice's SRAM clock pins |
+| `make check-scan-order` | the chain rules on the chains as the clock tree ordered them, against the placed chains |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, Vt census, flat timing), and each of them failing on its bad case |
 | `make top-picture`, `make slice-picture` | the layout pictures |
