@@ -537,9 +537,14 @@ was not run end to end again after the fix. ``make handoff`` wrote GDS,
 LEF, Liberty and SPEF of each corner, netlist, the SDC of each mode, the Vt
 census and the spare cell lists of both levels, and the top's pin order.
 
-``make eco-rehearsal SIGNOFF_FLAGS=--record`` was started in the same
-checkout after the hand-off and had not ended when this record was
-written.
+``make eco-rehearsal SIGNOFF_FLAGS=--record`` (run ``eco-rehearsal-2``)
+then ran in the same checkout. The ECO stage put the PAWS strike onto the
+spare cells of the release 1.2 slice (setup +109.6 ps, hold +4.5 ps after
+it), and the variant slice's sign-off passed 28 checks, ``frozen`` and
+``equiv`` among them, but failed ``electrical``: the spare inverter
+``spare_c3_r3_INVx1_02`` drives ``u_state.row_s8[240]/D`` with a 378.4 ps
+edge at SS against 320 ps. The variant top's run was stopped before its
+end, and no variant row of runs/signoff.csv was renewed.
 
 The CI command (``.ci/run``) passed on commit ``2ea16a4`` in a clean
 checkout: 14 steps, 0 failed, 629 s.
@@ -552,8 +557,10 @@ Not done or not checked
   later builds. Flat hold at FF passes.
 - ``make signoff`` did not run end to end after the fix of the chain end
   trace; the step that failed passed alone.
-- ``make eco-rehearsal`` on the release 1.2 base did not end within this
-  record; the variant rows of runs/signoff.csv are release 1.1's.
+- ``make eco-rehearsal`` on the release 1.2 base fails the variant slice's
+  ``electrical`` check on one spare inverter's edge (378 ps against 320 ps
+  at SS); the ECO stage does not size or choose spares by the load's
+  distance. The variant top was not signed off.
 - The ring clock's tree grew from 6 to 10 levels and from 39 to 59 buffers,
   and its latest insertion at SS from 297.7 to 409.4 ps; the cause was not
   traced.
