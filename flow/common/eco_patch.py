@@ -28,12 +28,16 @@ class Cell:
         self.sequential = False
         self.macro = False
         self.constant = None
+        self.max_capacitance = {}
 
 
 def read_liberty(paths, cells):
     cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", re.M)
     for path in paths:
         text = read_text(path)
+        # Capacitance in fF, whatever unit the library gives
+        unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+        scale = float(unit.group(1)) * {"ff": 1.0, "pf": 1000.0}[unit.group(2).lower()] if unit else 1.0
         starts = [(match.start(), match.group(1)) for match in cell_pattern.finditer(text)]
         for index, (start, name) in enumerate(starts):
             end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
@@ -56,6 +60,8 @@ def read_liberty(paths, cells):
                     elif direction == "output":
                         function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin_body)
                         cell.outputs[name_bit] = function.group(1) if function else None
+                        limit = re.search(r"\bmax_capacitance\s*:\s*([\d.eE+-]+)", pin_body)
+                        cell.max_capacitance[name_bit] = float(limit.group(1)) * scale if limit else None
             if cell.macro:
                 cell.sequential = True
             cells[name] = cell
@@ -270,11 +276,14 @@ def read_verilog(path, cells):
 
 
 def read_dump(path):
-    netlist = {"ports": {}, "instances": {}, "assigns": [], "places": {}, "raw": {}, "raw_nets": {}, "port_nets": {}}
+    netlist = {"ports": {}, "instances": {}, "assigns": [], "places": {}, "raw": {}, "raw_nets": {}, "port_nets": {},
+               "pin_places": {}, "port_places": {}, "dbu": None}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "I":
+            if fields[0] == "U":
+                netlist["dbu"] = int(fields[1])
+            elif fields[0] == "I":
                 name = plain(fields[1])
                 netlist["instances"][name] = (fields[2], {})
                 netlist["places"][name] = (int(fields[3]), int(fields[4]), int(fields[5]), int(fields[6]))
@@ -284,11 +293,15 @@ def read_dump(path):
                 if fields[3]:
                     netlist["instances"][name][1][fields[2]] = plain(fields[3])
                     netlist["raw_nets"][plain(fields[3])] = fields[3]
+                if len(fields) > 5:
+                    netlist["pin_places"][(name, fields[2])] = (float(fields[4]), float(fields[5]))
             elif fields[0] == "B":
                 netlist["ports"][plain(fields[1])] = fields[3]
                 if fields[2]:
                     netlist["port_nets"][plain(fields[1])] = plain(fields[2])
                     netlist["raw_nets"][plain(fields[2])] = fields[2]
+                if len(fields) > 5:
+                    netlist["port_places"][plain(fields[1])] = (float(fields[4]), float(fields[5]))
     return netlist
 
 
@@ -692,6 +705,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-gates", type=int, default=120)
     parser.add_argument("--load-cost", type=float, default=4000, help="database units of distance a load of a net counts as")
+    parser.add_argument("--reach", type=float, default=0.8,
+                        help="um of net half-perimeter that a spare may drive for each fF of its output's max_capacitance")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -1118,6 +1133,187 @@ def main():
         assignment[index] = free_nearest(nodes[index][0], position[("node", index)])
         position[("node", index)] = spare_place(assignment[index])
 
+    # Drive strength. A spare gate or flop drives at most its reach of net,
+    # counted as the half-perimeter of the net's pins: the reach is --reach
+    # um for each fF of its output's max_capacitance in the Liberty view
+    # (0.8 um a fF gives an x1 cell 37 um). Each spare gate is first moved to
+    # the free spare of its function that shortens its nets most, with a net
+    # over its reach counted eleven times; a net still over its reach then
+    # gets a spare buffer ahead of its farthest loads, and the gates are
+    # moved again. A net of the routed design that the patch extends is held
+    # to the larger of its driver's reach and its routed span.
+    dbu = old["dbu"] or 1000
+    buffer_kind = mapper.library.get((1, 0b10))
+
+    def reach_of(master):
+        cell = cells.get(master)
+        limits = [cell.max_capacitance.get(pin) for pin in cell.outputs] if cell else []
+        limits = [limit for limit in limits if limit]
+        return arguments.reach * min(limits) * dbu if limits else float("inf")
+
+    def net_members():
+        members = defaultdict(list)
+        for index, (master, connections) in enumerate(nodes):
+            for slot, (pin, source) in enumerate(connections):
+                if source[0] in ("node", "register", "old"):
+                    members[source].append(("node", index, slot))
+        for slot, (name, pin, source) in enumerate(endpoint_nodes):
+            if pin != "CLK" and name != "port" and source[0] in ("node", "register", "old"):
+                members[source].append(("end", slot))
+        return members
+
+    def load_point(ref):
+        if ref[0] == "node":
+            return spare_place(assignment[ref[1]])
+        name, pin, source = endpoint_nodes[ref[1]]
+        target = register_assignment.get(name, name)
+        if target not in old["places"]:
+            return None
+        return old["pin_places"].get((target, pin)) or instance_centre(target)
+
+    def driver_point(source):
+        if source[0] == "node":
+            return spare_place(assignment[source[1]])
+        if source[0] == "register":
+            target = register_assignment.get(source[1], source[1])
+            return old["pin_places"].get((target, source[2])) or (instance_centre(target) if target in old["places"] else None)
+        return place_of(source[1])
+
+    def driver_master(source):
+        if source[0] == "node":
+            return nodes[source[1]][0]
+        if source[0] == "register":
+            target = register_assignment.get(source[1], source[1])
+            return old["instances"][target][0] if target in old["instances"] else new["instances"][source[1]][0]
+        driver = old_design.drivers.get(source[1])
+        return old["instances"][driver[0]][0] if driver and driver[0] in old["instances"] else None
+
+    def routed_points(source):
+        if source[0] != "old":
+            return []
+        return [instance_centre(load) for load, pin in old_design.loads.get(source[1], []) if load in old["places"]]
+
+    def span(points):
+        points = [point for point in points if point]
+        if len(points) < 2:
+            return 0.0
+        return max(point[0] for point in points) - min(point[0] for point in points) \
+            + max(point[1] for point in points) - min(point[1] for point in points)
+
+    def limit_of(source):
+        limit = reach_of(driver_master(source))
+        if source[0] == "old":
+            limit = max(limit, span([driver_point(source)] + routed_points(source)))
+        return limit
+
+    def net_span(source, members):
+        return span([driver_point(source)] + routed_points(source) + [load_point(ref) for ref in members.get(source, [])])
+
+    def node_cost(index, members):
+        sources = {("node", index)} | {source for pin, source in nodes[index][1] if source[0] in ("node", "register", "old")}
+        total = 0.0
+        for source in sources:
+            length = net_span(source, members)
+            total += length + 10 * max(0.0, length - limit_of(source))
+        return total
+
+    def improve():
+        for _ in range(4):
+            members = net_members()
+            moved = False
+            for index in range(len(nodes)):
+                current = assignment[index]
+                best, best_cost = current, node_cost(index, members)
+                for candidate in spares[nodes[index][0]]:
+                    if candidate in used:
+                        continue
+                    assignment[index] = candidate
+                    cost = node_cost(index, members)
+                    if cost < best_cost - 1:
+                        best, best_cost = candidate, cost
+                assignment[index] = best
+                if best != current:
+                    used.discard(current)
+                    used.add(best)
+                    moved = True
+            if not moved:
+                break
+
+    def over_reach():
+        members = net_members()
+        found = []
+        for source in sorted(members, key=str):
+            length, limit = net_span(source, members), limit_of(source)
+            if length > limit:
+                found.append((source, length, limit))
+        return found
+
+    def source_name(source):
+        if source[0] == "node":
+            return f"{assignment[source[1]]} ({nodes[source[1]][0]})"
+        if source[0] == "register":
+            return f"register {source[1]}/{source[2]}"
+        return f"net {source[1]}"
+
+    improve()
+    buffers_added = []
+    for source, length, limit in over_reach():
+        print(f"eco: {source_name(source)} spans {length / dbu:.1f} um, over its reach of {limit / dbu:.1f} um", flush=True)
+    for _ in range(8):
+        long_nets = over_reach()
+        if not long_nets or buffer_kind is None:
+            break
+        inserted = False
+        for source, length, limit in long_nets:
+            members = net_members()
+            loads = [ref for ref in members[source] if load_point(ref)]
+            origin = driver_point(source)
+            free = [name for name in spares.get(buffer_kind[0], []) if name not in used]
+            if not loads or origin is None or not free:
+                continue
+            buffer_reach = reach_of(buffer_kind[0])
+            ordered = sorted(loads, key=lambda ref: (-distance(load_point(ref), origin), str(ref)))
+            group = [ordered[0]]
+            for ref in ordered[1:]:
+                if span([load_point(item) for item in group + [ref]]) <= buffer_reach / 2:
+                    group.append(ref)
+            rest = [load_point(ref) for ref in loads if ref not in group] + routed_points(source) + [origin]
+            far = [load_point(ref) for ref in group]
+
+            def score(name):
+                point = spare_place(name)
+                first, second = span(rest + [point]), span(far + [point])
+                return (max(first / limit, second / buffer_reach), first + second, name)
+
+            choice = min(free, key=score)
+            if score(choice)[0] >= length / limit:
+                continue
+            used.add(choice)
+            nodes.append((buffer_kind[0], [(buffer_kind[1][0], source)]))
+            index = len(nodes) - 1
+            assignment[index] = choice
+            for ref in group:
+                if ref[0] == "node":
+                    pin, old_source = nodes[ref[1]][1][ref[2]]
+                    nodes[ref[1]][1][ref[2]] = (pin, ("node", index))
+                else:
+                    name, pin, old_source = endpoint_nodes[ref[1]]
+                    endpoint_nodes[ref[1]] = (name, pin, ("node", index))
+            buffers_added.append((index, source_name(source), len(group)))
+            print(f"eco: {choice} buffers {len(group)} loads of {source_name(source)}", flush=True)
+            inserted = True
+            break
+        if not inserted:
+            break
+        improve()
+    still_long = over_reach()
+    for source, length, limit in still_long:
+        print(f"eco: warning: {source_name(source)} still spans {length / dbu:.1f} um, over its reach of {limit / dbu:.1f} um",
+              flush=True)
+    final_members = net_members()
+    spans = sorted(((net_span(source, final_members), limit_of(source), source_name(source))
+                    for source in final_members if source[0] in ("node", "register")), reverse=True)
+
     # Write the edits
     new_net_count = 0
     node_nets = {}
@@ -1223,6 +1419,12 @@ def main():
             handle.write(f"  {spare} {nodes[index][0]}\n")
         for name, spare in sorted(register_assignment.items()):
             handle.write(f"  {spare} register {name}\n")
+        handle.write(f"Spare buffers for reach: {len(buffers_added)}\n")
+        for index, driver, count in buffers_added:
+            handle.write(f"  {assignment[index]} drives {count} loads of {driver}\n")
+        handle.write(f"Nets of the patch, half-perimeter against the driver's reach (um), longest first\n")
+        for length, limit, driver in spans:
+            handle.write(f"  {length / dbu:7.1f} {limit / dbu:7.1f} {'over ' if length > limit else ''}{driver}\n")
         handle.write(f"Nets to route again: {len(changed)}\n")
         for net in sorted(changed):
             handle.write(f"  {net}\n")

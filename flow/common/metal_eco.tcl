@@ -20,9 +20,11 @@ read_sdc [setting SDC]
 report_stage eco_before
 
 # Dump the routed netlist for the patch
-# Fill and taps hold no signal pin and are left out.
+# Fill and taps hold no signal pin and are left out. A macro's pins and the
+# ports carry their places, since a macro's pins lie far from its centre.
 set dump [file join $reports eco_routed.tsv]
 set channel [open $dump w]
+puts $channel [join [list U [$block getDbUnitsPerMicron]] \t]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
@@ -31,14 +33,21 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
-    puts $channel [join [list P [$inst getName] [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]] \t]
+    set fields [list P [$inst getName] [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
+    if {[$master isBlock]} {
+      set pin_box [$iterm getBBox]
+      lappend fields [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+    puts $channel [join $fields \t]
   }
 }
 foreach port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND}} continue
   set net [$port getNet]
-  puts $channel [join [list B [$port getName] [expr {$net eq "NULL" ? "" : [$net getName]}] \
-    [string tolower [$port getIoType]]] \t]
+  set fields [list B [$port getName] [expr {$net eq "NULL" ? "" : [$net getName]}] [string tolower [$port getIoType]]]
+  set port_box [$port getBBox]
+  lappend fields [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  puts $channel [join $fields \t]
 }
 close $channel
 
