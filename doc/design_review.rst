@@ -292,7 +292,7 @@ before and after are in run record ``2026-12-23-release-1.2``.
        and from later to earlier leaves, with its flops and both ends kept
        (specification, Clock tree and scan).
      - ``make check-scan-order``, scan shift on the final netlists, the
-       shift mode's sign-off (``make-signoff-4``), ``make hold-census``
+       shift mode's sign-off (``make-signoff-5``), ``make hold-census``
        (``release-figures-2``: 69 scan-hop buffers a slice, 96 at the top)
    * - R6
      - medium

@@ -503,18 +503,18 @@ the top yet bounds them.
 Release run
 -----------
 
-A clean checkout of commit ``2ea16a4`` with an empty build folder built the
+A clean checkout of commit ``29bf246`` with an empty build folder built the
 slice (``make slice-final``) and then the top (``make top-final``); each
-final layout equalled the one that the recorded runs signed off, byte for
-byte. ``make signoff THREADS=8`` (run ``make-signoff-4``) then ran for 39
-minutes:
+final database and GDS equalled the ones that the recorded runs signed off,
+byte for byte (``cmp``). ``make signoff THREADS=8`` (run
+``make-signoff-5``) then ran; builds, sign-off and checks took 45 minutes:
 
 ========================  ===========================================================
 Step                      Result
 ========================  ===========================================================
 ``tcpnorm_slice-signoff``  SIGNOFF PASS, 29 checks, record 18 of 18 figures equal
 ``tcpnorm-signoff``        SIGNOFF PASS, 30 checks, record 20 of 20 figures equal
-check-scan-order          slice passes; top fails: chain 32 "ends at nothing"
+check-scan-order          both levels pass; every chain keeps its flops and both ends
 scan shift                4 slice chains and 37 top chains shift through
 xcheck                    every watched output known and qualified after reset
 Vt census                 no SLVT master in either netlist or GDS
@@ -525,17 +525,18 @@ release figures           the census of both levels, equal to ``release-figures-
 bad cases                 each fails for its expected reason
 ========================  ===========================================================
 
-The chain rules failed on top chain 32 on both the placed and the ordered
-database. The path from its last flop to ``scan_out[32]`` runs through
-``rebuffer8092`` (BUF), ``load_slew11572`` (BUF), ``scan_out_buffer_32``
-(BUF), ``rebuffer13033`` (INV) and ``load_slew11126`` (BUF); the check's end
-trace followed buffers only. It now follows buffers and inverters, as its
-scan input trace does (commit ``4d0a17f``), and fails when the port is moved
-to another net in a copy of the ordered database ("ends at scan_out[31]").
-``make check-scan-order`` then passed in the same checkout. ``make signoff``
-was not run end to end again after the fix. ``make handoff`` wrote GDS,
-LEF, Liberty and SPEF of each corner, netlist, the SDC of each mode, the Vt
-census and the spare cell lists of both levels, and the top's pin order.
+``make handoff`` then wrote GDS, LEF, Liberty and SPEF of each corner,
+netlist, the SDC of each mode, the Vt census and the spare cell lists of
+both levels, and the top's pin order (run ``make-handoff-4``).
+
+The run before it, ``make-signoff-4`` on commit ``2ea16a4``, had passed every
+step but ``make check-scan-order``, which failed on top chain 32: the path
+from its last flop to ``scan_out[32]`` runs through ``rebuffer8092`` (BUF),
+``load_slew11572`` (BUF), ``scan_out_buffer_32`` (BUF), ``rebuffer13033``
+(INV) and ``load_slew11126`` (BUF), and the check's end trace followed
+buffers only. It now follows buffers and inverters, as its scan input trace
+does (commit ``4d0a17f``), and fails when the port is moved to another net
+in a copy of the ordered database ("ends at scan_out[31]").
 
 ``make eco-rehearsal SIGNOFF_FLAGS=--record`` (run ``eco-rehearsal-2``)
 then ran in the same checkout. The ECO stage put the PAWS strike onto the
@@ -555,15 +556,19 @@ Not done or not checked
 - ``hdr_in_offset`` arrives 0.2 ps before its budget on the final layouts
   (section R8); the margin of 24 ps did not cover the moves of the top's
   later builds. Flat hold at FF passes.
-- ``make signoff`` did not run end to end after the fix of the chain end
-  trace; the step that failed passed alone.
 - ``make eco-rehearsal`` on the release 1.2 base fails the variant slice's
   ``electrical`` check on one spare inverter's edge (378 ps against 320 ps
   at SS); the ECO stage does not size or choose spares by the load's
   distance. The variant top was not signed off.
 - The ring clock's tree grew from 6 to 10 levels and from 39 to 59 buffers,
-  and its latest insertion at SS from 297.7 to 409.4 ps; the cause was not
-  traced.
+  and its latest insertion at SS from 297.7 to 409.4 ps. The cap of 32
+  registers a leaf, which the top's tree step applies to both clocks, is
+  not the cause: the top's tree built again from the same placement
+  without it (run ``ring-tree-no-cap``) gave the ring 65 buffers and 11
+  levels. The tree step's own estimate puts the ring's registers at 413.7
+  to 445.7 ps, inside the core tree's 432.4 to 474.9 ps, where release 1.1
+  had 320.5 to 341.2 ps against 271.2 to 533.6 ps; whether the builder
+  lengthens the ring's tree towards the core's was not traced further.
 - The SRAM clock pins' edge (45.3 to 73.0 ps at SS) is reported by ``make
   sram-clock-slew`` and judged by no check.
 - The scan hop wire grew by 28% in the slice and 7% at the top, and the

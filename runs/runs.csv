@@ -72,3 +72,6 @@ make-signoff-4,2026-12-23,2ea16a4,both,signoff,50.8,0,8.4,0,0,105405,clean check
 make-handoff-3,2026-12-23,4d0a17f,both,handoff,,,,,,,make handoff in the clean checkout of make-signoff-4: GDS; LEF; Liberty and SPEF of each corner; netlist; SDC of each mode; Vt census; spare cell lists; pin order
 ci-dry-run-4,2026-12-23,2ea16a4,both,ci,,,,,,,.ci/run in a clean checkout: 14 passed; 0 failed; 629 s
 eco-rehearsal-2,2026-12-23,4d0a17f,tcpnorm_slice_eco,signoff,109.6,0,4.5,0,0,7132,make eco-rehearsal in the clean checkout of make-signoff-4: bench and ECO stage pass; tcpnorm_slice_eco SIGNOFF FAIL on electrical (spare_c3_r3_INVx1_02 drives u_state.row_s8[240]/D with 378.4 ps at SS; limit 320); tcpnorm_eco run stopped before its end
+ring-tree-no-cap,2026-12-23,uncommitted,tcpnorm,cts,,,,,,,the top tree step of 29bf246 on its own placement without the cap of 32 registers a leaf: clk_ring 65 buffers and 11 levels (59 and 10 with the cap); clk_core 422 buffers; not adopted
+make-signoff-5,2026-12-23,29bf246,both,signoff,50.8,0,8.4,0,0,105405,clean checkout into an empty build folder: make slice-final and make top-final gave databases and GDS byte-equal to those of slice-signoff-9 and top-signoff-12; make signoff with the release bars: SIGNOFF PASS on both with every recorded figure equal; every own check and bad case passes; 45 min with the builds
+make-handoff-4,2026-12-23,29bf246,both,handoff,,,,,,,make handoff in the clean checkout of make-signoff-5: GDS; LEF; Liberty and SPEF of each corner; netlist; SDC of each mode; Vt census; spare cell lists; pin order

@@ -38,18 +38,16 @@ the whole sign-off runs whose figures stand in
 [runs/signoff.csv](runs/signoff.csv), and `flat-timing-9` and
 `release-figures-2` ran the project's own checks and census on their
 netlists and parasitics; all four ran on the layouts that commit `659abe0`
-builds. **Release 1.2.** A clean checkout of commit `2ea16a4`
-built both levels from the RTL into an empty build folder, each layout
-equal to those of the recorded runs, and ran `make signoff` in 39 minutes
-(run `make-signoff-4`, run record 2026-12-23-release-1.2): both whole
-sign-off runs with the release bars ended with **SIGNOFF PASS**, the goals
-included and every recorded figure equal, and every own check and bad case
-passed but one. `make check-scan-order` failed on top chain 32, whose end
-the check could not trace through an inverter pair that timing repair had
-put before `scan_out[32]`. The check now follows inverters too (commit
-`4d0a17f`), and it passed in the same checkout; `make signoff` was not run
-end to end again after that fix. `make handoff` then wrote every view of
-both levels, the spare cell lists included.
+builds. **Release 1.2.** A clean checkout of commit `29bf246` built both
+levels from the RTL into an empty build folder (`make slice-final`, `make
+top-final`), each layout byte for byte equal to those of the recorded runs,
+and ran `make signoff` (run `make-signoff-5`, run record
+2026-12-23-release-1.2): both whole sign-off runs with the release bars
+ended with **SIGNOFF PASS**, the goals included and every recorded figure
+equal, and every own check and bad case passed; builds and sign-off took 45
+minutes. `make handoff` then wrote every view of both levels, the spare
+cell lists included. The commits after `29bf246` change the ECO stage and
+the documents only, no stage of either released layout.
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
@@ -63,8 +61,8 @@ both levels, the spare cell lists included.
 | Spare cells | 1 to 2% of placed cells | 400 in 20 islands, 1.5% | 400 in 20 islands, 1.6% | `slice-route-6`, `top-route-6` |
 | Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-12` |
 | Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow | `place-top-2` |
-| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099, ordered along the tree | 4 of 1,491 and one of 362; all 37 shift | `make-signoff-4` (own checks, final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-4` (own census) |
+| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099, ordered along the tree | 4 of 1,491 and one of 362; all 37 shift | `make-signoff-5` (own checks, final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-5` (own census) |
 | Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.4 mW | `slice-signoff-9`, `top-signoff-12` |
 | Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) | `slice-signoff-9`, `top-signoff-12` |
 | Power (TT, bench workload) | | 57.438 mW; logic 3.788 mW, of it clock 1.225 mW | 480.24 mW; the top's own logic 20.739 mW, of it clock 2.754 mW | `slice-signoff-9`, `top-signoff-12` |
@@ -186,9 +184,11 @@ Open or not checked:
   centre), the price of following the tree; the slice has 737 more LVT
   cells than in release 1.1 (1,891).
 - The ring clock's tree has 10 levels and 59 buffers (6 and 39 in release
-  1.1), and its insertion at SS rose from 297.7 to 409.4 ps (max); the
-  cause was not traced. The ring runs at 125 MHz, and its paths pass at
-  sign-off.
+  1.1), and its insertion at SS rose from 297.7 to 409.4 ps (max). The
+  leaf cap of 32 registers is not the cause (run `ring-tree-no-cap`: 65
+  buffers and 11 levels without it); the cause was not traced further
+  (run record 2026-12-23-release-1.2). The ring runs at 125 MHz, and its
+  paths pass at sign-off.
 - The SRAM leaf buffers of `BUFx12` and `BUFx10` give the SRAM clock pins
   an edge of 45.3 to 73.0 ps at SS and 35.5 to 50.7 ps at TT (`make
   sram-clock-slew` on `slice-signoff-9`), within the 60 ps that the
