@@ -672,6 +672,17 @@ flip-flop that an ECO uses is joined to the nearest leaf net of the clock
 that the changed netlist gives it, which changes that leaf net's wires and
 adds one load to it.
 
+The spares are of x1 and x2 strength, and an island lies up to 26 um from
+the next, so a patch net can outgrow its driver. Each spare that an ECO uses
+drives at most 0.8 um of net half-perimeter for each fF of its output's
+max_capacitance in the Liberty view: 37 um for an x1 cell and 74 um for
+BUFx2. The ECO stage moves each patch gate to the free spare of its
+function that shortens its nets most, and puts a spare BUFx2 ahead of the
+farthest loads of a net that is still longer. The reach is set from the
+first rehearsal on release 1.2, where one INVx1 drove a flop and two SRAM
+write pins over about 100 um with a 378 ps edge at SS, against the limit of
+320 ps.
+
 Rehearsal variant: PAWS strike
 ------------------------------
 

@@ -538,14 +538,56 @@ buffers only. It now follows buffers and inverters, as its scan input trace
 does (commit ``4d0a17f``), and fails when the port is moved to another net
 in a copy of the ordered database ("ends at scan_out[31]").
 
-``make eco-rehearsal SIGNOFF_FLAGS=--record`` (run ``eco-rehearsal-2``)
-then ran in the same checkout. The ECO stage put the PAWS strike onto the
-spare cells of the release 1.2 slice (setup +109.6 ps, hold +4.5 ps after
-it), and the variant slice's sign-off passed 28 checks, ``frozen`` and
-``equiv`` among them, but failed ``electrical``: the spare inverter
-``spare_c3_r3_INVx1_02`` drives ``u_state.row_s8[240]/D`` with a 378.4 ps
-edge at SS against 320 ps. The variant top's run was stopped before its
-end, and no variant row of runs/signoff.csv was renewed.
+ECO rehearsal
+-------------
+
+``make eco-rehearsal SIGNOFF_FLAGS=--record`` (run ``eco-rehearsal-2``) ran
+first in the clean checkout of ``make-signoff-4``. The ECO stage put the
+PAWS strike onto the spare cells of the release 1.2 slice, and the variant
+slice's sign-off passed 28 checks, ``frozen`` and ``equiv`` among them, but
+failed ``electrical``: the spare inverter ``spare_c3_r3_INVx1_02`` drove
+``u_state.row_s8[240]/D`` and the ``wdata_in[48]`` pins of both word-3 SRAMs,
+about 100 um of wire and 14.0 fF, with a 378.4 ps edge at SS against
+320 ps. The stage had given each patch gate the spare nearest to the middle
+of its neighbours, whatever the net's length; the variant top's run was
+stopped before its end.
+
+The ECO stage now holds each patch net to its driver's reach (0.8 um of
+half-perimeter for each fF of the driver's Liberty max_capacitance: 37 um
+for an x1 spare, 74 um for BUFx2), moves each gate to the free spare that
+shortens its nets most, and puts a spare BUFx2 ahead of the farthest loads
+of a net that is still longer (commit ``9c4ec62``; specification, Spare
+cells). ``make eco-rehearsal SIGNOFF_FLAGS=--record`` (run
+``eco-rehearsal-3``) then ran in the clean checkout of ``make-signoff-5``,
+moved on to ``9c4ec62``, in 44 minutes:
+
+==========================  ===================================================
+Step                        Result
+==========================  ===================================================
+bench                       the released RTL fails ``paws_strike`` as it must;
+                            every run on the variant's RTL passes
+ECO stage                   14 changed endpoints; 36 spare gates (12 INVx1,
+                            8 AOI22x1, 6 OR2x2, 4 BUFx2 for reach, 2 AND2x2,
+                            one each of AOI21x1, NAND2x1, NOR2x1, OAI21x1) and
+                            5 spare flip-flops; longest patch net 57.5 um
+                            against a reach of 73.7 um; setup at SS +103.2 ps
+                            before and +103.4 ps after, hold at FF +4.6 ps
+                            before and after (the stage's own timing)
+``tcpnorm_slice_eco``       SIGNOFF PASS, 29 checks, ``frozen`` and ``equiv``
+                            among them; setup +109.7 ps, hold +4.5 ps;
+                            ``electrical`` 0 pins over (worst edge 208.3 ps
+                            at SS, on a released cell); 57.440 mW; longest
+                            check 514 s
+``tcpnorm_eco``             SIGNOFF PASS, 29 checks; setup +50.8 ps, hold
+                            +8.4 ps; 480.26 mW; longest check 1,594 s (drc)
+==========================  ===================================================
+
+Of the four spare buffers, two in a row carry the inverter's output from
+beside the spare flip-flops to both ``wdata_in[48]`` pins, while the
+inverter drives the new flop's input itself; one takes a net of the
+released design (``_04846_``) to a patch gate 80 um away; and one carries
+a spare flip-flop's output to two OR2x2 gates. Both variant rows of
+runs/signoff.csv are renewed by the run's ``--record``.
 
 The CI command (``.ci/run``) passed on commit ``2ea16a4`` in a clean
 checkout: 14 steps, 0 failed, 629 s.
@@ -556,10 +598,8 @@ Not done or not checked
 - ``hdr_in_offset`` arrives 0.2 ps before its budget on the final layouts
   (section R8); the margin of 24 ps did not cover the moves of the top's
   later builds. Flat hold at FF passes.
-- ``make eco-rehearsal`` on the release 1.2 base fails the variant slice's
-  ``electrical`` check on one spare inverter's edge (378 ps against 320 ps
-  at SS); the ECO stage does not size or choose spares by the load's
-  distance. The variant top was not signed off.
+- The ECO stage's reach is a rule of thumb from one net of one rehearsal;
+  the sign-off's ``electrical`` check is what judges a patch's edges.
 - The ring clock's tree grew from 6 to 10 levels and from 39 to 59 buffers,
   and its latest insertion at SS from 297.7 to 409.4 ps. The cap of 32
   registers a leaf, which the top's tree step applies to both clocks, is

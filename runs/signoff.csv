@@ -21,20 +21,20 @@ tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
 tcpnorm_eco,bench_mheaders_per_s,850.3
-tcpnorm_eco,cell_area_um2,4143.49
+tcpnorm_eco,cell_area_um2,4056.45
 tcpnorm_eco,core_area_um2,24406.1
 tcpnorm_eco,die_area_um2,143245
-tcpnorm_eco,excepted_endpoints,1660
+tcpnorm_eco,excepted_endpoints,1696
 tcpnorm_eco,exceptions,8
-tcpnorm_eco,hold_slack_ns,0.002683
+tcpnorm_eco,hold_slack_ns,0.008409
 tcpnorm_eco,latency_spread_cycles,0
 tcpnorm_eco,max_delays_ns,1.176
 tcpnorm_eco,period_ns,1.176
-tcpnorm_eco,power_mw,480.652
-tcpnorm_eco,setup_slack_ns,0.045112
-tcpnorm_eco,synth_cells,17436
-tcpnorm_eco,timed_endpoints,35906
-tcpnorm_eco,wire_length_um,1.19482e+06
+tcpnorm_eco,power_mw,480.256
+tcpnorm_eco,setup_slack_ns,0.050827
+tcpnorm_eco,synth_cells,17445
+tcpnorm_eco,timed_endpoints,35926
+tcpnorm_eco,wire_length_um,1.19026e+06
 tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
@@ -55,15 +55,15 @@ tcpnorm_slice_eco,bench_cycles,3000
 tcpnorm_slice_eco,bench_latency_max_cycles,16
 tcpnorm_slice_eco,bench_latency_min_cycles,16
 tcpnorm_slice_eco,bench_mheaders_per_s,850.3
-tcpnorm_slice_eco,cell_area_um2,4856.66
-tcpnorm_slice_eco,core_area_um2,7535.82
+tcpnorm_slice_eco,cell_area_um2,4787.47
+tcpnorm_slice_eco,core_area_um2,7500.77
 tcpnorm_slice_eco,die_area_um2,12649.9
 tcpnorm_slice_eco,excepted_endpoints,0
 tcpnorm_slice_eco,exceptions,2
-tcpnorm_slice_eco,hold_slack_ns,0.003538
+tcpnorm_slice_eco,hold_slack_ns,0.004545
 tcpnorm_slice_eco,period_ns,1.176
-tcpnorm_slice_eco,power_mw,57.4673
-tcpnorm_slice_eco,setup_slack_ns,0.059937
+tcpnorm_slice_eco,power_mw,57.4396
+tcpnorm_slice_eco,setup_slack_ns,0.109723
 tcpnorm_slice_eco,synth_cells,24161
 tcpnorm_slice_eco,timed_endpoints,35886
-tcpnorm_slice_eco,wire_length_um,196751
+tcpnorm_slice_eco,wire_length_um,201797

@@ -68,7 +68,7 @@ the documents only, no stage of either released layout.
 | Power (TT, bench workload) | | 57.438 mW; logic 3.788 mW, of it clock 1.225 mW | 480.24 mW; the top's own logic 20.739 mW, of it clock 2.754 mW | `slice-signoff-9`, `top-signoff-12` |
 | Core clock skew across both levels, SS | at most 60 ps | 14.8 ps (sign-off) | 49.7 ps over 73,130 flip-flops (own flat check; 53.6 ps at FF); 65.4 ps in the slice with the SRAM clocks, which lead by 47.4 to 57.9 ps on purpose | `slice-signoff-9`, `flat-timing-9`, `release-figures-2` |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-9`, `top-signoff-12` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | release 1.1: PAWS strike on 32 spare gates and 5 spare flip-flops, SIGNOFF PASS with `frozen` and `equiv`; on release 1.2 the variant fails `electrical` on one spare inverter's edge (see the open list) | release 1.1: SIGNOFF PASS | `tcpnorm_slice_eco-signoff-1`, `tcpnorm_eco-signoff-1`, `eco-rehearsal-1` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | release 1.2: PAWS strike on 36 spare gates (4 of them buffers for reach) and 5 spare flip-flops, SIGNOFF PASS with `frozen` and `equiv`, setup +109.7 ps, hold +4.5 ps | release 1.2: SIGNOFF PASS, setup +50.8 ps, hold +8.4 ps | `eco-rehearsal-3` |
 
 Release 1.2 against release 1.1 (runs `release-figures-1`, on release 1.1
 built again from its commit, and `release-figures-2`):
@@ -157,7 +157,8 @@ constraints of both modes at both levels, and both levels from RTL to a
 routed database, GDS and a whole sign-off run in both modes with SIGNOFF
 PASS. Both levels hold spare cells, and the flow's metal-only ECO stage puts
 a change of function into the routed slice on them, which both levels'
-sign-off passes with the base layers unchanged (release 1.1, run `eco-rehearsal-1`). The scan
+sign-off passes with the base layers unchanged (release 1.2, run
+`eco-rehearsal-3`; release 1.1, run `eco-rehearsal-1`). The scan
 chains follow the clock tree, the SRAM clocks lead by their planned 50 ps
 within 10 ps, and the hold buffers of the block fell from 19,774 to 9,890.
 The own checks run on the final netlists: scan shift through all 37 chains,
@@ -194,13 +195,6 @@ Open or not checked:
   sram-clock-slew` on `slice-signoff-9`), within the 60 ps that the
   sign-off holds register clock pins to at TT. The sign-off's clock check
   does not judge the SRAM pins, and the SRAM's view is typical only.
-- `make eco-rehearsal` on the release 1.2 base (clean checkout of
-  `make-signoff-4`, run `eco-rehearsal-2`) built the variant slice on the
-  spare cells, but its sign-off failed `electrical`: the spare inverter
-  `spare_c3_r3_INVx1_02` drives `u_state.row_s8[240]` with a 378 ps edge at
-  SS against a limit of 320 ps. The ECO stage does not size or choose
-  spares by the load's distance. The variant top's run was stopped before
-  its end, and the variant rows of runs/signoff.csv are still release 1.1's.
 - The variant top has no `[frozen]` table. Its layout is the released DEF
   itself, and the sign-off refuses a start that is the final layout
   ("frozen.start is the final layout itself"), so the top's base layers are
