@@ -538,6 +538,52 @@ buffers only. It now follows buffers and inverters, as its scan input trace
 does (commit ``4d0a17f``), and fails when the port is moved to another net
 in a copy of the ordered database ("ends at scan_out[31]").
 
+Sign-off report excerpt
+-----------------------
+
+The check lines of both whole sign-off runs of ``make-signoff-5``, with the
+release bars (items passed of items; N/A is not applicable), and their
+verdicts as the runs printed them::
+
+    check        tcpnorm_slice   tcpnorm
+    rebuilt      N/A             N/A
+    frozen       N/A             N/A
+    lock         PASS 3/3        PASS 3/3
+    design       PASS 14/14      PASS 14/14
+    antenna      N/A             N/A
+    size         PASS 2/2        PASS 2/2
+    structure    PASS 7/7        PASS 7/7
+    placement    PASS 4/4        PASS 4/4
+    crossings    PASS 2/2        PASS 6/6
+    equiv        PASS 6/6        PASS 6/6
+    lvs          PASS 7/7        PASS 7/7
+    grid         PASS 7/7        PASS 7/7
+    routing      PASS 6/6        PASS 6/6
+    parasitics   PASS 3/3        PASS 3/3
+    electrical   PASS 13/13      PASS 13/13
+    slack        PASS 36/36      PASS 42/42
+    corners      PASS 11/11      PASS 11/11
+    bench        PASS 15/15      PASS 16/16
+    macros       PASS 7/7        PASS 7/7
+    rtl          PASS 6/6        PASS 6/6
+    coverage     PASS 3/3        PASS 3/3
+    exceptions   PASS 3/3        PASS 3/3
+    constrained  PASS 19/19      PASS 19/19
+    clocks       PASS 10/10      PASS 16/16
+    sdc          PASS 20/20      PASS 23/23
+    power        PASS 3/3        PASS 4/4
+    drc          PASS 3/3        PASS 3/3
+    gatesim      PASS 24/24      PASS 24/24
+    ir           PASS 2/2        PASS 2/2
+    mutants      PASS 2/2        PASS 2/2
+    levels       N/A             PASS 1/1
+    goals        PASS 1/1        PASS 4/4
+    faults       N/A             N/A
+    record       PASS 18/18      PASS 20/20
+
+    SIGNOFF PASS tcpnorm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcpnorm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ECO rehearsal
 -------------
 
