@@ -635,8 +635,9 @@ released design (``_04846_``) to a patch gate 80 um away; and one carries
 a spare flip-flop's output to two OR2x2 gates. Both variant rows of
 runs/signoff.csv are renewed by the run's ``--record``.
 
-The CI command (``.ci/run``) passed on commit ``2ea16a4`` in a clean
-checkout: 14 steps, 0 failed, 629 s.
+The CI command (``.ci/run``) passed in a clean checkout on commit
+``2ea16a4`` (14 steps, 0 failed, 629 s; run ``ci-dry-run-4``) and again on
+commit ``8010d98`` (14 steps, 0 failed, 613 s; run ``ci-dry-run-5``).
 
 Not done or not checked
 -----------------------

@@ -76,3 +76,4 @@ ring-tree-no-cap,2026-12-23,uncommitted,tcpnorm,cts,,,,,,,the top tree step of 2
 make-signoff-5,2026-12-23,29bf246,both,signoff,50.8,0,8.4,0,0,105405,clean checkout into an empty build folder: make slice-final and make top-final gave databases and GDS byte-equal to those of slice-signoff-9 and top-signoff-12; make signoff with the release bars: SIGNOFF PASS on both with every recorded figure equal; every own check and bad case passes; 45 min with the builds
 make-handoff-4,2026-12-23,29bf246,both,handoff,,,,,,,make handoff in the clean checkout of make-signoff-5: GDS; LEF; Liberty and SPEF of each corner; netlist; SDC of each mode; Vt census; spare cell lists; pin order
 eco-rehearsal-3,2026-12-23,9c4ec62,both,signoff,50.8,0,4.5,0,0,105405,make eco-rehearsal with --record in the clean checkout of make-signoff-5 moved on to 9c4ec62 in 44 minutes: bench fails on the released RTL and passes on the variant; ECO stage with each patch net held to its driver's reach: 36 spare gates (4 BUFx2 for reach) and 5 spare flops; tcpnorm_slice_eco SIGNOFF PASS (29 checks with frozen and equiv; setup +109.7 ps; hold +4.5 ps; electrical 0 pins over); tcpnorm_eco SIGNOFF PASS (29 checks; setup +50.8 ps; hold +8.4 ps)
+ci-dry-run-5,2026-12-23,8010d98,both,ci,,,,,,,.ci/run in a clean checkout: 14 passed; 0 failed; 613 s

@@ -47,7 +47,8 @@ ended with **SIGNOFF PASS**, the goals included and every recorded figure
 equal, and every own check and bad case passed; builds and sign-off took 45
 minutes. `make handoff` then wrote every view of both levels, the spare
 cell lists included. The commits after `29bf246` change the ECO stage and
-the documents only, no stage of either released layout.
+the documents only, no stage of either released layout. Release 1.2 is tag
+`v1.2`, and release 1.1 tag `v1.1` on `5f3dbaf`.
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
