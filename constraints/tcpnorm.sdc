@@ -6,7 +6,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set core_period [dict get {func 1176 shift 10000} $mode]
+# clk_core runs at 1.176 ns in the 850 MHz part. The 950 MHz speed grade
+# times the same layout at 1.052 ns, which the sign-off's grade
+# configuration and the layout flow pass as CORE_PERIOD in ps
+# (specification, Speed grade). The header ports keep their own absolute
+# budgets at both grades; ring and shift clocks do not change.
+set core_func_period 1176
+if {[info exists ::CORE_PERIOD]} {
+  set core_func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_func_period $::env(CORE_PERIOD)
+}
+set core_period [dict get [list func $core_func_period shift 10000] $mode]
 set ring_period [dict get {func 8000 shift 10000} $mode]
 
 # clk_core
@@ -79,19 +90,19 @@ set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[$ring_chain\]"]
 
 # Asynchronous resets
 # The reset inputs are asynchronous to both clocks and each enters its own
-# synchronizer. Bound the wire to the first stage to one core period and drop
+# synchronizer. Bound the wire to the first stage to one functional core period and drop
 # hold, because the synchronizer absorbs the arrival time.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 # Hold is meaningless on an asynchronous input, and the bound above keeps the path timed.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Clock-domain crossings
 # clk_core and clk_ring are asynchronous. Every crossing enters a two-flop
 # synchronizer or held data qualified by one, so bound each direction to one
-# core period instead of cutting it.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# functional core period instead of cutting it.
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The ring-to-core crossings take the same bound for the same reason.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold between asynchronous clocks has no fixed edge pair to check against.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The same holds for the ring-to-core direction.

@@ -2,7 +2,17 @@
 
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
-set period [dict get {func 1176 shift 10000} $mode]
+# clk_core runs at 1.176 ns in the 850 MHz part. The 950 MHz speed grade
+# times the same layout at 1.052 ns, which the sign-off's grade
+# configuration and the layout flow pass as CORE_PERIOD in ps
+# (specification, Speed grade). The shift mode stays at 100 MHz.
+set func_period 1176
+if {[info exists ::CORE_PERIOD]} {
+  set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set func_period $::env(CORE_PERIOD)
+}
+set period [dict get [list func $func_period shift 10000] $mode]
 
 # clk_core
 create_clock -name clk_core -period $period [get_ports clk_core]

@@ -1,13 +1,5 @@
 # Dispatch top of the TCP option normalizer: settings of every build of it
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tcpnorm.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tcpnorm.sdc"]
-
 # Hardened slice, placed eight times
 [[macro]]
 name = "tcpnorm_slice"

@@ -1,5 +1,5 @@
 # Dispatch top of the TCP option normalizer: implementation
-include = ["signoff/tcpnorm.limits.toml", "signoff/tcpnorm.sources.toml", "signoff/tcpnorm.common.toml"]
+include = ["signoff/tcpnorm.limits.toml", "signoff/tcpnorm.modes.toml", "signoff/tcpnorm.sources.toml", "signoff/tcpnorm.common.toml"]
 design = "designs/tcpnorm.json"
 # Eight slices and the band run long in simulation and layout checks
 patience = 3

@@ -1,7 +1,7 @@
 # Dispatch top of the TCP option normalizer: the metal-only ECO rehearsal
 # The released top's layout with the rehearsal's slice merged in. Its RTL and
 # bench are the released ones with the patches of tests/cases/eco_rehearsal.
-include = ["signoff/tcpnorm.limits.toml", "signoff/tcpnorm.sources.toml", "signoff/tcpnorm.common.toml"]
+include = ["signoff/tcpnorm.limits.toml", "signoff/tcpnorm.modes.toml", "signoff/tcpnorm.sources.toml", "signoff/tcpnorm.common.toml"]
 name = "tcpnorm_eco"
 design = "build/eco_rehearsal/tcpnorm.json"
 patience = 3

@@ -24,7 +24,7 @@ tcpnorm.MACRO_LIBS := $(call slice_lib,slow)
 tcpnorm.TYPICAL_LIBS := $(abspath $(call kit_libs,TT) $(call slice_lib,typical))
 tcpnorm.FAST_LIBS := $(abspath $(call kit_libs,FF) $(call slice_lib,fast))
 tcpnorm.SYNTH_OVERRIDES := flow/common/tcpnorm_clock_gate.v $(TOP_VIEWS)/tcpnorm_slice.v
-TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period 1176 --share 0.6
+TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period $(FLOW.CORE_PERIOD) --share 0.6
 
 $(TOP_VIEWS)/tcpnorm_slice.lib: FORCE
 	@mkdir -p $(@D)
