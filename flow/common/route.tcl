@@ -28,12 +28,42 @@ set text [route_all $reports/route_drc.rpt]
 # With the wires of the marked nets taken off, the router takes those pins
 # again with the rest of the layout in place. With the SRAM clock and
 # control pins at the south end of the pin edge, the slice took three rounds.
-for {set round 1} {$round <= 6 && [regexp {violation type} $text]} {incr round} {
+# Where the same markers come back, the nets of the macro pins around them
+# go too, in a window that widens by a micron each round: at 1.052 ns the
+# slice kept 18 to 20 markers on the marked nets alone.
+proc marker_nets {text window} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
-  puts "route: [regexp -all {violation type} $text] markers on [llength $names] nets, routing them again"
+  set nets {}
+  foreach name $names { lappend nets [string range $name 4 end] }
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  foreach {all x0 y0 x1 y1} $boxes {
+    set left [expr {round(($x0 - $window) * $dbu)}]
+    set bottom [expr {round(($y0 - $window) * $dbu)}]
+    set right [expr {round(($x1 + $window) * $dbu)}]
+    set top [expr {round(($y1 + $window) * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 6 && [regexp {violation type} $text]} {incr round} {
+  set window [expr {$round - 1}]
+  set names [marker_nets $text $window]
+  puts "route: [regexp -all {violation type} $text] markers, routing [llength $names] nets again (window $window um)"
   global_route -start_incremental
   foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
