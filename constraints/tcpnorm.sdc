@@ -107,3 +107,81 @@ set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks clk_ring
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The same holds for the ring-to-core direction.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+
+# Slice input hold budgets
+# Each slice repairs hold only beyond the earliest input changes of its own
+# constraints, counted from the slice's mean register clock, so every slice
+# input pin here must change no earlier than that. A min delay to a slice
+# pin replaces the pin's Liberty hold check in the timer, and the check's
+# clock latency, uncertainty and library hold time stay in it. Each pin
+# therefore gets the amount by which its Liberty check falls short of the
+# budget, rounded up to 0.5 ps, and a pin whose check already asks more gets
+# none. The delay is never negative, so it only adds to the Liberty check.
+# The figures are taken after the clock tree, at the fast corner wherever
+# the fast view is loaded.
+set slice_budgets {
+  hdr_in_data* 1 hdr_in_meta* 5 hdr_in_offset* 21 hdr_in_valid 1 hdr_in_pass 12 rst_core_n 22 scan_in* 1
+}
+# Mean register clock of the slice in its own constraints at each view
+# corner, in ps after its clk_core pin (release 1.2 slice, run r10-slice-mean).
+# The check make slice-input-budgets measures it again from the slice.
+set slice_mean_clock {fast 122.5 typical 160.7 slow 228.8}
+set slice_corner ""
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach library [get_libs *] {
+    if {[regexp {^tcpnorm_slice_(fast|typical|slow)$} [get_name $library] -> corner]
+        && ($slice_corner eq "" || $corner eq "fast")} {
+      set slice_corner $corner
+    }
+  }
+}
+if {$slice_corner ne ""} {
+  set_propagated_clock [all_clocks]
+  set slice_mean [dict get $slice_mean_clock $slice_corner]
+
+  # Take back the delays of an earlier read
+  if {[info exists ::slice_budget_pins] && [llength $::slice_budget_pins]} {
+    unset_path_exceptions -hold -to $::slice_budget_pins
+  }
+  set ::slice_budget_pins {}
+
+  set shortfalls [dict create]
+  foreach slice [get_cells -filter "ref_name == tcpnorm_slice" *] {
+    # Take the clock at the slice pin midway between early and late. A
+    # session of several corners gives the pin's properties over all of
+    # them, so there the corner's own report is read.
+    set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
+    if {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
+      with_output_to_variable text [list report_arrival -scene $slice_corner -digits 3 $clock_pin]
+      if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no $slice_corner clock arrival at [get_full_name $clock_pin]"
+      }
+    } else {
+      set early [get_property $clock_pin arrival_min_rise]
+      set late [get_property $clock_pin arrival_max_rise]
+    }
+    set clock_mean [expr {($early + $late) / 2}]
+    foreach {pattern budget} $slice_budgets {
+      foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
+        set required ""
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_min_$edge]
+          set slack [get_property $pin slack_min_$edge]
+          if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e10 || abs($slack) > 1e10} continue
+          if {$required eq "" || $arrival - $slack > $required} { set required [expr {$arrival - $slack}] }
+        }
+        if {$required eq ""} continue
+        set shortfall [expr {ceil(2 * ($clock_mean + $slice_mean + $budget - $required)) / 2}]
+        if {$shortfall > 0} { dict lappend shortfalls $shortfall $pin }
+      }
+    }
+  }
+
+  # Apply the budgets
+  # Each min delay below is the shortfall of the Liberty hold check at its pins against the budget.
+  dict for {delay pins} $shortfalls {
+    set_min_delay $delay -to $pins
+    lappend ::slice_budget_pins {*}$pins
+  }
+}
