@@ -154,3 +154,4 @@ pictures: build/tcpnorm/5_place.odb
 	  $(VIEWER_RUN) flow/common/picture.tcl > build/tcpnorm/picture_doc.log 2>&1
 -include scripts/checks.mk
 include scripts/handoff.mk
+-include scripts/budgets.mk

@@ -1,0 +1,40 @@
+# Slice input budgets at the top
+
+# The earliest arrival of every slice input bus of every slice at the fast
+# corner, on the final top database and its parasitics, against the budget
+# in the slice's constraints. The slice's mean register clock comes from the
+# slice's own final database first.
+.PHONY: slice-input-budgets slice-input-budgets-bad
+BUDGET_OUT := $(CHECK_OUT)/final
+BUDGET_RAISE ?= 0
+BUDGET_TOP_DB ?= build/tcpnorm/final.odb
+BUDGET_TOP_SPEF ?= build/tcpnorm/final.spef
+BUDGET_ENV = BUDGET_SLICE_SDC=constraints/tcpnorm_slice.sdc BUDGET_RAISE=$(BUDGET_RAISE)
+BUDGET_SLICE = env $(BUDGET_ENV) BUDGET_MEASURE_SLICE=1 BUDGET_LIBS='$(abspath $(call kit_libs,FF) $(SRAM_LIB))' \
+  BUDGET_DB=build/tcpnorm_slice/final.odb BUDGET_SPEF=build/tcpnorm_slice/final.spef \
+  BUDGET_SDC=constraints/tcpnorm_slice.sdc $(CHECK_TIMER) scripts/slice_input_budgets.tcl
+BUDGET_TOP = env $(BUDGET_ENV) BUDGET_SLICE_MEAN=$$mean \
+  BUDGET_LIBS='$(abspath $(call kit_libs,FF) $(SRAM_LIB) build/tcpnorm_slice/tcpnorm_slice_fast.lib)' \
+  BUDGET_DB=$(BUDGET_TOP_DB) BUDGET_SPEF=$(BUDGET_TOP_SPEF) \
+  BUDGET_SDC=constraints/tcpnorm.sdc $(CHECK_TIMER) scripts/slice_input_budgets.tcl
+
+# Run the check: $(call budget_check,LOG)
+define budget_check
+	@mkdir -p $(BUDGET_OUT)
+	@echo "slice input budgets: measuring the slice's mean register clock"
+	@$(BUDGET_SLICE) > $(1)_slice.log 2>&1 || { tail -5 $(1)_slice.log; exit 1; }
+	@mean=$$(sed -n 's/^PASS slice input budgets: slice mean register clock \([0-9.]*\) ps$$/\1/p' $(1)_slice.log); \
+	  test -n "$$mean" || { tail -5 $(1)_slice.log; echo "FAIL slice input budgets: no slice mean"; exit 1; }; \
+	  echo "slice input budgets: timing the top against a slice mean of $$mean ps"; \
+	  status=0; $(BUDGET_TOP) > $(1).log 2>&1 || status=$$?; \
+	  grep -E '^(slice input budgets|  [a-z_]+ +-?[0-9.]+ ps|  bus|PASS|FAIL)' $(1).log; \
+	  test $$status -eq 0 && grep -q '^PASS slice input budgets' $(1).log
+endef
+
+slice-input-budgets: kit
+	$(call budget_check,$(BUDGET_OUT)/slice_input_budgets)
+
+# Budgets raised by 40 ps, above what any layout of the top gives, must fail
+slice-input-budgets-bad: kit
+	$(call expect_fail,slice-input-budgets-bad,$(MAKE) --no-print-directory slice-input-budgets BUDGET_RAISE=40 \
+	  BUDGET_OUT=$(CHECK_OUT)/bad,BELOW,classes arrive before their budget)
