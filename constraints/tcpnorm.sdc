@@ -161,6 +161,8 @@ if {$slice_corner ne ""} {
       set early [get_property $clock_pin arrival_min_rise]
       set late [get_property $clock_pin arrival_max_rise]
     }
+    # Skip a slice that the tree does not reach yet
+    if {$early eq "" || $late eq "" || abs($early) > 1e10 || abs($late) > 1e10} continue
     set clock_mean [expr {($early + $late) / 2}]
     foreach {pattern budget} $slice_budgets {
       foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
