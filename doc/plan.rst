@@ -493,10 +493,85 @@ levels is the proof that the budgets hold.
 The top was laid out three times more after the budgets were set (runs
 ``flat-timing-7`` to ``flat-timing-9``), and the earliest arrivals moved by
 up to 24.9 ps from those of the table (``hdr_in_offset``, which arrives
-20.8 ps after the slices' mean clock on the final layouts, 0.2 ps before its
-budget). Flat hold at the fast corner passes there, since the slice repairs
-5 ps beyond each budget; a margin that bounds these moves needs a bound on
-the top's tree, which the plan does not yet have.
+20.8 ps after the slices' mean clock on the release 1.2 layouts, 0.2 ps
+before its budget).
+
+From release 1.3 the top's constraints hold every slice input pin at or
+after its budget, so a rebuild of the top can no longer move an arrival
+below it. The reference is the clock at the slice's ``clk_core`` pin,
+midway between early and late, plus the slice's own mean register clock at
+that corner, which its constraints measure with their driving cell (122.5 ps
+at FF, 160.7 ps at TT and 228.8 ps at SS for the release 1.2 slice). In the
+timer a min delay to a slice pin replaces the pin's Liberty hold check and
+keeps the check's clock latency, uncertainty and library hold time in the
+requirement. Each pin therefore gets the shortfall of its Liberty check
+against the budget as its min delay, and a pin whose Liberty check asks
+more keeps that check alone. The top's hold repair, with its margin of
+15 ps, then treats a budget like any other hold check. ``make
+slice-input-budgets`` measures the slice's mean again from its final
+database and lists the earliest arrival of every bus of every slice at FF
+on the final top against its budget.
+
+=================  ========  =======================  ===================  ===================
+Bus                Budget    Release 1.2, 1.176 ns    1.052 ns, without    1.052 ns, with
+=================  ========  =======================  ===================  ===================
+``hdr_in_data``    1 ps      20.2 ps                  21.5 ps              18.5 ps
+``hdr_in_meta``    5 ps      16.3 ps                  24.6 ps              22.1 ps
+``hdr_in_offset``  21 ps     27.9 ps                  41.9 ps              46.3 ps
+``hdr_in_valid``   1 ps      19.5 ps                  31.3 ps              29.9 ps
+``hdr_in_pass``    12 ps     26.6 ps                  43.4 ps              43.9 ps
+``rst_core_n``     22 ps     33.0 ps                  42.7 ps              44.0 ps
+``scan_in``        1 ps      11.8 ps                  38.7 ps              39.1 ps
+=================  ========  =======================  ===================  ===================
+
+The figures are those of the check on the flow's final databases and
+parasitics: the release 1.2 top (run ``r10-budgets-r12``), and the top at
+1.052 ns without and with the budgets (runs ``r10-top-1`` and
+``r10-top-2``), each on the release 1.2 slice. At 1.052 ns every bus
+already arrives 17 ps or more after its budget, which is beyond the top's
+repair margin, so the bound added no hold buffer (none on slice inputs in
+either run). The top's worst setup slack at SS and hold slack at FF after
+the ECO stage were +46.1 ps and +6.2 ps without the bound, and +49.1 ps and
++3.7 ps with it, the top's own paths in both.
+
+With the bound in place, the margin no longer has to cover the moves of
+the top. What it still has to cover is the difference between the check
+and flat timing across both levels at sign-off. On the release 1.2 layouts
+the check puts ``hdr_in_offset`` 27.9 ps after the mean clock where flat
+timing puts it 20.8 ps after, 7.1 ps apart. The check times the slice
+through its view, so it takes the arrival at the pin rather than at the
+first cells inside, and the slice's mean register clock as measured with its
+own driving cell rather than at the edge that the top's spine gives. The
+sign-off also extracts the wires again. The repair margins are no part of
+this margin, because each level keeps its own. The top's requirement at a
+slice pin is the budget itself, with the 8 ps uncertainty inside it, and
+its hold repair keeps 15 ps above that. The slice keeps its 5 ps and its
+8 ps uncertainty beyond the budget on its own side. A margin of 8 ps, the gap of 7.1 ps
+rounded up, is therefore enough.
+
+The slice's budgets should rise to the release 1.2 arrivals less 8 ps:
+
+=================  ==============  ===============
+Bus                Budget now      Proposed
+=================  ==============  ===============
+``hdr_in_data``    1 ps            17 ps
+``hdr_in_meta``    5 ps            21 ps
+``hdr_in_offset``  21 ps           37 ps
+``hdr_in_valid``   1 ps            17 ps
+``hdr_in_pass``    12 ps           28 ps
+``rst_core_n``     22 ps           38 ps
+``scan_in``        1 ps            17 ps
+=================  ==============  ===============
+
+A higher budget moves hold delay from the slice to the top. In the slice
+that delay is built once for each of the eight copies, 1,101 buffers on 554
+input pins each in release 1.2. At the top a broadcast register drives both
+slices of its column, so a buffer ahead of the split serves two copies.
+Where the top's arrivals fall short of a higher budget, its hold repair now
+adds the delay, so no later build of the top can leave a slice exposed. The
+slice has not been rebuilt with these budgets, so neither the slice input
+hold buffers that they save nor the top's buffers that they cost have been
+counted. Both levels must be built and signed off again to take them.
 
 At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
 outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band

@@ -77,3 +77,9 @@ make-signoff-5,2026-12-23,29bf246,both,signoff,50.8,0,8.4,0,0,105405,clean check
 make-handoff-4,2026-12-23,29bf246,both,handoff,,,,,,,make handoff in the clean checkout of make-signoff-5: GDS; LEF; Liberty and SPEF of each corner; netlist; SDC of each mode; Vt census; spare cell lists; pin order
 eco-rehearsal-3,2026-12-23,9c4ec62,both,signoff,50.8,0,4.5,0,0,105405,make eco-rehearsal with --record in the clean checkout of make-signoff-5 moved on to 9c4ec62 in 44 minutes: bench fails on the released RTL and passes on the variant; ECO stage with each patch net held to its driver's reach: 36 spare gates (4 BUFx2 for reach) and 5 spare flops; tcpnorm_slice_eco SIGNOFF PASS (29 checks with frozen and equiv; setup +109.7 ps; hold +4.5 ps; electrical 0 pins over); tcpnorm_eco SIGNOFF PASS (29 checks; setup +50.8 ps; hold +8.4 ps)
 ci-dry-run-5,2026-12-23,8010d98,both,ci,,,,,,,.ci/run in a clean checkout: 14 passed; 0 failed; 613 s
+r10-slice-1,2026-12-23,99f6c40,tcpnorm_slice,route,,,,,20,,make slice-final THREADS=4 at 1.052 ns: detailed route leaves 20 markers (Lef58EolKeepOut and end-of-line spacing on M4 and M5 near u_state bank 0 word 3); the route stage fails and no slice views are written
+r10-slice-mean,2026-12-23,99f6c40,tcpnorm_slice,final,,,,,,,mean register clock of the release 1.2 slice in its own constraints: 122.47 ps at FF; 160.72 ps at TT; 228.76 ps at SS
+r10-top-1,2026-12-23,99f6c40,tcpnorm,gds,46.1,0,6.2,,0,105292,top at 1.052 ns on the release 1.2 slice without the slice input budgets: earliest after the slice mean clock at FF data 21.5; meta 24.6; offset 41.9; valid 31.3; pass 43.4; rst 42.7; scan 38.7 ps; hold buffers 767 (0 on slice inputs); WNS at SS and hold WNS at FF from the ECO stage report
+r10-budgets-r12,2026-12-23,2909867,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.2 top: PASS; least left above budget offset 6.9; scan 10.8; rst 11.0; meta 11.3 ps; BUDGET_RAISE=40 on r10-top-1 fails with 15 classes below
+r10-top-2,2026-12-23,cce214c,tcpnorm,gds,49.1,0,3.7,,0,105307,top at 1.052 ns on the release 1.2 slice with the slice input budgets (4665 pins of the release 1.2 layout got a min delay): make slice-input-budgets PASS; earliest after the mean clock data 18.5; meta 22.1; offset 46.3; valid 29.9; pass 43.9; rst 44.0; scan 39.1 ps; hold buffers 790 (0 on slice inputs); WNS at SS and hold WNS at FF from the ECO stage report
+r10-min-delay-semantics,2026-12-23,99f6c40,tcpnorm,final,,,,,,,timer at FF on a copy of the release 1.2 top: set_min_delay D to a slice pin replaces its Liberty hold check; required = D + clock at the slice pin + 8 ps uncertainty + library hold time (106.08 ps at hdr_in_offset[0]); D = -500 raised the slack from 104.2 to 604.2 ps; with -ignore_clock_latency the arrival counts from the launch clock and the capture clock drops out; min delays 60 ps on gen_slice[7] hdr_in_offset: 32 ends at -38.0 ps; repair_timing -hold -hold_margin 0 ends at +26.2 ps with 1431 buffers
