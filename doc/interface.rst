@@ -145,8 +145,9 @@ two headers of one context 1, 2, 3 or 4 cycles apart,   the later one sees all u
 in either direction                                     exactly as if they were far apart
 a header of a missing slice and a slice 0 header with   the pass header touches no state, and the slice 0
 the same low context bits, within 4 cycles              header sees only its own context's history
-a ring write to CTRL or the key while headers flow      a header sampled at T0 in the cycle after the write
-                                                        takes effect uses the new value, earlier ones the old.
+a ring write to CTRL or the key while headers flow      a header sampled at T0 in the cycle after a CTRL write
+                                                        takes effect, or in the second cycle after a KEY_HI
+                                                        write does, uses the new value, earlier ones the old.
                                                         Headers in flight finish as decoded. Stop the traffic
                                                         around the write if you need an exact boundary.
 a counter read in the cycle in which it counts          the read gives the value before that cycle's count

@@ -224,8 +224,8 @@ Offset generator
 The generator holds a 32-bit header count N, cleared by the core reset and
 incremented by every header that the input port accepts. The header that
 enters as the N-th since reset (counting from 0) carries the offset
-``F(K, N)``, where K is the committed 64-bit key as it stood in the cycle
-before the header was sampled. F is four add-rotate-xor rounds::
+``F(K, N)``, where K is the committed 64-bit key as it stood two cycles
+before the edge that samples the header. F is four add-rotate-xor rounds::
 
     a = N ^ K[31:0]
     b = K[63:32]
@@ -236,6 +236,14 @@ before the header was sampled. F is four add-rotate-xor rounds::
 
 Only a SYN that creates a new connection stores the offset. Other headers
 carry it and drop it.
+
+The first two rounds run a cycle ahead, for N and for N + 1, from the count
+and key of that cycle. The registered accept of the header before picks the
+one that is the count of the next header, and only the last two rounds stand
+in front of the offset register. This is why the key reaches the offset two
+cycles before the sampling edge. The count is clocked in every cycle and
+loads through a multiplexer, because ``hdr_in_valid`` would reach a clock
+gate's enable too late for the gate's early clock.
 
 Pipeline and latency
 --------------------
@@ -378,7 +386,12 @@ Configuration and counters
 --------------------------
 
 The configuration and counters are in the core domain. Their map and access
-rules are in the interface description.
+rules are in the interface description. Each counter counts in two 16-bit
+halves, and a register that is set exactly while the low half is all ones
+carries into the high half, so that no carry runs through all 32 bits in
+one cycle. CNT_IN is clocked in every cycle and counts on the edge that
+samples the header, since its count comes from ``hdr_in_valid``. The verdict
+counters count from R1 and are clock gated.
 
 Floorplan
 ---------

@@ -116,7 +116,6 @@ module tcpnorm #(
     tcpnorm_offset_gen u_offset_gen (
         .clk_core  (clk_core),
         .reset_n   (top_reset_n),
-        .test_mode (test_mode),
         .accept    (accept),
         .key       (key),
         .offset    (offset)

@@ -178,28 +178,47 @@ module tcpnorm_config #(
 
     for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
         logic        counter_clock;
-        logic [31:0] count_value;
+        logic [15:0] count_low;
+        logic [15:0] count_high;
+        logic        low_full;
 
         assign counter_write[index] = write_access && counter_address && request_address[2:0] == 3'(index);
 
-        tcpnorm_clock_gate u_counter_gate (
-            .clk         (clk_core),
-            .enable      (count_event[index] || counter_write[index] || !reset_n),
-            .test_enable (test_mode),
-            .gclk        (counter_clock)
-        );
+        // Clock the header counter in every cycle
+        // Its count comes from the header input, and a clock gate's enable
+        // would need it ahead of the gate's early clock. The verdict counters
+        // count from R1 and keep their gates.
+        if (index == 0) begin : gen_free
+            assign counter_clock = clk_core;
+        end else begin : gen_gated
+            tcpnorm_clock_gate u_counter_gate (
+                .clk         (clk_core),
+                .enable      (count_event[index] || counter_write[index] || !reset_n),
+                .test_enable (test_mode),
+                .gclk        (counter_clock)
+            );
+        end
 
+        // Count in two halves
+        // low_full is set exactly while the low half is all ones, so the high
+        // half's carry comes from a register and not from a 32-bit chain.
         always_ff @(posedge counter_clock) begin
             if (!reset_n) begin
-                count_value <= '0;
+                count_low <= '0;
+                count_high <= '0;
+                low_full <= 1'b0;
             end else if (counter_write[index]) begin
-                count_value <= request_data;
-            end else begin
-                count_value <= count_value + 32'd1;
+                count_low <= request_data[15:0];
+                count_high <= request_data[31:16];
+                low_full <= &request_data[15:0];
+            end else if (count_event[index]) begin
+                count_low <= count_low + 16'd1;
+                count_high <= low_full ? count_high + 16'd1 : count_high;
+                low_full <= count_low == 16'hFFFE;
             end
         end
 
-        assign counter[index] = count_value;
+        assign counter[index] = {count_high, count_low};
     end
 
 endmodule
