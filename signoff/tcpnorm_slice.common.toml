@@ -24,61 +24,6 @@ names = [
 ]
 reason = "bits 10 to 8 of the context index are the slice number, which the top decodes into hdr_in_valid, and the interface marks bits 15 to 12 and 63 to 40 as ignored"
 
-# Port budgets: the top takes 40% of the period on each side, so the setup
-# shares scale with the period of the grade. Each input bus changes at the
-# earliest its own hold budget after the mean register clock, given in ns
-# and the same at both grades, since a hold budget does not move with the
-# period (1 to 22 ps, 10 ps for the test controls; plan, Boundary budgets).
-# An entry that gives a bus its own hold budget stands ahead of the one for
-# every port.
-[[timing.port]]
-name = "hdr_in_data*"
-input_ns = [0.001, 0.001]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "hdr_in_meta*"
-input_ns = [0.005, 0.005]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "hdr_in_offset*"
-input_ns = [0.021, 0.021]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "hdr_in_valid"
-input_ns = [0.001, 0.001]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "hdr_in_pass"
-input_ns = [0.012, 0.012]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.001, 0.001]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "scan_en"
-input_ns = [0.010, 0.010]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "test_mode"
-input_ns = [0.010, 0.010]
-input_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "*"
-input_ns = [0.022, 0.022]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
 # Power on the bench's workload run, in the functional mode
 [power]
 mode = "func"

@@ -1,5 +1,5 @@
 # State slice of the TCP option normalizer: implementation
-include = ["signoff/tcpnorm_slice.limits.toml", "signoff/tcpnorm_slice.modes.toml", "signoff/tcpnorm_slice.common.toml"]
+include = ["signoff/tcpnorm_slice.limits.toml", "signoff/tcpnorm_slice.timing.toml", "signoff/tcpnorm_slice.common.toml"]
 design = "designs/tcpnorm_slice.json"
 
 [files]

@@ -2,7 +2,7 @@
 # The variant's RTL, model and bench are the released ones with the patches
 # of tests/cases/eco_rehearsal applied, and its layout starts from the
 # released slice's routed database.
-include = ["signoff/tcpnorm_slice.limits.toml", "signoff/tcpnorm_slice.modes.toml", "signoff/tcpnorm_slice.common.toml"]
+include = ["signoff/tcpnorm_slice.limits.toml", "signoff/tcpnorm_slice.timing.toml", "signoff/tcpnorm_slice.common.toml"]
 name = "tcpnorm_slice_eco"
 design = "build/eco_rehearsal/tcpnorm_slice.json"
 
