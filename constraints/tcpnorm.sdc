@@ -119,7 +119,10 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # budget, rounded up to 0.5 ps, and a pin whose check already asks more gets
 # none. The delay is never negative, so it only adds to the Liberty check.
 # The figures are taken after the clock tree, at the fast corner wherever
-# the fast view is loaded.
+# the fast view is loaded. Only the layout flow, which sets FLOW_COMMON,
+# applies them: sign-off times each slice pin by its Liberty hold check, and
+# make slice-input-budgets and flat timing judge the budgets on the final
+# layouts.
 set slice_budgets {
   hdr_in_data* 1 hdr_in_meta* 5 hdr_in_offset* 21 hdr_in_valid 1 hdr_in_pass 12 rst_core_n 22 scan_in* 1
 }
@@ -128,7 +131,7 @@ set slice_budgets {
 # The check make slice-input-budgets measures it again from the slice.
 set slice_mean_clock {fast 122.5 typical 160.7 slow 228.8}
 set slice_corner ""
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {[info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach library [get_libs *] {
     if {[regexp {^tcpnorm_slice_(fast|typical|slow)$} [get_name $library] -> corner]
         && ($slice_corner eq "" || $corner eq "fast")} {
