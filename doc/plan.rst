@@ -510,8 +510,9 @@ up to 24.9 ps from those of the table (``hdr_in_offset``, which arrives
 before its budget).
 
 From release 1.3 the top's constraints hold every slice input pin at or
-after its budget, so a rebuild of the top can no longer move an arrival
-below it. The reference is the clock at the slice's ``clk_core`` pin,
+after its budget in the layout flow, so a rebuild of the top can no longer
+move an arrival below it. Sign-off keeps timing each slice pin by its
+Liberty hold check. The reference is the clock at the slice's ``clk_core`` pin,
 midway between early and late, plus the slice's own mean register clock at
 that corner, which its constraints measure with their driving cell (122.5 ps
 at FF, 160.7 ps at TT and 228.8 ps at SS for the release 1.2 slice). In the
@@ -562,7 +563,10 @@ its hold repair keeps 15 ps above that. The slice keeps its 5 ps and its
 8 ps uncertainty beyond the budget on its own side. A margin of 8 ps, the gap of 7.1 ps
 rounded up, is therefore enough.
 
-The slice's budgets should rise to the release 1.2 arrivals less 8 ps:
+The margin of 8 ps would let the slice's budgets rise to the release 1.2
+arrivals less 8 ps. Release 1.3 keeps the budgets of the table above, so
+they still hold 16 ps more than the margin needs, and the higher budgets
+are left for a later release:
 
 =================  ==============  ===============
 Bus                Budget now      Proposed
@@ -582,9 +586,9 @@ input pins each in release 1.2. At the top a broadcast register drives both
 slices of its column, so a buffer ahead of the split serves two copies.
 Where the top's arrivals fall short of a higher budget, its hold repair now
 adds the delay, so no later build of the top can leave a slice exposed. The
-slice has not been rebuilt with these budgets, so neither the slice input
+slice has not been built with these budgets, so neither the slice input
 hold buffers that they save nor the top's buffers that they cost have been
-counted. Both levels must be built and signed off again to take them.
+counted.
 
 At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
 outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band
