@@ -289,6 +289,9 @@ Clock          func                 shift      Domain
 ``clk_ring``   8.0 ns (125 MHz)     10 ns      ring node, asynchronous to ``clk_core``
 =============  ===================  =========  ==========================================
 
+The 950 MHz grade runs ``clk_core`` at 1.052 ns in ``func`` (section Speed
+grade).
+
 In the mode ``func`` both ``scan_en`` and ``test_mode`` are 0. In the mode
 ``shift`` both are 1 and each scan chain shifts on the clock of its own
 domain.
@@ -598,6 +601,62 @@ section IV). At the top's first global placement these paths had 405 ps and
 223 ps of slack at the slow corner (run ``place-top-1``). Flat timing across
 both levels is the check of these budgets.
 
+Speed grade
+-----------
+
+From release 1.3 the block is also sold at 950 MHz. The grade is the same
+RTL, layout, outline, pins, SRAMs, spare cells and latency (16 cycles) as
+the 850 MHz part, timed with ``clk_core`` at 1.052 ns in ``func`` at the
+same corners, OCV and uncertainty. The ring and shift clocks keep 8 ns and
+10 ns. The header pipeline's port timing does not scale: its outputs settle
+470 ps after its edge and its inputs need 530 ps before the next, so pin to
+T0 keeps 582 ps and R2 to pin 522 ps, 124 ps less than at 1.176 ns. Each
+SRAM is taken as 2.24 mW. The sign-off configurations ``tcpnorm_slice_950``
+and ``tcpnorm_950`` judge the grade, and ``tcpnorm_slice`` and ``tcpnorm``
+judge the same layouts at 1.176 ns. The constraints take the functional
+period from ``CORE_PERIOD`` (ps), which the grade's configurations set and
+which the layout flow sets to 1052, since a layout that meets the shorter
+period meets the longer one on every setup path.
+
+The run record 2026-12-23-speed-grade gives each path class of release
+1.2's layouts at 1.052 ns. The classes that failed, and what each needed:
+
+==============================  ===========  =========================================================
+Class                           Release 1.2  Cause and fix
+==============================  ===========  =========================================================
+Configuration counters (top)    -82.9 ps     Each 32-bit counter incremented through a carry of 29
+                                             gates. The counter now counts in two halves, with a
+                                             register that is set while the low half is all ones as
+                                             the high half's carry.
+Offset generator (top)          -76.1 ps     The four add-rotate-xor rounds ran from the header count
+                                             to the offset register in one cycle. The first two
+                                             rounds now run a cycle early for the count and the count
+                                             plus one, and the registered accept picks one.
+``hdr_in_valid`` to CNT_IN's    -74.6 ps     The gate's clock comes 152 ps before the mean and its
+clock gate (top)                             setup is 93 ps. CNT_IN is clocked in every cycle and
+                                             loads through a multiplexer, as the header count does.
+R1 to R2 (top)                  -18.2 ps     Band wires sized for 1.176 ns. The flow's repair at the
+                                             grade's period.
+Slice register paths            see record   The flow's repair at the grade's period, with LVT where
+                                             it pays.
+==============================  ===========  =========================================================
+
+Each RTL change keeps the latency of every header at 16 cycles and the
+behaviour at every port. The one internal change that the interface
+description names is that a KEY_HI write reaches the offsets one cycle
+later than before, which no port can time, since the key arrives through
+the ring's handshake.
+
+Skew is no lever for the header ports. Their minimum input delay is 0, the
+input class has only a few ps of hold at FF, and each ps given to T0 comes
+back as hold delay on the same path, while port registers stay within 5% of
+the period of the mean. The header input class keeps the floorplan of
+release 1.2 (T0 in the band above the pins).
+
+Ideas were judged on the flow's own timing at the grade's constraints, at
+SS and FF, at the clock tree and at global route, and routing started only
+when global route was within 5% of the period (-52.6 ps).
+
 Power
 -----
 
@@ -726,12 +785,12 @@ Cell                        Count  Function
 An island holds 20 spare cells and two tie cells in about 2.65 um2, two
 rows of about 5.3 um.
 
-==========  ===========================  ============  ==============  ===============
-Level       Region                       Grid          Pitch (x, y)    Farthest cell
-==========  ===========================  ============  ==============  ===============
-slice       logic rows below the SRAMs   5 x 4 = 20    25.96, 14.52 um 20.2 um
-top         the whole band               10 x 2 = 20   55.80, 25.11 um 40.5 um
-==========  ===========================  ============  ==============  ===============
+==========  ===========================  ============  ================  ===============
+Level       Region                       Grid          Pitch (x, y)      Farthest cell
+==========  ===========================  ============  ================  ===============
+slice       logic rows below the SRAMs   5 x 4 = 20    25.96, 14.52 um   20.2 um
+top         the whole band               10 x 2 = 20   55.80, 25.11 um   40.5 um
+==========  ===========================  ============  ================  ===============
 
 An island stands at the centre of each grid cell, so no standard cell of
 the level lies further from an island, and so from every spare function,

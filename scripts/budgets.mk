@@ -38,3 +38,19 @@ slice-input-budgets: kit
 slice-input-budgets-bad: kit
 	$(call expect_fail,slice-input-budgets-bad,$(MAKE) --no-print-directory slice-input-budgets BUDGET_RAISE=40 \
 	  BUDGET_OUT=$(CHECK_OUT)/bad,BELOW,classes arrive before their budget)
+
+# Setup shares that the top's paths take of the slice boundary at SS. The
+# slice's mean register clock at SS is the slice check's measure of the
+# release 1.3 slice (226.7 ps after its pin).
+.PHONY: boundary-paths
+BOUNDARY_PERIOD ?= 1052
+BOUNDARY_SLICE_MEAN ?= 226.7
+boundary-paths: kit
+	@mkdir -p $(BUDGET_OUT)
+	@env CORE_PERIOD=$(BOUNDARY_PERIOD) BOUNDARY_SLICE_MEAN=$(BOUNDARY_SLICE_MEAN) \
+	  BOUNDARY_LIBS='$(abspath $(call kit_libs,SS) $(SRAM_LIB) build/tcpnorm_slice/tcpnorm_slice_slow.lib)' \
+	  BOUNDARY_DB=$(BUDGET_TOP_DB) BOUNDARY_SPEF=$(BUDGET_TOP_SPEF) BOUNDARY_SDC=constraints/tcpnorm.sdc \
+	  $(CHECK_TIMER) scripts/boundary_paths.tcl > $(BUDGET_OUT)/boundary_paths.log 2>&1 \
+	  || { tail -5 $(BUDGET_OUT)/boundary_paths.log; exit 1; }
+	@grep -E '^(boundary paths|PASS|FAIL)' $(BUDGET_OUT)/boundary_paths.log
+	@grep -q '^PASS boundary paths' $(BUDGET_OUT)/boundary_paths.log

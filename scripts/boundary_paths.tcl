@@ -1,0 +1,64 @@
+# Setup shares of the slice boundary at the top
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL boundary paths: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set slice_mean [need BOUNDARY_SLICE_MEAN]
+set period [need CORE_PERIOD]
+foreach lib [need BOUNDARY_LIBS] { read_liberty $lib }
+read_db [need BOUNDARY_DB]
+read_spef [need BOUNDARY_SPEF]
+set ::clock_tree_built 1
+read_sdc [need BOUNDARY_SDC]
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -group_path_count 1 > /dev/null
+set slices [get_cells -filter "ref_name == tcpnorm_slice" *]
+if {![llength $slices]} { puts "FAIL boundary paths: no slice in the top"; exit 1 }
+puts [format "boundary paths: %d slices at %.0f ps, slice mean register clock %.1f ps after its pin" \
+  [llength $slices] $period $slice_mean]
+
+# Latest input arrival after the slice's mean register clock
+set share [expr {0.4 * $period}]
+foreach pattern {hdr_in_data* hdr_in_meta* hdr_in_offset* hdr_in_valid hdr_in_pass} {
+  set worst ""
+  foreach slice $slices {
+    set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
+    set clock [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+    foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival eq "" || abs($arrival) > 1e10} continue
+        set late [expr {$arrival - $clock - $slice_mean}]
+        if {$worst eq "" || $late > $worst} { set worst $late; set where [get_full_name $pin] }
+      }
+    }
+  }
+  if {$worst eq ""} { puts "FAIL boundary paths: no arrival at $pattern"; exit 1 }
+  puts [format "boundary paths: input  %-15s %7.1f ps after the mean, share %.1f ps, at %s" $pattern $worst $share $where]
+}
+
+# Output share that each slice output's path to R1 needs
+# The slice may deliver its output as late as the period less the share
+# after its mean clock, and the top must still meet R1's setup from there.
+set worst ""
+foreach slice $slices {
+  set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
+  set clock [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+  foreach pin [get_pins -of_objects $slice -filter "direction == output && lib_pin_name =~ hdr_out*"] {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e10 || abs($slack) > 1e10} continue
+      set need [expr {$clock + $slice_mean + $period - ($arrival + $slack)}]
+      if {$worst eq "" || $need > $worst} { set worst $need; set where [get_full_name $pin] }
+    }
+  }
+}
+if {$worst eq ""} { puts "FAIL boundary paths: no slice output reaches a register"; exit 1 }
+puts [format "boundary paths: output share needed %7.1f ps, share %.1f ps, at %s" $worst $share $where]
+puts "PASS boundary paths: every class reported"
