@@ -155,3 +155,4 @@ pictures: build/tcpnorm/5_place.odb
 -include scripts/checks.mk
 include scripts/handoff.mk
 -include scripts/budgets.mk
+-include scripts/grade.mk
