@@ -397,6 +397,17 @@ proc capture_arrival {end} {
   sta::time_sta_ui [$end target_clk_delay]
 }
 
+# Routed length of the net at a load pin, in um, where a database is read
+proc wire_length {pin} {
+  if {$::level eq "flat"} { return "" }
+  set block [ord::get_db_block]
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} { return "" }
+  set net [$block findNet [get_full_name $net]]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { return "" }
+  expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}
+}
+
 proc split_path {end} {
   set points [$end points]
   set cells {}
@@ -418,7 +429,7 @@ proc split_path {end} {
         set cell [get_cells -of_objects $pin]
         lappend cells [list [get_full_name $cell] [get_property $cell ref_name] $delay]
       } else {
-        lappend wires [list $before $name $delay]
+        lappend wires [list $before $name $delay [wire_length $pin]]
       }
     }
     set previous [list $pin $time]
@@ -563,8 +574,9 @@ proc parts {title class {pattern .}} {
     puts $::report [format "  %-34s %8.1f ps  %s (%s)" "cell $ref" $delay $name $part]
   }
   foreach item $wires {
-    lassign $item from to delay
-    puts $::report [format "  %-34s %8.1f ps  %s -> %s" "wire" $delay $from $to]
+    lassign $item from to delay length
+    set label [expr {$length eq "" ? "wire" : [format "wire, %.1f um" $length]}]
+    puts $::report [format "  %-34s %8.1f ps  %s -> %s" $label $delay $from $to]
   }
   dict for {part delay} $shares { puts $::report [format "  %-34s %8.1f ps" "cells, $part" $delay] }
   puts $::report [format "  %-34s %8.1f ps over %d cells" "cells" [sum $cells 2] [llength $cells]]
@@ -579,7 +591,13 @@ proc parts {title class {pattern .}} {
     puts $::report [format "  %-34s %8.1f ps (%+.1f ps against the mean)" "$label clock, mid" $mid [expr {$mid - $::mean}]]
   }
   puts $::report [format "  %-34s %8.1f ps" "reconvergence credit" $crpr]
-  puts $::report [format "  %-34s %8.1f ps" "setup, hold or output delay" $margin]
+  if {$::side eq "max"} {
+    set uncertainty [expr {$::period + $capture + $crpr - $margin - $required}]
+  } else {
+    set uncertainty [expr {$required - $capture + $crpr - $margin}]
+  }
+  puts $::report [format "  %-34s %8.1f ps" "uncertainty" $uncertainty]
+  puts $::report [format "  %-34s %8.1f ps" "library $::check or output delay" $margin]
   puts $::report [format "  %-34s %8.1f ps" "data required" $required]
   puts $::report [format "  %-34s %8.1f ps" "slack" $slack]
 }
