@@ -511,7 +511,7 @@ foreach {label from to} [list "input to register" [all_inputs -no_clocks] $regis
 # Ten worst distinct paths
 puts $report ""
 puts $report "ten worst distinct paths"
-puts $report [format "%8s  %-26s %6s %8s %8s %8s %8s %8s  %s" "slack" class stages "cell" "wire" launch capture skew "start -> end"]
+puts $report [format "%8s  %-26s %6s %8s %8s %8s %8s %8s %6s  %s" "slack" class stages "cell" "wire" launch capture skew crpr "start -> end"]
 set seen {}
 set shown 0
 foreach entry [lsort -real -index 0 $ranked] {
@@ -524,9 +524,28 @@ foreach entry [lsort -real -index 0 $ranked] {
   set capture [capture_arrival $end]
   set skew [expr {$launch eq "" ? "-" : [format %.1f [expr {$capture - $launch}]]}]
   set launch [expr {$launch eq "" ? "-" : [format %.1f $launch]}]
-  puts $report [format "%8.1f  %-26s %6d %8.1f %8.1f %8s %8.1f %8s  %s" $slack $class [llength $cells] \
-    [sum $cells 2] [sum $wires 2] $launch $capture $skew $key]
+  puts $report [format "%8.1f  %-26s %6d %8.1f %8.1f %8s %8.1f %8s %6.1f  %s" $slack $class [llength $cells] \
+    [sum $cells 2] [sum $wires 2] $launch $capture $skew [sta::time_sta_ui [$end check_crpr]] $key]
   if {[incr shown] == 10} break
+}
+
+# Failing endpoints by group
+set groups {}
+foreach entry $ranked {
+  lassign $entry slack class end start finish
+  if {$slack >= 0} continue
+  set key [group $finish]
+  if {![dict exists $groups $key]} { dict set groups $key [list $class 0 $slack [group $start]] }
+  lassign [dict get $groups $key] class count least from
+  dict set groups $key [list $class [incr count] [expr {min($least, $slack)}] $from]
+}
+if {[dict size $groups]} {
+  puts $report ""
+  puts $report "failing endpoints by group"
+  dict for {key value} $groups {
+    lassign $value class count least from
+    puts $report [format "%8.1f %5d  %-26s %s, worst from %s" $least $count $class $key $from]
+  }
 }
 
 # Split the worst path of a class into its parts
@@ -594,7 +613,7 @@ proc parts {title class {pattern .}} {
   if {$::side eq "max"} {
     set uncertainty [expr {$::period + $capture + $crpr - $margin - $required}]
   } else {
-    set uncertainty [expr {$required - $capture + $crpr - $margin}]
+    set uncertainty [expr {$required - $capture - $crpr - $margin}]
   }
   puts $::report [format "  %-34s %8.1f ps" "uncertainty" $uncertainty]
   puts $::report [format "  %-34s %8.1f ps" "library $::check or output delay" $margin]
