@@ -1,0 +1,396 @@
+Release 1.3: the 950 MHz speed grade
+====================================
+
+Where the period goes
+---------------------
+
+Release 1.2's final layouts were timed with clk_core at 1.052 ns and the
+grade's budgets, each level alone and both levels flat, by path class. The
+input and output classes were timed at 1.176 ns as well, and release 1.1's
+layouts at both periods, to find what moved the input class between the two
+releases (R9). ``make grade-paths GRADE_FROM=FOLDER GRADE_PERIOD=PS`` runs
+``scripts/grade_paths.tcl`` on a build folder's final databases and
+parasitics, setup at SS and hold at FF, and writes one report for each level
+and corner to ``build/grade/``. Flat runs read both final netlists with the
+slice's parasitics on every copy and take the port budgets from the top's
+own registers, as flat timing does.
+
+=====================  ========================================  =============================
+Run                    Layouts                                   Command
+=====================  ========================================  =============================
+``grade-paths-1``      release 1.2 (tag ``v1.2`` built again)    ``make grade-paths``, 1052 ps
+``grade-paths-2``      release 1.2                               ``make grade-paths``, 1176 ps
+``grade-paths-3``      release 1.1 (``rebuild-v1.1-1``)          ``make grade-paths``, 1176 ps
+``grade-paths-4``      release 1.1                               ``make grade-paths``, 1052 ps
+``grade-paths-bad-1``  the release 1.2 slice, broken on purpose  ``make grade-paths-bad``
+=====================  ========================================  =============================
+
+All five runs used commit ``bc937c7`` of the script. ``rebuild-v1.1-1``
+built tag ``v1.1`` (``5f3dbaf``) into an empty build folder (``make
+slice-final``, then ``make top-final tcpnorm-views``, ``THREADS=4``, 8
+minutes). Its cells, LVT cells and hold buffers equal those of
+``release-figures-1``, and the census of the release 1.2 build equals
+``release-figures-2`` (section Costs before). Neither build was compared
+byte for byte with the databases of the recorded sign-off runs.
+
+The figures come from the flow's own extraction (``final.spef``, the kit's
+one set of RC rules), not from the sign-off's. At 1.176 ns they give setup
++103.2 ps in the slice and +41.1 ps at the top (``grade-paths-2``), where
+the sign-off gave +109.6 ps (``slice-signoff-9``) and +50.8 ps
+(``top-signoff-12``), and +41.1 ps is the figure of the flow's own final
+timing of that top (``top-cluster-32``). Hold at FF reads +5.1 ps in the
+slice, +8.4 ps at the top and +5.3 ps flat, against +4.5 and +8.4 ps at
+sign-off and +4.5 ps in ``flat-timing-9``, which read the sign-off's
+parasitics. Whether the sign-off reads setup 6 to 10 ps higher at 1.052 ns
+as well was not checked.
+
+Classes at 1.052 ns
+~~~~~~~~~~~~~~~~~~~
+
+An endpoint is counted in the class of its worst path, and the endpoint
+counts are those of the setup run. The hold run at FF times fewer
+endpoints at the top, because the crossings and resets have no hold check,
+and its worst path to an endpoint may start in another class. TNS is the
+sum of the negative slacks. All figures are from ``grade-paths-1``.
+
+Slice ``tcpnorm_slice``:
+
+==========================  =========  =========  =========  =======  ========
+Class                       Endpoints  Setup WNS  TNS        Failing  Hold WNS
+==========================  =========  =========  =========  =======  ========
+input ports                 585        +277.1 ps  0          0        +5.1 ps
+output ports                525        +289.5 ps  0          0        +42.2 ps
+scan hops                   8,391      +787.2 ps  0          0        +5.3 ps
+SRAM read paths             0
+forwarding select and PAWS  1,911      -20.8 ps   -86.0 ps   13       +12.5 ps
+option walk                 353        +32.6 ps   0          0        +32.5 ps
+rewrite and checksum        1,173      -19.4 ps   -36.2 ps   2        +9.3 ps
+other register paths        4,998      +75.7 ps   0          0        +5.9 ps
+all                         17,936     -20.8 ps   -122.3 ps  15       +5.1 ps
+==========================  =========  =========  =========  =======  ========
+
+No endpoint's worst path starts at an SRAM output, because each read
+register's worst path starts at a forwarding select register. Timed from
+the SRAM outputs alone, the 240 read endpoints keep +702.6 ps of setup and
++153.3 ps of hold. The 15 failing endpoints are 2 bits of
+``u_state.segment_end_s6`` (from ``header_s5``), 11 of ``u_state.row_s7``
+(from ``header_s6``) and 2 of ``u_rewrite.checksum_sum_s9`` (from
+``u_rewrite.odd_position_s8``).
+
+Top ``tcpnorm``, with the slices as their timing views:
+
+==========================  =========  =========  ===========  =======  ========
+Class                       Endpoints  Setup WNS  TNS          Failing  Hold WNS
+==========================  =========  =========  ===========  =======  ========
+header inputs (pin to T0)   553        +105.7 ps  0            0        +8.4 ps
+T0 to T1                    2,189      +19.2 ps   0            0        +21.3 ps
+T1 to slice pins            4,625      +379.5 ps  0            0        +22.0 ps
+slice pins to R1            2,108      +334.1 ps  0            0        +14.9 ps
+R1 to R2                    503        -18.2 ps   -79.4 ps     6        +25.5 ps
+header outputs (R2 to pin)  521        +63.3 ps   0            0        +49.0 ps
+configuration and counters  495        -82.9 ps   -1,860.9 ps  51       +23.4 ps
+ring crossings              1,152      +29.9 ps   0            0        +15.9 ps
+resets                      165        +128.9 ps  0            0        +24.6 ps
+scan hops                   6,032      +92.3 ps   0            0        +10.8 ps
+all                         18,343     -82.9 ps   -1,940.3 ps  57       +8.4 ps
+==========================  =========  =========  ===========  =======  ========
+
+The 51 failing endpoints of configuration and counters are 35 bits of the
+32-bit counters ``u_config.gen_counter[*].count_value`` (the worst from
+``gen_counter[1].count_value[0]`` to ``count_value[31]``), 15 bits of
+``u_offset_gen.offset`` from ``u_offset_gen.header_count``, and the enable
+of the clock gate copy ``u_config.gen_counter[0].u_counter_gate.u_icg_split2``
+from ``hdr_in_valid``. The other six are bits of ``u_return.hdr_out_data``.
+The resets class holds the synchronizers and the reset registers
+(``u_core_reset_sync``, ``top_reset_*``, ``slice_reset_n``) and every path
+that starts at them. The ring crossings are timed against their
+``set_max_delay`` bound, without clock latency.
+
+Both levels flat:
+
+==========================  =========  =========  ===========  =======  ========
+Class                       Endpoints  Setup WNS  TNS          Failing  Hold WNS
+==========================  =========  =========  ===========  =======  ========
+header inputs (pin to T0)   553        +105.7 ps  0            0        +8.4 ps
+T0 to T1                    2,189      +19.2 ps   0            0        +21.3 ps
+T1 to slice registers       4,633      +379.2 ps  0            0        +22.1 ps
+slice registers to R1       2,108      +330.0 ps  0            0        +14.5 ps
+R1 to R2                    503        -18.2 ps   -79.4 ps     6        +25.5 ps
+header outputs (R2 to pin)  521        +63.3 ps   0            0        +49.0 ps
+configuration and counters  495        -82.9 ps   -1,860.9 ps  51       +23.4 ps
+ring crossings              1,152      +29.9 ps   0            0        +15.9 ps
+resets                      165        +128.9 ps  0            0        +24.6 ps
+scan hops                   73,160     +92.3 ps   0            0        +5.3 ps
+forwarding select and PAWS  15,288     -20.8 ps   -687.9 ps    104      +12.5 ps
+option walk                 2,824      +32.6 ps   0            0        +32.5 ps
+rewrite and checksum        9,384      -19.4 ps   -289.9 ps    16       +9.3 ps
+other register paths        39,984     +75.7 ps   0            0        +5.9 ps
+all                         152,959    -82.9 ps   -2,918.2 ps  177      +5.3 ps
+==========================  =========  =========  ===========  =======  ========
+
+Flat timing adds nothing of its own at 1.052 ns: each slice class is the
+slice's, eight times over, and each top class the top's. The paths that
+cross the boundary keep over 330 ps of setup. The top's own 5,970
+registers have the same mean clock in both views (462.4 ps at SS), while
+the mean over the registers of both levels is 466.9 ps.
+
+Ten worst paths
+~~~~~~~~~~~~~~~
+
+Distinct paths are those of distinct start and end registers, bit indices
+aside. Stages and cell delay count the cells between the launching and the
+capturing register, without the launching clock to output. Skew is the
+capture clock less the launch clock as the check takes them (late launch,
+early capture for setup), and the credit is the reconvergence credit that
+the check returns. All figures are from ``grade-paths-1`` at SS.
+
+Slice:
+
+========  ==========================  ========================================================  ======  ========  =======  ========  =======
+Slack     Class                       Start to end                                              Stages  Cells     Wires    Skew      Credit
+========  ==========================  ========================================================  ======  ========  =======  ========  =======
+-20.8 ps  forwarding select and PAWS  ``header_s5`` to ``u_state.segment_end_s6``               22      875.8 ps  3.5 ps   -36.8 ps  7.0 ps
+-19.4 ps  rewrite and checksum        ``u_rewrite.odd_position_s8`` to ``checksum_sum_s9``      28      879.4 ps  5.6 ps   -41.3 ps  7.0 ps
+-13.0 ps  forwarding select and PAWS  ``header_s6`` to ``u_state.row_s7``                       23      867.7 ps  3.8 ps   -40.5 ps  7.0 ps
++3.1 ps   forwarding select and PAWS  ``u_state.select_s8`` to ``u_state.row_s7``               22      842.7 ps  25.3 ps  -38.2 ps  7.0 ps
++3.2 ps   rewrite and checksum        ``u_rewrite.field_position_s7`` to ``old_sum_s8``         23      856.5 ps  6.6 ps   -38.9 ps  7.0 ps
++19.9 ps  forwarding select and PAWS  ``u_state.row_s7`` to ``u_state.row_s7``                  15      826.6 ps  14.3 ps  -41.4 ps  30.5 ps
++32.6 ps  option walk                 ``u_parser.walk[*].entry`` to ``walk[*].scale_shift_in``  18      814.7 ps  4.7 ps   -36.5 ps  7.0 ps
++41.2 ps  option walk                 ``header_s1`` to ``u_parser.walk[*].entry``               14      786.1 ps  9.5 ps   -35.7 ps  7.0 ps
++42.0 ps  option walk                 ``header_s2`` to ``u_parser.walk[*].scale_shift_in``      19      781.9 ps  4.9 ps   -31.0 ps  7.0 ps
++48.9 ps  option walk                 ``header_s4`` to ``u_parser.s5_ws_shift``                 19      780.7 ps  5.1 ps   -35.0 ps  7.0 ps
+========  ==========================  ========================================================  ======  ========  =======  ========  =======
+
+Top:
+
+========  ==========================  =============================================================  ======  ========  ========  =========  =======
+Slack     Class                       Start to end                                                   Stages  Cells     Wires     Skew       Credit
+========  ==========================  =============================================================  ======  ========  ========  =========  =======
+-82.9 ps  configuration and counters  ``u_config.gen_counter[*].count_value`` to ``count_value``     28      913.0 ps  50.9 ps   -79.9 ps   18.4 ps
+-76.1 ps  configuration and counters  ``u_offset_gen.header_count`` to ``u_offset_gen.offset``       28      918.5 ps  12.9 ps   -58.3 ps   32.3 ps
+-74.6 ps  configuration and counters  ``hdr_in_valid`` to ``u_counter_gate.u_icg_split2``            12      286.9 ps  75.4 ps   -151.6 ps  0
+-18.2 ps  R1 to R2                    ``u_return.gather_data`` to ``u_return.hdr_out_data``          8       717.9 ps  97.7 ps   -69.7 ps   18.4 ps
++19.2 ps  T0 to T1                    ``u_ingress.input_data`` to ``broadcast_copy_data``            7       690.9 ps  139.9 ps  -46.7 ps   18.4 ps
++22.6 ps  configuration and counters  ``hdr_in_valid`` to ``u_offset_gen.u_count_gate.u_icg``        7       217.2 ps  65.9 ps   -145.2 ps  0
++24.0 ps  configuration and counters  ``u_return.gather_count`` to ``u_counter_gate.u_icg``          8       580.4 ps  114.3 ps  -78.1 ps   24.5 ps
++25.3 ps  R1 to R2                    ``u_return.gather_valid`` to ``u_return.hdr_out_valid``        8       626.4 ps  133.4 ps  -64.2 ps   18.4 ps
++29.9 ps  ring crossings              ``u_ring_node.request_address`` to ``u_config.response_data``  12      806.2 ps  103.2 ps  none       0
++39.6 ps  R1 to R2                    ``u_return.gather_verdict`` to ``u_return.hdr_out_verdict``    7       634.5 ps  89.1 ps   -69.0 ps   18.4 ps
+========  ==========================  =============================================================  ======  ========  ========  =========  =======
+
+The ring crossing is a ``set_max_delay -ignore_clock_latency`` bound, so it
+has no skew. The flat run's ten worst interleave these two lists, with the
+slice paths at the same slacks.
+
+Most of a register path's skew is the 5% derate on each side of the
+tree. It accounts for about 23 ps in the slice, whose registers are
+clocked near 229 ps at SS, and about 46 ps at the top, near 462 ps. The
+rest is the launching register clocked after the capturing one, by 8 to 18
+ps on the slice's paths above and by up to 34 ps on the top's. The credit
+gives back 7 ps in the slice and 18 to 32 ps at the top. A port path gets
+no credit, because its budget counts from a reference register whose tree
+the timer does not share with the capturing register.
+
+Header input and output paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst pin to T0 path at SS and at FF, and the worst R2 to pin path at
+SS, from ``grade-paths-1``. Lengths are the routed lengths of the nets.
+Every header input crosses the bottom row of slices from its pin on the
+bottom edge, so the first net of each path is over 100 um long.
+
+===============================  ==================================  ================================
+Part                             ``hdr_in_data[167]``, SS setup      ``hdr_in_data[188]``, FF hold
+===============================  ==================================  ================================
+reference register clock (late)  493.8 ps                            233.3 ps (early)
+budget and port driver           496.9 ps (470 ps and 26.9 ps)       6.6 ps (0 and 6.6 ps)
+port buffer                      90.0 ps (``BUFx2``)                 25.7 ps (``BUFx2``)
+wire over the bottom row         16.2 ps (131.7 um net)              9.1 ps (106.2 um net)
+repeaters                        167.2 ps (two ``BUFx2``)            none
+other wires                      20.8 ps (142.3 um of nets)          1.1 ps
+ownership decode                 none on a data bit                  none on a data bit
+hold delay cells                 none                                15.2 ps (``hold16149``)
+data arrival                     1,284.8 ps                          291.0 ps
+T0 clock (early, late for hold)  419.6 ps                            266.7 ps
+T0 clock, mid                    450.6 ps (11.8 ps before the mean)  250.0 ps (0.4 ps after the mean)
+uncertainty                      35.0 ps                             8.0 ps
+T0 setup or hold time            46.1 ps                             8.0 ps
+slack                            +105.7 ps                           +8.4 ps
+===============================  ==================================  ================================
+
+The worst path through the ownership decode (``hdr_in_meta[9]`` to
+``u_ingress.input_valid[5]``) keeps +142.4 ps at SS. Its cells take 248.4
+ps: the port buffer 52.3 ps, three inverters 127.9 ps and the ``AND4x1`` of
+the decode 68.1 ps.
+
+The 74 ps by which T0 is clocked before the budget's reference in this
+path is mostly derate. The reference's late arrival is 31.4 ps after its
+mid arrival, the capturing register's early arrival 31.0 ps before its own,
+and the register's mid arrival is 11.8 ps before the mean. Over all 554 T0
+registers the mid arrival is 447.0 to 474.4 ps, 6.0 ps before the mean on
+average. Likewise the clock gate copy of the header counter is clocked
+93.4 ps before the mean, not 152 ps.
+
+================================  ================================================
+Part                              ``hdr_out_data[239]``, SS setup
+================================  ================================================
+R2 clock (late)                   486.0 ps (mid 454.4 ps)
+clock to output                   135.2 ps
+buffers                           200.5 ps (``INVx1`` and ``BUFx3``)
+wires                             51.4 ps (36.2 ps on the 117.0 um net to the pin)
+data arrival                      873.1 ps
+reference register clock (early)  431.1 ps
+reconvergence credit              18.4 ps
+uncertainty                       35.0 ps
+output budget                     530.0 ps
+slack                             +63.3 ps
+================================  ================================================
+
+Port classes at both periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS and hold at FF (``grade-paths-1`` and ``grade-paths-2``). Hold
+does not depend on the period, and every hold figure is the same at both.
+"Input to register" is flat timing's class, the worst path from any input
+to any register or clock gate, whatever its class here.
+
+================================  =========  =========  ========
+Level and class                   1.176 ns   1.052 ns   Hold, FF
+================================  =========  =========  ========
+slice, input ports                +351.5 ps  +277.1 ps  +5.1 ps
+slice, output ports               +363.9 ps  +289.5 ps  +42.2 ps
+top, header inputs (pin to T0)    +229.7 ps  +105.7 ps  +8.4 ps
+top, header outputs (R2 to pin)   +187.3 ps  +63.3 ps   +49.0 ps
+top, input to register            +49.4 ps   -74.6 ps   +8.4 ps
+flat, header inputs (pin to T0)   +229.7 ps  +105.7 ps  +8.4 ps
+flat, header outputs (R2 to pin)  +187.3 ps  +63.3 ps   +49.0 ps
+flat, input to register           +49.4 ps   -74.6 ps   +8.4 ps
+================================  =========  =========  ========
+
+The slice's ports lose 0.6 of the period change, since their budgets are
+40% of the period. The top's header ports lose all 124 ps, since their
+budgets are absolute.
+
+Input class between releases 1.1 and 1.2 (R9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives flat input paths of +51.6 ps at SS and +9.0 ps at FF for
+release 1.2 (``flat-timing-9``), and release 1.1's record gives +153.4 ps
+at SS (``flat-timing-5``). Both figures are the worst path from any input
+to any register or clock gate, and in both releases that path is not a
+header input to T0. It ends on the enable of
+``u_config.gen_counter[0].u_counter_gate.u_icg_split2``, a copy that the
+tree step made of the header counter's clock gate, whose enable comes
+straight from ``hdr_in_valid``. Release 1.1 built again from its tag
+(``grade-paths-3``) and release 1.2 (``grade-paths-2``) were compared with
+the same script and constraints at 1.176 ns:
+
+======================================  ===============  ===============
+Figure, SS at 1.176 ns                  Release 1.1      Release 1.2
+======================================  ===============  ===============
+input to register (the count enable)    +159.2 ps        +49.4 ps
+the same in flat timing's record        +153.4 ps        +51.6 ps
+pin to T0                               +192.4 ps        +229.7 ps
+top's own mean clock (flat and alone)   519.0 ps         462.4 ps
+mean clock over all registers, flat     507.9 ps         466.9 ps
+T0 clock, mid, against the own mean     -2.6 ps          -6.0 ps
+gate copy clock, mid, against the mean  -17.2 ps         -93.4 ps
+capture less launch clock               -86.5 ps         -151.6 ps
+port driver                             27.4 ps          15.1 ps
+cells on the enable path                5, 230.2 ps      12, 286.9 ps
+wires on the enable path, their nets    79.4 ps, 497 um  75.4 ps, 530 um
+hold delay cells on the path            none             none
+clock gate setup time                   88.2 ps          92.6 ps
+======================================  ===============  ===============
+
+The count enable lost 109.8 ps. Of that, 65.1 ps is the clock: the gate
+copy is clocked 76.2 ps further ahead of the top's mean than in release
+1.1, less 11 ps of derate on a tree that is 57 ps shorter. The enable's
+path takes 40.3 ps more, since timing repair now carries ``hdr_in_valid``
+through twelve cells (eight of them inverters) where release 1.1 had
+five, and the gate's setup time grew by 4.4 ps. No hold delay cell sits on
+either path, the wire delay is about the same, and T0 is not
+the cause: its clock stays within 6 ps of the mean and its pin paths
+gained 37.3 ps. Neither is the choice of mean, because flat timing and the
+top's sign-off both count the budget from the top's own registers, whose
+mean is the same in both views of each release.
+
+This is the hazard that the plan keeps T0 clear of. A clock gate enabled
+from a header input is clocked ahead of its registers by its own branch of
+the tree, and the counter's gates are. At 1.052 ns the count enable fails
+by 74.6 ps in release 1.2 (``grade-paths-1``), where release 1.1 would keep
++35.2 ps (``grade-paths-4``).
+
+Not checked
+~~~~~~~~~~~
+
+- No sign-off timing was run at 1.052 ns. Every figure here comes from the
+  flow's parasitics, which read 6 to 10 ps lower in setup than the
+  sign-off's at 1.176 ns.
+- The release 1.1 slice was timed against release 1.2's slice constraints,
+  whose hold budgets are smaller. Its hold at FF (-11.9 ps, 481 failing
+  slice input endpoints in ``grade-paths-3``) is therefore not a release
+  1.1 figure and is not used. Its top and flat figures use the top's
+  constraints, which are the same in both releases apart from the period
+  variable.
+- The reconvergence credit is taken as the timer returns it. Path-based
+  analysis was not tried.
+- ``make grade-paths-bad`` (``grade-paths-bad-1``) was seen to fail on a
+  slice whose parasitics hold one net ("29735 loaded drivers without
+  parasitics") and on a class table without the slice's register class
+  ("4998 endpoints fall in no class"). No run had a report line that could
+  not be read.
+
+Costs before
+------------
+
+Release 1.2's cells and hold buffers, as the census scripts count them on
+the final databases of the build that ``grade-paths-1`` timed (run
+``costs-before-1``: ``scripts/hold_census.tcl`` at FF,
+``scripts/clock_census.tcl`` at SS and ``scripts/cell_counts.py``). Every
+figure equals that of ``release-figures-2``. The block is eight slices and
+the top's own cells.
+
+==================  =================  ============  =============
+Figure              ``tcpnorm_slice``  ``tcpnorm``   Block
+==================  =================  ============  =============
+cells at placement  27,163             25,405        242,709
+cells, final        28,791             26,588        256,916
+cell area           4,787.47 um2       4,056.45 um2  42,356.21 um2
+LVT cells           1,891              2,261         17,389
+LVT cell area       214.44 um2         232.39 um2    1,947.91 um2
+taps                968                2,128         9,872
+macros              8 SRAMs            8 slices      64 SRAMs
+==================  =================  ============  =============
+
+Hold buffers by the class of the path of least hold slack through each:
+
+==========================  =================  ==============  =====
+Class                       ``tcpnorm_slice``  ``tcpnorm``     Block
+==========================  =================  ==============  =====
+slice inputs                1,101 (105.0 um2)                  8,808
+slice inputs, scan          9 (0.8 um2)                        72
+top inputs                                     361 (29.8 um2)  361
+register to register                           1 (0.1 um2)     1
+register to register, scan  69 (5.1 um2)       96 (7.3 um2)    648
+total                       1,179 (110.9 um2)  458 (37.1 um2)  9,890
+==========================  =================  ==============  =====
+
+Power at TT on the bench workload, at 1.176 ns, as the sign-off's power
+check gave it (``slice-signoff-9`` and ``top-signoff-12``, runs/signoff.csv
+and the tables of ``release-figures-2``). Logic is the level's power less
+its macros', clock included. Power at 1.052 ns was not measured.
+
+=======  =================  =============================
+Figure   ``tcpnorm_slice``  ``tcpnorm``
+=======  =================  =============================
+total    57.438 mW          480.242 mW, with eight slices
+leakage  1.037 mW           0.007 mW
+clock    1.225 mW           2.754 mW
+logic    3.788 mW           20.739 mW
+macros   53.650 mW          459.503 mW (the eight slices)
+=======  =================  =============================
+
+The block's 480.242 mW counts each slice at the power of its own workload,
+a header in every cycle, and the SRAMs twice over (README, notes on the
+figures).
