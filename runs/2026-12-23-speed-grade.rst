@@ -197,7 +197,7 @@ Header input and output paths
 The worst pin to T0 path at SS and at FF, and the worst R2 to pin path at
 SS, from ``grade-paths-1``. Lengths are the routed lengths of the nets.
 Every header input crosses the bottom row of slices from its pin on the
-bottom edge, so the first net of each path is over 100 um long.
+bottom edge, so the first net of each of these paths is over 100 um long.
 
 ===============================  ==================================  ================================
 Part                             ``hdr_in_data[167]``, SS setup      ``hdr_in_data[188]``, FF hold
