@@ -632,13 +632,15 @@ Offset generator (top)          -76.1 ps     The four add-rotate-xor rounds ran 
                                              to the offset register in one cycle. The first two
                                              rounds now run a cycle early for the count and the count
                                              plus one, and the registered accept picks one.
-``hdr_in_valid`` to CNT_IN's    -74.6 ps     The gate's clock comes 152 ps before the mean and its
-clock gate (top)                             setup is 93 ps. CNT_IN is clocked in every cycle and
-                                             loads through a multiplexer, as the header count does.
+``hdr_in_valid`` to CNT_IN's    -74.6 ps     The gate's copy is clocked 93 ps before the top's mean
+clock gate (top)                             and its setup is 93 ps. CNT_IN is clocked in every cycle
+                                             and loads through a multiplexer, as the header count
+                                             does.
 R1 to R2 (top)                  -18.2 ps     Band wires sized for 1.176 ns. The flow's repair at the
                                              grade's period.
-Slice register paths            see record   The flow's repair at the grade's period, with LVT where
-                                             it pays.
+Forwarding select, PAWS and     -20.8 ps     Paths of s5 to s7 and of s8 to s10 that the repair had
+rewrite (slice)                              left at 1.176 ns. The flow's repair at the grade's period,
+                                             with LVT where it pays.
 ==============================  ===========  =========================================================
 
 Each RTL change keeps the latency of every header at 16 cycles and the
