@@ -94,6 +94,14 @@ set outline_width [expr {floor(([setting DIE_WIDTH] - 2 * [setting CORE_MARGIN])
 if {$outline_width > $core_width} { set core_width $outline_width }
 set core_area [expr {($start_area + $macro_area) / $utilization}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+# Keep the frozen outline
+# The rows were sized from the netlist until the RTL froze. Synthesis at
+# another period gives another area, which must not move the outline.
+if {[setting CORE_ROWS] ne "sized"} {
+  puts "floorplan: $rows rows for [setting UTILIZATION]%, [setting CORE_ROWS] rows of the frozen outline kept"
+  set rows [setting CORE_ROWS]
+}
 set core_height [expr {$rows * $row_height}]
 
 set margin [setting CORE_MARGIN]

@@ -15,6 +15,8 @@ tcpnorm_slice.UTILIZATION := 54
 tcpnorm_slice.CORE_MARGIN := 1.08
 # Four slices and three 10 um channels across the top's die come to 2.2:1
 tcpnorm_slice.DIE_WIDTH := 132
+# Rows of the outline frozen with the RTL, 93.690 um of core
+tcpnorm_slice.CORE_ROWS := 347
 tcpnorm_slice.SRAM_CELL := $(SRAM_CELL)
 tcpnorm_slice.SRAM_CHANNEL := 15
 tcpnorm_slice.SRAM_HALO := 2
