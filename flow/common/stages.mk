@@ -131,7 +131,7 @@ $(1).SYNTH_ENV = SYNTH_TOP='$$($(1).TOP)' SYNTH_FILES='$$($(1).SNAPSHOT)' \
   SYNTH_NETLIST=build/$(1)/1_synth.v SYNTH_REPORTS=build/$(1)/synth SYNTH_STAGES=build/$(1)/synth/stages \
   CORE_PERIOD='$$(call setting,$(1),CORE_PERIOD)' THREADS=$$(THREADS)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-abstract $(1)-equiv $(1)-early $(1)-static
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place $(1)-abstract $(1)-equiv
 
 # Synthesis
 $(1)-synth: build/$(1)/1_synth.v
@@ -209,12 +209,8 @@ build/$(1)/5_place.png: build/$(1)/5_place.odb
 	env LEFS='$$($(1).LEFS)' STAGE_IN=build/$(1)/5_place.def STAGE_OUT=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
 	  > build/$(1)/picture.log 2>&1
 
-# Sign-off: the sources, and the constraints on the placed design
-$(1)-static:
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(1).static
-
-$(1)-early: $$($(1).EARLY_INPUT)
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --early $$< --out build/signoff/$(1).early
+# Sign-off of the level's own configuration
+$(call signoff_targets,$(1),$$($(1).SIGNOFF),$(1),SIGNOFF_FLAGS)
 endef
 
 .PHONY: FORCE
@@ -300,16 +296,33 @@ $(1)-views: $(foreach corner,slow typical fast,build/$(1)/$(1)_$(corner).lib)
 build/$(1)/$(1)_%.lib: build/$(1)/final.odb FORCE
 	$$(call pnr_stage,$(1),views_$$*,flow/common/views.tcl,$$<,$$@,$$($(1).SDC) flow/common/open.tcl)
 
-# Sign-off of the routed block, whole or its timing alone
-.PHONY: $(1)-signoff $(1)-timing
-$(1)-signoff:
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out build/signoff/$(1).full
-$(1)-timing:
-	signoff run $$($(1).SIGNOFF) -j $$(THREADS) --only slack,electrical --out build/signoff/$(1).timing
-
 # Layout picture of the routed block
 $(1)-final-picture: build/$(1)/final.png
 build/$(1)/final.png: build/$(1)/final.def
 	env LEFS='$$($(1).LEFS)' STAGE_IN=$$< STAGE_OUT=$$@ RESOLUTION=$$(PICTURE_RESOLUTION) \
 	  PICTURE_HIDE='$$($(1).PICTURE_HIDE)' $$(VIEWER_RUN) flow/common/picture.tcl > build/$(1)/final_picture.log 2>&1
+endef
+
+# Sign-off targets of a configuration:
+#   $(call signoff_targets,NAME,CONFIGURATION,LEVEL,FLAGS)
+# The runs write build/signoff/NAME.static, .design, .early, .full and
+# .timing. The early run reads the placed design of LEVEL, and the whole
+# run takes the options held in the make variable FLAGS, such as --release
+# or --record.
+define signoff_targets
+.PHONY: $(1)-static $(1)-design $(1)-early $(1)-signoff $(1)-timing
+$(1)-static:
+	signoff run $(2) -j $$(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(1).static
+
+$(1)-design:
+	signoff run $(2) -j $$(THREADS) --only lock,design --out build/signoff/$(1).design
+
+$(1)-early: $$($(3).EARLY_INPUT)
+	signoff run $(2) -j $$(THREADS) --early $$< --out build/signoff/$(1).early
+
+$(1)-signoff:
+	signoff run $(2) -j $$(THREADS) $$($(4)) --out build/signoff/$(1).full
+
+$(1)-timing:
+	signoff run $(2) -j $$(THREADS) --only slack,electrical --out build/signoff/$(1).timing
 endef
