@@ -5,6 +5,29 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 4
 
+# Speed grades
+# Both grades sign off the same layouts. Each has its clk_core period in ps,
+# and its sign-off configurations carry its suffix.
+GRADES := 850 950
+GRADE_PERIOD.850 := 1176
+GRADE_PERIOD.950 := 1052
+GRADE_SUFFIX.850 :=
+GRADE_SUFFIX.950 := _950
+
+# Run every step in turn, and fail at the end if any of them failed:
+#   $(call run_steps,NAME,STEPS)
+# Make sees no $(MAKE) in a recipe line that calls this, so the + marks it
+# as a recursive make for make -n and the job server.
+define run_steps
+	+@failed=""; \
+	for step in $(2); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
+	echo "$(1): every step passed"
+endef
+
 include tools/tools.mk
 include flow/kit.mk
 include flow/common/stages.mk
@@ -12,6 +35,13 @@ include flow/common/eco.mk
 include flow/slice/slice.mk
 -include flow/top/top.mk
 include flow/eco_rehearsal.mk
+
+# Sign-off configurations of the 950 MHz grade, one for each level. Their
+# whole runs take GRADE_SIGNOFF_FLAGS, which follow SIGNOFF_FLAGS unless
+# given.
+GRADE_CONFIGS := $(foreach level,$(LEVELS),$(level)_950)
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+$(foreach level,$(LEVELS),$(eval $(call signoff_targets,$(level)_950,signoff/$(level)_950.toml,$(level),GRADE_SIGNOFF_FLAGS)))
 
 .PHONY: help slice slice-final slice-picture check-floorplan check-floorplan-bad ci
 
@@ -24,13 +54,18 @@ help:
 	@echo "                           and for the slice: cts repair grt route fill final gds views"
 	@echo "make LEVEL-static          sign-off of the sources (lock, design, bench, coverage, mutants)"
 	@echo "make LEVEL-early           sign-off of the constraints on the placed design"
+	@echo "make LEVEL-design          sign-off of the configuration and design description (lock, design)"
 	@echo "make LEVEL-signoff         whole sign-off of the routed design (long)"
 	@echo "make LEVEL-timing          sign-off of slack and limits on the routed design"
+	@echo "                           LEVEL_950 in place of LEVEL signs off the 950 MHz grade"
 	@echo "make check-floorplan       floorplan and scan targets on the placed slice"
 	@echo "make check-scan-order      chain rules of both levels after the chains are ordered along the tree"
 	@echo "make ci                    the continuous-integration checks"
-	@echo "make signoff               both levels rebuilt to GDS, their whole sign-off and the own checks (long)"
-	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and Vt census in build/handoff"
+	@echo "make signoff               both levels rebuilt to GDS, the whole sign-off of both grades and the"
+	@echo "                           own checks (long); GRADE_RELEASE=no runs the 950 MHz grade without --release"
+	@echo "make signoff-record        both levels rebuilt to GDS and runs/signoff.csv renewed for both grades (long)"
+	@echo "make handoff               GDS, LEF, Liberty, netlist, SPEF, SDC of both grades, pin order and Vt census"
+	@echo "                           in build/handoff"
 	@echo "make view-check            each level's Liberty timed against its routed netlist and SPEF"
 	@echo "make checks                the own checks on the final netlists; checks-bad shows each failing"
 	@echo "make hold-census           hold buffers of both final databases by path class"
@@ -92,7 +127,7 @@ check-floorplan-bad: kit
 # Continuous integration
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
   tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
-  $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
+  $(GRADE_CONFIGS:%=%-design) $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
   check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad
 
 # CI checks the placed slice, since it stops before routing
@@ -109,29 +144,39 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off
-# Both levels are built to GDS and signed off in turn, since the top's IR
-# check takes the slice's power from the slice's own run. The runs apply
-# the release bars, so each figure must equal its record. Every step runs,
-# and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
-  check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order release-figures checks-bad handoff-checks-bad
+# Both levels are built to GDS, and each configuration is signed off in
+# turn, the slice ahead of its top, since the top's IR check takes the
+# slice's power from the slice's own run. The mission's runs apply the
+# release bars, so each figure must equal its record. The 950 MHz grade's
+# runs apply them too, unless GRADE_RELEASE=no is given for a grade that is
+# not met yet. Every step runs, and the target fails at the end if any of
+# them failed.
+SIGNOFF_RUNS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
+  tcpnorm_slice_950-signoff tcpnorm_950-signoff
+SIGNOFF_STEPS := $(SIGNOFF_RUNS) check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order \
+  release-figures checks-bad handoff-checks-bad
+GRADE_RELEASE ?= yes
 
-.PHONY: signoff
+.PHONY: signoff signoff-record
 signoff: export CHECK_STAGE := final
 signoff: export SIGNOFF_FLAGS := --release
+signoff: export GRADE_SIGNOFF_FLAGS := $(if $(filter no,$(GRADE_RELEASE)),,--release)
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# The runs' figures written to runs/signoff.csv for both grades. The
+# sign-off takes --record only without --release, so these are runs of
+# their own.
+signoff-record: export SIGNOFF_FLAGS := --record
+signoff-record: export GRADE_SIGNOFF_FLAGS := --record
+signoff-record:
+	$(call run_steps,signoff-record,$(SIGNOFF_RUNS))
 
 # Hand-off views of both levels: GDS, abstract, Liberty of each corner,
 # netlist, parasitics and constraints, copied to build/handoff/LEVEL/. The
 # rules of scripts/handoff.mk add the parasitics of each corner, the
-# constraints of each mode, a Vt census and the top's pin order.
+# constraints of each mode at each grade, a Vt census and the top's pin
+# order.
 HANDOFF_LEVELS := tcpnorm_slice tcpnorm
 
 .PHONY: handoff
