@@ -94,14 +94,17 @@ vt-census:
 	  | tee $(CHECK_OUT)/$(CHECK_STAGE)/vt_census.txt
 
 # Flat timing
-# The final netlists and parasitics are those of each level's whole sign-off
-# run, in build/signoff/LEVEL.full. The slow corner judges the skew.
+# Each grade reads the final netlists and parasitics of its own whole
+# sign-off runs, in build/signoff/LEVEL.full and LEVEL_950.full, and passes
+# its clk_core period to the top's constraints as CORE_PERIOD. The slow
+# corner judges the skew at both grades.
 FLAT_SIGNOFF ?= build/signoff
-flat_run = $(FLAT_SIGNOFF)/$(1).full
+flat_run = $(FLAT_SIGNOFF)/$(1)$(GRADE_SUFFIX.$(2)).full
 FLAT_ENV = FLAT_TOP=tcpnorm FLAT_BLOCK=tcpnorm_slice FLAT_SDC=constraints/tcpnorm.sdc FLAT_MODE=func \
-  FLAT_TOP_NETLIST=$(call flat_run,tcpnorm)/layout/final.v \
-  FLAT_BLOCK_NETLIST=$(call flat_run,tcpnorm_slice)/layout/final.v \
-  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL) FLAT_CLOCK_GATES='ICG*' 
+  FLAT_SKEW_CLOCK=clk_core FLAT_SKEW_LIMIT=60 FLAT_TYPICAL_ONLY=$(SRAM_CELL) FLAT_CLOCK_GATES='ICG*'
+FLAT_CORNERS := SS FF
+FLAT_CORNER_ENV.SS := FLAT_JUDGE_SKEW=1
+FLAT_CORNER_ENV.FF := FLAT_JUDGE_SKEW=0 FLAT_BOUNDARY=1
 flat_libs = $(abspath $(call kit_libs,$(1)) $(SRAM_LIB))
 
 # Run one corner: $(call flat_corner,NAME,ENVIRONMENT)
@@ -115,23 +118,25 @@ define flat_corner
 	  test $$status -eq 0 && grep -q '^PASS flat timing' $(CHECK_OUT)/flat_timing/$(1).log
 endef
 
-.PHONY: flat-timing-SS flat-timing-FF
+# One grade at one corner, such as flat-timing-950-SS
+define flat_timing_rule
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): kit
+	$$(call flat_corner,$(1)_$(2),$$(FLAT_ENV) CORE_PERIOD=$$(GRADE_PERIOD.$(1)) FLAT_CORNER=$(2) $$(FLAT_CORNER_ENV.$(2)) \
+	  FLAT_LIBS='$$(call flat_libs,$(2))' \
+	  FLAT_TOP_NETLIST=$$(call flat_run,tcpnorm,$(1))/layout/final.v \
+	  FLAT_BLOCK_NETLIST=$$(call flat_run,tcpnorm_slice,$(1))/layout/final.v \
+	  FLAT_TOP_SPEF=$$(call flat_run,tcpnorm,$(1))/parasitics/$(2).spef \
+	  FLAT_BLOCK_SPEF=$$(call flat_run,tcpnorm_slice,$(1))/parasitics/$(2).spef)
+endef
+$(foreach grade,$(GRADES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_rule,$(grade),$(corner)))))
+
+FLAT_RUNS := $(foreach grade,$(GRADES),$(FLAT_CORNERS:%=flat-timing-$(grade)-%))
 flat-timing:
 	@status=0; \
-	$(MAKE) --no-print-directory flat-timing-SS || status=1; \
-	$(MAKE) --no-print-directory flat-timing-FF || status=1; \
-	if [ $$status -eq 0 ]; then echo "PASS flat timing: both corners"; \
+	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "PASS flat timing: $(FLAT_CORNERS) at each grade ($(GRADES) MHz)"; \
 	else echo "FAIL flat timing: see $(CHECK_OUT)/flat_timing"; exit 1; fi
-
-flat-timing-SS: kit
-	$(call flat_corner,SS,$(FLAT_ENV) FLAT_CORNER=SS FLAT_JUDGE_SKEW=1 FLAT_LIBS='$(call flat_libs,SS)' \
-	  FLAT_TOP_SPEF=$(call flat_run,tcpnorm)/parasitics/SS.spef \
-	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/SS.spef)
-
-flat-timing-FF: kit
-	$(call flat_corner,FF,$(FLAT_ENV) FLAT_CORNER=FF FLAT_JUDGE_SKEW=0 FLAT_BOUNDARY=1 FLAT_LIBS='$(call flat_libs,FF)' \
-	  FLAT_TOP_SPEF=$(call flat_run,tcpnorm)/parasitics/FF.spef \
-	  FLAT_BLOCK_SPEF=$(call flat_run,tcpnorm_slice)/parasitics/FF.spef)
 
 # Bad inputs that each check must fail on
 # Run a check that must fail, for the given reasons:
