@@ -135,7 +135,7 @@ FLAT_RUNS := $(foreach grade,$(GRADES),$(FLAT_CORNERS:%=flat-timing-$(grade)-%))
 flat-timing:
 	@status=0; \
 	for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory $$run || status=1; done; \
-	if [ $$status -eq 0 ]; then echo "PASS flat timing: $(FLAT_CORNERS) at each grade ($(GRADES) MHz)"; \
+	if [ $$status -eq 0 ]; then echo "PASS flat timing: $(words $(FLAT_RUNS)) corners ($(FLAT_RUNS:flat-timing-%=%))"; \
 	else echo "FAIL flat timing: see $(CHECK_OUT)/flat_timing"; exit 1; fi
 
 # Bad inputs that each check must fail on
