@@ -23,7 +23,7 @@ handoff-spares:
 
 # The checks of the views on their bad cases, which need the routed levels
 .PHONY: handoff-checks-bad
-handoff-checks-bad: pin-order-bad view-check-bad
+handoff-checks-bad: pin-order-bad view-check-bad mode-sdc-bad
 
 # Libraries of a level at a corner: $(call handoff_libs,LEVEL,CORNER)
 # The top reads the slice's own view of the corner, the slice its SRAM's
@@ -43,26 +43,40 @@ handoff-parasitics:
 	done
 	@echo "handoff: parasitics of $(HANDOFF_CORNERS) for $(HANDOFF_LEVELS)"
 
-# Constraints of each mode
+# Constraints of each mode at each grade
 # The level's constraints are read in the mode on the routed database at the
-# slow corner, behind the clock tree, and written out with every value
-# resolved. The port delays then hang on the register that the sign-off's
-# mean clock arrival chooses in this layout.
-mode_sdc = env SIGNOFF_MODE=$(2) MODE_LIBS='$(call handoff_libs,$(1),slow)' MODE_DB=$(HANDOFF_FROM)/$(1)/final.odb \
-  MODE_SPEF=$(HANDOFF_FROM)/$(1)/views/slow.spef MODE_SDC=$($(1).SDC) MODE_OUT=$(HANDOFF_OUT)/$(1)/$(1)_$(2).sdc \
-  $(CHECK_TIMER) scripts/mode_sdc.tcl > $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log 2>&1 \
-  && grep '^mode constraints: $(2) clocks' $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log \
-  && grep -q '^PASS mode constraints' $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log \
-  || { tail -5 $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log; exit 1; }
+# slow corner, behind the clock tree, with the grade's clk_core period, and
+# written out with every value resolved. The port delays then hang on the
+# register that the sign-off's mean clock arrival chooses in this layout.
+#   $(call mode_sdc,LEVEL,MODE,GRADE,CONSTRAINTS,OUTPUT)
+mode_sdc = env SIGNOFF_MODE=$(2) CORE_PERIOD=$(GRADE_PERIOD.$(3)) MODE_LIBS='$(call handoff_libs,$(1),slow)' \
+  MODE_DB=$(HANDOFF_FROM)/$(1)/final.odb MODE_SPEF=$(HANDOFF_FROM)/$(1)/views/slow.spef MODE_SDC=$(4) MODE_OUT=$(5) \
+  $(CHECK_TIMER) scripts/mode_sdc.tcl
+mode_sdc_name = $(1)$(GRADE_SUFFIX.$(3))_$(2)
 
 define handoff_sdc_rule
-.PHONY: handoff-sdc-$(1)-$(2)
-handoff-constraints: handoff-sdc-$(1)-$(2)
-handoff-sdc-$(1)-$(2): kit
+.PHONY: handoff-sdc-$(1)-$(3)-$(2)
+handoff-constraints: handoff-sdc-$(1)-$(3)-$(2)
+handoff-sdc-$(1)-$(3)-$(2): kit
 	@mkdir -p $$(HANDOFF_CHECKS) $$(HANDOFF_OUT)/$(1)
-	@$$(call mode_sdc,$(1),$(2))
+	@$$(call mode_sdc,$(1),$(2),$(3),$$($(1).SDC),$$(HANDOFF_OUT)/$(1)/$$(call mode_sdc_name,$(1),$(2),$(3)).sdc) \
+	  > $$(HANDOFF_CHECKS)/$$(call mode_sdc_name,$(1),$(2),$(3))_sdc.log 2>&1 \
+	  && grep '^mode constraints: $(2) clocks' $$(HANDOFF_CHECKS)/$$(call mode_sdc_name,$(1),$(2),$(3))_sdc.log \
+	  && grep -q '^PASS mode constraints' $$(HANDOFF_CHECKS)/$$(call mode_sdc_name,$(1),$(2),$(3))_sdc.log \
+	  || { tail -5 $$(HANDOFF_CHECKS)/$$(call mode_sdc_name,$(1),$(2),$(3))_sdc.log; exit 1; }
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(grade))))))
+
+# Slice constraints that fix clk_core at 1.176 ns, whatever CORE_PERIOD says
+MODE_SDC_BAD = $(HANDOFF_CHECKS)/mode_sdc_bad
+
+.PHONY: mode-sdc-bad
+mode-sdc-bad: kit
+	@mkdir -p $(MODE_SDC_BAD)
+	@printf '%s\n' '# tcpnorm_slice constraints at a fixed period' 'set ::CORE_PERIOD 1176' \
+	  'source $(tcpnorm_slice.SDC)' > $(MODE_SDC_BAD)/fixed.sdc
+	$(call expect_fail,mode-sdc-bad,$(call mode_sdc,tcpnorm_slice,func,950,$(MODE_SDC_BAD)/fixed.sdc,$(MODE_SDC_BAD)/fixed_func.sdc),clk_core has the period 1176,not CORE_PERIOD 1052)
 
 # Vt census of each level's final netlist and GDS, with the area of each
 # class from the cells' LEF sizes
@@ -131,6 +145,7 @@ VIEW_CLOCKED.tcpnorm := rst_core_n:clk_core rst_ring_n:clk_ring
 # Run one side: $(call view_side,LEVEL,CORNER,SIDE,FOLDER,MODEL)
 view_side = env VIEW_SIDE=$(3) VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call handoff_libs,$(1),$(2))' \
   VIEW_SDC=$(HANDOFF_FROM)/$(1)/views/$(1)_view.sdc VIEW_MODE=$(call setting,$(1),SIGNOFF_MODE) \
+  CORE_PERIOD=$(call setting,$(1),CORE_PERIOD) \
   VIEW_CLOCK_SLEW=$(word 1,$(VIEW_SLEWS.$(1).$(2))) VIEW_DATA_SLEW=$(word 2,$(VIEW_SLEWS.$(1).$(2))) VIEW_OUT=$(4) \
   VIEW_NETLIST=$(HANDOFF_FROM)/$(1)/final.v VIEW_SPEF=$(HANDOFF_FROM)/$(1)/final.spef \
   VIEW_CLOCKED='$(VIEW_CLOCKED.$(1))' VIEW_MODEL=$(5) VIEW_AGAINST=$(4)/layout.txt VIEW_TOLERANCE='$(VIEW_TOLERANCE)' \

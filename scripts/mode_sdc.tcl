@@ -1,12 +1,19 @@
 # Constraints of one mode on the routed design
 
 # Read the settings
-foreach {name variable} {SIGNOFF_MODE mode MODE_LIBS libs MODE_DB database MODE_SPEF spef MODE_SDC sdc MODE_OUT out} {
+foreach {name variable} {
+  SIGNOFF_MODE mode CORE_PERIOD core_period MODE_LIBS libs MODE_DB database MODE_SPEF spef MODE_SDC sdc MODE_OUT out
+} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL mode constraints: $name is not set"
     exit 1
   }
   set $variable $::env($name)
+}
+
+if {![string is double -strict $core_period]} {
+  puts "FAIL mode constraints: CORE_PERIOD is '$core_period', not a period in ps"
+  exit 1
 }
 
 # Check that every input exists
@@ -24,8 +31,9 @@ if {[catch {
   read_db $database
   read_spef $spef
 
-  # Read the constraints as the sign-off does, behind the clock tree
-  puts "mode constraints: reading $sdc in the mode $mode"
+  # Read the constraints as the sign-off does, behind the clock tree. The
+  # constraints take clk_core's functional period from CORE_PERIOD.
+  puts "mode constraints: reading $sdc in the mode $mode with CORE_PERIOD $core_period ps"
   set ::clock_tree_built 1
   read_sdc $sdc
   file mkdir [file dirname $out]
@@ -43,4 +51,19 @@ if {![llength $clocks]} {
   exit 1
 }
 puts "mode constraints: $mode clocks [join $clocks {, }] written to $out"
+
+# Check that the functional clk_core took CORE_PERIOD
+if {$mode eq "func"} {
+  set core [get_clocks -quiet clk_core]
+  if {![llength $core]} {
+    puts "FAIL mode constraints: $sdc makes no clk_core in the mode func"
+    exit 1
+  }
+  set period [get_property $core period]
+  if {abs($period - $core_period) > 0.001} {
+    puts "FAIL mode constraints: clk_core has the period [format %g $period], not CORE_PERIOD $core_period"
+    file delete $out
+    exit 1
+  }
+}
 puts "PASS mode constraints: $mode"
