@@ -14,17 +14,20 @@ ECO_PATCHES := $(ECO_CASE)/rtl.patch $(ECO_CASE)/model.patch $(ECO_CASE)/bench.p
 # runs inside +test=paws_window there, and on its own in the bench script.
 ECO_PLUSARGS :=
 
-# Patch a copy of the sources
+# Patch a copy of the sources, and describe each level's variant at both
+# grades
+ECO_DESIGNS := $(foreach level,tcpnorm_slice tcpnorm,$(foreach grade,$(GRADES),$(level)$(GRADE_SUFFIX.$(grade))))
+
 .PHONY: eco-rehearsal-sources
-eco-rehearsal-sources $(ECO_BUILD)/tcpnorm_slice.json $(ECO_BUILD)/tcpnorm.json &: FORCE
+eco-rehearsal-sources $(ECO_DESIGNS:%=$(ECO_BUILD)/%.json) &: FORCE
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@cp -r rtl model tb $(ECO_SOURCES)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco rehearsal: applying $$patch"; \
 	  patch --quiet -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	@for level in tcpnorm_slice tcpnorm; do \
-	  python3 scripts/variant_design.py designs/$$level.json --sources $(ECO_SOURCES) \
-	    $(foreach arg,$(ECO_PLUSARGS),--plusarg $(arg)) --out $(ECO_BUILD)/$$level.json; done
+	@for design in $(ECO_DESIGNS); do \
+	  python3 scripts/variant_design.py designs/$$design.json --sources $(ECO_SOURCES) \
+	    $(foreach arg,$(ECO_PLUSARGS),--plusarg $(arg)) --out $(ECO_BUILD)/$$design.json || exit 1; done
 
 # Variant slice
 $(call variant_settings,tcpnorm_slice_eco,tcpnorm_slice)
@@ -58,25 +61,24 @@ build/tcpnorm_eco/final.gds: build/tcpnorm/final.def build/tcpnorm_slice_eco/fin
 	    || { tail -20 $(@D)/gds.log; echo "tcpnorm_eco gds: failed, see $(@D)/gds.log"; exit 1; }; \
 	  $(STAMP) commit $@; }
 
-.PHONY: tcpnorm_eco-signoff
-tcpnorm_eco-signoff:
-	signoff run signoff/tcpnorm_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tcpnorm_eco.full
+$(eval $(call signoff_targets,tcpnorm_eco,signoff/tcpnorm_eco.toml,tcpnorm,SIGNOFF_FLAGS))
+
+# Both variants signed off at the 950 MHz grade too, each with the grade's
+# limits and modes. The grade's variant top reads the grade's variant slice
+# run.
+$(eval $(call signoff_targets,tcpnorm_slice_eco_950,signoff/tcpnorm_slice_eco_950.toml,tcpnorm_slice,SIGNOFF_FLAGS))
+$(eval $(call signoff_targets,tcpnorm_eco_950,signoff/tcpnorm_eco_950.toml,tcpnorm,SIGNOFF_FLAGS))
 
 # The whole rehearsal: the bench on both RTLs, the ECO, and both levels'
-# sign-off of the variant. Every step runs, and the target fails at the end
-# if any of them failed.
-ECO_REHEARSAL_STEPS := eco-rehearsal-bench tcpnorm_slice_eco-gds tcpnorm_slice_eco-views tcpnorm_slice_eco-signoff \
-  build/tcpnorm_eco/final.gds tcpnorm_eco-signoff eco-rehearsal-summary
+# sign-off of the variant at each grade, slice ahead of top. Every step
+# runs, and the target fails at the end if any of them failed.
+ECO_SIGNOFFS := tcpnorm_slice_eco tcpnorm_eco tcpnorm_slice_eco_950 tcpnorm_eco_950
+ECO_REHEARSAL_STEPS := eco-rehearsal-bench tcpnorm_slice_eco-gds tcpnorm_slice_eco-views build/tcpnorm_eco/final.gds \
+  $(ECO_SIGNOFFS:%=%-signoff) eco-rehearsal-summary
 
 .PHONY: eco-rehearsal eco-rehearsal-bench eco-rehearsal-summary
 eco-rehearsal: slice-final top-final tcpnorm-views
-	@failed=""; \
-	for step in $(ECO_REHEARSAL_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco rehearsal: failed:$$failed"; exit 1; fi; \
-	echo "eco rehearsal: every step passed"
+	$(call run_steps,eco rehearsal,$(ECO_REHEARSAL_STEPS))
 
 eco-rehearsal-bench:
 	bash $(ECO_CASE)/bench.sh
@@ -84,6 +86,6 @@ eco-rehearsal-bench:
 eco-rehearsal-summary:
 	@cat build/tcpnorm_slice_eco/reports/eco_patch.txt | sed -n '1,/^Spare cells given/p'
 	@grep -h "worst slack" build/tcpnorm_slice_eco/metal_eco.log | sed 's/^/eco rehearsal: /'
-	@for level in tcpnorm_slice_eco tcpnorm_eco; do \
+	@for level in $(ECO_SIGNOFFS); do \
 	  python3 -c 'import json, sys; print("eco rehearsal: %s: SIGNOFF %s" % (sys.argv[2], json.load(open(sys.argv[1]))["verdict"]))' \
 	    build/signoff/$$level.full/report.json $$level || echo "eco rehearsal: $$level: no sign-off report"; done
