@@ -7,6 +7,11 @@ which holds eight SRAM macros ``fakeregfile_128x64``. The chip carries four
 copies of the block, one per pipe. This note gives what you need to place,
 connect, time and test one copy from the hand-off alone.
 
+The same layout serves two speed grades, which differ only in the period of
+``clk_core`` in the mode ``func``: 1.176 ns for 850 MHz and 1.052 ns for
+950 MHz. Both levels are laid out once, timed at the shorter period, and
+signed off at each grade in a run of its own.
+
 ``make handoff`` writes the hand-off to ``build/handoff/tcpnorm/``:
 
 =====================================  ===============================================================
@@ -20,16 +25,42 @@ File                                   Content
 ``final.v``                            netlist of the top, with the slices as blocks
 ``final.spef``                         parasitics of the routed top
 ``tcpnorm_slow.spef`` and the others   parasitics of each corner, as its timing view was made from them
-``tcpnorm.sdc``                        constraints of both modes as the team wrote them
-``tcpnorm_func.sdc``,                  constraints of each mode with every value resolved
+``tcpnorm.sdc``                        constraints of both modes and both grades as the team wrote them
+``tcpnorm_func.sdc``,                  constraints of each mode at 850 MHz with every value resolved
 ``tcpnorm_shift.sdc``                  (section Constraints)
+``tcpnorm_950_func.sdc``,              the same at 950 MHz
+``tcpnorm_950_shift.sdc``
 ``pin_order.rst``                      every signal pin with its layer, edge and position
 ``vt_census.txt``                      threshold-voltage census of the netlist and the GDS
 ``tcpnorm_spares.csv``                 every spare cell with its cell, function and place (section Spare cells and ECOs)
 =====================================  ===============================================================
 
-The slice's own hand-off lies beside it in ``build/handoff/tcpnorm_slice/``.
-You need it only to time the block from its netlist.
+The slice's own hand-off lies beside it in ``build/handoff/tcpnorm_slice/``,
+with the same files under the slice's name but for the pin order. You need
+it only to time the block from its netlist.
+
+Speed grades
+------------
+
+Every file of the hand-off serves both grades except the resolved
+constraints, which are written for each grade. The timing views are made
+once, at 1.052 ns, and their arcs do not depend on the period. Written
+again at 1.176 ns from the same routed layouts, the slow and fast views of
+both levels came out equal byte for byte, except that the slice's minimum
+period at SS moved by 0.00006 ps in rounding (run ``views-period-1``).
+
+=============  ==============  =============================  ======================================
+Grade          ``clk_core``    Sign-off configurations        Resolved constraints
+=============  ==============  =============================  ======================================
+850 MHz        1.176 ns        ``tcpnorm``,                   ``tcpnorm_func.sdc``,
+                               ``tcpnorm_slice``              ``tcpnorm_shift.sdc``
+950 MHz        1.052 ns        ``tcpnorm_950``,               ``tcpnorm_950_func.sdc``,
+                               ``tcpnorm_slice_950``          ``tcpnorm_950_shift.sdc``
+=============  ==============  =============================  ======================================
+
+The slice's files follow the same pattern (``tcpnorm_slice_950_func.sdc``
+and so on). ``clk_ring``, the periods of the mode ``shift`` and the budgets
+of the header and ring ports are the same at both grades.
 
 Layout figures come from the routed top of run ``top-route-6`` and the routed
 slice of run ``slice-route-6``. Sign-off figures come from the runs
@@ -109,10 +140,11 @@ from above.
 Clocks
 ------
 
-``clk_core`` runs at 850 MHz (1.176 ns) in the mode ``func`` and at 100 MHz
-in the mode ``shift``. ``clk_ring`` runs at 125 MHz (8.0 ns) in ``func`` and
-at 100 MHz in ``shift``, and is asynchronous to ``clk_core``. Both enter at
-the top edge and are distributed inside the block.
+``clk_core`` runs at 850 MHz (1.176 ns) or 950 MHz (1.052 ns), by grade, in
+the mode ``func``, and at 100 MHz in the mode ``shift``. ``clk_ring`` runs at
+125 MHz (8.0 ns) in ``func`` and at 100 MHz in ``shift``, and is
+asynchronous to ``clk_core``. Both enter at the top edge and are distributed
+inside the block.
 
 The timing views give the insertion delay from each clock pin to the block's
 clocked pins as ``min_clock_tree_path`` and ``max_clock_tree_path``. The
@@ -156,11 +188,13 @@ except for the periods and the case analysis:
 =====================  ================================  ================================
 Setting                ``func``                          ``shift``
 =====================  ================================  ================================
-``clk_core`` period    1.176 ns                          10 ns
+``clk_core`` period    1.176 ns at 850 MHz,              10 ns
+                       1.052 ns at 950 MHz
 ``clk_ring`` period    8.0 ns                            10 ns
 case analysis          ``scan_en`` = 0,                  ``scan_en`` = 1,
                        ``test_mode`` = 0                 ``test_mode`` = 1
-scan port budget       117.6 ps on the core chains,      1.0 ns on every chain
+scan port budget       117.6 ps (850 MHz) or 105.2 ps    1.0 ns on every chain
+                       (950 MHz) on the core chains,
                        800 ps on the ring chain
 =====================  ================================  ================================
 
@@ -183,22 +217,47 @@ Ports                                    Clock       Input delay         Output 
 =======================================  ==========  ==================  ==================
 
 The delays are outside the block and count from the mean arrival of the
-clock at the block's registers on port paths. The resets have no input
-delay. Each is bounded by ``set_max_delay`` of 1.176 ns from its pin,
-ignoring clock latency, and has no hold check. The crossings between
-``clk_core`` and ``clk_ring`` are bounded the same way in both directions,
-and have no hold check.
+clock at the block's registers on port paths. The header and ring budgets
+are absolute, so your header pipeline has the same 470 ps and 530 ps at
+both grades. The resets have no input delay. Each is bounded by
+``set_max_delay`` of one functional ``clk_core`` period (1.176 ns or
+1.052 ns) from its pin, ignoring clock latency, in both modes, and has no
+hold check. The crossings between ``clk_core`` and ``clk_ring`` are bounded
+the same way in both directions, and have no hold check.
 
 ``tcpnorm.sdc`` selects the mode from the variable ``SIGNOFF_MODE``
-(default ``func``) and finds the mean clock arrival through a procedure that
-the sign-off tool supplies (``at_mean_arrival``), which you will not have. ``tcpnorm_func.sdc`` and
-``tcpnorm_shift.sdc`` are these constraints read in each mode on the routed
-block at SS, behind its clock tree, and written out with every value
-resolved. Their port delays carry ``-reference_pin`` on the clock pin of a
-register inside the block, so you can read them only together with the
-block's netlist (``final.v``, with the slice's netlist or views under it).
+(default ``func``), takes the functional ``clk_core`` period in ps from the
+Tcl or environment variable ``CORE_PERIOD`` (default 1176), and finds the
+mean clock arrival through a procedure that the sign-off tool supplies
+(``at_mean_arrival``), which you will not have. The resolved files are
+these constraints read in each mode and at each grade on the routed block
+at SS, behind its clock tree, and written out with every value resolved.
+Their port delays carry ``-reference_pin`` on the clock pin of a register
+inside the block, so you can read them only together with the block's
+netlist (``final.v``, with the slice's netlist or views under it).
 When you time the chip with the Liberty views, take the budgets from the
 table above.
+
+Inside the block, each slice is timed against budgets of its own, which
+you need only to time a slice from its hand-off. The top takes 40% of the
+period on each side of every slice port, counted from the mean clock
+arrival at the slice's registers: 470.4 ps at 850 MHz, 420.8 ps at 950 MHz
+and 4.0 ns in ``shift``. For hold, each input changes at the earliest its
+own budget after that mean, the same at both grades, and the outputs are
+held from 0:
+
+=====================================  ================
+Slice ports                            Hold budget (ps)
+=====================================  ================
+``hdr_in_data[*]``, ``hdr_in_valid``   1
+``scan_in[*]``                         1
+``hdr_in_meta[*]``                     5
+``scan_en``, ``test_mode``             10
+``hdr_in_pass``                        12
+``hdr_in_offset[*]``                   21
+``rst_core_n``                         22
+every output                           0
+=====================================  ================
 
 Resets
 ------
