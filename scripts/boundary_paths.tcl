@@ -18,6 +18,11 @@ read_sdc [need BOUNDARY_SDC]
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 1 > /dev/null
 set slices [get_cells -filter "ref_name == tcpnorm_slice" *]
+
+proc clock_mean {slice} {
+  set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
+  return [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+}
 if {![llength $slices]} { puts "FAIL boundary paths: no slice in the top"; exit 1 }
 puts [format "boundary paths: %d slices at %.0f ps, slice mean register clock %.1f ps after its pin" \
   [llength $slices] $period $slice_mean]
@@ -27,8 +32,7 @@ set share [expr {0.4 * $period}]
 foreach pattern {hdr_in_data* hdr_in_meta* hdr_in_offset* hdr_in_valid hdr_in_pass} {
   set worst ""
   foreach slice $slices {
-    set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
-    set clock [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+    set clock [clock_mean $slice]
     foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
       foreach edge {rise fall} {
         set arrival [get_property $pin arrival_max_$edge]
@@ -47,8 +51,7 @@ foreach pattern {hdr_in_data* hdr_in_meta* hdr_in_offset* hdr_in_valid hdr_in_pa
 # after its mean clock, and the top must still meet R1's setup from there.
 set worst ""
 foreach slice $slices {
-  set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
-  set clock [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
+  set clock [clock_mean $slice]
   foreach pin [get_pins -of_objects $slice -filter "direction == output && lib_pin_name =~ hdr_out*"] {
     foreach edge {rise fall} {
       set arrival [get_property $pin arrival_max_$edge]
