@@ -25,7 +25,7 @@ Run                    Layouts                                   Command
 ``grade-paths-bad-1``  the release 1.2 slice, broken on purpose  ``make grade-paths-bad``
 =====================  ========================================  =============================
 
-All five runs used commit ``bc937c7`` of the script. ``rebuild-v1.1-1``
+All five runs used commit ``77e6979`` of the script. ``rebuild-v1.1-1``
 built tag ``v1.1`` (``5f3dbaf``) into an empty build folder (``make
 slice-final``, then ``make top-final tcpnorm-views``, ``THREADS=4``, 8
 minutes). Its cells, LVT cells and hold buffers equal those of

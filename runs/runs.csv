@@ -80,13 +80,13 @@ ci-dry-run-5,2026-12-23,8010d98,both,ci,,,,,,,.ci/run in a clean checkout: 14 pa
 r10-slice-1,2026-12-23,99f6c40,tcpnorm_slice,route,,,,,20,,make slice-final THREADS=4 at 1.052 ns: detailed route leaves 20 markers (Lef58EolKeepOut and end-of-line spacing on M4 and M5 near u_state bank 0 word 3); the route stage fails and no slice views are written
 r10-slice-mean,2026-12-23,99f6c40,tcpnorm_slice,final,,,,,,,mean register clock of the release 1.2 slice in its own constraints: 122.47 ps at FF; 160.72 ps at TT; 228.76 ps at SS
 r10-top-1,2026-12-23,99f6c40,tcpnorm,gds,46.1,0,6.2,,0,105292,top at 1.052 ns on the release 1.2 slice without the slice input budgets: earliest after the slice mean clock at FF data 21.5; meta 24.6; offset 41.9; valid 31.3; pass 43.4; rst 42.7; scan 38.7 ps; hold buffers 767 (0 on slice inputs); WNS at SS and hold WNS at FF from the ECO stage report
-r10-budgets-r12,2026-12-23,2909867,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.2 top: PASS; least left above budget offset 6.9; scan 10.8; rst 11.0; meta 11.3 ps; BUDGET_RAISE=40 on r10-top-1 fails with 15 classes below
-r10-top-2,2026-12-23,cce214c,tcpnorm,gds,49.1,0,3.7,,0,105307,top at 1.052 ns on the release 1.2 slice with the slice input budgets (4665 pins of the release 1.2 layout got a min delay): make slice-input-budgets PASS; earliest after the mean clock data 18.5; meta 22.1; offset 46.3; valid 29.9; pass 43.9; rst 44.0; scan 39.1 ps; hold buffers 790 (0 on slice inputs); WNS at SS and hold WNS at FF from the ECO stage report
+r10-budgets-r12,2026-12-23,2f09d08,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.2 top: PASS; least left above budget offset 6.9; scan 10.8; rst 11.0; meta 11.3 ps; BUDGET_RAISE=40 on r10-top-1 fails with 15 classes below
+r10-top-2,2026-12-23,b6a0d35,tcpnorm,gds,49.1,0,3.7,,0,105307,top at 1.052 ns on the release 1.2 slice with the slice input budgets (4665 pins of the release 1.2 layout got a min delay): make slice-input-budgets PASS; earliest after the mean clock data 18.5; meta 22.1; offset 46.3; valid 29.9; pass 43.9; rst 44.0; scan 39.1 ps; hold buffers 790 (0 on slice inputs); WNS at SS and hold WNS at FF from the ECO stage report
 r10-min-delay-semantics,2026-12-23,99f6c40,tcpnorm,final,,,,,,,timer at FF on a copy of the release 1.2 top: set_min_delay D to a slice pin replaces its Liberty hold check; required = D + clock at the slice pin + 8 ps uncertainty + library hold time (106.08 ps at hdr_in_offset[0]); D = -500 raised the slack from 104.2 to 604.2 ps; with -ignore_clock_latency the arrival counts from the launch clock and the capture clock drops out; min delays 60 ps on gen_slice[7] hdr_in_offset: 32 ends at -38.0 ps; repair_timing -hold -hold_margin 0 ends at +26.2 ps with 1431 buffers
 rebuild-v1.1-1,2026-12-23,5f3dbaf,both,final,35.6,0,3.3,,,,tag v1.1 built again into an empty build folder with make slice-final then make top-final tcpnorm-views at THREADS=4 in 8 minutes; cells 29850 and 28011; LVT cells 1154 and 2509; hold buffers 2309 and 1302 as in release-figures-1; WNS and hold WNS from grade-paths-3 on the flow's parasitics
-grade-paths-1,2026-12-23,bc937c7,both,grade paths,-82.9,-2918.2,5.3,,,,make grade-paths at 1052 ps on release 1.2's layouts (tag v1.2 built again) with the flow's parasitics; flat figures; slice -20.8 ps with 15 failing (forwarding select and checksum); top -82.9 ps with 57 failing (counters; offset; header count enable; R1 to R2); pin to T0 +105.7 ps; R2 to pin +63.3 ps; hold at FF +5.1 slice and +8.4 top
-grade-paths-2,2026-12-23,bc937c7,both,grade paths,41.1,0,5.3,,,,make grade-paths at 1176 ps on the layouts of grade-paths-1; slice +103.2 ps; top +41.1 ps; input to register +49.4 ps on the header count enable (u_config.gen_counter[0].u_counter_gate.u_icg_split2 from hdr_in_valid); pin to T0 +229.7 ps; R2 to pin +187.3 ps
-grade-paths-3,2026-12-23,bc937c7,both,grade paths,35.6,0,3.3,,,,make grade-paths at 1176 ps on the layouts of rebuild-v1.1-1; input to register +159.2 ps on the same count enable (gate copy 17.2 ps before the top's mean against 93.4 ps in release 1.2); pin to T0 +192.4 ps; slice hold at FF against release 1.2's slice budgets (-11.9 ps) not a release 1.1 figure
-grade-paths-4,2026-12-23,bc937c7,both,grade paths,-88.4,-59743.7,3.3,,,,make grade-paths at 1052 ps on the layouts of rebuild-v1.1-1; slice -71.6 ps with 246 failing; top -88.4 ps with 92 failing; count enable +35.2 ps; pin to T0 +68.4 ps
-grade-paths-bad-1,2026-12-23,bc937c7,tcpnorm_slice,grade paths,,,,,,,make grade-paths-bad: fails on a slice SPEF that holds one net (29735 loaded drivers without parasitics) and on a class table without the slice's register class (4998 endpoints fall in no class); both as expected
-costs-before-1,2026-12-23,b204389,both,figures,,,,,,,hold_census.tcl at FF; clock_census.tcl at SS and cell_counts.py on the final databases of grade-paths-1 with the flow's parasitics: cells 28791 and 26588; cell area 4787.47 and 4056.45 um2; LVT 1891 and 2261; hold buffers 1179 and 458; equal to release-figures-2
+grade-paths-1,2026-12-23,77e6979,both,grade paths,-82.9,-2918.2,5.3,,,,make grade-paths at 1052 ps on release 1.2's layouts (tag v1.2 built again) with the flow's parasitics; flat figures; slice -20.8 ps with 15 failing (forwarding select and checksum); top -82.9 ps with 57 failing (counters; offset; header count enable; R1 to R2); pin to T0 +105.7 ps; R2 to pin +63.3 ps; hold at FF +5.1 slice and +8.4 top
+grade-paths-2,2026-12-23,77e6979,both,grade paths,41.1,0,5.3,,,,make grade-paths at 1176 ps on the layouts of grade-paths-1; slice +103.2 ps; top +41.1 ps; input to register +49.4 ps on the header count enable (u_config.gen_counter[0].u_counter_gate.u_icg_split2 from hdr_in_valid); pin to T0 +229.7 ps; R2 to pin +187.3 ps
+grade-paths-3,2026-12-23,77e6979,both,grade paths,35.6,0,3.3,,,,make grade-paths at 1176 ps on the layouts of rebuild-v1.1-1; input to register +159.2 ps on the same count enable (gate copy 17.2 ps before the top's mean against 93.4 ps in release 1.2); pin to T0 +192.4 ps; slice hold at FF against release 1.2's slice budgets (-11.9 ps) not a release 1.1 figure
+grade-paths-4,2026-12-23,77e6979,both,grade paths,-88.4,-59743.7,3.3,,,,make grade-paths at 1052 ps on the layouts of rebuild-v1.1-1; slice -71.6 ps with 246 failing; top -88.4 ps with 92 failing; count enable +35.2 ps; pin to T0 +68.4 ps
+grade-paths-bad-1,2026-12-23,77e6979,tcpnorm_slice,grade paths,,,,,,,make grade-paths-bad: fails on a slice SPEF that holds one net (29735 loaded drivers without parasitics) and on a class table without the slice's register class (4998 endpoints fall in no class); both as expected
+costs-before-1,2026-12-23,c513715,both,figures,,,,,,,hold_census.tcl at FF; clock_census.tcl at SS and cell_counts.py on the final databases of grade-paths-1 with the flow's parasitics: cells 28791 and 26588; cell area 4787.47 and 4056.45 um2; LVT 1891 and 2261; hold buffers 1179 and 458; equal to release-figures-2
