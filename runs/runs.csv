@@ -90,3 +90,6 @@ grade-paths-3,2026-12-23,77e6979,both,grade paths,35.6,0,3.3,,,,make grade-paths
 grade-paths-4,2026-12-23,77e6979,both,grade paths,-88.4,-59743.7,3.3,,,,make grade-paths at 1052 ps on the layouts of rebuild-v1.1-1; slice -71.6 ps with 246 failing; top -88.4 ps with 92 failing; count enable +35.2 ps; pin to T0 +68.4 ps
 grade-paths-bad-1,2026-12-23,77e6979,tcpnorm_slice,grade paths,,,,,,,make grade-paths-bad: fails on a slice SPEF that holds one net (29735 loaded drivers without parasitics) and on a class table without the slice's register class (4998 endpoints fall in no class); both as expected
 costs-before-1,2026-12-23,c513715,both,figures,,,,,,,hold_census.tcl at FF; clock_census.tcl at SS and cell_counts.py on the final databases of grade-paths-1 with the flow's parasitics: cells 28791 and 26588; cell area 4787.47 and 4056.45 um2; LVT 1891 and 2261; hold buffers 1179 and 458; equal to release-figures-2
+views-period-1,2026-12-23,99f6c40,both,views,,,,,,,views written again at 1.176 ns from the release 1.3 build's layouts and from release 1.2's: the top's slow and fast views and the slice's fast view byte-equal to the flow's at 1.052 ns; the slice's slow view differs only in its minimum_period arc (977.21045 against 977.21051 ps); on release 1.2 the slow views of both levels are byte-equal at both periods; typical views not compared
+sdc-grade-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice_950.toml --only sdc on release 1.2's slice: PASS 20 of 20 items (hold budgets in ns; setup shares 420.8 ps)
+sdc-mission-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice.toml --only sdc on release 1.2's slice: PASS 20 of 20 items (the same hold budgets in ns; setup shares 470.4 ps)
