@@ -333,3 +333,78 @@ before and after are in run record ``2026-12-23-release-1.2``.
        0.2 ps past its budget; this stays open.
      - Flat hold at FF across both levels (``make flat-timing``,
        ``flat-timing-9``: +4.5 ps)
+
+Release 1.3 review
+------------------
+
+The 950 MHz grade was planned on release 1.2's layouts timed at 1.052 ns
+(run record ``2026-12-23-speed-grade``). R9 and R10 are findings of that
+reading, and G1 to G3 are cases of the grade that need a test of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - R9
+     - high
+     - The top's worst input path fell from +159.2 ps in release 1.1 to
+       +49.4 ps in release 1.2 at 1.176 ns, and misses 1.052 ns by 74.6 ps.
+       It is not a header input to T0 but ``hdr_in_valid`` into a copy of
+       the header counter's clock gate, which the tree clocks 93.4 ps ahead
+       of the top's mean. 65.1 ps of the loss is that clock and 40.3 ps a
+       longer repaired enable path.
+     - CNT_IN is clocked in every cycle and loads through a multiplexer,
+       as the offset generator's header count does, so no clock gate's
+       enable comes from a header input (specification, Configuration and
+       counters, and Speed grade).
+     - ``make grade-paths`` (``grade-paths-1`` to ``grade-paths-4``), the
+       grade's slack check (``top-950-signoff-1``), flat timing at both
+       periods (``make flat-timing``)
+   * - R10
+     - medium
+     - On release 1.2's layouts ``hdr_in_offset`` arrived 20.8 ps after the
+       slices' mean clock against its 21 ps budget, because each rebuild of
+       the top reshapes its tree and nothing in the top bounded the
+       arrivals.
+     - In the layout flow the top's constraints give every slice input pin
+       a min delay of its Liberty hold check's shortfall against the
+       budget, which the top's hold repair meets like any hold check
+       (specification, Boundary budgets). The budgets themselves stay.
+     - ``make slice-input-budgets`` on the final top and its bad case,
+       flat hold at FF across both levels
+   * - G1
+     - medium
+     - A slice hold budget given as a share of the period moves with the
+       period, and the share that gives 21 ps at 1.176 ns gives 18.8 ps at
+       1.052 ns, below the constraints' minimum input delay.
+     - Each grade's configuration gives every bus its hold budget in ns,
+       the same at both, and only the setup share of that grade's period.
+     - The ``sdc`` check of both slice configurations (``sdc-grade-1``,
+       ``sdc-mission-1``, and every whole run of both)
+   * - G2
+     - medium
+     - The header input path at 1.052 ns keeps its absolute 470 ps budget,
+       so pin to T0 loses the whole 124 ps of the period, and skew cannot
+       pay it back without hold delay on the same path.
+     - The path was split into port buffer, wire over the bottom row,
+       ownership decode, hold delay cells and T0's setup, and keeps
+       +105.7 ps at 1.052 ns on release 1.2, with T0 in the band above
+       the pins.
+     - The split in the speed grade record (``grade-paths-1``), the
+       grade's slack check
+   * - G3
+     - medium
+     - The grade's top must read the grade slice's run, whose power at
+       2.24 mW an SRAM the top's drop analysis takes, and not the 850 MHz
+       run.
+     - ``signoff/tcpnorm_950.toml`` names
+       ``build/signoff/tcpnorm_slice_950.full/report.json`` as the slice's
+       report, and ``make signoff`` runs the grade slice before the grade
+       top.
+     - The ``levels`` item and the slice power in the ``ir`` check of
+       ``top-950-signoff-1``
