@@ -239,10 +239,13 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, and the own checks on the placed slice and on their bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
 | `make slice`, `make top` | each level through global placement |
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
-| `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run |
-| `make signoff` | both levels rebuilt to GDS, both whole sign-off runs with the release bars, then the own checks on the final netlists and on their bad cases (long, outside CI) |
+| `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run at 850 MHz; `make tcpnorm_slice_950-signoff`, `make tcpnorm_950-signoff` at 950 MHz (the slice's run first) |
+| `make signoff` | both levels rebuilt to GDS, the four whole sign-off runs (both levels at both grades) with the release bars, then the own checks on the final netlists and on their bad cases, flat timing at both periods among them (long, outside CI). `GRADE_RELEASE=no` runs the 950 MHz grade without the release bars |
+| `make signoff-record` | the four whole sign-off runs with `--record`, which renew `runs/signoff.csv` (the sign-off takes `--record` only without `--release`) |
+| `make grade-paths GRADE_FROM=DIR GRADE_PERIOD=PS` | a build folder's final layouts timed by path class at a given period, each level and flat: the classes' slack, the ten worst paths, and the header port paths split into parts |
+| `make slice-input-budgets`, `make boundary-paths` | every slice input's earliest arrival at FF on the final top against its hold budget, and the setup shares that the top's paths take of the slice boundary at SS |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, spare cell lists, pin order) in `build/handoff/` |
-| `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant (long, outside CI) |
+| `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant at both grades (long, outside CI) |
 | `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
 | `make hold-census`, `make cell-counts` | the hold buffers of both final databases by path class, and the cells of both levels |
 | `make clock-census`, `make release-figures`, `make sram-clock-slew` | the clock trees and arrivals of both sign-off layouts, the census tables of a release, and the edge at the slice's SRAM clock pins |
