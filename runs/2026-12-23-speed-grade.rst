@@ -394,3 +394,49 @@ macros   53.650 mW          459.503 mW (the eight slices)
 The block's 480.242 mW counts each slice at the power of its own workload,
 a header in every cycle, and the SRAMs twice over (README, notes on the
 figures).
+
+The grade's fixes
+-----------------
+
+The specification's section Speed grade gives the plan. Each failing class
+of ``grade-paths-1`` was taken from its paths:
+
+- Synthesis alone at 1.052 ns did not mend the top. Its timing, by ideal
+  clocks and fan-out wires before repair, still left -125.7 ps at
+  ``u_offset_gen.offset[15]`` and -123.8 ps at a counter's bit 31, and its
+  layout estimate met the clock with 5 ps to spare on the counters' 28-gate
+  carry, so it saw no reason to build it otherwise.
+- The counters count in two 16-bit halves. A register that is set exactly
+  while the low half is all ones is the high half's carry, so no carry runs
+  through 32 bits in one cycle. The bench's wrap test (a counter written
+  to 0xFFFFFFFE and counted past 0) takes the high half's carry.
+- The offset generator runs its first two rounds a cycle early, for the
+  header count and the count plus one, and the registered accept picks the
+  one that is the next header's count. The last two rounds alone stand in
+  front of the offset register. The count is clocked in every cycle and
+  loads through a multiplexer. A KEY_HI write reaches the offsets one cycle
+  later than before (interface description, Requests that meet).
+- CNT_IN is clocked in every cycle and counts through a multiplexer on the
+  edge that samples the header, as before, so no clock gate's enable comes
+  from ``hdr_in_valid`` (R9). The verdict counters keep their gates.
+- R1 to R2 (-18.2 ps) and the slice's two classes (-20.8 ps) were left to
+  the flow's repair at the grade's period.
+
+Each change keeps the latency of every header at 16 cycles. The bench
+passed its 16 runs in Verilator on the changed RTL before the layout was
+built (``bench-rtl-13``; ``bench-rtl4-13`` with the four-state and random-start runs, 40 of 40), and the sign-off's bench, coverage and mutant
+checks ran on it in every whole run below.
+
+The flow times ``clk_core`` at 1.052 ns from synthesis on. Its own reports
+at global route, with estimated parasitics, were +65.4 ps of setup at SS
+and +15.0 ps of hold at FF at the top, well inside the 5% of the period
+that routing waits for, and the slice closed likewise. Routing the slice at
+1.052 ns first left 18 to 20 end-of-line and spacing markers at the SRAM
+pin edges, which the router's rounds on the marked nets alone did not
+clear. The route stage now also takes the nets of the macro pins around
+each marker, in a window that widens by a micron each round, and the slice
+routed clean. Synthesis at 1.052 ns gave the slice 0.4% more cell area,
+which sized the rows at 348 and moved the outline past its frozen area
+(12,686 um2 in a first record run). The slice's floorplan now keeps the
+347 rows of the frozen outline (131.976 x 95.850 um), at 54.1% utilization
+at the start.

@@ -93,3 +93,5 @@ costs-before-1,2026-12-23,c513715,both,figures,,,,,,,hold_census.tcl at FF; cloc
 views-period-1,2026-12-23,99f6c40,both,views,,,,,,,views written again at 1.176 ns from the release 1.3 build's layouts and from release 1.2's: the top's slow and fast views and the slice's fast view byte-equal to the flow's at 1.052 ns; the slice's slow view differs only in its minimum_period arc (977.21045 against 977.21051 ps); on release 1.2 the slow views of both levels are byte-equal at both periods; typical views not compared
 sdc-grade-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice_950.toml --only sdc on release 1.2's slice: PASS 20 of 20 items (hold budgets in ns; setup shares 420.8 ps)
 sdc-mission-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice.toml --only sdc on release 1.2's slice: PASS 20 of 20 items (the same hold budgets in ns; setup shares 470.4 ps)
+bench-rtl-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh on the changed RTL (offset rounds over two cycles; counters in two halves; CNT_IN clocked every cycle): 16 passed; 0 failed
+bench-rtl4-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh --four-state on the same RTL: 40 passed; 0 failed
