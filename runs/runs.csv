@@ -95,3 +95,4 @@ sdc-grade-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/t
 sdc-mission-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice.toml --only sdc on release 1.2's slice: PASS 20 of 20 items (the same hold budgets in ns; setup shares 470.4 ps)
 bench-rtl-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh on the changed RTL (offset rounds over two cycles; counters in two halves; CNT_IN clocked every cycle): 16 passed; 0 failed
 bench-rtl4-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh --four-state on the same RTL: 40 passed; 0 failed
+ci-dry-run-6,2026-12-23,0121120,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1320 s on a loaded machine (two grade configurations' lock and design checks added)
