@@ -593,6 +593,22 @@ slice has not been built with these budgets, so neither the slice input
 hold buffers that they save nor the top's buffers that they cost have been
 counted.
 
+The setup shares were set again for 1.052 ns from the top's paths on the
+final layouts (``make boundary-paths``, run ``boundary-paths-1``). Counted
+from the slice's mean register clock at SS, the top's latest input arrives
+476.2 ps after it (``hdr_in_offset``) and ``hdr_in_valid`` 424.9 ps after,
+and the paths from the slice outputs to R1 need an output share of 489.4
+ps. The 40% shares give 420.8 ps at 1.052 ns (470.4 ps at 1.176 ns), so
+the top's own paths use more than their share, while the slice's port
+paths use far less than theirs (+277.1 ps and +289.5 ps of setup on its
+input and output ports at 1.052 ns on release 1.2, ``grade-paths-1``). The
+top times the slice through its Liberty view and so meets the slice's real
+arcs, and flat timing across both levels is the proof at both grades. A
+split of 50% on each side would hold both levels' paths at 1.052 ns with
+room. Release 1.3 keeps 40%, because the split changes the slice's
+constraints and both layouts; the figures above are what a later release
+needs to set it.
+
 At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
 outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band
 in one cycle on repeated M4 and M6 wires (repeater insertion as in "Optimal n-tier
