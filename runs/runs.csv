@@ -96,5 +96,5 @@ sdc-mission-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff
 bench-rtl-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh on the changed RTL (offset rounds over two cycles; counters in two halves; CNT_IN clocked every cycle): 16 passed; 0 failed
 bench-rtl4-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh --four-state on the same RTL: 40 passed; 0 failed
 ci-dry-run-6,2026-12-23,0121120,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1320 s on a loaded machine (two grade configurations' lock and design checks added)
-slice-input-budgets-13,2026-12-23,03e3137,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.3 layouts: PASS; least left above budget hdr_in_offset 13.2 ps (34.2 ps against 21); hdr_in_data 20.0 against 1; hdr_in_meta 21.1 against 5; hdr_in_valid 39.2 against 1; hdr_in_pass 53.2 against 12; rst_core_n 47.9 against 22; scan_in 29.6 against 1
-boundary-paths-1,2026-12-23,03e3137,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
+slice-input-budgets-13,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.3 layouts: PASS; least left above budget hdr_in_offset 13.2 ps (34.2 ps against 21); hdr_in_data 20.0 against 1; hdr_in_meta 21.1 against 5; hdr_in_valid 39.2 against 1; hdr_in_pass 53.2 against 12; rst_core_n 47.9 against 22; scan_in 29.6 against 1
+boundary-paths-1,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
