@@ -440,3 +440,45 @@ which sized the rows at 348 and moved the outline past its frozen area
 (12,686 um2 in a first record run). The slice's floorplan now keeps the
 347 rows of the frozen outline (131.976 x 95.850 um), at 54.1% utilization
 at the start.
+
+Slice input budgets (R10)
+-------------------------
+
+In the layout flow the top's constraints now give every slice input pin a
+min delay of the amount by which its Liberty hold check falls short of the
+budget, counted from the slice's mean register clock, and re-read them
+before each hold repair. A study on a copy of release 1.2's top at FF
+(``r10-min-delay-semantics``) showed that a min delay to a slice pin
+replaces the pin's Liberty hold check and keeps its clock latency,
+uncertainty and library hold time, that a negative value would loosen the
+check (so none is given), and that the hold repair mends it: 32 ends of
+slice 7's ``hdr_in_offset`` under a 60 ps min delay went from -38.0 ps to
++26.2 ps. Sign-off keeps timing each pin by its Liberty check.
+
+On the final layouts every bus of every slice arrives after its budget at
+FF (``make slice-input-budgets``, run ``slice-input-budgets-13``). The
+check fails, as it must, with every budget raised by 40 ps
+(``slice-input-budgets-bad``, in ``make signoff``).
+
+=================  ========  ======================  =====================
+Bus                Budget    Release 1.2, 1.176 ns   Release 1.3
+=================  ========  ======================  =====================
+``hdr_in_data``    1 ps      20.2 ps                 20.0 ps
+``hdr_in_meta``    5 ps      16.3 ps                 21.1 ps
+``hdr_in_offset``  21 ps     27.9 ps                 34.2 ps
+``hdr_in_valid``   1 ps      19.5 ps                 39.2 ps
+``hdr_in_pass``    12 ps     26.6 ps                 53.2 ps
+``rst_core_n``     22 ps     33.0 ps                 47.9 ps
+``scan_in``        1 ps      11.8 ps                 29.6 ps
+=================  ========  ======================  =====================
+
+The release 1.2 column is the same check on release 1.2's top
+(``r10-budgets-r12``). The check reads the arrival at the slice pin and
+the slice's mean clock from the slice's own constraints, so it puts
+``hdr_in_offset`` 7.1 ps later than flat timing did on release 1.2 (27.9
+against 20.8 ps). That gap, rounded to 8 ps, is the margin that the bound
+leaves to cover (specification, Boundary budgets). The slice's budgets stay
+those of release 1.2 in this release, 16 ps more margin than that needs.
+Every bus arrives 13 ps or more after its budget here, so the bound added
+no hold delay on these layouts; what it guarantees is that a later build of
+the top cannot come in below.
