@@ -57,6 +57,8 @@ FLOW.EXTRACTION_RULES = $(CURDIR)/$(KIT)/rcx_patterns.rules
 CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LYT := $(KIT)/KLayout/asap7.lyt
 ROUTE_THREADS ?= 8
+# Jobs of a sign-off run, apart from the layout stages' THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 PICTURE_RESOLUTION ?= 0.3
 
 # Settings that the stages read
@@ -312,17 +314,17 @@ endef
 define signoff_targets
 .PHONY: $(1)-static $(1)-design $(1)-early $(1)-signoff $(1)-timing
 $(1)-static:
-	signoff run $(2) -j $$(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(1).static
+	signoff run $(2) -j $$(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(1).static
 
 $(1)-design:
-	signoff run $(2) -j $$(THREADS) --only lock,design --out build/signoff/$(1).design
+	signoff run $(2) -j $$(SIGNOFF_JOBS) --only lock,design --out build/signoff/$(1).design
 
 $(1)-early: $$($(3).EARLY_INPUT)
-	signoff run $(2) -j $$(THREADS) --early $$< --out build/signoff/$(1).early
+	signoff run $(2) -j $$(SIGNOFF_JOBS) --early $$< --out build/signoff/$(1).early
 
 $(1)-signoff:
-	signoff run $(2) -j $$(THREADS) $$($(4)) --out build/signoff/$(1).full
+	signoff run $(2) -j $$(SIGNOFF_JOBS) $$($(4)) --out build/signoff/$(1).full
 
 $(1)-timing:
-	signoff run $(2) -j $$(THREADS) --only slack,electrical --out build/signoff/$(1).timing
+	signoff run $(2) -j $$(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/$(1).timing
 endef
