@@ -98,3 +98,5 @@ bench-rtl4-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh --four
 ci-dry-run-6,2026-12-23,0121120,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1320 s on a loaded machine (two grade configurations' lock and design checks added)
 slice-input-budgets-13,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.3 layouts: PASS; least left above budget hdr_in_offset 13.2 ps (34.2 ps against 21); hdr_in_data 20.0 against 1; hdr_in_meta 21.1 against 5; hdr_in_valid 39.2 against 1; hdr_in_pass 53.2 against 12; rst_core_n 47.9 against 22; scan_in 29.6 against 1
 boundary-paths-1,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
+power-before-950-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice_950.toml --only parasitics;power on release 1.2's slice: 64.039 mW at TT on the workload at 1.052 ns; leakage 1.037; clock 1.355; macros 59.884 (SRAMs at 2.24 mW); logic 4.155 mW
+power-before-950-2,2026-12-23,672b521,tcpnorm,signoff,,,,,,,signoff run signoff/tcpnorm_950.toml --only parasitics;power on release 1.2's top: the top's own cells 22.938 mW at TT on the workload at 1.052 ns; leakage 0.007; clock 3.057 mW; the slices not counted in a run of the power check alone
