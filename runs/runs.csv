@@ -100,3 +100,4 @@ slice-input-budgets-13,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make slice-input-b
 boundary-paths-1,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
 power-before-950-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice_950.toml --only parasitics;power on release 1.2's slice: 64.039 mW at TT on the workload at 1.052 ns; leakage 1.037; clock 1.355; macros 59.884 (SRAMs at 2.24 mW); logic 4.155 mW
 power-before-950-2,2026-12-23,672b521,tcpnorm,signoff,,,,,,,signoff run signoff/tcpnorm_950.toml --only parasitics;power on release 1.2's top: the top's own cells 22.938 mW at TT on the workload at 1.052 ns; leakage 0.007; clock 3.057 mW; the slices not counted in a run of the power check alone
+build-13-1,2026-12-23,78fabbf,both,gds,50.3,0,9.0,0,0,105430,make slice-final then make top-final tcpnorm-views (THREADS=8) at 1.052 ns with the slice's 347 rows kept: slice die 131.976 x 95.850 um; utilization at start 54.50% with 400 spare cells in 20 islands (54.06% without); flow's final report slice setup +25.1 ps SS and hold +4.1 ps FF; top +50.3 ps and +9.0 ps; layouts byte-equal to those of a second clean checkout built at the same commit

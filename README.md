@@ -21,55 +21,51 @@ top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 
 ## Targets and results
 
-Release 1.2 lays the base layers of both levels again to recover the hold
-buffers, cells and clock power of release 1.1 that repair nothing (design
-review, findings R5 to R8): the scan chains are ordered along the clock
-tree after it is built, the slice's SRAMs are mirrored and clocked through
-one trunk with leaf buffers sized to each SRAM, the top clocks its slices
-through spines of its own, and the slice's input budgets come from this
-release's arrivals less a margin of 24 ps. The RTL, the outline, the pins
-and pin order, the spare cells and the testbench are those of release 1.1:
-131.976 x 95.850 um for the slice and 568.026 x 252.180 um for the top (TCP
-option normalizer: specification and plan, section RTL freeze). Every
-figure before and after is in run record 2026-12-23-release-1.2.
+Release 1.3 adds a 950 MHz speed grade. One layout of each level serves
+both grades, as one mask set serves two bins: the mission's configurations
+sign it off with `clk_core` at 1.176 ns and the grade's (`tcpnorm_slice_950`,
+`tcpnorm_950`) at 1.052 ns, at the same corners, OCV and uncertainty, the
+header ports keeping their absolute 470 ps and 530 ps budgets and each
+SRAM counted at 2.24 mW. The layout flow times the core clock at 1.052 ns
+from synthesis on. Release 1.2's layouts failed the grade by 82.9 ps at the
+top and 20.8 ps in the slice (run `grade-paths-1`); three RTL changes at the
+top, each with the path that called for it, and the flow's repair at the
+shorter period close it (TCP option normalizer: specification and plan,
+section Speed grade). The outline, the pins and pin order, the SRAMs, the
+spare cells, the scan ports, the latency of 16 cycles and the testbench are
+those of release 1.2: 131.976 x 95.850 um for the slice and 568.026 x
+252.180 um for the top. Every figure before and after is in run record
+2026-12-23-speed-grade.
 
-Each figure below names its run. `slice-signoff-9` and `top-signoff-12` are
-the whole sign-off runs whose figures stand in
-[runs/signoff.csv](runs/signoff.csv), and `flat-timing-9` and
-`release-figures-2` ran the project's own checks and census on their
-netlists and parasitics; all four ran on the layouts that commit `659abe0`
-builds. **Release 1.2.** A clean checkout of commit `29bf246` built both
-levels from the RTL into an empty build folder (`make slice-final`, `make
-top-final`), each layout byte for byte equal to those of the recorded runs,
-and ran `make signoff` (run `make-signoff-5`, run record
-2026-12-23-release-1.2): both whole sign-off runs with the release bars
-ended with **SIGNOFF PASS**, the goals included and every recorded figure
-equal, and every own check and bad case passed; builds and sign-off took 45
-minutes. `make handoff` then wrote every view of both levels, the spare
-cell lists included. The commits after `29bf246` change the ECO stage and
-the documents only, no stage of either released layout. Release 1.2 is tag
-`v1.2`, and release 1.1 tag `v1.1` on `5f3dbaf`.
+Each figure below names its run. `slice-signoff-10`, `top-signoff-13`,
+`slice-950-signoff-1` and `top-950-signoff-1` are the whole sign-off runs
+with `--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
+all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
-| Core clock, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +109.6 ps (SS), hold +4.5 ps (FF) | setup +50.8 ps (SS), hold +8.4 ps (FF); shift: setup +181.7 ps, hold +8.4 ps | `slice-signoff-9`, `top-signoff-12` |
-| Timing across both levels, flat | as above | | register paths: setup +51.4 ps (SS), hold +4.5 ps (FF); input paths: +51.6 and +9.0 ps; each against the top's own registers | `flat-timing-9` |
-| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s | `slice-signoff-9`, `top-signoff-12` |
-| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | `slice-signoff-9`, `top-signoff-12` |
-| Cells | about 224,000 placed | 27,163 placed, 28,791 final | block: 242,709 placed, 256,916 final | `release-figures-2` |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650) | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-9`, `top-signoff-12` |
-| Partition utilization at start | 54% | 54.33% with the spare cells (53.90% without); 54.6% in the floorplan check | | `slice-route-6`, `ci` |
-| Spare cells | 1 to 2% of placed cells | 400 in 20 islands, 1.5% | 400 in 20 islands, 1.6% | `slice-route-6`, `top-route-6` |
-| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-12` |
-| Band track use (M4 and M6) | at most 60% at any cut | | 57.2%, no overflow | `place-top-2` |
-| Scan chains | at most 2,500 flops | 4 of 2,098 to 2,099, ordered along the tree | 4 of 1,491 and one of 362; all 37 shift | `make-signoff-5` (own checks, final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-5` (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS | 1.73% VDD, 1.84% VSS, with each slice at 57.4 mW | `slice-signoff-9`, `top-signoff-12` |
-| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS (slice plus top) | `slice-signoff-9`, `top-signoff-12` |
-| Power (TT, bench workload) | | 57.438 mW; logic 3.788 mW, of it clock 1.225 mW | 480.24 mW; the top's own logic 20.739 mW, of it clock 2.754 mW | `slice-signoff-9`, `top-signoff-12` |
-| Core clock skew across both levels, SS | at most 60 ps | 14.8 ps (sign-off) | 49.7 ps over 73,130 flip-flops (own flat check; 53.6 ps at FF); 65.4 ps in the slice with the SRAM clocks, which lead by 47.4 to 57.9 ps on purpose | `slice-signoff-9`, `flat-timing-9`, `release-figures-2` |
-| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 100%, lines 100%, branches 99.4% | `slice-signoff-9`, `top-signoff-12` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes | release 1.2: PAWS strike on 36 spare gates (4 of them buffers for reach) and 5 spare flip-flops, SIGNOFF PASS with `frozen` and `equiv`, setup +109.7 ps, hold +4.5 ps | release 1.2: SIGNOFF PASS, setup +50.8 ps, hold +8.4 ps | `eco-rehearsal-3` |
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF) | `slice-signoff-10`, `top-signoff-13` |
+| Core clock at 950 MHz, same corners | 1.052 ns | @@S950@@ | @@T950@@ | `slice-950-signoff-1`, `top-950-signoff-1` |
+| Timing across both levels, flat | as above | | @@FLAT@@ | @@FLATRUN@@ |
+| Throughput | at least 850 and 950 Mheaders/s | 850.3 and @@S950T@@ Mheaders/s (bench workload) | 850.3 and @@T950T@@ Mheaders/s | the four runs |
+| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
+| Cells | about 224,000 placed | @@SCELLS@@ | @@BCELLS@@ | @@CELLRUN@@ |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-10`, `top-signoff-13` |
+| Partition utilization at start | 54% | 54.50% with the spare cells (54.06% without) | | `build-13-1` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-13-1` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
+| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | @@CHECKRUN@@ (own checks, final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | @@CHECKRUN@@ (own census) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; @@SIR950@@ at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; @@TIR950@@ at 950 MHz | the four runs |
+| Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; @@BIR950@@ at 950 MHz | the four runs |
+| Power (TT, bench workload) | | 57.448 mW at 850 MHz, @@SPOW950@@ at 950 MHz | 480.14 mW at 850 MHz, @@TPOW950@@ at 950 MHz | the four runs |
+| Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | @@SKEW@@ | `slice-signoff-10`, @@FLATRUN@@ |
+| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-10`, `top-signoff-13` |
+| Slice input budgets at the top | each bus at or after its budget | | least 13.2 ps after (`hdr_in_offset`, 34.2 ps against 21 ps) | `slice-input-budgets-13` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | not run on release 1.3 (see the open list); release 1.2: SIGNOFF PASS | not run on release 1.3; release 1.2: SIGNOFF PASS | `eco-rehearsal-3` |
+
+What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
+section Costs after): @@COSTS@@
 
 Release 1.2 against release 1.1 (runs `release-figures-1`, on release 1.1
 built again from its commit, and `release-figures-2`):
