@@ -482,3 +482,89 @@ those of release 1.2 in this release, 16 ps more margin than that needs.
 Every bus arrives 13 ps or more after its budget here, so the bound added
 no hold delay on these layouts; what it guarantees is that a later build of
 the top cannot come in below.
+
+Closure at both grades
+----------------------
+
+Both levels were built once at commit ``78fabbf`` (``build-13-1``; a
+second clean checkout built byte-equal layouts) and signed off whole at each
+grade with ``--record``. Every run ended with SIGNOFF PASS, the goals
+included.
+
+==========================  ===================  ===================  ===================  ===================
+Figure                      Slice, 1.176 ns      Slice, 1.052 ns      Top, 1.176 ns        Top, 1.052 ns
+==========================  ===================  ===================  ===================  ===================
+run                         ``slice-signoff-10`` ``slice-950-         ``top-signoff-13``   ``top-950-
+                                                 signoff-1``                               signoff-1``
+setup at SS                 +168.1 ps            +44.1 ps             +186.4 ps            @@T950S@@
+hold at FF                  +3.6 ps              +3.6 ps              +7.7 ps              @@T950H@@
+throughput                  850.3 Mheaders/s     950.6 Mheaders/s     850.3 Mheaders/s     @@T950T@@
+power at TT (workload)      57.448 mW            64.050 mW            480.142 mW           @@T950P@@
+IR drop, VDD and VSS        0.33%, 0.37%         0.37%, 0.41%         1.73%, 1.84%         @@T950IR@@
+==========================  ===================  ===================  ===================  ===================
+
+The slice's worst setup path at 1.052 ns runs from
+``u_rewrite.field_position_s7`` to ``header_s8``, and its worst hold
+endpoint is a scan input of a slice register at FF, as in release 1.2. The
+slice's input ports keep +11.8 ps of hold at ``hdr_in_offset[25]`` against
+their budgets.
+
+Costs after
+-----------
+
+The census of the release 1.3 layouts (``costs-after-1``: the same scripts
+as ``costs-before-1`` on the final databases of ``build-13-1``), beside
+release 1.2's. Power is the sign-off's power check at TT on the bench
+workload: release 1.2 at 1.176 ns from ``slice-signoff-9`` and
+``top-signoff-12``, at 1.052 ns from ``power-before-950-1`` and
+``power-before-950-2`` (each level's power check alone, so the top's figure
+holds its own cells only), and release 1.3 from its four whole runs.
+
+=========================  ============  ============  ============  ============  =============  =============
+Figure                     Slice, 1.2    Slice, 1.3    Top, 1.2      Top, 1.3      Block, 1.2     Block, 1.3
+=========================  ============  ============  ============  ============  =============  =============
+cells at placement         27,163        27,279        25,405        26,665        242,709        244,897
+cells, final               28,791        28,751        26,588        27,551        256,916        257,559
+cell area                  4,787.5 um2   4,796.4 um2   4,056.5 um2   4,168.6 um2   42,356.2 um2   42,539.7 um2
+LVT cells                  1,891         1,336         2,261         4,038         17,389         14,726
+LVT cell area              214.4 um2     136.9 um2     232.4 um2     354.6 um2     1,947.9 um2    1,449.7 um2
+hold buffers               1,179         1,199         458           733           9,890          10,325
+=========================  ============  ============  ============  ============  =============  =============
+
+Hold buffers by class in release 1.3 (release 1.2 in the section Costs
+before): the slice has 1,109 on slice inputs, 10 on slice inputs in scan
+and 80 on scan hops; the top has 415 on its header inputs, 268 on the
+paths from slice outputs to R1, 49 on scan hops and 1 between registers.
+The 268 on slice outputs are new: the release 1.3 slice's fast view gives
+an earlier clock-to-output, and the top's repair at FF pads those paths.
+
+Power at TT on the bench workload:
+
+===================  ===========  ===========  ===========  ===========
+Figure               1.2, 1.176   1.3, 1.176   1.2, 1.052   1.3, 1.052
+===================  ===========  ===========  ===========  ===========
+slice, total         57.438 mW    57.448 mW    64.039 mW    64.050 mW
+slice, leakage       1.037 mW     1.036 mW     1.037 mW     1.036 mW
+slice, clock         1.225 mW     1.222 mW     1.355 mW     1.352 mW
+slice, logic         3.788 mW     3.798 mW     4.155 mW     4.166 mW
+top, own cells       20.739 mW    20.555 mW    22.938 mW    @@TOWN950@@
+top, leakage         0.007 mW     0.008 mW     0.007 mW     @@TLEAK950@@
+top, clock           2.754 mW     2.554 mW     3.057 mW     @@TCLK950@@
+block                480.242 mW   480.142 mW   not run      @@TPOW950@@
+===================  ===========  ===========  ===========  ===========
+
+Logic is a level's power less its macros', clock included, and the top's
+own cells are its power less the eight slices'. The SRAMs count at 2 mW at
+1.176 ns and at 2.24 mW at 1.052 ns.
+
+What the grade costs the 850 MHz part, release 1.3 against release 1.2 at
+1.176 ns: the block's cell area rises by 0.4% (183.5 um2), its leakage
+falls by 0.1% and its logic power by 0.2%, so no figure rises by 10%. The
+top's own cells rise by 3.8% in count and 2.8% in area, and its LVT cells
+by 79% (1,777 more). They come from the repair at 1.052 ns, which sizes
+late paths up and swaps them to LVT; the top's late classes at the grade
+were T0 to T1 and R1 to R2 across the band, the offset generator's rounds
+and the counters (section Where the period goes). Which of these paths
+holds each added LVT cell was not traced. The top's leakage, 0.7% of
+the block's, moves from 0.007 to 0.008 mW in the three decimals that the
+record keeps. The slice's LVT cells fall by 555.
