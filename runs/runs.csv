@@ -96,12 +96,12 @@ sdc-mission-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff
 bench-rtl-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh on the changed RTL (offset rounds over two cycles; counters in two halves; CNT_IN clocked every cycle): 16 passed; 0 failed
 bench-rtl4-13,2026-12-23,26a8a90,both,bench,,,,,,,bash tests/bench/run.sh --four-state on the same RTL: 40 passed; 0 failed
 ci-dry-run-6,2026-12-23,0121120,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1320 s on a loaded machine (two grade configurations' lock and design checks added)
-slice-input-budgets-13,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.3 layouts: PASS; least left above budget hdr_in_offset 13.2 ps (34.2 ps against 21); hdr_in_data 20.0 against 1; hdr_in_meta 21.1 against 5; hdr_in_valid 39.2 against 1; hdr_in_pass 53.2 against 12; rst_core_n 47.9 against 22; scan_in 29.6 against 1
-boundary-paths-1,2026-12-23,28fafa3,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
+slice-input-budgets-13,2026-12-23,78fabbf,tcpnorm,final,,,,,,,make slice-input-budgets on the release 1.3 layouts: PASS; least left above budget hdr_in_offset 13.2 ps (34.2 ps against 21); hdr_in_data 20.0 against 1; hdr_in_meta 21.1 against 5; hdr_in_valid 39.2 against 1; hdr_in_pass 53.2 against 12; rst_core_n 47.9 against 22; scan_in 29.6 against 1
+boundary-paths-1,2026-12-23,78fabbf,tcpnorm,final,,,,,,,make boundary-paths on the release 1.3 layouts at 1052 ps: latest input after the slice mean at SS hdr_in_data 371.6; hdr_in_meta 268.7; hdr_in_offset 476.2; hdr_in_valid 424.9; hdr_in_pass 208.5 ps; output share needed 489.4 ps; share 420.8 ps
 power-before-950-1,2026-12-23,672b521,tcpnorm_slice,signoff,,,,,,,signoff run signoff/tcpnorm_slice_950.toml --only parasitics;power on release 1.2's slice: 64.039 mW at TT on the workload at 1.052 ns; leakage 1.037; clock 1.355; macros 59.884 (SRAMs at 2.24 mW); logic 4.155 mW
 power-before-950-2,2026-12-23,672b521,tcpnorm,signoff,,,,,,,signoff run signoff/tcpnorm_950.toml --only parasitics;power on release 1.2's top: the top's own cells 22.938 mW at TT on the workload at 1.052 ns; leakage 0.007; clock 3.057 mW; the slices not counted in a run of the power check alone
 build-13-1,2026-12-23,78fabbf,both,gds,50.3,0,9.0,0,0,105430,make slice-final then make top-final tcpnorm-views (THREADS=8) at 1.052 ns with the slice's 347 rows kept: slice die 131.976 x 95.850 um; utilization at start 54.50% with 400 spare cells in 20 islands (54.06% without); flow's final report slice setup +25.1 ps SS and hold +4.1 ps FF; top +50.3 ps and +9.0 ps; layouts byte-equal to those of a second clean checkout built at the same commit
-costs-after-1,2026-12-23,28fafa3,both,figures,,,,,,,make hold-census cell-counts clock-census on the final databases of build-13-1: slice 27279 placed and 28751 final cells; 1336 LVT cells (136.88 um2); 1199 hold buffers (1109 slice inputs; 10 slice inputs scan; 80 scan hops); top 26665 placed and 27551 final; 4038 LVT (354.64 um2); 733 hold buffers (415 top inputs; 268 slice outputs; 49 scan hops; 1 register to register)
-slice-signoff-10,2026-12-23,28fafa3,tcpnorm_slice,signoff,168.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice.toml with --record on build-13-1's slice: SIGNOFF PASS 28 checks; 850.3 Mheaders/s; 57.448 mW; IR 0.33% VDD 0.37% VSS; die 12649.9 um2
-top-signoff-13,2026-12-23,28fafa3,tcpnorm,signoff,186.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm.toml with --record on build-13-1's top: SIGNOFF PASS 29 checks; 850.3 Mheaders/s; 480.142 mW; IR 1.73% VDD 1.84% VSS; mutants 29 of 30 and 19 of 20
-slice-950-signoff-1,2026-12-23,28fafa3,tcpnorm_slice,signoff,44.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice_950.toml with --record on build-13-1's slice at 1.052 ns: SIGNOFF PASS 28 checks; 950.6 Mheaders/s; 64.050 mW; IR 0.37% VDD 0.41% VSS
+costs-after-1,2026-12-23,78fabbf,both,figures,,,,,,,make hold-census cell-counts clock-census on the final databases of build-13-1: slice 27279 placed and 28751 final cells; 1336 LVT cells (136.88 um2); 1199 hold buffers (1109 slice inputs; 10 slice inputs scan; 80 scan hops); top 26665 placed and 27551 final; 4038 LVT (354.64 um2); 733 hold buffers (415 top inputs; 268 slice outputs; 49 scan hops; 1 register to register)
+slice-signoff-10,2026-12-23,78fabbf,tcpnorm_slice,signoff,168.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice.toml with --record on build-13-1's slice: SIGNOFF PASS 28 checks; 850.3 Mheaders/s; 57.448 mW; IR 0.33% VDD 0.37% VSS; die 12649.9 um2
+top-signoff-13,2026-12-23,78fabbf,tcpnorm,signoff,186.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm.toml with --record on build-13-1's top: SIGNOFF PASS 29 checks; 850.3 Mheaders/s; 480.142 mW; IR 1.73% VDD 1.84% VSS; mutants 29 of 30 and 19 of 20
+slice-950-signoff-1,2026-12-23,78fabbf,tcpnorm_slice,signoff,44.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice_950.toml with --record on build-13-1's slice at 1.052 ns: SIGNOFF PASS 28 checks; 950.6 Mheaders/s; 64.050 mW; IR 0.37% VDD 0.41% VSS
