@@ -45,75 +45,69 @@ all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
 | Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF) | `slice-signoff-10`, `top-signoff-13` |
-| Core clock at 950 MHz, same corners | 1.052 ns | @@S950@@ | @@T950@@ | `slice-950-signoff-1`, `top-950-signoff-1` |
+| Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | @@T950@@ | `slice-950-signoff-1`, `top-950-signoff-1` |
 | Timing across both levels, flat | as above | | @@FLAT@@ | @@FLATRUN@@ |
-| Throughput | at least 850 and 950 Mheaders/s | 850.3 and @@S950T@@ Mheaders/s (bench workload) | 850.3 and @@T950T@@ Mheaders/s | the four runs |
+| Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and @@T950T@@ Mheaders/s | the four runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
-| Cells | about 224,000 placed | @@SCELLS@@ | @@BCELLS@@ | @@CELLRUN@@ |
+| Cells | about 224,000 placed | 27,279 placed, 28,751 final | block: 244,897 placed, 257,559 final | `costs-after-1` |
 | Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-10`, `top-signoff-13` |
 | Partition utilization at start | 54% | 54.50% with the spare cells (54.06% without) | | `build-13-1` |
 | Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-13-1` |
 | Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
 | Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | @@CHECKRUN@@ (own checks, final netlists) |
 | SLVT instances | none | none in netlist or GDS | none in netlist or GDS | @@CHECKRUN@@ (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; @@SIR950@@ at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; @@TIR950@@ at 950 MHz | the four runs |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; @@TIR950@@ at 950 MHz | the four runs |
 | Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; @@BIR950@@ at 950 MHz | the four runs |
-| Power (TT, bench workload) | | 57.448 mW at 850 MHz, @@SPOW950@@ at 950 MHz | 480.14 mW at 850 MHz, @@TPOW950@@ at 950 MHz | the four runs |
+| Power (TT, bench workload) | | 57.448 mW at 850 MHz, 64.050 mW at 950 MHz | 480.14 mW at 850 MHz, @@TPOW950@@ at 950 MHz | the four runs |
 | Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | @@SKEW@@ | `slice-signoff-10`, @@FLATRUN@@ |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-10`, `top-signoff-13` |
 | Slice input budgets at the top | each bus at or after its budget | | least 13.2 ps after (`hdr_in_offset`, 34.2 ps against 21 ps) | `slice-input-budgets-13` |
 | Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | not run on release 1.3 (see the open list); release 1.2: SIGNOFF PASS | not run on release 1.3; release 1.2: SIGNOFF PASS | `eco-rehearsal-3` |
 
 What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
-section Costs after): @@COSTS@@
+section Costs after): against release 1.2 at 1.176 ns, the block's cell
+area rises by 0.4% (183.5 um2), its leakage falls by 0.1% and its logic
+power by 0.2%, so none rises by 10%. The top's own cells grow by 3.8% and
+its LVT cells by 79% (2,261 to 4,038), from the repair at 1.052 ns on the
+top's late classes, while the slice's LVT cells fall from 1,891 to 1,336.
+The block has 10,325 hold buffers (9,890 in release 1.2): 1,199 a slice
+and 733 at the top, 268 of them new on the paths from the slice outputs to
+R1.
 
-Release 1.2 against release 1.1 (runs `release-figures-1`, on release 1.1
-built again from its commit, and `release-figures-2`):
+Release 1.3 against release 1.2 (runs `costs-before-1` and
+`costs-after-1`, each level's power from its whole runs):
 
-| Figure | Slice, 1.1 | Slice, 1.2 | Top, 1.1 | Top, 1.2 |
+| Figure | Slice, 1.2 | Slice, 1.3 | Top, 1.2 | Top, 1.3 |
 |---|---|---|---|---|
-| Hold buffers, all | 2,309 | 1,179 | 1,302 | 458 |
-| on scan hops | 1,332 | 69 | 923 | 96 |
-| on SRAM inputs | 478 | 0 | | |
-| on slice inputs (larger margin, R8) | 491 | 1,101 | | |
-| on top inputs | | | 379 | 361 |
-| Final standard cells | 29,850 | 28,791 | 28,011 | 26,588 |
-| Cell area, um2 | 4,856.7 | 4,787.5 | 4,143.5 | 4,056.4 |
-| Clock power at TT, mW | 1.271 | 1.225 | 2.796 | 2.754 |
-| Logic power at TT, mW | 3.820 | 3.788 | 20.914 | 20.739 |
-| Latest register clock at SS, ps | 248.1 | 236.3 | 539.6 | 482.6 |
-| SRAM clock lead at SS, ps | 23.5 to 90.3 | 47.4 to 57.9 | | |
-| Clock buffers, clock wire | 442, 18,337 um | 448, 17,938 um | 432, 18,942 um | 395, 19,268 um |
-| LVT cells | 1,154 | 1,891 | 2,509 | 2,261 |
-
-Cells of each level, standard cells without taps and fill (`make
-cell-counts`, run `release-figures-2`), the spare and tie cells included:
-
-| Level | At synthesis | At placement | Final | Taps | Fill |
-|---|---|---|---|---|---|
-| `tcpnorm_slice` | 24,116 | 27,163 | 28,791 | 968 | 96,352 |
-| `tcpnorm` (its own cells) | 17,445 | 25,405 | 26,588 | 2,128 | 701,774 |
-| block (eight slices and the top) | 210,373 | 242,709 | 256,916 | 9,872 | |
+| Cells at placement, final | 27,163, 28,791 | 27,279, 28,751 | 25,405, 26,588 | 26,665, 27,551 |
+| Cell area, um2 | 4,787.5 | 4,796.4 | 4,056.5 | 4,168.6 |
+| LVT cells, area um2 | 1,891, 214.4 | 1,336, 136.9 | 2,261, 232.4 | 4,038, 354.6 |
+| Hold buffers | 1,179 | 1,199 | 458 | 733 |
+| Leakage at TT, mW | 1.037 | 1.036 | 0.007 | 0.008 |
+| Clock power at TT, mW, 1.176 ns | 1.225 | 1.222 | 2.754 | 2.554 |
+| Logic power at TT, mW, 1.176 ns | 3.788 | 3.798 | 20.739 | 20.555 |
+| Logic power at TT, mW, 1.052 ns | 4.155 | 4.166 | 22.938 | @@TOWN950R@@ |
 
 Earlier releases, for comparison:
 
-| Figure | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
-|---|---|---|
-| Core clock, slice | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
-| Core clock, top | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
-| Flat timing | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
-| Cells, placed and final | block 243,037 and 266,811 | block 238,375 and 265,488 |
-| Hold buffers | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
-| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same |
-| Power | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
+| Figure | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
+|---|---|---|---|
+| Core clock, slice | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
+| Core clock, top | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
+| At 1.052 ns | slice -20.8 ps, top -82.9 ps (`grade-paths-1`, flow parasitics) | slice -71.6 ps, top -88.4 ps (`grade-paths-4`) | |
+| Flat timing | setup +51.4 ps, hold +4.5 ps on register paths; spread 49.7 ps | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
+| Cells, placed and final | block 242,709 and 256,916 | block 243,037 and 266,811 | block 238,375 and 265,488 |
+| Hold buffers | 1,179 a slice, 458 at the top; block 9,890 | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
+| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same | the same |
+| Power | 57.4 mW and 480.2 mW | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
 
 Notes on the figures:
 
 - Against the requirements' "about 224,000 placed cells", the block has
-  242,709 cells at placement (8% over) and 256,916 at the final stage (15%
+  244,897 cells at placement (9% over) and 257,559 at the final stage (15%
   over), 880 of them spare and tie cells. The clock trees, timing repair and
-  9,890 hold buffers (1,179 a slice, 458 at the top) make most of the
-  difference (run `release-figures-2`). The locked limits set 52,000 cells
+  10,325 hold buffers (1,199 a slice, 733 at the top) make most of the
+  difference (run `costs-after-1`). The locked limits set 52,000 cells
   for the slice and 32,000 for the top as ceilings, twice each level's
   estimate.
 - The sign-off counts the SRAM power twice over: each SRAM's own Liberty
@@ -124,8 +118,11 @@ Notes on the figures:
 - A slice counts at the power of its own workload, a header in every cycle,
   which is eight times its mean share of the block's traffic.
 - The drops of the two levels add, so the requirement of 3% per rail is
-  shared as 0.8% inside a slice and 2.2% at the top. The chip has 0.94%
-  (VDD) and 0.79% (VSS) left of the 3%.
+  shared as 0.8% inside a slice and 2.2% at the top. At 850 MHz the chip
+  has 0.94% (VDD) and 0.79% (VSS) left of the 3%; at 950 MHz @@BIRLEFT@@.
+- The SRAMs count at 2 mW each at 1.176 ns and at 2.24 mW at 1.052 ns, and
+  the bench's throughput and the power run take their period from each
+  grade's design description (`designs/tcpnorm_950.json` and the slice's).
 - The sign-off takes a slice's core as its rows, which stop under the SRAM
   row, so it reports a core 57.78 um tall. The floorplan's core is
   129.816 x 93.690 um. At the top it counts the rows of the band alone as
@@ -149,62 +146,66 @@ Notes on the figures:
 ## What is closed and what is open
 
 Closed: the specification and interface description, the reference model
-and self-checking testbench, the full RTL of both levels (frozen),
-constraints of both modes at both levels, and both levels from RTL to a
-routed database, GDS and a whole sign-off run in both modes with SIGNOFF
-PASS. Both levels hold spare cells, and the flow's metal-only ECO stage puts
-a change of function into the routed slice on them, which both levels'
-sign-off passes with the base layers unchanged (release 1.2, run
-`eco-rehearsal-3`; release 1.1, run `eco-rehearsal-1`). The scan
-chains follow the clock tree, the SRAM clocks lead by their planned 50 ps
-within 10 ps, and the hold buffers of the block fell from 19,774 to 9,890.
-The own checks run on the final netlists: scan shift through all 37 chains,
-the four-state reset check, the Vt census of netlists and GDS, flat timing
-across both levels at SS and FF with the port paths, the check of each
-level's timing views against its layout, and the chain rules on the
-ordered chains.
+and self-checking testbench, the RTL of both levels (changed in release 1.3
+at three places of the top, each with the path that called for it),
+constraints of both modes at both levels and both grades, and both levels
+from RTL to a routed database, GDS and a whole sign-off run at each grade
+in both modes with SIGNOFF PASS. The layout flow holds every slice input at
+or after its hold budget, and the final layouts meet every budget. Both
+levels hold spare cells, and the flow's metal-only ECO stage puts a change
+of function into the routed slice on them, which both levels' sign-off
+passed with the base layers unchanged on release 1.2 (run
+`eco-rehearsal-3`). The own checks run on the final netlists: scan shift
+through all 37 chains, the four-state reset check, the Vt census of
+netlists and GDS, flat timing across both levels at SS and FF at both
+periods with the port paths, the slice input budgets, the check of each
+level's timing views against its layout, and the chain rules on the ordered
+chains.
 
 Open or not checked:
 
-- The slice input budgets keep a margin of 24 ps, the largest move between
-  releases 1.0, 1.1 and the first build of 1.2. The three later builds of
-  the top moved the earliest arrivals by up to 24.9 ps (`hdr_in_offset`), and
-  on the final layouts that bus arrives 20.8 ps after the slices' mean
-  clock against a budget of 21 ps. Flat hold at FF across both levels
-  passes (+4.5 ps on register paths, +9.0 ps on input paths), because the
-  slice repairs 5 ps beyond each budget. Nothing in the top bounds the
-  moves; they follow its clock tree, which each rebuild reshapes.
-- The larger margin costs 1,101 hold buffers on 554 slice input pins, 610
-  more than release 1.1's 491.
-- Hold at FF stays thin: +4.5 ps in the slice and +4.5 ps in flat timing,
-  on a scan input of a slice register.
-- The scan hops are 28% longer in the slice and 7% at the top (centre to
-  centre), the price of following the tree; the slice has 737 more LVT
-  cells than in release 1.1 (1,891).
-- The ring clock's tree has 10 levels and 59 buffers (6 and 39 in release
-  1.1), and its insertion at SS rose from 297.7 to 409.4 ps (max). The
-  leaf cap of 32 registers is not the cause (run `ring-tree-no-cap`: 65
-  buffers and 11 levels without it); the cause was not traced further
-  (run record 2026-12-23-release-1.2). The ring runs at 125 MHz, and its
-  paths pass at sign-off.
-- The SRAM leaf buffers of `BUFx12` and `BUFx10` give the SRAM clock pins
-  an edge of 45.3 to 73.0 ps at SS and 35.5 to 50.7 ps at TT (`make
-  sram-clock-slew` on `slice-signoff-9`), within the 60 ps that the
-  sign-off holds register clock pins to at TT. The sign-off's clock check
-  does not judge the SRAM pins, and the SRAM's view is typical only.
-- The variant top has no `[frozen]` table. Its layout is the released DEF
-  itself, and the sign-off refuses a start that is the final layout
-  ("frozen.start is the final layout itself"), so the top's base layers are
-  the released ones by construction rather than by a check.
-- The ECO stage finds equal nets by random simulation; the sign-off's
-  equivalence check is what proves a patch.
-- The drop analysis counts each slice at a header in every cycle, and takes
-  its current into the middle of each of its supply pins; no analysis spread
-  a slice's current over its area.
-- The DRC deck of the sign-off runs on a sample of windows; markers of
-  rules that stock blocks also break are not judged.
-- The sign-off's mutant runs cannot see the clock gate mutant (see above);
-  the bench check that catches it runs outside the sign-off.
+- The ECO rehearsal was not run on release 1.3's layouts. `make
+  eco-rehearsal` signs off both variants at both grades (four whole runs,
+  with the grade's variant configurations `tcpnorm_slice_eco_950` and
+  `tcpnorm_eco_950`), and its build steps ran on these layouts (the bench on
+  both RTLs, the ECO stage, the variant top's GDS), but none of the four
+  sign-off runs did, so the variants' rows in runs/signoff.csv are release
+  1.2's.
+- The boundary's setup shares stay at 40% of the period. On the final
+  layouts at 1.052 ns the top's latest slice input arrives 476.2 ps after
+  the slice's mean clock (`hdr_in_offset`) and the slice outputs' paths to
+  R1 need 489.4 ps, against 420.8 ps (`boundary-paths-1`). The top times
+  the slices by their Liberty views and flat timing passes, so nothing
+  fails; a split of 50% on each side would hold both levels' paths, and
+  needs a new build of both.
+- The slice input budgets keep release 1.2's values, 16 ps below what the
+  8 ps margin that the bound leaves would allow, and so still cost 1,109
+  hold buffers on 568 slice input pins.
+- Two mutants of the top survive the locked bench: a slice clock gate's
+  latched enable held at 1 (as in earlier releases: the bench's clock gate
+  checker stops the run on it, `make clock-gate-check-bad`, outside the
+  sign-off's mutant runs), and CNT_NOCTX's `low_full` inverted in its
+  count branch (mutant 95 of `top-signoff-13`). Why the bench misses the
+  second was not traced; the bench is locked, and no project bench was
+  added for it.
+- Hold at FF stays thin: +3.6 ps in the slice, on a scan input of a slice
+  register, at both grades.
+- The key reaches the offsets one cycle later than before (interface
+  description, Requests that meet). No port can time it, since the key
+  comes through the ring's handshake.
+- The ring clock's tree has 10 levels, and its cause was not traced
+  (release 1.2's record). The ring runs at 125 MHz at both grades, and its
+  paths pass.
+- The SRAM clock pins' edge is judged by no check beyond the electrical
+  limit, and the SRAM's view is typical only.
+- The variant top has no `[frozen]` table, since its layout is the
+  released DEF itself.
+- The drop analysis counts each slice at a header in every cycle with its
+  current at the middle of its supply pins, and the sign-off's DRC runs on
+  a sample of windows.
+- Limits: the locked slice and top cell ceilings (52,000 and 32,000) look
+  doubled against the requirements' 224,000 cells (26,000 and 16,000).
+  Nothing fails under them, so no pending row stands.
 
 ## Hand-off
 
