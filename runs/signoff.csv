@@ -3,20 +3,38 @@ tcpnorm,bench_cycles,3000
 tcpnorm,bench_latency_max_cycles,16
 tcpnorm,bench_latency_min_cycles,16
 tcpnorm,bench_mheaders_per_s,850.3
-tcpnorm,cell_area_um2,4056.45
+tcpnorm,cell_area_um2,4168.58
 tcpnorm,core_area_um2,24406.1
 tcpnorm,die_area_um2,143245
-tcpnorm,excepted_endpoints,1696
+tcpnorm,excepted_endpoints,1692
 tcpnorm,exceptions,8
-tcpnorm,hold_slack_ns,0.008409
+tcpnorm,hold_slack_ns,0.007688
 tcpnorm,latency_spread_cycles,0
 tcpnorm,max_delays_ns,1.176
 tcpnorm,period_ns,1.176
-tcpnorm,power_mw,480.242
-tcpnorm,setup_slack_ns,0.050827
-tcpnorm,synth_cells,17445
-tcpnorm,timed_endpoints,35926
-tcpnorm,wire_length_um,1.19026e+06
+tcpnorm,power_mw,480.142
+tcpnorm,setup_slack_ns,0.186444
+tcpnorm,synth_cells,18578
+tcpnorm,timed_endpoints,36444
+tcpnorm,wire_length_um,1.19558e+06
+tcpnorm_950,bench_cycles,3000
+tcpnorm_950,bench_latency_max_cycles,16
+tcpnorm_950,bench_latency_min_cycles,16
+tcpnorm_950,bench_mheaders_per_s,950.6
+tcpnorm_950,cell_area_um2,4168.58
+tcpnorm_950,core_area_um2,24406.1
+tcpnorm_950,die_area_um2,143245
+tcpnorm_950,excepted_endpoints,1692
+tcpnorm_950,exceptions,8
+tcpnorm_950,hold_slack_ns,0.007688
+tcpnorm_950,latency_spread_cycles,0
+tcpnorm_950,max_delays_ns,1.052
+tcpnorm_950,period_ns,1.052
+tcpnorm_950,power_mw,535.146
+tcpnorm_950,setup_slack_ns,0.062444
+tcpnorm_950,synth_cells,18578
+tcpnorm_950,timed_endpoints,36444
+tcpnorm_950,wire_length_um,1.19558e+06
 tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
@@ -39,18 +57,34 @@ tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
 tcpnorm_slice,bench_mheaders_per_s,850.3
-tcpnorm_slice,cell_area_um2,4787.47
+tcpnorm_slice,cell_area_um2,4796.38
 tcpnorm_slice,core_area_um2,7500.77
 tcpnorm_slice,die_area_um2,12649.9
 tcpnorm_slice,excepted_endpoints,0
 tcpnorm_slice,exceptions,2
-tcpnorm_slice,hold_slack_ns,0.004502
+tcpnorm_slice,hold_slack_ns,0.0036
 tcpnorm_slice,period_ns,1.176
-tcpnorm_slice,power_mw,57.4378
-tcpnorm_slice,setup_slack_ns,0.109612
-tcpnorm_slice,synth_cells,24116
+tcpnorm_slice,power_mw,57.4483
+tcpnorm_slice,setup_slack_ns,0.168123
+tcpnorm_slice,synth_cells,24251
 tcpnorm_slice,timed_endpoints,35872
-tcpnorm_slice,wire_length_um,200626
+tcpnorm_slice,wire_length_um,207570
+tcpnorm_slice_950,bench_cycles,3000
+tcpnorm_slice_950,bench_latency_max_cycles,16
+tcpnorm_slice_950,bench_latency_min_cycles,16
+tcpnorm_slice_950,bench_mheaders_per_s,950.6
+tcpnorm_slice_950,cell_area_um2,4796.38
+tcpnorm_slice_950,core_area_um2,7500.77
+tcpnorm_slice_950,die_area_um2,12649.9
+tcpnorm_slice_950,excepted_endpoints,0
+tcpnorm_slice_950,exceptions,2
+tcpnorm_slice_950,hold_slack_ns,0.0036
+tcpnorm_slice_950,period_ns,1.052
+tcpnorm_slice_950,power_mw,64.0503
+tcpnorm_slice_950,setup_slack_ns,0.044123
+tcpnorm_slice_950,synth_cells,24251
+tcpnorm_slice_950,timed_endpoints,35872
+tcpnorm_slice_950,wire_length_um,207570
 tcpnorm_slice_eco,bench_cycles,3000
 tcpnorm_slice_eco,bench_latency_max_cycles,16
 tcpnorm_slice_eco,bench_latency_min_cycles,16
