@@ -496,11 +496,11 @@ Figure                      Slice, 1.176 ns      Slice, 1.052 ns      Top, 1.176
 ==========================  ===================  ===================  ===================  ===================
 run                         ``slice-signoff-10`` ``slice-950-         ``top-signoff-13``   ``top-950-
                                                  signoff-1``                               signoff-1``
-setup at SS                 +168.1 ps            +44.1 ps             +186.4 ps            @@T950S@@
-hold at FF                  +3.6 ps              +3.6 ps              +7.7 ps              @@T950H@@
-throughput                  850.3 Mheaders/s     950.6 Mheaders/s     850.3 Mheaders/s     @@T950T@@
-power at TT (workload)      57.448 mW            64.050 mW            480.142 mW           @@T950P@@
-IR drop, VDD and VSS        0.33%, 0.37%         0.37%, 0.41%         1.73%, 1.84%         @@T950IR@@
+setup at SS                 +168.1 ps            +44.1 ps             +186.4 ps            +62.4 ps
+hold at FF                  +3.6 ps              +3.6 ps              +7.7 ps              +7.7 ps
+throughput                  850.3 Mheaders/s     950.6 Mheaders/s     850.3 Mheaders/s     950.6
+power at TT (workload)      57.448 mW            64.050 mW            480.142 mW           535.146 mW
+IR drop, VDD and VSS        0.33%, 0.37%         0.37%, 0.41%         1.73%, 1.84%         1.93%, 2.05%
 ==========================  ===================  ===================  ===================  ===================
 
 The slice's worst setup path at 1.052 ns runs from
@@ -547,10 +547,10 @@ slice, total         57.438 mW    57.448 mW    64.039 mW    64.050 mW
 slice, leakage       1.037 mW     1.036 mW     1.037 mW     1.036 mW
 slice, clock         1.225 mW     1.222 mW     1.355 mW     1.352 mW
 slice, logic         3.788 mW     3.798 mW     4.155 mW     4.166 mW
-top, own cells       20.739 mW    20.555 mW    22.938 mW    @@TOWN950@@
-top, leakage         0.007 mW     0.008 mW     0.007 mW     @@TLEAK950@@
-top, clock           2.754 mW     2.554 mW     3.057 mW     @@TCLK950@@
-block                480.242 mW   480.142 mW   not run      @@TPOW950@@
+top, own cells       20.739 mW    20.555 mW    22.938 mW    22.744 mW
+top, leakage         0.007 mW     0.008 mW     0.007 mW     0.008 mW
+top, clock           2.754 mW     2.554 mW     3.057 mW     2.841 mW
+block                480.242 mW   480.142 mW   not run      535.146 mW
 ===================  ===========  ===========  ===========  ===========
 
 Logic is a level's power less its macros', clock included, and the top's

@@ -45,9 +45,9 @@ all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
 | Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF) | `slice-signoff-10`, `top-signoff-13` |
-| Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | @@T950@@ | `slice-950-signoff-1`, `top-950-signoff-1` |
+| Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | setup +62.4 ps (SS), hold +7.7 ps (FF); shift: setup +126.6 ps, hold +7.7 ps | `slice-950-signoff-1`, `top-950-signoff-1` |
 | Timing across both levels, flat | as above | | @@FLAT@@ | @@FLATRUN@@ |
-| Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and @@T950T@@ Mheaders/s | the four runs |
+| Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and 950.6 Mheaders/s | the four runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
 | Cells | about 224,000 placed | 27,279 placed, 28,751 final | block: 244,897 placed, 257,559 final | `costs-after-1` |
 | Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-10`, `top-signoff-13` |
@@ -56,9 +56,9 @@ all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 | Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
 | Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | @@CHECKRUN@@ (own checks, final netlists) |
 | SLVT instances | none | none in netlist or GDS | none in netlist or GDS | @@CHECKRUN@@ (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; @@TIR950@@ at 950 MHz | the four runs |
-| Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; @@BIR950@@ at 950 MHz | the four runs |
-| Power (TT, bench workload) | | 57.448 mW at 850 MHz, 64.050 mW at 950 MHz | 480.14 mW at 850 MHz, @@TPOW950@@ at 950 MHz | the four runs |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 64.05 mW at 950 MHz | the four runs |
+| Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
+| Power (TT, bench workload) | | 57.448 mW at 850 MHz, 64.050 mW at 950 MHz | 480.14 mW at 850 MHz, 535.15 mW at 950 MHz | the four runs |
 | Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | @@SKEW@@ | `slice-signoff-10`, @@FLATRUN@@ |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-10`, `top-signoff-13` |
 | Slice input budgets at the top | each bus at or after its budget | | least 13.2 ps after (`hdr_in_offset`, 34.2 ps against 21 ps) | `slice-input-budgets-13` |
@@ -86,7 +86,7 @@ Release 1.3 against release 1.2 (runs `costs-before-1` and
 | Leakage at TT, mW | 1.037 | 1.036 | 0.007 | 0.008 |
 | Clock power at TT, mW, 1.176 ns | 1.225 | 1.222 | 2.754 | 2.554 |
 | Logic power at TT, mW, 1.176 ns | 3.788 | 3.798 | 20.739 | 20.555 |
-| Logic power at TT, mW, 1.052 ns | 4.155 | 4.166 | 22.938 | @@TOWN950R@@ |
+| Logic power at TT, mW, 1.052 ns | 4.155 | 4.166 | 22.938 | 22.744 |
 
 Earlier releases, for comparison:
 
@@ -119,7 +119,7 @@ Notes on the figures:
   which is eight times its mean share of the block's traffic.
 - The drops of the two levels add, so the requirement of 3% per rail is
   shared as 0.8% inside a slice and 2.2% at the top. At 850 MHz the chip
-  has 0.94% (VDD) and 0.79% (VSS) left of the 3%; at 950 MHz @@BIRLEFT@@.
+  has 0.94% (VDD) and 0.79% (VSS) left of the 3%; at 950 MHz 0.70% and 0.54%.
 - The SRAMs count at 2 mW each at 1.176 ns and at 2.24 mW at 1.052 ns, and
   the bench's throughput and the power run take their period from each
   grade's design description (`designs/tcpnorm_950.json` and the slice's).
