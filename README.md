@@ -44,7 +44,7 @@ all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
-| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF) | `slice-signoff-10`, `top-signoff-13` |
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF); shift: setup +250.6 ps, hold +7.7 ps | `slice-signoff-10`, `top-signoff-13` |
 | Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | setup +62.4 ps (SS), hold +7.7 ps (FF); shift: setup +126.6 ps, hold +7.7 ps | `slice-950-signoff-1`, `top-950-signoff-1` |
 | Timing across both levels, flat | as above | | @@FLAT@@ | @@FLATRUN@@ |
 | Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and 950.6 Mheaders/s | the four runs |
