@@ -675,6 +675,12 @@ Ideas were judged on the flow's own timing at the grade's constraints, at
 SS and FF, at the clock tree and at global route, and routing started only
 when global route was within 5% of the period (-52.6 ps).
 
+With these changes both levels meet the grade on the layouts that also
+sign off at 850 MHz: setup at SS at 1.052 ns is +44.1 ps in the slice and
++62.4 ps at the top, and hold at FF +3.6 ps and +7.7 ps, with the repair
+margins of 5 ps and 15 ps unchanged (runs ``slice-950-signoff-1`` and
+``top-950-signoff-1``).
+
 Power
 -----
 

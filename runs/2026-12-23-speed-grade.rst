@@ -568,3 +568,35 @@ and the counters (section Where the period goes). Which of these paths
 holds each added LVT cell was not traced. The top's leakage, 0.7% of
 the block's, moves from 0.007 to 0.008 mW in the three decimals that the
 record keeps. The slice's LVT cells fall by 555.
+
+Sign-off check lines of the record runs
+~~~~~~~~~~~~~~~~~~~~
+
+The verdict and slack lines of the four record runs, as each run printed them::
+
+    tcpnorm_slice: SIGNOFF PASS
+      slack  0.16812 ns (at least 0), u_rewrite.field_position_s7[0]$_DFF_P_/QN to header_s8[384]$_DFF_P_/D
+      slack  0.41067 ns (at least 0), hdr_out_data[272]$_DFF_P_/QN to hdr_out_data[272]
+      ir     0.33186 % (at most 0.8), 2.32 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
+      ir     0.36657 % (at most 0.8), 2.57 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
+      goals  12650 (at most 12650)
+    tcpnorm: SIGNOFF PASS
+      slack  0.18644 ns (at least 0), u_offset_gen.header_count[3]$_DFFE_PP_/QN to u_offset_gen.same_a[31]$_DFF_P_/D
+      slack  0.97476 ns (at least 0), rst_core_n to u_core_reset_sync.stage_n[1]$_DFF_PN0_/RESETN
+      ir     1.7337 % (at most 2.2), 12.1 mV at gen_slice[0].u_slice (71.028, 199.077)
+      ir     1.843 % (at most 2.2), 12.9 mV at gen_slice[6].u_slice (496.98, 198.693)
+      goals  850.3 (at least 850)
+      goals  16 (at most 18)
+    tcpnorm_slice_950: SIGNOFF PASS
+      slack  0.044123 ns (at least 0), u_rewrite.field_position_s7[0]$_DFF_P_/QN to header_s8[384]$_DFF_P_/D
+      slack  0.33627 ns (at least 0), hdr_out_data[272]$_DFF_P_/QN to hdr_out_data[272]
+      ir     0.37043 % (at most 0.8), 2.59 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
+      ir     0.40914 % (at most 0.8), 2.86 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
+      goals  12650 (at most 12650)
+    tcpnorm_950: SIGNOFF PASS
+      slack  0.062444 ns (at least 0), u_offset_gen.header_count[3]$_DFFE_PP_/QN to u_offset_gen.same_a[31]$_DFF_P_/D
+      slack  0.85076 ns (at least 0), rst_core_n to u_core_reset_sync.stage_n[1]$_DFF_PN0_/RESETN
+      ir     1.933 % (at most 2.2), 13.5 mV at gen_slice[0].u_slice (71.028, 199.077)
+      ir     2.0547 % (at most 2.2), 14.4 mV at gen_slice[6].u_slice (496.98, 198.693)
+      goals  950.6 (at least 950)
+      goals  16 (at most 18)
