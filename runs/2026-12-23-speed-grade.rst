@@ -491,17 +491,16 @@ second clean checkout built byte-equal layouts) and signed off whole at each
 grade with ``--record``. Every run ended with SIGNOFF PASS, the goals
 included.
 
-==========================  ===================  ===================  ===================  ===================
-Figure                      Slice, 1.176 ns      Slice, 1.052 ns      Top, 1.176 ns        Top, 1.052 ns
-==========================  ===================  ===================  ===================  ===================
-run                         ``slice-signoff-10`` ``slice-950-         ``top-signoff-13``   ``top-950-
-                                                 signoff-1``                               signoff-1``
-setup at SS                 +168.1 ps            +44.1 ps             +186.4 ps            +62.4 ps
-hold at FF                  +3.6 ps              +3.6 ps              +7.7 ps              +7.7 ps
-throughput                  850.3 Mheaders/s     950.6 Mheaders/s     850.3 Mheaders/s     950.6
-power at TT (workload)      57.448 mW            64.050 mW            480.142 mW           535.146 mW
-IR drop, VDD and VSS        0.33%, 0.37%         0.37%, 0.41%         1.73%, 1.84%         1.93%, 2.05%
-==========================  ===================  ===================  ===================  ===================
+======================  ====================  =======================  ==================  =====================
+Figure                  Slice, 1.176 ns       Slice, 1.052 ns          Top, 1.176 ns       Top, 1.052 ns
+======================  ====================  =======================  ==================  =====================
+run                     ``slice-signoff-10``  ``slice-950-signoff-1``  ``top-signoff-13``  ``top-950-signoff-1``
+setup at SS             +168.1 ps             +44.1 ps                 +186.4 ps           +62.4 ps
+hold at FF              +3.6 ps               +3.6 ps                  +7.7 ps             +7.7 ps
+throughput              850.3 Mheaders/s      950.6 Mheaders/s         850.3 Mheaders/s    950.6 Mheaders/s
+power at TT (workload)  57.448 mW             64.050 mW                480.142 mW          535.146 mW
+IR drop, VDD and VSS    0.33%, 0.37%          0.37%, 0.41%             1.73%, 1.84%        1.93%, 2.05%
+======================  ====================  =======================  ==================  =====================
 
 The slice's worst setup path at 1.052 ns runs from
 ``u_rewrite.field_position_s7`` to ``header_s8``, and its worst hold
