@@ -569,7 +569,7 @@ the block's, moves from 0.007 to 0.008 mW in the three decimals that the
 record keeps. The slice's LVT cells fall by 555.
 
 Sign-off check lines of the record runs
-~~~~~~~~~~~~~~~~~~~~
+---------------------------------------
 
 The verdict and slack lines of the four record runs, as each run printed them::
 
