@@ -106,3 +106,4 @@ slice-signoff-10,2026-12-23,78fabbf,tcpnorm_slice,signoff,168.1,0,3.6,,0,4796.38
 top-signoff-13,2026-12-23,78fabbf,tcpnorm,signoff,186.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm.toml with --record on build-13-1's top: SIGNOFF PASS 29 checks; 850.3 Mheaders/s; 480.142 mW; IR 1.73% VDD 1.84% VSS; mutants 29 of 30 and 19 of 20
 slice-950-signoff-1,2026-12-23,78fabbf,tcpnorm_slice,signoff,44.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice_950.toml with --record on build-13-1's slice at 1.052 ns: SIGNOFF PASS 28 checks; 950.6 Mheaders/s; 64.050 mW; IR 0.37% VDD 0.41% VSS
 top-950-signoff-1,2026-12-23,78fabbf,tcpnorm,signoff,62.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm_950.toml with --record on build-13-1's top at 1.052 ns: SIGNOFF PASS 29 checks; levels item reads build/signoff/tcpnorm_slice_950.full/report.json (PASS); 950.6 Mheaders/s; 535.146 mW (own cells 22.744); IR 1.93% VDD 2.05% VSS with each slice at 64.05 mW; shift setup +126.6 ps
+ci-dry-run-7,2026-12-23,2e49d1d,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1413 s while make signoff ran beside it
