@@ -599,3 +599,29 @@ The verdict and slack lines of the four record runs, as each run printed them::
       ir     2.0547 % (at most 2.2), 14.4 mV at gen_slice[6].u_slice (496.98, 198.693)
       goals  950.6 (at least 950)
       goals  16 (at most 18)
+
+ECO rehearsal
+-------------
+
+The rehearsal's build steps ran in the release checkout on this release's
+layouts (the patched bench on the released and the changed RTL, the ECO
+stage on the routed slice, the variant top's GDS). The ECO stage put the
+PAWS strike onto 34 spare gates and 5 spare flip-flops with 10 gates of
+the changed netlist, and its own timing of the patched slice at 1.052 ns
+read +17.6 ps of setup at SS (+25.1 ps before the patch) and +4.1 ps of
+hold at FF. None of the four variant sign-off runs (``tcpnorm_slice_eco``,
+``tcpnorm_eco``, ``tcpnorm_slice_eco_950``, ``tcpnorm_eco_950``) was run:
+with one whole sign-off at a time, the four record runs and the four
+release runs of both grades took the time. The variants' rows in
+runs/signoff.csv are still release 1.2's.
+
+Not checked
+-----------
+
+- The ECO rehearsal's sign-off at either grade (above).
+- The boundary's setup shares stay at 40%, though the top's paths take up
+  to 476.2 ps of input share and need 489.4 ps of output share at 1.052 ns
+  (specification, Boundary budgets).
+- The slice input budgets were not raised to what the 8 ps margin allows.
+- The top's added LVT cells were not traced to their paths.
+- Two of the top's mutants survive the locked bench (README, open list).
