@@ -107,3 +107,4 @@ top-signoff-13,2026-12-23,78fabbf,tcpnorm,signoff,186.4,0,7.7,,0,4168.58,whole s
 slice-950-signoff-1,2026-12-23,78fabbf,tcpnorm_slice,signoff,44.1,0,3.6,,0,4796.38,whole sign-off run of signoff/tcpnorm_slice_950.toml with --record on build-13-1's slice at 1.052 ns: SIGNOFF PASS 28 checks; 950.6 Mheaders/s; 64.050 mW; IR 0.37% VDD 0.41% VSS
 top-950-signoff-1,2026-12-23,78fabbf,tcpnorm,signoff,62.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm_950.toml with --record on build-13-1's top at 1.052 ns: SIGNOFF PASS 29 checks; levels item reads build/signoff/tcpnorm_slice_950.full/report.json (PASS); 950.6 Mheaders/s; 535.146 mW (own cells 22.744); IR 1.93% VDD 2.05% VSS with each slice at 64.05 mW; shift setup +126.6 ps
 ci-dry-run-7,2026-12-23,2e49d1d,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1413 s while make signoff ran beside it
+make-signoff-6,2026-12-23,6a2f626,both,signoff,62.4,0,3.6,,0,,make signoff THREADS=8 SIGNOFF_JOBS=14 in a clean checkout: layouts byte-equal to build-13-1; SIGNOFF PASS with --release for tcpnorm_slice; tcpnorm; tcpnorm_slice_950; tcpnorm_950; every own check and bad case passed; flat 850 setup +164.3 input +204.0 hold +3.6; flat 950 setup +40.3 input +80.0 output +86.8 hold +3.6; spread 55.0 ps SS; 106 min

@@ -40,13 +40,21 @@ those of release 1.2: 131.976 x 95.850 um for the slice and 568.026 x
 Each figure below names its run. `slice-signoff-10`, `top-signoff-13`,
 `slice-950-signoff-1` and `top-950-signoff-1` are the whole sign-off runs
 with `--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
-all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
+all four ran on the layouts that commit `78fabbf` builds. **Release 1.3.** A clean checkout of commit `6a2f626` built
+both levels from the RTL into an empty build folder, each layout byte for
+byte equal to those of the record runs, and ran `make signoff` (run
+`make-signoff-6`, 106 minutes with the builds): all four whole sign-off
+runs with the release bars ended with **SIGNOFF PASS**, the grade's
+included, the goals and every recorded figure equal, and every own check
+and bad case passed, flat timing at both periods and the slice input
+budgets among them. The ECO rehearsal's sign-off was not run on these
+layouts (see the open list).
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
 | Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF); shift: setup +250.6 ps, hold +7.7 ps | `slice-signoff-10`, `top-signoff-13` |
 | Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | setup +62.4 ps (SS), hold +7.7 ps (FF); shift: setup +126.6 ps, hold +7.7 ps | `slice-950-signoff-1`, `top-950-signoff-1` |
-| Timing across both levels, flat | as above | | @@FLAT@@ | @@FLATRUN@@ |
+| Timing across both levels, flat | as above | | 850 MHz: register paths setup +164.3 ps (SS), hold +3.6 ps (FF); input paths +204.0 and +7.4 ps; outputs +210.8 ps. 950 MHz: register paths +40.3 ps, hold +3.6 ps; input paths +80.0 and +7.4 ps; outputs +86.8 ps; each against the top's own registers | `make-signoff-6` (flat timing) |
 | Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and 950.6 Mheaders/s | the four runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
 | Cells | about 224,000 placed | 27,279 placed, 28,751 final | block: 244,897 placed, 257,559 final | `costs-after-1` |
@@ -54,12 +62,12 @@ all four ran on the layouts that commit `78fabbf` builds. @@RELEASE@@
 | Partition utilization at start | 54% | 54.50% with the spare cells (54.06% without) | | `build-13-1` |
 | Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-13-1` |
 | Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
-| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | @@CHECKRUN@@ (own checks, final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | @@CHECKRUN@@ (own census) |
+| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | `make-signoff-6` (own checks, final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-6` (own census) |
 | Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 64.05 mW at 950 MHz | the four runs |
 | Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
 | Power (TT, bench workload) | | 57.448 mW at 850 MHz, 64.050 mW at 950 MHz | 480.14 mW at 850 MHz, 535.15 mW at 950 MHz | the four runs |
-| Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | @@SKEW@@ | `slice-signoff-10`, @@FLATRUN@@ |
+| Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | 55.0 ps over 73,267 flip-flops (own flat check at SS, both grades; 57.6 ps at FF) | `slice-signoff-10`, `make-signoff-6` (flat timing) |
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-10`, `top-signoff-13` |
 | Slice input budgets at the top | each bus at or after its budget | | least 13.2 ps after (`hdr_in_offset`, 34.2 ps against 21 ps) | `slice-input-budgets-13` |
 | Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | not run on release 1.3 (see the open list); release 1.2: SIGNOFF PASS | not run on release 1.3; release 1.2: SIGNOFF PASS | `eco-rehearsal-3` |
