@@ -8,7 +8,7 @@ timestamp offset, patches the checksum incrementally and returns the header
 with an 8-bit verdict, 16 cycles after it entered. The block is a dispatch
 top `tcpnorm` with eight copies of a hardened slice `tcpnorm_slice`, each
 owning 256 contexts in eight `fakeregfile_128x64` register files, on ASAP7
-with RVT and LVT cells only, at 850 MHz.
+with RVT and LVT cells only, at 850 MHz and in a 950 MHz grade.
 
 ![Routed top: eight slices in two rows around the band, supply nets hidden](doc/images/tcpnorm.png)
 
@@ -48,7 +48,7 @@ runs with the release bars ended with **SIGNOFF PASS**, the grade's
 included, the goals and every recorded figure equal, and every own check
 and bad case passed, flat timing at both periods and the slice input
 budgets among them. The ECO rehearsal's sign-off was not run on these
-layouts (see the open list).
+layouts (see the open list). Release 1.3 is tag `v1.3` on `6a2f626`.
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
@@ -62,7 +62,7 @@ layouts (see the open list).
 | Partition utilization at start | 54% | 54.50% with the spare cells (54.06% without) | | `build-13-1` |
 | Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-13-1` |
 | Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
-| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 chains a clock domain's share and one ring chain; all 37 shift | `make-signoff-6` (own checks, final netlists) |
+| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 core chains and one ring chain; all 37 of the block shift | `make-signoff-6` (own checks, final netlists) |
 | SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-6` (own census) |
 | Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 64.05 mW at 950 MHz | the four runs |
 | Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
