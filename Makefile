@@ -176,11 +176,14 @@ signoff-record:
 # netlist, parasitics and constraints, copied to build/handoff/LEVEL/. The
 # rules of scripts/handoff.mk add the parasitics of each corner, the
 # constraints of each mode at each grade, a Vt census and the top's pin
-# order.
+# order. The slice is built in a make of its own first, so that the top's
+# rules, read after it, take its views and not the placeholder.
 HANDOFF_LEVELS := tcpnorm_slice tcpnorm
 
 .PHONY: handoff
-handoff: slice-final top-final tcpnorm-views
+handoff:
+	+@$(MAKE) --no-print-directory slice-final
+	+@$(MAKE) --no-print-directory top-final tcpnorm-views
 	@rm -rf build/handoff
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p build/handoff/$$level; \

@@ -71,13 +71,17 @@ $(eval $(call signoff_targets,tcpnorm_eco_950,signoff/tcpnorm_eco_950.toml,tcpno
 
 # The whole rehearsal: the bench on both RTLs, the ECO, and both levels'
 # sign-off of the variant at each grade, slice ahead of top. Every step
-# runs, and the target fails at the end if any of them failed.
+# runs, and the target fails at the end if any of them failed. The slice is
+# built in a make of its own ahead of the top, because the top's rules pick
+# the slice's views or the placeholder when the makefiles are read.
 ECO_SIGNOFFS := tcpnorm_slice_eco tcpnorm_eco tcpnorm_slice_eco_950 tcpnorm_eco_950
 ECO_REHEARSAL_STEPS := eco-rehearsal-bench tcpnorm_slice_eco-gds tcpnorm_slice_eco-views build/tcpnorm_eco/final.gds \
   $(ECO_SIGNOFFS:%=%-signoff) eco-rehearsal-summary
 
 .PHONY: eco-rehearsal eco-rehearsal-bench eco-rehearsal-summary
-eco-rehearsal: slice-final top-final tcpnorm-views
+eco-rehearsal:
+	+@$(MAKE) --no-print-directory slice-final
+	+@$(MAKE) --no-print-directory top-final tcpnorm-views
 	$(call run_steps,eco rehearsal,$(ECO_REHEARSAL_STEPS))
 
 eco-rehearsal-bench:
