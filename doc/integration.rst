@@ -49,6 +49,14 @@ again at 1.176 ns from the same routed layouts, the slow and fast views of
 both levels came out equal byte for byte, except that the slice's minimum
 period at SS moved by 0.00006 ps in rounding (run ``views-period-1``).
 
+Each view is written in a run of its own with only its corner's libraries
+loaded. With several corners in one session the fast view takes the slow
+corner's clock-to-output, which would hide hold misses in the chip. In the
+views built by ``make-signoff-6``, the slice's ``clk_core`` to
+``hdr_out_valid`` rise at the smallest slew and load is 176.78 ps in the
+fast view and 340.76 ps in the slow one. ``make view-check`` times each
+view against the routed layout at the view's own corner.
+
 =============  ==============  =============================  ======================================
 Grade          ``clk_core``    Sign-off configurations        Resolved constraints
 =============  ==============  =============================  ======================================
