@@ -68,6 +68,8 @@ help:
 	@echo "                           in build/handoff"
 	@echo "make view-check            each level's Liberty timed against its routed netlist and SPEF"
 	@echo "make checks                the own checks on the final netlists; checks-bad shows each failing"
+	@echo "make survivor-tests        clock gating and counter bench of the top on the RTL"
+	@echo "make survivor-tests-bad    the same bench on two faulty copies of the RTL, each of which must fail"
 	@echo "make hold-census           hold buffers of both final databases by path class"
 	@echo "make cell-counts           cells, taps and fill of both levels at placement and final"
 	@echo "make clock-census          clock trees, clock arrivals and Vt of both sign-off layouts"
@@ -128,7 +130,8 @@ check-floorplan-bad: kit
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
   tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
   $(GRADE_CONFIGS:%=%-design) $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
-  check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad
+  check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad \
+  survivor-tests survivor-tests-bad
 
 # CI checks the placed slice, since it stops before routing
 ci: export CHECK_STAGE := place
@@ -204,3 +207,4 @@ pictures: build/tcpnorm/5_place.odb
 include scripts/handoff.mk
 -include scripts/budgets.mk
 -include scripts/grade.mk
+-include scripts/survivors.mk
