@@ -190,12 +190,14 @@ Open or not checked:
   8 ps margin that the bound leaves would allow, and so still cost 1,109
   hold buffers on 568 slice input pins.
 - Two mutants of the top survive the locked bench: a slice clock gate's
-  latched enable held at 1 (as in earlier releases: the bench's clock gate
-  checker stops the run on it, `make clock-gate-check-bad`, outside the
-  sign-off's mutant runs), and CNT_NOCTX's `low_full` inverted in its
-  count branch (mutant 95 of `top-signoff-13`). Why the bench misses the
-  second was not traced; the bench is locked, and no project bench was
-  added for it.
+  latched enable held at 1, and CNT_NOCTX's `low_full` inverted in its
+  count branch (mutant 95 of `top-signoff-13`). The sign-off's mutant runs
+  use the locked bench alone, so this does not change their count. The
+  project's survivor bench (`make survivor-tests`) fails on each of them:
+  its checker bound to every slice judges every gated clock against the
+  slice's own valids at every edge, and it reads every counter back after
+  known counts from reset, across the carry and across the wrap (`make
+  survivor-tests-bad`).
 - Hold at FF stays thin: +3.6 ps in the slice, on a scan input of a slice
   register, at both grades.
 - The key reaches the offsets one cycle later than before (interface
@@ -241,7 +243,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, and the own checks on the placed slice and on their bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
+| `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, the own checks on the placed slice and on their bad cases, and the survivor bench with its bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
 | `make slice`, `make top` | each level through global placement |
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run at 850 MHz; `make tcpnorm_slice_950-signoff`, `make tcpnorm_950-signoff` at 950 MHz (the slice's run first) |
@@ -256,6 +258,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make clock-census`, `make release-figures`, `make sram-clock-slew` | the clock trees and arrivals of both sign-off layouts, the census tables of a release, and the edge at the slice's SRAM clock pins |
 | `make check-scan-order` | the chain rules on the chains as the clock tree ordered them, against the placed chains |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
+| `make survivor-tests`, `make survivor-tests-bad` | the top's bench of every slice clock gate and of every counter's carry and wrap, and the same bench failing on a copy of the RTL with an open stage 1 gate and on one with an inverted counter carry |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, Vt census, flat timing), and each of them failing on its bad case |
 | `make top-picture`, `make slice-picture` | the layout pictures |
 
