@@ -124,7 +124,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # make slice-input-budgets and flat timing judge the budgets on the final
 # layouts.
 set slice_budgets {
-  hdr_in_data* 1 hdr_in_meta* 5 hdr_in_offset* 21 hdr_in_valid 1 hdr_in_pass 12 rst_core_n 22 scan_in* 1
+  hdr_in_data* 17 hdr_in_meta* 21 hdr_in_offset* 37 hdr_in_valid 17 hdr_in_pass 28 rst_core_n 38 scan_in* 17
 }
 # Mean register clock of the slice in its own constraints at each view
 # corner, in ps after its clk_core pin (release 1.2 slice, run r10-slice-mean).

@@ -45,13 +45,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $outputs
 
 # Port budgets
-# The top takes 40% of the period on each side, counted from the mean
+# The top takes half the period on each side, counted from the mean
 # clock arrival at the slice registers. For hold, each input bus changes at
 # the earliest its own budget after that mean (doc/plan.rst, Boundary
 # budgets), so the slice repairs hold only for its own skew beyond that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget [expr {0.4 * $period}]
+set budget [expr {0.5 * $period}]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 10 $inputs
 set_output_delay {*}$outside -max $budget $outputs
@@ -59,7 +59,7 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # Earliest input changes, in ps after the mean register clock
 foreach {pattern earliest} {
-  hdr_in_data* 1 hdr_in_meta* 5 hdr_in_offset* 21 hdr_in_valid 1 hdr_in_pass 12 rst_core_n 22 scan_in* 1
+  hdr_in_data* 17 hdr_in_meta* 21 hdr_in_offset* 37 hdr_in_valid 17 hdr_in_pass 28 rst_core_n 38 scan_in* 17
 } {
   set_input_delay {*}$outside -min $earliest [get_ports $pattern]
 }
