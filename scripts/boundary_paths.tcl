@@ -10,6 +10,9 @@ proc need {name} {
 
 set slice_mean [need BOUNDARY_SLICE_MEAN]
 set period [need CORE_PERIOD]
+set input_share [expr {[need BOUNDARY_INPUT_SHARE] * $period}]
+set output_share [expr {[need BOUNDARY_OUTPUT_SHARE] * $period}]
+set over 0
 foreach lib [need BOUNDARY_LIBS] { read_liberty $lib }
 read_db [need BOUNDARY_DB]
 read_spef [need BOUNDARY_SPEF]
@@ -28,7 +31,6 @@ puts [format "boundary paths: %d slices at %.0f ps, slice mean register clock %.
   [llength $slices] $period $slice_mean]
 
 # Latest input arrival after the slice's mean register clock
-set share [expr {0.4 * $period}]
 foreach pattern {hdr_in_data* hdr_in_meta* hdr_in_offset* hdr_in_valid hdr_in_pass} {
   set worst ""
   foreach slice $slices {
@@ -43,7 +45,9 @@ foreach pattern {hdr_in_data* hdr_in_meta* hdr_in_offset* hdr_in_valid hdr_in_pa
     }
   }
   if {$worst eq ""} { puts "FAIL boundary paths: no arrival at $pattern"; exit 1 }
-  puts [format "boundary paths: input  %-15s %7.1f ps after the mean, share %.1f ps, at %s" $pattern $worst $share $where]
+  set verdict ok
+  if {$worst > $input_share} { set verdict OVER; incr over }
+  puts [format "boundary paths: input  %-15s %7.1f ps after the mean, share %.1f ps, %s at %s" $pattern $worst $input_share $verdict $where]
 }
 
 # Output share that each slice output's path to R1 needs
@@ -63,5 +67,11 @@ foreach slice $slices {
   }
 }
 if {$worst eq ""} { puts "FAIL boundary paths: no slice output reaches a register"; exit 1 }
-puts [format "boundary paths: output share needed %7.1f ps, share %.1f ps, at %s" $worst $share $where]
-puts "PASS boundary paths: every class reported"
+set verdict ok
+if {$worst > $output_share} { set verdict OVER; incr over }
+puts [format "boundary paths: output share needed %7.1f ps, share %.1f ps, %s at %s" $worst $output_share $verdict $where]
+if {$over} {
+  puts "FAIL boundary paths: $over classes exceed their shares"
+  exit 1
+}
+puts "PASS boundary paths: every class within its share"

@@ -39,18 +39,32 @@ slice-input-budgets-bad: kit
 	$(call expect_fail,slice-input-budgets-bad,$(MAKE) --no-print-directory slice-input-budgets BUDGET_RAISE=40 \
 	  BUDGET_OUT=$(CHECK_OUT)/bad,BELOW,classes arrive before their budget)
 
-# Setup shares that the top's paths take of the slice boundary at SS. The
-# slice's mean register clock at SS is the slice check's measure of the
-# release 1.3 slice (226.7 ps after its pin).
-.PHONY: boundary-paths
+# Setup shares that the top's paths take of the slice boundary at SS,
+# against the shares of the slice's constraints. The slice's mean register
+# clock at SS is measured from its own final database first.
+.PHONY: boundary-paths boundary-paths-bad
 BOUNDARY_PERIOD ?= 1052
-BOUNDARY_SLICE_MEAN ?= 226.7
+BOUNDARY_INPUT_SHARE ?= 0.5
+BOUNDARY_OUTPUT_SHARE ?= 0.6
+BOUNDARY_OUT ?= $(BUDGET_OUT)
 boundary-paths: kit
-	@mkdir -p $(BUDGET_OUT)
-	@env CORE_PERIOD=$(BOUNDARY_PERIOD) BOUNDARY_SLICE_MEAN=$(BOUNDARY_SLICE_MEAN) \
+	@mkdir -p $(BOUNDARY_OUT)
+	@echo "boundary paths: measuring the slice's mean register clock at SS"
+	@env $(BUDGET_ENV) BUDGET_MEASURE_SLICE=1 BUDGET_LIBS='$(abspath $(call kit_libs,SS) $(SRAM_LIB))' \
+	  BUDGET_DB=build/tcpnorm_slice/final.odb BUDGET_SPEF=build/tcpnorm_slice/final.spef \
+	  BUDGET_SDC=constraints/tcpnorm_slice.sdc CORE_PERIOD=$(BOUNDARY_PERIOD) $(CHECK_TIMER) scripts/slice_input_budgets.tcl \
+	  > $(BOUNDARY_OUT)/boundary_slice.log 2>&1 || { tail -5 $(BOUNDARY_OUT)/boundary_slice.log; exit 1; }
+	@mean=$$(sed -n 's/^PASS slice input budgets: slice mean register clock \([0-9.]*\) ps$$/\1/p' $(BOUNDARY_OUT)/boundary_slice.log); \
+	  test -n "$$mean" || { tail -5 $(BOUNDARY_OUT)/boundary_slice.log; echo "FAIL boundary paths: no slice mean"; exit 1; }; \
+	  status=0; env CORE_PERIOD=$(BOUNDARY_PERIOD) BOUNDARY_SLICE_MEAN=$$mean \
+	  BOUNDARY_INPUT_SHARE=$(BOUNDARY_INPUT_SHARE) BOUNDARY_OUTPUT_SHARE=$(BOUNDARY_OUTPUT_SHARE) \
 	  BOUNDARY_LIBS='$(abspath $(call kit_libs,SS) $(SRAM_LIB) build/tcpnorm_slice/tcpnorm_slice_slow.lib)' \
 	  BOUNDARY_DB=$(BUDGET_TOP_DB) BOUNDARY_SPEF=$(BUDGET_TOP_SPEF) BOUNDARY_SDC=constraints/tcpnorm.sdc \
-	  $(CHECK_TIMER) scripts/boundary_paths.tcl > $(BUDGET_OUT)/boundary_paths.log 2>&1 \
-	  || { tail -5 $(BUDGET_OUT)/boundary_paths.log; exit 1; }
-	@grep -E '^(boundary paths|PASS|FAIL)' $(BUDGET_OUT)/boundary_paths.log
-	@grep -q '^PASS boundary paths' $(BUDGET_OUT)/boundary_paths.log
+	  $(CHECK_TIMER) scripts/boundary_paths.tcl > $(BOUNDARY_OUT)/boundary_paths.log 2>&1 || status=$$?; \
+	  grep -E '^(boundary paths|PASS|FAIL)' $(BOUNDARY_OUT)/boundary_paths.log; \
+	  test $$status -eq 0 && grep -q '^PASS boundary paths' $(BOUNDARY_OUT)/boundary_paths.log
+
+# The former 40% shares, which the top's paths exceed, must fail
+boundary-paths-bad: kit
+	$(call expect_fail,boundary-paths-bad,$(MAKE) --no-print-directory boundary-paths BOUNDARY_INPUT_SHARE=0.4 \
+	  BOUNDARY_OUTPUT_SHARE=0.4 BOUNDARY_OUT=$(CHECK_OUT)/bad,OVER,exceed their shares)

@@ -117,8 +117,7 @@ def write_lef(path, width, height, order):
     path.write_text("\n".join(lines))
 
 
-def write_liberty(path, ports, width, height, period, share):
-    inside = period * share
+def write_liberty(path, ports, width, height, period, input_share, output_share):
     bus_types = sorted({w for _, _, w in ports if w > 1})
     lines = [
         "library (tcpnorm_slice_placeholder) {",
@@ -173,8 +172,8 @@ def write_liberty(path, ports, width, height, period, share):
                 "      timing () {",
                 '        related_pin : "clk_core" ;',
                 "        timing_type : setup_rising ;",
-                '        rise_constraint (scalar) { values ("%.1f") ; }' % inside,
-                '        fall_constraint (scalar) { values ("%.1f") ; }' % inside,
+                '        rise_constraint (scalar) { values ("%.1f") ; }' % (period * input_share),
+                '        fall_constraint (scalar) { values ("%.1f") ; }' % (period * input_share),
                 "      }",
                 "      timing () {",
                 '        related_pin : "clk_core" ;',
@@ -188,8 +187,8 @@ def write_liberty(path, ports, width, height, period, share):
             "      timing () {",
             '        related_pin : "clk_core" ;',
             "        timing_type : rising_edge ;",
-            '        cell_rise (scalar) { values ("%.1f") ; }' % inside,
-            '        cell_fall (scalar) { values ("%.1f") ; }' % inside,
+            '        cell_rise (scalar) { values ("%.1f") ; }' % (period * output_share),
+            '        cell_fall (scalar) { values ("%.1f") ; }' % (period * output_share),
             '        rise_transition (scalar) { values ("20.0") ; }',
             '        fall_transition (scalar) { values ("20.0") ; }',
             "      }",
@@ -226,8 +225,10 @@ def main():
     parser.add_argument("--width", type=float, default=132.0)
     parser.add_argument("--height", type=float, default=98.0)
     parser.add_argument("--period", type=float, default=1176.0)
-    parser.add_argument("--share", type=float, default=0.6,
-                        help="part of the period that the slice keeps on each side")
+    parser.add_argument("--input-share", type=float, default=0.5,
+                        help="part of the period that the slice keeps after its inputs")
+    parser.add_argument("--output-share", type=float, default=0.4,
+                        help="part of the period that the slice keeps ahead of its outputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -242,7 +243,7 @@ def main():
 
     print("slice_placeholder: %d pins on a %.3f x %.3f um block" % (len(order), width, height))
     write_lef(out / "tcpnorm_slice.lef", width, height, order)
-    write_liberty(out / "tcpnorm_slice.lib", ports, width, height, args.period, args.share)
+    write_liberty(out / "tcpnorm_slice.lib", ports, width, height, args.period, args.input_share, args.output_share)
     write_stub(out / "tcpnorm_slice.v", ports)
     print("slice_placeholder: wrote %s" % out)
 
