@@ -45,16 +45,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $outputs
 
 # Port budgets
-# The top takes half the period ahead of the slice inputs and 60% after
-# the slice outputs, counted from the mean clock arrival at the slice
-# registers. For hold, each input bus changes at
+# The top takes half the period on each side, counted from the mean
+# clock arrival at the slice registers. For hold, each input bus changes at
 # the earliest its own budget after that mean (doc/plan.rst, Boundary
 # budgets), so the slice repairs hold only for its own skew beyond that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $inputs
+set budget [expr {0.5 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 10 $inputs
-set_output_delay {*}$outside -max [expr {0.6 * $period}] $outputs
+set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Earliest input changes, in ps after the mean register clock

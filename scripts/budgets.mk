@@ -45,7 +45,7 @@ slice-input-budgets-bad: kit
 .PHONY: boundary-paths boundary-paths-bad
 BOUNDARY_PERIOD ?= 1052
 BOUNDARY_INPUT_SHARE ?= 0.5
-BOUNDARY_OUTPUT_SHARE ?= 0.6
+BOUNDARY_OUTPUT_SHARE ?= 0.5
 BOUNDARY_OUT ?= $(BUDGET_OUT)
 boundary-paths: kit
 	@mkdir -p $(BOUNDARY_OUT)

@@ -9,11 +9,11 @@ name = "shift"
 sdc = ["constraints/tcpnorm_slice.sdc"]
 
 # Port budgets
-# The top takes half the period ahead of the inputs (588 ps at 1.176 ns)
-# and 60% after the outputs (705.6 ps). Each input bus changes at the
-# earliest its own hold budget after the mean register clock, in ps and the
-# same at both grades (plan, Boundary budgets). Each bus's own entry stands
-# ahead of the one for every port.
+# The top takes half the period on each side (588 ps at 1.176 ns). Each
+# input bus changes at the earliest its own hold budget after the mean
+# register clock, in ps and the same at both grades (plan,
+# Boundary budgets). Each bus's own entry stands ahead of the one for every
+# port.
 [[timing.port]]
 name = "hdr_in_data*"
 input_ns = [0.017, 0.588]
@@ -49,6 +49,6 @@ input_ns = [0.010, 0.588]
 [[timing.port]]
 name = "*"
 input_ns = [0.038, 0.588]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

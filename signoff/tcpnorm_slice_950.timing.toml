@@ -12,11 +12,11 @@ sdc = ["constraints/tcpnorm_slice.sdc"]
 vars = { CORE_PERIOD = "1052" }
 
 # Port budgets
-# The top takes half the period ahead of the inputs (526 ps at 1.052 ns)
-# and 60% after the outputs (631.2 ps). Each input bus changes at the
-# earliest its own hold budget after the mean register clock, in ps and the
-# same at both grades (plan, Boundary budgets). Each bus's own entry stands
-# ahead of the one for every port.
+# The top takes half the period on each side (526 ps at 1.052 ns). Each
+# input bus changes at the earliest its own hold budget after the mean
+# register clock, in ps and the same at both grades (plan,
+# Boundary budgets). Each bus's own entry stands ahead of the one for every
+# port.
 [[timing.port]]
 name = "hdr_in_data*"
 input_ns = [0.017, 0.526]
@@ -52,6 +52,6 @@ input_ns = [0.010, 0.526]
 [[timing.port]]
 name = "*"
 input_ns = [0.038, 0.526]
-output_pct = [0.0, 60.0]
+output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

@@ -227,7 +227,7 @@ def main():
     parser.add_argument("--period", type=float, default=1176.0)
     parser.add_argument("--input-share", type=float, default=0.5,
                         help="part of the period that the slice keeps after its inputs")
-    parser.add_argument("--output-share", type=float, default=0.4,
+    parser.add_argument("--output-share", type=float, default=0.5,
                         help="part of the period that the slice keeps ahead of its outputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

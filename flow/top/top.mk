@@ -10,9 +10,8 @@ tcpnorm.NUM_SLICES := 8
 # The layout takes the slice flow's abstract once it exists, and else a
 # placeholder of the planned size with its pins on the south edge. Timing
 # takes the routed slice's Liberty of each corner once those exist, and else
-# the placeholder Liberty, which gives every slice input the slice's 50%
-# share of the period as setup and every output its 40% share as
-# clock-to-output, at every corner.
+# the placeholder Liberty, which gives every slice pin the slice's 50% share
+# of the period as setup or clock-to-output at every corner.
 TOP_VIEWS := build/tcpnorm/views
 SLICE_BUILD := build/tcpnorm_slice
 TOP_SLICE_VIEWS ?= $(if $(wildcard $(SLICE_BUILD)/tcpnorm_slice.lef),abstract,placeholder)
@@ -25,7 +24,7 @@ tcpnorm.MACRO_LIBS := $(call slice_lib,slow)
 tcpnorm.TYPICAL_LIBS := $(abspath $(call kit_libs,TT) $(call slice_lib,typical))
 tcpnorm.FAST_LIBS := $(abspath $(call kit_libs,FF) $(call slice_lib,fast))
 tcpnorm.SYNTH_OVERRIDES := flow/common/tcpnorm_clock_gate.v $(TOP_VIEWS)/tcpnorm_slice.v
-TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period $(FLOW.CORE_PERIOD) --input-share 0.5 --output-share 0.4
+TOP_PLACEHOLDER_SETTINGS := --width 132 --height 98 --period $(FLOW.CORE_PERIOD) --input-share 0.5 --output-share 0.5
 
 $(TOP_VIEWS)/tcpnorm_slice.lib: FORCE
 	@mkdir -p $(@D)
