@@ -130,6 +130,26 @@ set slice_budgets {
 # corner, in ps after its clk_core pin (release 1.2 slice, run r10-slice-mean).
 # The check make slice-input-budgets measures it again from the slice.
 set slice_mean_clock {fast 122.5 typical 160.7 slow 228.8}
+
+# Clock at a slice's clk_core pin at a corner, midway between early and late
+# A session of several corners gives the pin's properties over all of them,
+# so there the corner's own report is read. A slice that the tree does not
+# reach yet gives an empty result.
+proc slice_clock_mean {slice corner} {
+  set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
+  if {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      error "no $corner clock arrival at [get_full_name $clock_pin]"
+    }
+  } else {
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+  }
+  if {$early eq "" || $late eq "" || abs($early) > 1e10 || abs($late) > 1e10} { return "" }
+  return [expr {($early + $late) / 2}]
+}
+
 set slice_corner ""
 if {[info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach library [get_libs *] {
@@ -151,22 +171,8 @@ if {$slice_corner ne ""} {
 
   set shortfalls [dict create]
   foreach slice [get_cells -filter "ref_name == tcpnorm_slice" *] {
-    # Take the clock at the slice pin midway between early and late. A
-    # session of several corners gives the pin's properties over all of
-    # them, so there the corner's own report is read.
-    set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
-    if {[info commands ::sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
-      with_output_to_variable text [list report_arrival -scene $slice_corner -digits 3 $clock_pin]
-      if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no $slice_corner clock arrival at [get_full_name $clock_pin]"
-      }
-    } else {
-      set early [get_property $clock_pin arrival_min_rise]
-      set late [get_property $clock_pin arrival_max_rise]
-    }
-    # Skip a slice that the tree does not reach yet
-    if {$early eq "" || $late eq "" || abs($early) > 1e10 || abs($late) > 1e10} continue
-    set clock_mean [expr {($early + $late) / 2}]
+    set clock_mean [slice_clock_mean $slice $slice_corner]
+    if {$clock_mean eq ""} continue
     foreach {pattern budget} $slice_budgets {
       foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
         set required ""
@@ -188,5 +194,90 @@ if {$slice_corner ne ""} {
   dict for {delay pins} $shortfalls {
     set_min_delay $delay -to $pins
     lappend ::slice_budget_pins {*}$pins
+  }
+}
+
+
+# Slice boundary setup shares
+# The top's paths to and from a slice must fit in the top's share of the
+# period on each side, counted from the slice's mean register clock, so that
+# any slice built to its own constraints meets the top. The timer times a
+# slice pin by the slice's Liberty arcs, which leave the top far more than
+# its share, so nothing else holds the top's paths to it. A max delay
+# replaces the period in a requirement and keeps the clock latency,
+# uncertainty and library setup time in it. Each slice input pin therefore
+# gets the period less the amount by which its Liberty check allows more
+# than the share, and each slice output pin a max delay through it of the
+# period less the amount by which the slice may launch later than its
+# Liberty arc, rounded to 0.5 ps against the top. The figures are taken
+# after the clock tree at the slow corner, in func mode, and only the layout
+# flow applies them; make boundary-paths judges the shares on the final
+# layouts.
+set slice_shares {input 0.5 output 0.5}
+set share_corner ""
+if {$mode eq "func" && [info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach library [get_libs *] {
+    if {[get_name $library] eq "tcpnorm_slice_slow"} { set share_corner slow }
+  }
+}
+if {$share_corner ne ""} {
+  set_propagated_clock [all_clocks]
+  set slice_mean [dict get $slice_mean_clock $share_corner]
+  set input_share [expr {[dict get $slice_shares input] * $core_period}]
+  set output_share [expr {[dict get $slice_shares output] * $core_period}]
+
+  # Take back the delays of an earlier read
+  if {[info exists ::slice_share_inputs] && [llength $::slice_share_inputs]} {
+    unset_path_exceptions -setup -to $::slice_share_inputs
+  }
+  if {[info exists ::slice_share_outputs] && [llength $::slice_share_outputs]} {
+    unset_path_exceptions -setup -through $::slice_share_outputs
+  }
+  set ::slice_share_inputs {}
+  set ::slice_share_outputs {}
+
+  set input_delays [dict create]
+  set output_delays [dict create]
+  foreach slice [get_cells -filter "ref_name == tcpnorm_slice" *] {
+    set clock_mean [slice_clock_mean $slice $share_corner]
+    if {$clock_mean eq ""} continue
+
+    # Inputs whose Liberty check asks for less than the share
+    foreach pin [get_pins -of_objects $slice -filter "direction == input && lib_pin_name =~ hdr_in_*"] {
+      set required ""
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e10 || abs($slack) > 1e10} continue
+        if {$required eq "" || $arrival + $slack < $required} { set required [expr {$arrival + $slack}] }
+      }
+      if {$required eq ""} continue
+      set excess [expr {ceil(2 * ($required - $clock_mean - $slice_mean - $input_share)) / 2}]
+      if {$excess > 0} { dict lappend input_delays [expr {$core_period - $excess}] $pin }
+    }
+
+    # Outputs that the slice may launch later than its Liberty arc
+    foreach pin [get_pins -of_objects $slice -filter "direction == output && lib_pin_name =~ hdr_out_*"] {
+      set launch ""
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {$arrival eq "" || abs($arrival) > 1e10} continue
+        if {$launch eq "" || $arrival > $launch} { set launch $arrival }
+      }
+      if {$launch eq ""} continue
+      set excess [expr {ceil(2 * ($clock_mean + $slice_mean + $core_period - $output_share - $launch)) / 2}]
+      if {$excess > 0} { dict lappend output_delays [expr {$core_period - $excess}] $pin }
+    }
+  }
+
+  # Apply the shares
+  # Each max delay below is the period less the excess of the slice's arcs over its share.
+  dict for {delay pins} $input_delays {
+    set_max_delay $delay -to $pins
+    lappend ::slice_share_inputs {*}$pins
+  }
+  dict for {delay pins} $output_delays {
+    set_max_delay $delay -through $pins
+    lappend ::slice_share_outputs {*}$pins
   }
 }
