@@ -157,7 +157,7 @@ ci:
 SIGNOFF_RUNS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
   tcpnorm_slice_950-signoff tcpnorm_950-signoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order \
-  slice-input-budgets slice-input-budgets-bad boundary-paths release-figures checks-bad handoff-checks-bad
+  slice-input-budgets slice-input-budgets-bad boundary-paths boundary-paths-bad release-figures checks-bad handoff-checks-bad
 GRADE_RELEASE ?= yes
 
 .PHONY: signoff signoff-record

@@ -250,7 +250,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 | `make signoff` | both levels rebuilt to GDS, the four whole sign-off runs (both levels at both grades) with the release bars, then the own checks on the final netlists and on their bad cases, flat timing at both periods among them (long, outside CI). `GRADE_RELEASE=no` runs the 950 MHz grade without the release bars |
 | `make signoff-record` | the four whole sign-off runs with `--record`, which renew `runs/signoff.csv` (the sign-off takes `--record` only without `--release`) |
 | `make grade-paths GRADE_FROM=DIR GRADE_PERIOD=PS` | a build folder's final layouts timed by path class at a given period, each level and flat: the classes' slack, the ten worst paths, and the header port paths split into parts |
-| `make slice-input-budgets`, `make boundary-paths` | every slice input's earliest arrival at FF on the final top against its hold budget, and the setup shares that the top's paths take of the slice boundary at SS |
+| `make slice-input-budgets`, `make boundary-paths` | every slice input's earliest arrival at FF on the final top against its hold budget, and the top's paths to and from the slices at SS against the top's setup shares (each with a `-bad` case that must fail) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, spare cell lists, pin order) in `build/handoff/` |
 | `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant at both grades (long, outside CI) |
 | `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
