@@ -338,8 +338,9 @@ Release 1.3 review
 ------------------
 
 The 950 MHz grade was planned on release 1.2's layouts timed at 1.052 ns
-(run record ``2026-12-23-speed-grade``). R9 and R10 are findings of that
-reading, and G1 to G3 are cases of the grade that need a test of their own.
+(run record ``2026-12-23-speed-grade``). R9 to R11 are findings of that
+reading and of the boundary's rebuild, and G1 to G3 are cases of the grade
+that need a test of their own.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +375,28 @@ reading, and G1 to G3 are cases of the grade that need a test of their own.
      - In the layout flow the top's constraints give every slice input pin
        a min delay of its Liberty hold check's shortfall against the
        budget, which the top's hold repair meets like any hold check
-       (specification, Boundary budgets). The budgets themselves stay.
-     - ``make slice-input-budgets`` on the final top and its bad case,
-       flat hold at FF across both levels
+       (specification, Boundary budgets). With the bound, the margin only
+       covers the gap between that check and flat timing (8 ps), and the
+       budgets rise to the release 1.2 arrivals less 8 ps. The slice's hold
+       buffers on its inputs fall from 1,109 to 503 a copy, and the top's
+       rise from 0 to 1,922.
+     - ``make slice-input-budgets`` on the final top and its bad case
+       (``slice-input-budgets-14``), flat hold at FF across both levels
+   * - R11
+     - medium
+     - At 1.052 ns the top's paths took 476.2 ps after the slices' mean
+       clock at their inputs and needed 489.4 ps from their outputs,
+       against the top's share of 40% (420.8 ps). A rebuild of both levels
+       moved the output paths to 566.1 ps, because the top times a slice
+       pin by its Liberty arcs and nothing held its paths to the share.
+     - The shares are set from the top's paths to half the period on each
+       side, and in the layout flow the top's constraints give every slice
+       pin a max delay of the period less the excess of the slice's arcs
+       over its share, which the top's setup repair meets (specification,
+       Boundary budgets).
+     - ``make boundary-paths`` on the final top (``boundary-paths-3``: 426.1
+       and 449.8 ps against 526 ps) and its bad case at the former 40%,
+       the ``sdc`` check of both slice configurations
    * - G1
      - medium
      - A slice hold budget given as a share of the period moves with the

@@ -247,23 +247,23 @@ When you time the chip with the Liberty views, take the budgets from the
 table above.
 
 Inside the block, each slice is timed against budgets of its own, which
-you need only to time a slice from its hand-off. The top takes 40% of the
+you need only to time a slice from its hand-off. The top takes half the
 period on each side of every slice port, counted from the mean clock
-arrival at the slice's registers: 470.4 ps at 850 MHz, 420.8 ps at 950 MHz
-and 4.0 ns in ``shift``. For hold, each input changes at the earliest its
+arrival at the slice's registers: 588 ps at 850 MHz, 526 ps at 950 MHz
+and 5.0 ns in ``shift``. For hold, each input changes at the earliest its
 own budget after that mean, the same at both grades, and the outputs are
 held from 0:
 
 =====================================  ================
 Slice ports                            Hold budget (ps)
 =====================================  ================
-``hdr_in_data[*]``, ``hdr_in_valid``   1
-``scan_in[*]``                         1
-``hdr_in_meta[*]``                     5
 ``scan_en``, ``test_mode``             10
-``hdr_in_pass``                        12
-``hdr_in_offset[*]``                   21
-``rst_core_n``                         22
+``hdr_in_data[*]``, ``hdr_in_valid``   17
+``scan_in[*]``                         17
+``hdr_in_meta[*]``                     21
+``hdr_in_pass``                        28
+``hdr_in_offset[*]``                   37
+``rst_core_n``                         38
 every output                           0
 =====================================  ================
 

@@ -465,8 +465,55 @@ Boundary budgets
 ----------------
 
 Every slice input goes straight to a flop and every slice output comes
-straight from one. In the slice's constraints the top's share is 40% of the
-period (470 ps) on inputs and on outputs, and the slice keeps 60%.
+straight from one. In the slice's constraints the top's share is half the
+period on inputs and on outputs (588 ps at 1.176 ns, 526 ps at 1.052 ns),
+counted from the mean clock arrival at the slice's registers, and the slice
+keeps the other half.
+
+Setup shares
+~~~~~~~~~~~~
+
+Up to the first release 1.3 layouts the top's share was 40% of the period.
+At 1.052 ns that is 420.8 ps, and the top's paths on those layouts took
+476.2 ps after the slices' mean clock at the inputs (``hdr_in_offset``) and
+needed 489.4 ps from the outputs to R1 (``make boundary-paths``, run
+``boundary-paths-1``). The slice's own port paths used far less than their
+60% (+277.1 ps and +289.5 ps of setup at 1.052 ns on release 1.2,
+``grade-paths-1``). The shares were therefore set from the top's paths to
+half the period on each side. The slice's port paths keep ample setup with
+the smaller share of their own.
+
+The top's flow times a slice pin by the slice's Liberty arcs, which leave
+the top far more than its share, so nothing held the top's paths to it. A
+rebuild of both levels with the new shares and hold budgets showed it: the
+top's output paths then needed 566.1 ps (``boundary-paths-2``), 77 ps more
+than on the build before, through the return combine into
+``u_return.gather_count``. The top's constraints therefore hold the shares
+in the layout flow as they hold the hold budgets. A max delay replaces the
+period in a requirement and keeps the clock latency, uncertainty and
+library setup time, so each slice input pin gets the period less the amount
+by which its Liberty check allows more than the share, and each slice
+output pin a max delay through it of the period less the amount by which
+the slice could launch later than its Liberty arc. The figures are taken at
+the slow corner after the clock tree, and sign-off does not see them. On
+the final layouts the top's paths fit the shares (``boundary-paths-3``):
+
+==================  ===================  ===================  ===================
+Class               First 1.3 layouts    Rebuilt, not held    Final, held
+==================  ===================  ===================  ===================
+Inputs (worst)      476.2 ps             442.5 ps             426.1 ps
+Outputs to R1       489.4 ps             566.1 ps             449.8 ps
+Top's share         420.8 ps (40%)       526.0 ps (50%)       526.0 ps (50%)
+==================  ===================  ===================  ===================
+
+``make boundary-paths`` fails when a class exceeds its share, and fails on
+the final layouts with the former 40% (``make boundary-paths-bad``). An
+output share of 60% was tried first. That slice's detailed routing left 45
+markers at the SRAM pin columns (build ``build-14-2``), and the held shares
+made the larger share unnecessary.
+
+Hold budgets
+~~~~~~~~~~~~
 
 For hold, each slice input bus changes at the earliest its own budget after
 the mean clock arrival at the slice's registers. The top launches every
@@ -475,42 +522,35 @@ band wire, so the input changes well after the slice's clock. The budgets
 come from the earliest arrivals that flat timing across both levels
 measures at the fast corner, less one margin:
 
-=================  =========  ===========  ===========  ===========  ========
-Bus                Pins       Release 1.0  Release 1.1  Release 1.2  Budget
-=================  =========  ===========  ===========  ===========  ========
-``hdr_in_data``    4,096      27.4 ps      34.5 ps      25.8 ps      1 ps
-``hdr_in_meta``    264        37.5 ps      41.5 ps      29.5 ps      5 ps
-``hdr_in_offset``  256        44.6 ps      55.2 ps      45.7 ps      21 ps
-``hdr_in_valid``   8          46.5 ps      39.1 ps      25.6 ps      1 ps
-``hdr_in_pass``    1          48.7 ps      48.3 ps      36.9 ps      12 ps
-``rst_core_n``     8          55.3 ps      70.1 ps      46.7 ps      22 ps
-``scan_in``        32         20.7 ps      34.8 ps      25.4 ps      1 ps
-=================  =========  ===========  ===========  ===========  ========
+=================  =========  ===========  ===========  ===========  ==========  ========
+Bus                Pins       Release 1.0  Release 1.1  Release 1.2  Up to 1.2   Budget
+=================  =========  ===========  ===========  ===========  ==========  ========
+``hdr_in_data``    4,096      27.4 ps      34.5 ps      25.8 ps      1 ps        17 ps
+``hdr_in_meta``    264        37.5 ps      41.5 ps      29.5 ps      5 ps        21 ps
+``hdr_in_offset``  256        44.6 ps      55.2 ps      45.7 ps      21 ps       37 ps
+``hdr_in_valid``   8          46.5 ps      39.1 ps      25.6 ps      1 ps        17 ps
+``hdr_in_pass``    1          48.7 ps      48.3 ps      36.9 ps      12 ps       28 ps
+``rst_core_n``     8          55.3 ps      70.1 ps      46.7 ps      22 ps       38 ps
+``scan_in``        32         20.7 ps      34.8 ps      25.4 ps      1 ps        17 ps
+=================  =========  ===========  ===========  ===========  ==========  ========
 
 The arrivals are those of runs ``make-signoff-2``, ``flat-timing-5`` and
 ``flat-timing-6``. The slice is hardened once, while the top is laid out
 again whenever its netlist, its tree or the slice's views change, and every
-such build moves the band registers' clocks against the slice's. The
-margin protects the slice against that movement, so that a later build of
-the top needs no new slice. It is the largest move of any bus between two
-of the three builds, 23.4 ps (``rst_core_n``, release 1.1 to 1.2), rounded
-up to 24 ps, and each budget is the bus's release 1.2 arrival less 24 ps,
-rounded down to a picosecond. No structure of the top bounds the move more
-tightly: the band registers can sit anywhere in the top's register window,
-which is 34.5 ps wide at FF on the final layouts (run
-``release-figures-2``). The test controls ``scan_en`` and ``test_mode``
-are held by case analysis and keep 10 ps. The 8 ps hold uncertainty of
-the slice's own constraints comes on top of each budget, as it does at the
-top. The top's hold repair margin of 15 ps is a repair setting and not a
-delay, so no budget keeps it back. The slice then repairs hold for its own
-skew beyond each budget, and flat hold at the fast corner across both
-levels is the proof that the budgets hold.
-
-The top was laid out three times more after the budgets were set (runs
-``flat-timing-7`` to ``flat-timing-9``), and the earliest arrivals moved by
-up to 24.9 ps from those of the table (``hdr_in_offset``, which arrives
-20.8 ps after the slices' mean clock on the release 1.2 layouts, 0.2 ps
-before its budget).
+such build moves the band registers' clocks against the slice's. Up to
+release 1.2 nothing in the top bounded that move, so the margin had to
+cover it: 24 ps, the largest move of any bus between two of the three
+builds (23.4 ps, ``rst_core_n``, release 1.1 to 1.2), and each budget was
+the bus's release 1.2 arrival less 24 ps. The top was laid out three times
+more after those budgets were set (runs ``flat-timing-7`` to
+``flat-timing-9``), and the earliest arrivals moved by up to 24.9 ps
+(``hdr_in_offset``, 20.8 ps after the slices' mean clock on the release 1.2
+layouts, 0.2 ps before its budget). The test controls ``scan_en`` and
+``test_mode`` are held by case analysis and keep 10 ps. The 8 ps hold
+uncertainty of the slice's own constraints comes on top of each budget, as
+it does at the top. The slice then repairs hold for its own skew beyond
+each budget, and flat hold at the fast corner across both levels is the
+proof that the budgets hold.
 
 From release 1.3 the top's constraints hold every slice input pin at or
 after its budget in the layout flow, so a rebuild of the top can no longer
@@ -529,85 +569,41 @@ slice-input-budgets`` measures the slice's mean again from its final
 database and lists the earliest arrival of every bus of every slice at FF
 on the final top against its budget.
 
-=================  ========  =======================  ===================  ===================
-Bus                Budget    Release 1.2, 1.176 ns    1.052 ns, without    1.052 ns, with
-=================  ========  =======================  ===================  ===================
-``hdr_in_data``    1 ps      20.2 ps                  21.5 ps              18.5 ps
-``hdr_in_meta``    5 ps      16.3 ps                  24.6 ps              22.1 ps
-``hdr_in_offset``  21 ps     27.9 ps                  41.9 ps              46.3 ps
-``hdr_in_valid``   1 ps      19.5 ps                  31.3 ps              29.9 ps
-``hdr_in_pass``    12 ps     26.6 ps                  43.4 ps              43.9 ps
-``rst_core_n``     22 ps     33.0 ps                  42.7 ps              44.0 ps
-``scan_in``        1 ps      11.8 ps                  38.7 ps              39.1 ps
-=================  ========  =======================  ===================  ===================
-
-The figures are those of the check on the flow's final databases and
-parasitics: the release 1.2 top (run ``r10-budgets-r12``), and the top at
-1.052 ns without and with the budgets (runs ``r10-top-1`` and
-``r10-top-2``), each on the release 1.2 slice. At 1.052 ns every bus
-already arrives 17 ps or more after its budget, which is beyond the top's
-repair margin, so the bound added no hold buffer (none on slice inputs in
-either run). The top's worst setup slack at SS and hold slack at FF after
-the ECO stage were +46.1 ps and +6.2 ps without the bound, and +49.1 ps and
-+3.7 ps with it, the top's own paths in both.
-
 With the bound in place, the margin no longer has to cover the moves of
 the top. What it still has to cover is the difference between the check
 and flat timing across both levels at sign-off. On the release 1.2 layouts
 the check puts ``hdr_in_offset`` 27.9 ps after the mean clock where flat
-timing puts it 20.8 ps after, 7.1 ps apart. The check times the slice
-through its view, so it takes the arrival at the pin rather than at the
-first cells inside, and the slice's mean register clock as measured with its
-own driving cell rather than at the edge that the top's spine gives. The
-sign-off also extracts the wires again. The repair margins are no part of
-this margin, because each level keeps its own. The top's requirement at a
-slice pin is the budget itself, with the 8 ps uncertainty inside it, and
-its hold repair keeps 15 ps above that. The slice keeps its 5 ps and its
-8 ps uncertainty beyond the budget on its own side. A margin of 8 ps, the gap of 7.1 ps
-rounded up, is therefore enough.
-
-The margin of 8 ps would let the slice's budgets rise to the release 1.2
-arrivals less 8 ps. Release 1.3 keeps the budgets of the table above, so
-they still hold 16 ps more than the margin needs, and the higher budgets
-are left for a later release:
-
-=================  ==============  ===============
-Bus                Budget now      Proposed
-=================  ==============  ===============
-``hdr_in_data``    1 ps            17 ps
-``hdr_in_meta``    5 ps            21 ps
-``hdr_in_offset``  21 ps           37 ps
-``hdr_in_valid``   1 ps            17 ps
-``hdr_in_pass``    12 ps           28 ps
-``rst_core_n``     22 ps           38 ps
-``scan_in``        1 ps            17 ps
-=================  ==============  ===============
+timing puts it 20.8 ps after, 7.1 ps apart (runs ``r10-budgets-r12`` and
+``flat-timing-9``). The check times the slice through its view, so it takes
+the arrival at the pin rather than at the first cells inside, and the
+slice's mean register clock as measured with its own driving cell rather
+than at the edge that the top's spine gives. The sign-off also extracts the
+wires again. The repair margins are no part of this margin, because each
+level keeps its own. A margin of 8 ps, the gap of 7.1 ps rounded up, is
+therefore enough, and the budgets of the table are the release 1.2
+arrivals less 8 ps.
 
 A higher budget moves hold delay from the slice to the top. In the slice
-that delay is built once for each of the eight copies, 1,101 buffers on 554
-input pins each in release 1.2. At the top a broadcast register drives both
-slices of its column, so a buffer ahead of the split serves two copies.
-Where the top's arrivals fall short of a higher budget, its hold repair now
-adds the delay, so no later build of the top can leave a slice exposed. The
-slice has not been built with these budgets, so neither the slice input
-hold buffers that they save nor the top's buffers that they cost have been
-counted.
+that delay is built once for each of the eight copies. At the top a
+broadcast register drives both slices of its column, so a buffer ahead of
+the split serves two copies. The hold buffers of the final databases
+(``make hold-census``):
 
-The setup shares were set again for 1.052 ns from the top's paths on the
-final layouts (``make boundary-paths``, run ``boundary-paths-1``). Counted
-from the slice's mean register clock at SS, the top's latest input arrives
-476.2 ps after it (``hdr_in_offset``) and ``hdr_in_valid`` 424.9 ps after,
-and the paths from the slice outputs to R1 need an output share of 489.4
-ps. The 40% shares give 420.8 ps at 1.052 ns (470.4 ps at 1.176 ns), so
-the top's own paths use more than their share, while the slice's port
-paths use far less than theirs (+277.1 ps and +289.5 ps of setup on its
-input and output ports at 1.052 ns on release 1.2, ``grade-paths-1``). The
-top times the slice through its Liberty view and so meets the slice's real
-arcs, and flat timing across both levels is the proof at both grades. A
-split of 50% on each side would hold both levels' paths at 1.052 ns with
-room. Release 1.3 keeps 40%, because the split changes the slice's
-constraints and both layouts; the figures above are what a later release
-needs to set it.
+==========================  ========================  ========================
+Hold buffers                Budgets up to 1.2         Release 1.3 budgets
+==========================  ========================  ========================
+Slice, on slice inputs      1,109 (568 pins)          503 (503 pins)
+Slice, all                  1,199                     531
+Top, on slice inputs        0                         1,922 (1,223 pins)
+Top, all                    733                       2,335
+Block (eight slices, top)   10,325                    6,583
+==========================  ========================  ========================
+
+The figures before are those of the first release 1.3 layouts
+(``costs-after-1``, ``hold-census-13``), the figures after those of the
+final layouts (``hold-census-14``). The earliest arrivals on the final top
+(``slice-input-budgets-14``) leave at least 5.3 ps above each budget
+(``scan_in``), 9.5 ps on ``hdr_in_data`` and 14.6 ps on ``hdr_in_offset``.
 
 At the top, pin to T0 and R2 to pin keep the required 470 ps and 530 ps
 outside the block. T0 to T1 and R1 to R2 each cross at most 570 um of band

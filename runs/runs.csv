@@ -108,3 +108,14 @@ slice-950-signoff-1,2026-12-23,78fabbf,tcpnorm_slice,signoff,44.1,0,3.6,,0,4796.
 top-950-signoff-1,2026-12-23,78fabbf,tcpnorm,signoff,62.4,0,7.7,,0,4168.58,whole sign-off run of signoff/tcpnorm_950.toml with --record on build-13-1's top at 1.052 ns: SIGNOFF PASS 29 checks; levels item reads build/signoff/tcpnorm_slice_950.full/report.json (PASS); 950.6 Mheaders/s; 535.146 mW (own cells 22.744); IR 1.93% VDD 2.05% VSS with each slice at 64.05 mW; shift setup +126.6 ps
 ci-dry-run-7,2026-12-23,2e49d1d,both,ci,,,,,,,.ci/run in a clean checkout: 16 passed; 0 failed; 1413 s while make signoff ran beside it
 make-signoff-6,2026-12-23,6a2f626,both,signoff,62.4,0,3.6,,0,,make signoff THREADS=8 SIGNOFF_JOBS=14 in a clean checkout: layouts byte-equal to build-13-1; SIGNOFF PASS with --release for tcpnorm_slice; tcpnorm; tcpnorm_slice_950; tcpnorm_950; every own check and bad case passed; flat 850 setup +164.3 input +204.0 hold +3.6; flat 950 setup +40.3 input +80.0 output +86.8 hold +3.6; spread 55.0 ps SS; 106 min
+survivor-tests-1,2026-12-24,2428319,tcpnorm,bench,,,,,,,make survivor-tests on the RTL: SURVIVORS PASS; 340 headers returned; 0 gate errors; every slice gate clock saw at least 40 enabled and 15398 idle edges; 51 s. make survivor-tests-bad: the open stage 1 gate fails on stage_clock[1] rose with valid[0] low and the inverted carry on CNT_NOCTX read 00070008 for 00000008
+eco-rehearsal-4,2026-12-24,332890f,both,signoff,155.5,0,3.5,,0,,make eco-rehearsal SIGNOFF_FLAGS=--record in a clean checkout: layouts byte-equal to build-13-1; the patched bench and the ECO stage ran; tcpnorm_slice_eco SIGNOFF PASS (855 s); stopped during tcpnorm_eco's run when the boundary budgets changed the base layouts; no row kept
+hold-census-13,2026-12-24,6a2f626,tcpnorm,final,,,,,,,make hold-census-tcpnorm on the release run's top (make-signoff-6; byte-equal to build-13-1): 733 hold buffers; slice inputs 0; top inputs 415 on 235 pins; register to register in scan 49; slice outputs 268 on 258 pins; 60.5 um2
+build-14-1,2026-12-24,8cf70af,both,gds,30.5,0,2.3,0,0,,make slice-final then make top-final tcpnorm-views (THREADS=8) with the top's share at half the period on each side of the slice and the slice hold budgets at the release 1.2 arrivals less 8 ps: flow final setup at SS slice +30.5 top +48.7 ps; hold at FF slice +3.2 top +2.3 ps; slice hold buffers 531 (503 on slice inputs); top 2327 (1918 on slice inputs at 1223 pins)
+boundary-paths-2,2026-12-24,8cf70af,tcpnorm,final,,,,,,,make boundary-paths on build-14-1 at 1052 ps (shares not held in the flow): latest input after the slice mean hdr_in_offset 442.5; hdr_in_valid 434.0; hdr_in_data 321.6 ps; output share needed 566.1 ps at gen_slice[1] hdr_out_verdict[6] into u_return.gather_count; the top's share 526 ps
+slice-input-budgets-14a,2026-12-24,8cf70af,tcpnorm,final,,,,,,,make slice-input-budgets on build-14-1: PASS; least left scan_in 5.1 ps (22.1 against 17); hdr_in_data 8.1; hdr_in_meta 10.4; hdr_in_offset 13.7; hdr_in_valid 11.1 ps
+build-14-2,2026-12-24,5687774,tcpnorm_slice,route,,,,,45,,make slice-final with the top's output share at 60%: detailed routing left 45 markers at the SRAM pin columns (M4 at x 106.0 um; V4 and M5 at x 10.9 um; M5 at x 121.1 um) after the marker reroute; stopped there
+build-14-3,2026-12-24,742d476,both,gds,30.5,0,2.9,0,0,,make slice-final (same constraints as build-14-1 and the same figures) then make top-final tcpnorm-views with the shares held in the top's flow: top at SS after the tree -62.6 ps; after repair +36.3; global route +51.6; final +45.4 ps; hold at FF +2.9 ps
+boundary-paths-3,2026-12-24,742d476,tcpnorm,final,,,,,,,make boundary-paths on build-14-3 at 1052 ps: slice mean at SS 227.4 ps; latest input after it hdr_in_data 333.8; hdr_in_meta 299.8; hdr_in_offset 426.1; hdr_in_valid 406.7; hdr_in_pass 272.6 ps; output share needed 449.8 ps; every class within 526 ps: PASS. make boundary-paths-bad (40%): FAIL 2 classes exceed their shares as required
+slice-input-budgets-14,2026-12-24,742d476,tcpnorm,final,,,,,,,make slice-input-budgets on build-14-3: PASS; least left scan_in 5.3 ps (22.3 against 17); hdr_in_data 9.5 (26.5 against 17); hdr_in_meta 12.6; hdr_in_offset 14.6 (51.6 against 37); hdr_in_valid 13.9; hdr_in_pass 35.9; rst_core_n 28.8 ps
+hold-census-14,2026-12-24,742d476,both,final,,,,,,,make hold-census on build-14-3: slice 531 hold buffers (503 on slice inputs; 6 on slice inputs in scan; 22 register to register in scan) 43.7 um2; top 2335 (1922 on slice inputs at 1223 pins; 337 on top inputs at 258 pins; 73 register to register in scan) 187.7 um2
