@@ -441,8 +441,8 @@ which sized the rows at 348 and moved the outline past its frozen area
 347 rows of the frozen outline (131.976 x 95.850 um), at 54.1% utilization
 at the start.
 
-Slice input budgets (R10)
--------------------------
+Boundary budgets (R10 and R11)
+------------------------------
 
 In the layout flow the top's constraints now give every slice input pin a
 min delay of the amount by which its Liberty hold check falls short of the
@@ -455,33 +455,70 @@ check (so none is given), and that the hold repair mends it: 32 ends of
 slice 7's ``hdr_in_offset`` under a 60 ps min delay went from -38.0 ps to
 +26.2 ps. Sign-off keeps timing each pin by its Liberty check.
 
-On the final layouts every bus of every slice arrives after its budget at
-FF (``make slice-input-budgets``, run ``slice-input-budgets-13``). The
-check fails, as it must, with every budget raised by 40 ps
-(``slice-input-budgets-bad``, in ``make signoff``).
+On the first release 1.3 layouts (``build-13-1``) every bus arrived 13 ps
+or more after release 1.2's budgets (``slice-input-budgets-13``), so the
+bound added no delay there. With the bound in place, the margin only has to
+cover the 7.1 ps between this check and flat timing (``hdr_in_offset`` on
+release 1.2, ``r10-budgets-r12`` against ``flat-timing-9``), so it was set
+to 8 ps and every budget raised to the bus's release 1.2 arrival less 8 ps.
 
-=================  ========  ======================  =====================
-Bus                Budget    Release 1.2, 1.176 ns   Release 1.3
-=================  ========  ======================  =====================
-``hdr_in_data``    1 ps      20.2 ps                 20.0 ps
-``hdr_in_meta``    5 ps      16.3 ps                 21.1 ps
-``hdr_in_offset``  21 ps     27.9 ps                 34.2 ps
-``hdr_in_valid``   1 ps      19.5 ps                 39.2 ps
-``hdr_in_pass``    12 ps     26.6 ps                 53.2 ps
-``rst_core_n``     22 ps     33.0 ps                 47.9 ps
-``scan_in``        1 ps      11.8 ps                 29.6 ps
-=================  ========  ======================  =====================
+The setup shares were set from the top's paths on ``build-13-1``
+(``boundary-paths-1``): at 1.052 ns the top's latest slice input arrived
+476.2 ps after the slices' mean clock and its paths from the slice outputs
+to R1 needed 489.4 ps, against its 40% (420.8 ps). Half the period on each
+side (526 ps) covers both. Both levels were then built with the new
+budgets and shares (``build-14-1``), and the top's output paths needed
+566.1 ps (``boundary-paths-2``): the path from slice 1's
+``hdr_out_verdict[6]`` through the return combine into
+``u_return.gather_count`` had +302.6 ps of setup on the slice's real arcs,
+so the top's repair left it slow. An output share of 60% was built next
+(``build-14-2``), and the slice's detailed routing stopped with 45 markers
+at its SRAM pin columns. Instead, the top's constraints now hold the shares
+in the flow as they hold the hold budgets (R11): each slice input pin gets
+a max delay of the period less the excess of its Liberty check over the
+share, and each slice output pin a max delay through it of the period less
+the time by which the slice could launch later than its arc. A probe on the
+release run's top showed the expected requirements (+61.9 ps through the
+``hdr_out_verdict[6]`` path above where the real arcs give +302.6 ps). On
+``build-14-3`` the top's timing at SS went from -62.6 ps after the tree to
++36.3 ps after repair and +45.4 ps at the end of the flow.
 
-The release 1.2 column is the same check on release 1.2's top
-(``r10-budgets-r12``). The check reads the arrival at the slice pin and
-the slice's mean clock from the slice's own constraints, so it puts
-``hdr_in_offset`` 7.1 ps later than flat timing did on release 1.2 (27.9
-against 20.8 ps). That gap, rounded to 8 ps, is the margin that the bound
-leaves to cover (specification, Boundary budgets). The slice's budgets stay
-those of release 1.2 in this release, 16 ps more margin than that needs.
-Every bus arrives 13 ps or more after its budget here, so the bound added
-no hold delay on these layouts; what it guarantees is that a later build of
-the top cannot come in below.
+=================  ==============  ==============  =========================  =========================
+Check              Before          After           Run before                 Run after
+=================  ==============  ==============  =========================  =========================
+input share        476.2 ps        426.1 ps        ``boundary-paths-1``       ``boundary-paths-3``
+output share       489.4 ps        449.8 ps        ``boundary-paths-1``       ``boundary-paths-3``
+top's share        420.8 ps        526.0 ps
+=================  ==============  ==============  =========================  =========================
+
+=================  ========  ===========  ========  ===========
+Bus                Before    Arrival      After     Arrival
+=================  ========  ===========  ========  ===========
+``hdr_in_data``    1 ps      20.0 ps      17 ps     26.5 ps
+``hdr_in_meta``    5 ps      21.1 ps      21 ps     33.6 ps
+``hdr_in_offset``  21 ps     34.2 ps      37 ps     51.6 ps
+``hdr_in_valid``   1 ps      39.2 ps      17 ps     30.9 ps
+``hdr_in_pass``    12 ps     53.2 ps      28 ps     63.9 ps
+``rst_core_n``     22 ps     47.9 ps      38 ps     66.8 ps
+``scan_in``        1 ps      29.6 ps      17 ps     22.3 ps
+=================  ========  ===========  ========  ===========
+
+The arrivals are the earliest of every slice at FF after the slices' mean
+clock, before on ``build-13-1`` (``slice-input-budgets-13``) and after on
+``build-14-3`` (``slice-input-budgets-14``). Both checks fail on their bad
+cases in ``make signoff`` (budgets raised by 40 ps, and the shares at 40%).
+The raised budgets moved hold delay from the eight slices to the top
+(``hold-census-13``, ``costs-after-1`` and ``hold-census-14``):
+
+==========================  ==============  ==============
+Hold buffers                Before          After
+==========================  ==============  ==============
+slice, on slice inputs      1,109           503
+slice, all                  1,199           531
+top, on slice inputs        0               1,922
+top, all                    733             2,335
+block                       10,325          6,583
+==========================  ==============  ==============
 
 Closure at both grades
 ----------------------
