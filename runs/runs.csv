@@ -120,3 +120,4 @@ boundary-paths-3,2026-12-24,742d476,tcpnorm,final,,,,,,,make boundary-paths on b
 slice-input-budgets-14,2026-12-24,742d476,tcpnorm,final,,,,,,,make slice-input-budgets on build-14-3: PASS; least left scan_in 5.3 ps (22.3 against 17); hdr_in_data 9.5 (26.5 against 17); hdr_in_meta 12.6; hdr_in_offset 14.6 (51.6 against 37); hdr_in_valid 13.9; hdr_in_pass 35.9; rst_core_n 28.8 ps
 hold-census-14,2026-12-24,742d476,both,final,,,,,,,make hold-census on build-14-3: slice 531 hold buffers (503 on slice inputs; 6 on slice inputs in scan; 22 register to register in scan) 43.7 um2; top 2335 (1922 on slice inputs at 1223 pins; 337 on top inputs at 258 pins; 73 register to register in scan) 187.7 um2
 shares-probe-1,2026-12-24,742d476,tcpnorm,final,,,,,,,the top constraints of 742d476 read with FLOW_COMMON set at slow and fast on the release run top (build-13-1) at 1052 ps: 4625 slice input pins and 4168 slice output pins took max delays; through gen_slice[1] hdr_out_verdict[6] +61.9 ps where the real arcs give +302.6 ps; worst clk_core +34.3 ps at u_return.gather_count[5]; a second read took back the first (the same counts and slacks); SDC read in 4.3 s
+ci-dry-run-8,2026-12-24,e1ace1b,both,ci,,,,,,,.ci/run in a clean checkout: 18 passed; 0 failed (the survivor bench and its bad cases added); 1750 s while the record runs and a layout build ran beside it
