@@ -3,38 +3,38 @@ tcpnorm,bench_cycles,3000
 tcpnorm,bench_latency_max_cycles,16
 tcpnorm,bench_latency_min_cycles,16
 tcpnorm,bench_mheaders_per_s,850.3
-tcpnorm,cell_area_um2,4168.58
+tcpnorm,cell_area_um2,4333.54
 tcpnorm,core_area_um2,24406.1
 tcpnorm,die_area_um2,143245
-tcpnorm,excepted_endpoints,1692
+tcpnorm,excepted_endpoints,1688
 tcpnorm,exceptions,8
-tcpnorm,hold_slack_ns,0.007688
+tcpnorm,hold_slack_ns,0.000853
 tcpnorm,latency_spread_cycles,0
 tcpnorm,max_delays_ns,1.176
 tcpnorm,period_ns,1.176
-tcpnorm,power_mw,480.142
-tcpnorm,setup_slack_ns,0.186444
-tcpnorm,synth_cells,18578
-tcpnorm,timed_endpoints,36444
-tcpnorm,wire_length_um,1.19558e+06
+tcpnorm,power_mw,479.574
+tcpnorm,setup_slack_ns,0.179344
+tcpnorm,synth_cells,18586
+tcpnorm,timed_endpoints,36446
+tcpnorm,wire_length_um,1.19917e+06
 tcpnorm_950,bench_cycles,3000
 tcpnorm_950,bench_latency_max_cycles,16
 tcpnorm_950,bench_latency_min_cycles,16
 tcpnorm_950,bench_mheaders_per_s,950.6
-tcpnorm_950,cell_area_um2,4168.58
+tcpnorm_950,cell_area_um2,4333.54
 tcpnorm_950,core_area_um2,24406.1
 tcpnorm_950,die_area_um2,143245
-tcpnorm_950,excepted_endpoints,1692
+tcpnorm_950,excepted_endpoints,1688
 tcpnorm_950,exceptions,8
-tcpnorm_950,hold_slack_ns,0.007688
+tcpnorm_950,hold_slack_ns,0.000853
 tcpnorm_950,latency_spread_cycles,0
 tcpnorm_950,max_delays_ns,1.052
 tcpnorm_950,period_ns,1.052
-tcpnorm_950,power_mw,535.146
-tcpnorm_950,setup_slack_ns,0.062444
-tcpnorm_950,synth_cells,18578
-tcpnorm_950,timed_endpoints,36444
-tcpnorm_950,wire_length_um,1.19558e+06
+tcpnorm_950,power_mw,534.536
+tcpnorm_950,setup_slack_ns,0.055344
+tcpnorm_950,synth_cells,18586
+tcpnorm_950,timed_endpoints,36446
+tcpnorm_950,wire_length_um,1.19917e+06
 tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
@@ -57,34 +57,34 @@ tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
 tcpnorm_slice,bench_mheaders_per_s,850.3
-tcpnorm_slice,cell_area_um2,4796.38
+tcpnorm_slice,cell_area_um2,4725.36
 tcpnorm_slice,core_area_um2,7500.77
 tcpnorm_slice,die_area_um2,12649.9
 tcpnorm_slice,excepted_endpoints,0
 tcpnorm_slice,exceptions,2
-tcpnorm_slice,hold_slack_ns,0.0036
+tcpnorm_slice,hold_slack_ns,0.002334
 tcpnorm_slice,period_ns,1.176
-tcpnorm_slice,power_mw,57.4483
-tcpnorm_slice,setup_slack_ns,0.168123
-tcpnorm_slice,synth_cells,24251
+tcpnorm_slice,power_mw,57.3415
+tcpnorm_slice,setup_slack_ns,0.166356
+tcpnorm_slice,synth_cells,24324
 tcpnorm_slice,timed_endpoints,35872
-tcpnorm_slice,wire_length_um,207570
+tcpnorm_slice,wire_length_um,199978
 tcpnorm_slice_950,bench_cycles,3000
 tcpnorm_slice_950,bench_latency_max_cycles,16
 tcpnorm_slice_950,bench_latency_min_cycles,16
 tcpnorm_slice_950,bench_mheaders_per_s,950.6
-tcpnorm_slice_950,cell_area_um2,4796.38
+tcpnorm_slice_950,cell_area_um2,4725.36
 tcpnorm_slice_950,core_area_um2,7500.77
 tcpnorm_slice_950,die_area_um2,12649.9
 tcpnorm_slice_950,excepted_endpoints,0
 tcpnorm_slice_950,exceptions,2
-tcpnorm_slice_950,hold_slack_ns,0.0036
+tcpnorm_slice_950,hold_slack_ns,0.002334
 tcpnorm_slice_950,period_ns,1.052
-tcpnorm_slice_950,power_mw,64.0503
-tcpnorm_slice_950,setup_slack_ns,0.044123
-tcpnorm_slice_950,synth_cells,24251
+tcpnorm_slice_950,power_mw,63.9342
+tcpnorm_slice_950,setup_slack_ns,0.042356
+tcpnorm_slice_950,synth_cells,24324
 tcpnorm_slice_950,timed_endpoints,35872
-tcpnorm_slice_950,wire_length_um,207570
+tcpnorm_slice_950,wire_length_um,199978
 tcpnorm_slice_eco,bench_cycles,3000
 tcpnorm_slice_eco,bench_latency_max_cycles,16
 tcpnorm_slice_eco,bench_latency_min_cycles,16
