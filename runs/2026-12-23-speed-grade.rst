@@ -523,119 +523,137 @@ block                       10,325          6,583
 Closure at both grades
 ----------------------
 
-Both levels were built once at commit ``78fabbf`` (``build-13-1``; a
-second clean checkout built byte-equal layouts) and signed off whole at each
-grade with ``--record``. Every run ended with SIGNOFF PASS, the goals
+The layouts of the first release run (``build-13-1``, commit ``78fabbf``;
+``slice-signoff-10``, ``top-signoff-13``, ``slice-950-signoff-1`` and
+``top-950-signoff-1``, and ``make-signoff-6``) were built again with the
+boundary's new shares and budgets (``build-14-3``, commit ``742d476``; a
+second clean checkout built byte-equal layouts) and signed off whole at
+each grade with ``--record``. Every run ended with SIGNOFF PASS, the goals
 included.
 
 ======================  ====================  =======================  ==================  =====================
 Figure                  Slice, 1.176 ns       Slice, 1.052 ns          Top, 1.176 ns       Top, 1.052 ns
 ======================  ====================  =======================  ==================  =====================
-run                     ``slice-signoff-10``  ``slice-950-signoff-1``  ``top-signoff-13``  ``top-950-signoff-1``
-setup at SS             +168.1 ps             +44.1 ps                 +186.4 ps           +62.4 ps
-hold at FF              +3.6 ps               +3.6 ps                  +7.7 ps             +7.7 ps
+run                     ``slice-signoff-11``  ``slice-950-signoff-2``  ``top-signoff-14``  ``top-950-signoff-2``
+setup at SS             +166.4 ps             +42.4 ps                 +179.3 ps           +55.3 ps
+hold at FF              +2.3 ps               +2.3 ps                  +0.9 ps             +0.9 ps
 throughput              850.3 Mheaders/s      950.6 Mheaders/s         850.3 Mheaders/s    950.6 Mheaders/s
-power at TT (workload)  57.448 mW             64.050 mW                480.142 mW          535.146 mW
+power at TT (workload)  57.341 mW             63.934 mW                479.574 mW          534.536 mW
 IR drop, VDD and VSS    0.33%, 0.37%          0.37%, 0.41%             1.73%, 1.84%        1.93%, 2.05%
 ======================  ====================  =======================  ==================  =====================
 
-The slice's worst setup path at 1.052 ns runs from
-``u_rewrite.field_position_s7`` to ``header_s8``, and its worst hold
-endpoint is a scan input of a slice register at FF, as in release 1.2. The
-slice's input ports keep +11.8 ps of hold at ``hdr_in_offset[25]`` against
-their budgets.
+The slice's worst setup path at both periods now runs through the
+parser's option walk (``u_parser.walk[2].entry[30]`` to
+``u_parser.walk[3].scale_shift_in[0]``), and its worst hold endpoint is a
+scan input of a slice register at FF, as before. The top's worst hold
+endpoint at FF is a header input register (``hdr_in_data[463]`` into
+``u_ingress.input_data[463]``), +0.9 ps at sign-off where the flow read
++6.7 ps or more on that class; the top's repair margin of 15 ps is
+spent by the sign-off's extraction on this path. Flat timing across both
+levels (``flat-timing-10``) passes at both periods: at 1.176 ns register
+paths +165.2 ps at SS and +2.4 ps of hold at FF, input paths +194.1 ps and
++0.5 ps, outputs +241.9 ps; at 1.052 ns register paths +41.2 ps, input paths +70.1 ps and outputs +117.9 ps at SS, with the same hold at FF. The core
+clock's spread over the 73,267 flip-flops of both levels is 42.8 ps at SS
+(55.0 ps on ``build-13-1``).
 
 Costs after
 -----------
 
-The census of the release 1.3 layouts (``costs-after-1``: the same scripts
-as ``costs-before-1`` on the final databases of ``build-13-1``), beside
-release 1.2's. Power is the sign-off's power check at TT on the bench
+The census of the final layouts (``costs-after-2``: ``make
+release-figures`` on the final databases and sign-off runs of
+``build-14-3``), beside release 1.2's and the first release 1.3 layouts'
+(``costs-after-1``). Power is the sign-off's power check at TT on the bench
 workload: release 1.2 at 1.176 ns from ``slice-signoff-9`` and
 ``top-signoff-12``, at 1.052 ns from ``power-before-950-1`` and
 ``power-before-950-2`` (each level's power check alone, so the top's figure
-holds its own cells only), and release 1.3 from its four whole runs.
+holds its own cells only), and release 1.3 from its whole runs.
 
-=========================  ============  ============  ============  ============  =============  =============
-Figure                     Slice, 1.2    Slice, 1.3    Top, 1.2      Top, 1.3      Block, 1.2     Block, 1.3
-=========================  ============  ============  ============  ============  =============  =============
-cells at placement         27,163        27,279        25,405        26,665        242,709        244,897
-cells, final               28,791        28,751        26,588        27,551        256,916        257,559
-cell area                  4,787.5 um2   4,796.4 um2   4,056.5 um2   4,168.6 um2   42,356.2 um2   42,539.7 um2
-LVT cells                  1,891         1,336         2,261         4,038         17,389         14,726
-LVT cell area              214.4 um2     136.9 um2     232.4 um2     354.6 um2     1,947.9 um2    1,449.7 um2
-hold buffers               1,179         1,199         458           733           9,890          10,325
-=========================  ============  ============  ============  ============  =============  =============
+=========================  ============  ============  ============  ============  ============  ============  =============  =============  =============
+Figure                     Slice, 1.2    Slice, 1.3a   Slice, 1.3    Top, 1.2      Top, 1.3a     Top, 1.3      Block, 1.2     Block, 1.3a    Block, 1.3
+=========================  ============  ============  ============  ============  ============  ============  =============  =============  =============
+cells at placement         27,163        27,279        27,343        25,405        26,665        27,053        242,709        244,897        245,797
+cells, final               28,791        28,751        28,120        26,588        27,551        29,206        256,916        257,559        254,166
+cell area                  4,787.5 um2   4,796.4 um2   4,725.4 um2   4,056.5 um2   4,168.6 um2   4,333.5 um2   42,356.2 um2   42,539.7 um2   42,136.4 um2
+LVT cells                  1,891         1,336         1,331         2,261         4,038         2,959         17,389         14,726         13,607
+LVT cell area              214.4 um2     136.9 um2     135.0 um2     232.4 um2     354.6 um2     291.3 um2     1,947.9 um2    1,449.7 um2    1,371.5 um2
+hold buffers               1,179         1,199         531           458           733           2,335         9,890          10,325         6,583
+=========================  ============  ============  ============  ============  ============  ============  =============  =============  =============
 
-Hold buffers by class in release 1.3 (release 1.2 in the section Costs
-before): the slice has 1,109 on slice inputs, 10 on slice inputs in scan
-and 80 on scan hops; the top has 415 on its header inputs, 268 on the
-paths from slice outputs to R1, 49 on scan hops and 1 between registers.
-The 268 on slice outputs are new: the release 1.3 slice's fast view gives
-an earlier clock-to-output, and the top's repair at FF pads those paths.
-
-Power at TT on the bench workload:
+The columns 1.3a are the first release 1.3 layouts. Hold buffers by class
+on the final layouts: the slice has 503 on slice inputs, 6 on slice inputs
+in scan and 22 on scan hops; the top has 1,922 on slice inputs (1,223
+pins), 337 on its header inputs, 73 on scan hops and 1 between registers.
+The 268 buffers on the paths from the slice outputs to R1 of the first
+layouts are gone. Power at TT on the bench workload:
 
 ===================  ===========  ===========  ===========  ===========
 Figure               1.2, 1.176   1.3, 1.176   1.2, 1.052   1.3, 1.052
 ===================  ===========  ===========  ===========  ===========
-slice, total         57.438 mW    57.448 mW    64.039 mW    64.050 mW
+slice, total         57.438 mW    57.341 mW    64.039 mW    63.934 mW
 slice, leakage       1.037 mW     1.036 mW     1.037 mW     1.036 mW
-slice, clock         1.225 mW     1.222 mW     1.355 mW     1.352 mW
-slice, logic         3.788 mW     3.798 mW     4.155 mW     4.166 mW
-top, own cells       20.739 mW    20.555 mW    22.938 mW    22.744 mW
-top, leakage         0.007 mW     0.008 mW     0.007 mW     0.008 mW
-top, clock           2.754 mW     2.554 mW     3.057 mW     2.841 mW
-block                480.242 mW   480.142 mW   not run      535.146 mW
+slice, clock         1.225 mW     1.166 mW     1.355 mW     1.291 mW
+slice, logic         3.788 mW     3.692 mW     4.155 mW     4.050 mW
+top, own cells       20.739 mW    20.842 mW    22.938 mW    23.063 mW
+top, leakage         0.007 mW     0.007 mW     0.007 mW     0.007 mW
+top, clock           2.754 mW     2.748 mW     3.057 mW     3.055 mW
+block                480.242 mW   479.574 mW   not run      534.536 mW
 ===================  ===========  ===========  ===========  ===========
 
 Logic is a level's power less its macros', clock included, and the top's
 own cells are its power less the eight slices'. The SRAMs count at 2 mW at
 1.176 ns and at 2.24 mW at 1.052 ns.
 
-What the grade costs the 850 MHz part, release 1.3 against release 1.2 at
-1.176 ns: the block's cell area rises by 0.4% (183.5 um2), its leakage
-falls by 0.1% and its logic power by 0.2%, so no figure rises by 10%. The
-top's own cells rise by 3.8% in count and 2.8% in area, and its LVT cells
-by 79% (1,777 more). They come from the repair at 1.052 ns, which sizes
-late paths up and swaps them to LVT; the top's late classes at the grade
-were T0 to T1 and R1 to R2 across the band, the offset generator's rounds
-and the counters (section Where the period goes). Which of these paths
-holds each added LVT cell was not traced. The top's leakage, 0.7% of
-the block's, moves from 0.007 to 0.008 mW in the three decimals that the
-record keeps. The slice's LVT cells fall by 555.
+What the grade costs the 850 MHz part, the final release 1.3 layouts
+against release 1.2 at 1.176 ns: the block's cell area falls by 0.5%
+(219.8 um2), its leakage by 0.1% (8.303 to 8.295 mW) and its logic power
+by 1.3% (51.043 to 50.378 mW), so no figure rises by 10%. The top's own
+cells rise by 9.8% in count and 6.8% in area, and its LVT cells by 31%
+(698 more). Most of the top's growth is the 1,877 added hold buffers, which
+the higher slice hold budgets moved out of the eight slices (each slice
+has 668 fewer than on the first layouts). The rest comes from the repair
+at 1.052 ns on the top's late classes (T0 to T1 and R1 to R2 across the band, the offset
+generator's rounds and the counters) and on the paths that the held
+setup shares tightened. Which of these paths holds each added LVT cell was
+not traced. The slice's LVT cells fall by 560.
 
 Sign-off check lines of the record runs
 ---------------------------------------
 
-The verdict and slack lines of the four record runs, as each run printed them::
+The verdict, slack and drop lines of the four record runs, from each run's
+report::
 
     tcpnorm_slice: SIGNOFF PASS
-      slack  0.16812 ns (at least 0), u_rewrite.field_position_s7[0]$_DFF_P_/QN to header_s8[384]$_DFF_P_/D
-      slack  0.41067 ns (at least 0), hdr_out_data[272]$_DFF_P_/QN to hdr_out_data[272]
-      ir     0.33186 % (at most 0.8), 2.32 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
-      ir     0.36657 % (at most 0.8), 2.57 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
-      goals  12650 (at most 12650)
+      slack setup/func/SS: 0.16636 ns (at least 0), u_parser.walk[2].entry[30]$_DFFE_PP_/QN to u_parser.walk[3].scale_shift_in[0]$_DFFE_PP_/D
+      slack output_setup/func/SS: 0.29435 ns (at least 0), hdr_out_data[358]$_DFF_P_/QN to hdr_out_data[358]
+      slack hold/func/FF: 0.002334 ns (at least 0), header_s5[463]$_DFF_P_/QN to header_s6[463]$_DFF_P_/SI
+      ir    drop/VDD: 0.33186 % (at most 0.8), 2.32 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
+      ir    drop/VSS: 0.36657 % (at most 0.8), 2.57 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
+      goals die_area_um2: 12650 (at most 12650)
     tcpnorm: SIGNOFF PASS
-      slack  0.18644 ns (at least 0), u_offset_gen.header_count[3]$_DFFE_PP_/QN to u_offset_gen.same_a[31]$_DFF_P_/D
-      slack  0.97476 ns (at least 0), rst_core_n to u_core_reset_sync.stage_n[1]$_DFF_PN0_/RESETN
-      ir     1.7337 % (at most 2.2), 12.1 mV at gen_slice[0].u_slice (71.028, 199.077)
-      ir     1.843 % (at most 2.2), 12.9 mV at gen_slice[6].u_slice (496.98, 198.693)
-      goals  850.3 (at least 850)
-      goals  16 (at most 18)
+      slack setup/func/SS: 0.17934 ns (at least 0), u_ingress.input_data[449]$_DFF_P_/QN to u_ingress.gen_broadcast[0].broadcast_copy_data[449]$_DFF_P_/D
+      slack output_setup/func/SS: 0.26639 ns (at least 0), u_return.hdr_out_data[125]$_DFF_P_/QN to hdr_out_data[125]
+      slack hold/func/FF: 0.000853 ns (at least 0), hdr_in_data[463] to u_ingress.input_data[463]$_DFF_P_/D
+      ir    drop/VDD: 1.7306 % (at most 2.2), 12.1 mV at gen_slice[0].u_slice (71.028, 199.077)
+      ir    drop/VSS: 1.8397 % (at most 2.2), 12.9 mV at gen_slice[6].u_slice (496.98, 198.693)
+      goals bench_mheaders_per_s: 850.3 (at least 850)
+      goals bench_latency_max_cycles: 16 (at most 18)
+      goals die_area_um2: 1.4324e+05 (at most 1.4325e+05)
     tcpnorm_slice_950: SIGNOFF PASS
-      slack  0.044123 ns (at least 0), u_rewrite.field_position_s7[0]$_DFF_P_/QN to header_s8[384]$_DFF_P_/D
-      slack  0.33627 ns (at least 0), hdr_out_data[272]$_DFF_P_/QN to hdr_out_data[272]
-      ir     0.37043 % (at most 0.8), 2.59 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
-      ir     0.40914 % (at most 0.8), 2.86 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
-      goals  12650 (at most 12650)
+      slack setup/func/SS: 0.042356 ns (at least 0), u_parser.walk[2].entry[30]$_DFFE_PP_/QN to u_parser.walk[3].scale_shift_in[0]$_DFFE_PP_/D
+      slack output_setup/func/SS: 0.23235 ns (at least 0), hdr_out_data[358]$_DFF_P_/QN to hdr_out_data[358]
+      slack hold/func/FF: 0.002334 ns (at least 0), header_s5[463]$_DFF_P_/QN to header_s6[463]$_DFF_P_/SI
+      ir    drop/VDD: 0.37043 % (at most 0.8), 2.59 mV at u_state.g_bank[1].g_word[0].u_sram.u_macro (30.088, 77.784)
+      ir    drop/VSS: 0.40914 % (at most 0.8), 2.86 mV at u_state.g_bank[0].g_word[1].u_sram.u_macro (38.448, 78.168)
+      goals die_area_um2: 12650 (at most 12650)
     tcpnorm_950: SIGNOFF PASS
-      slack  0.062444 ns (at least 0), u_offset_gen.header_count[3]$_DFFE_PP_/QN to u_offset_gen.same_a[31]$_DFF_P_/D
-      slack  0.85076 ns (at least 0), rst_core_n to u_core_reset_sync.stage_n[1]$_DFF_PN0_/RESETN
-      ir     1.933 % (at most 2.2), 13.5 mV at gen_slice[0].u_slice (71.028, 199.077)
-      ir     2.0547 % (at most 2.2), 14.4 mV at gen_slice[6].u_slice (496.98, 198.693)
-      goals  950.6 (at least 950)
-      goals  16 (at most 18)
+      slack setup/func/SS: 0.055344 ns (at least 0), u_ingress.input_data[449]$_DFF_P_/QN to u_ingress.gen_broadcast[0].broadcast_copy_data[449]$_DFF_P_/D
+      slack output_setup/func/SS: 0.14239 ns (at least 0), u_return.hdr_out_data[125]$_DFF_P_/QN to hdr_out_data[125]
+      slack hold/func/FF: 0.000853 ns (at least 0), hdr_in_data[463] to u_ingress.input_data[463]$_DFF_P_/D
+      ir    drop/VDD: 1.9296 % (at most 2.2), 13.5 mV at gen_slice[0].u_slice (71.028, 199.077)
+      ir    drop/VSS: 2.0511 % (at most 2.2), 14.4 mV at gen_slice[6].u_slice (496.98, 198.693)
+      goals bench_mheaders_per_s: 950.6 (at least 950)
+      goals bench_latency_max_cycles: 16 (at most 18)
+      goals die_area_um2: 1.4324e+05 (at most 1.4325e+05)
 
 ECO rehearsal
 -------------

@@ -121,3 +121,11 @@ slice-input-budgets-14,2026-12-24,742d476,tcpnorm,final,,,,,,,make slice-input-b
 hold-census-14,2026-12-24,742d476,both,final,,,,,,,make hold-census on build-14-3: slice 531 hold buffers (503 on slice inputs; 6 on slice inputs in scan; 22 register to register in scan) 43.7 um2; top 2335 (1922 on slice inputs at 1223 pins; 337 on top inputs at 258 pins; 73 register to register in scan) 187.7 um2
 shares-probe-1,2026-12-24,742d476,tcpnorm,final,,,,,,,the top constraints of 742d476 read with FLOW_COMMON set at slow and fast on the release run top (build-13-1) at 1052 ps: 4625 slice input pins and 4168 slice output pins took max delays; through gen_slice[1] hdr_out_verdict[6] +61.9 ps where the real arcs give +302.6 ps; worst clk_core +34.3 ps at u_return.gather_count[5]; a second read took back the first (the same counts and slacks); SDC read in 4.3 s
 ci-dry-run-8,2026-12-24,e1ace1b,both,ci,,,,,,,.ci/run in a clean checkout: 18 passed; 0 failed (the survivor bench and its bad cases added); 1750 s while the record runs and a layout build ran beside it
+slice-signoff-11,2026-12-24,e1ace1b,tcpnorm_slice,signoff,166.4,0,2.3,,0,4725.36,whole sign-off run of signoff/tcpnorm_slice.toml with --record on build-14-3's slice (make signoff-record): SIGNOFF PASS 28 checks; 850.3 Mheaders/s; 57.341 mW; IR 0.33% VDD 0.37% VSS; die 12650 um2; mutants 30 of 30 and 20 of 20; lines 100%; branches 98.8%
+top-signoff-14,2026-12-24,e1ace1b,tcpnorm,signoff,179.3,0,0.9,,0,4333.54,whole sign-off run of signoff/tcpnorm.toml with --record on build-14-3's top: SIGNOFF PASS 29 checks; 850.3 Mheaders/s; 479.574 mW; IR 1.73% VDD 1.84% VSS; shift setup +210.8 ps; hold at FF +0.853 ps at hdr_in_data[463] into u_ingress.input_data[463]; mutants 29 of 30 and 19 of 20 (mutants 11 and 95 survive)
+slice-950-signoff-2,2026-12-24,e1ace1b,tcpnorm_slice,signoff,42.4,0,2.3,,0,4725.36,whole sign-off run of signoff/tcpnorm_slice_950.toml with --record on build-14-3's slice at 1.052 ns: SIGNOFF PASS 28 checks; 950.6 Mheaders/s; 63.934 mW; IR 0.37% VDD 0.41% VSS
+top-950-signoff-2,2026-12-24,e1ace1b,tcpnorm,signoff,55.3,0,0.9,,0,4333.54,whole sign-off run of signoff/tcpnorm_950.toml with --record on build-14-3's top at 1.052 ns: SIGNOFF PASS 29 checks; levels item reads build/signoff/tcpnorm_slice_950.full/report.json (PASS); 950.6 Mheaders/s; 534.536 mW with each slice at 63.934 mW; IR 1.93% VDD 2.05% VSS; shift setup +86.8 ps; the four record runs took 119 min beside other work
+flat-timing-10,2026-12-24,e1ace1b,both,signoff,41.2,0,0.5,,,,make flat-timing-850-SS -FF and flat-timing-950-SS -FF on the record runs' layouts: 850 MHz register +165.2 ps; input +194.1; output +241.9; 950 MHz register +41.2; input +70.1; output +117.9 ps at SS; hold at FF register +2.4; input +0.5 at u_ingress.input_data[463]; output +47.7 ps; clk_core spread 42.8 ps at SS (52.6 at FF) over 73267 flip-flops: PASS at every corner and period
+checks-14,2026-12-24,e1ace1b,both,final,,,,,,,own checks on build-14-3 and the record runs: check-scan-order; scan-shift (37 chains shift); xcheck; vt-census (no SLVT in 4 files); view-check; pin-order: PASS. slice-input-budgets-bad; boundary-paths-bad; checks-bad (scan shift; xcheck; vt census; flat timing; flat timing ports; clock gate check); handoff-checks-bad (pin order; view check; mode SDC): each failed as expected
+costs-after-2,2026-12-24,e1ace1b,both,figures,,,,,,,make release-figures on build-14-3 and the 850 MHz record runs: slice 27343 placed and 28120 final cells; 4725.4 um2; 1331 LVT (135.03 um2); 531 hold buffers; top 27053 placed and 29206 final; 4333.5 um2; 2959 LVT (291.25 um2); 2335 hold buffers; power slice 57.341 mW (leakage 1.036; clock 1.166; logic 3.692); top 479.574 (own cells 20.842; clock 2.748; leakage 0.007)
+make-handoff-5,2026-12-24,e1ace1b,both,handoff,,,,,,,make handoff on build-14-3: both levels' GDS; LEF; Liberty and SPEF at SS TT FF; netlists; SDC of func and shift at both grades; spare lists (440 cells each); pin order equal to doc/pin_order.rst; Vt census slice GDS 124051 RVT and 3577 LVT (7303.7 and 197.0 um2); top GDS 674880 RVT and 48578 LVT (22799.5 and 1606.6 um2); no SLVT

@@ -34,88 +34,93 @@ shorter period close it (TCP option normalizer: specification and plan,
 section Speed grade). The outline, the pins and pin order, the SRAMs, the
 spare cells, the scan ports, the latency of 16 cycles and the testbench are
 those of release 1.2: 131.976 x 95.850 um for the slice and 568.026 x
-252.180 um for the top. Every figure before and after is in run record
-2026-12-23-speed-grade.
+252.180 um for the top. The boundary between them was set again for the
+grade: the top now takes half the period on each side of a slice, and the
+slice's hold budgets rose by 16 ps, each held in the top's layout flow
+(specification, Boundary budgets). Every figure before and after is in run
+record 2026-12-23-speed-grade.
 
-Each figure below names its run. `slice-signoff-10`, `top-signoff-13`,
-`slice-950-signoff-1` and `top-950-signoff-1` are the whole sign-off runs
+Each figure below names its run. `slice-signoff-11`, `top-signoff-14`,
+`slice-950-signoff-2` and `top-950-signoff-2` are the whole sign-off runs
 with `--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
-all four ran on the layouts that commit `78fabbf` builds. **Release 1.3.** A clean checkout of commit `6a2f626` built
-both levels from the RTL into an empty build folder, each layout byte for
-byte equal to those of the record runs, and ran `make signoff` (run
-`make-signoff-6`, 106 minutes with the builds): all four whole sign-off
-runs with the release bars ended with **SIGNOFF PASS**, the grade's
-included, the goals and every recorded figure equal, and every own check
-and bad case passed, flat timing at both periods and the slice input
-budgets among them. The ECO rehearsal's sign-off was not run on these
-layouts (see the open list). Release 1.3 is tag `v1.3` on `6a2f626`.
+all four ran on the layouts that commit `742d476` builds (`build-14-3`),
+and each ended with **SIGNOFF PASS**, the goals included. The own checks
+on these layouts (flat timing at both periods, scan shift, the four-state
+reset check, the Vt census, the view check, the pin order, the chain
+rules, the slice input budgets and the boundary shares, each with its bad
+case) passed in runs `flat-timing-10` and `checks-14`. `make signoff` in a
+clean checkout, which runs all of these with the release bars, has not yet
+run on these layouts. It passed on the layouts before the boundary was set
+again (commit `6a2f626`, tag `v1.3`, run `make-signoff-6`).
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
-| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +168.1 ps (SS), hold +3.6 ps (FF) | setup +186.4 ps (SS), hold +7.7 ps (FF); shift: setup +250.6 ps, hold +7.7 ps | `slice-signoff-10`, `top-signoff-13` |
-| Core clock at 950 MHz, same corners | 1.052 ns | setup +44.1 ps (SS), hold +3.6 ps (FF) | setup +62.4 ps (SS), hold +7.7 ps (FF); shift: setup +126.6 ps, hold +7.7 ps | `slice-950-signoff-1`, `top-950-signoff-1` |
-| Timing across both levels, flat | as above | | 850 MHz: register paths setup +164.3 ps (SS), hold +3.6 ps (FF); input paths +204.0 and +7.4 ps; outputs +210.8 ps. 950 MHz: register paths +40.3 ps, hold +3.6 ps; input paths +80.0 and +7.4 ps; outputs +86.8 ps; each against the top's own registers | `make-signoff-6` (flat timing) |
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +166.4 ps (SS), hold +2.3 ps (FF) | setup +179.3 ps (SS), hold +0.9 ps (FF); shift: setup +210.8 ps, hold +0.9 ps | `slice-signoff-11`, `top-signoff-14` |
+| Core clock at 950 MHz, same corners | 1.052 ns | setup +42.4 ps (SS), hold +2.3 ps (FF) | setup +55.3 ps (SS), hold +0.9 ps (FF); shift: setup +86.8 ps, hold +0.9 ps | `slice-950-signoff-2`, `top-950-signoff-2` |
+| Timing across both levels, flat | as above | | 850 MHz: register paths setup +165.2 ps (SS), hold +2.4 ps (FF); input paths +194.1 and +0.5 ps; outputs +241.9 ps. 950 MHz: register paths +41.2 ps, hold +2.4 ps; input paths +70.1 and +0.5 ps; outputs +117.9 ps; each against the top's own registers | `flat-timing-10` |
 | Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and 950.6 Mheaders/s | the four runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
-| Cells | about 224,000 placed | 27,279 placed, 28,751 final | block: 244,897 placed, 257,559 final | `costs-after-1` |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-10`, `top-signoff-13` |
-| Partition utilization at start | 54% | 54.50% with the spare cells (54.06% without) | | `build-13-1` |
-| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-13-1` |
-| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-13` |
-| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 core chains and one ring chain; all 37 of the block shift | `make-signoff-6` (own checks, final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `make-signoff-6` (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 64.05 mW at 950 MHz | the four runs |
-| Static IR drop, both levels | 3% per rail | | 2.07% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
-| Power (TT, bench workload) | | 57.448 mW at 850 MHz, 64.050 mW at 950 MHz | 480.14 mW at 850 MHz, 535.15 mW at 950 MHz | the four runs |
-| Core clock skew across both levels, SS | at most 60 ps | 17.2 ps (sign-off) | 55.0 ps over 73,267 flip-flops (own flat check at SS, both grades; 57.6 ps at FF) | `slice-signoff-10`, `make-signoff-6` (flat timing) |
-| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-10`, `top-signoff-13` |
-| Slice input budgets at the top | each bus at or after its budget | | least 13.2 ps after (`hdr_in_offset`, 34.2 ps against 21 ps) | `slice-input-budgets-13` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | not run on release 1.3 (see the open list); release 1.2: SIGNOFF PASS | not run on release 1.3; release 1.2: SIGNOFF PASS | `eco-rehearsal-3` |
+| Cells | about 224,000 placed | 27,343 placed, 28,120 final | block: 245,797 placed, 254,166 final | `costs-after-2` |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-11`, `top-signoff-14` |
+| Partition utilization at start | 54% | 54.57% with the spare cells (54.13% without) | | `build-14-3` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-14-3` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-14` |
+| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 core chains and one ring chain; all 37 of the block shift | `checks-14` (final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks-14` (own census) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 63.93 mW at 950 MHz | the four runs |
+| Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
+| Power (TT, bench workload) | | 57.341 mW at 850 MHz, 63.934 mW at 950 MHz | 479.57 mW at 850 MHz, 534.54 mW at 950 MHz | the four runs |
+| Core clock skew across both levels, SS | at most 60 ps | 14.0 ps (sign-off) | 42.8 ps over 73,267 flip-flops at 850 MHz and the same 42.8 ps at 950 MHz (own flat check at SS; 52.6 ps at FF) | `slice-signoff-11`, `flat-timing-10` |
+| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-11`, `top-signoff-14` |
+| Slice input hold budgets at the top | each bus at or after its budget | | least 5.3 ps after (`scan_in`, 22.3 ps against 17 ps) | `slice-input-budgets-14` |
+| Top's setup shares at the slice boundary | half the period, 526 ps at 950 MHz | | inputs 426.1 ps, outputs 449.8 ps | `boundary-paths-3` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | ECO-STATE-SLICE | ECO-STATE-TOP | ECO-RUN |
 
 What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
 section Costs after): against release 1.2 at 1.176 ns, the block's cell
-area rises by 0.4% (183.5 um2), its leakage falls by 0.1% and its logic
-power by 0.2%, so none rises by 10%. The top's own cells grow by 3.8% and
-its LVT cells by 79% (2,261 to 4,038), from the repair at 1.052 ns on the
-top's late classes, while the slice's LVT cells fall from 1,891 to 1,336.
-The block has 10,325 hold buffers (9,890 in release 1.2): 1,199 a slice
-and 733 at the top, 268 of them new on the paths from the slice outputs to
-R1.
+area falls by 0.5% (219.8 um2), its leakage by 0.1% and its logic power by
+1.3%, so none rises by 10%. The top's own cells grow by 9.8% in count and
+6.8% in area, and its LVT cells by 31% (2,261 to 2,959): 1,877 more hold
+buffers, most of them moved out of the slices by the higher hold budgets,
+and the repair at 1.052 ns on the top's late classes. The slice's LVT cells
+fall from 1,891 to 1,331. The block has 6,583 hold buffers (9,890 in
+release 1.2): 531 a slice and 2,335 at the top, 1,922 of them on slice
+inputs.
 
 Release 1.3 against release 1.2 (runs `costs-before-1` and
-`costs-after-1`, each level's power from its whole runs):
+`costs-after-2`, each level's power from its whole runs):
 
 | Figure | Slice, 1.2 | Slice, 1.3 | Top, 1.2 | Top, 1.3 |
 |---|---|---|---|---|
-| Cells at placement, final | 27,163, 28,791 | 27,279, 28,751 | 25,405, 26,588 | 26,665, 27,551 |
-| Cell area, um2 | 4,787.5 | 4,796.4 | 4,056.5 | 4,168.6 |
-| LVT cells, area um2 | 1,891, 214.4 | 1,336, 136.9 | 2,261, 232.4 | 4,038, 354.6 |
-| Hold buffers | 1,179 | 1,199 | 458 | 733 |
-| Leakage at TT, mW | 1.037 | 1.036 | 0.007 | 0.008 |
-| Clock power at TT, mW, 1.176 ns | 1.225 | 1.222 | 2.754 | 2.554 |
-| Logic power at TT, mW, 1.176 ns | 3.788 | 3.798 | 20.739 | 20.555 |
-| Logic power at TT, mW, 1.052 ns | 4.155 | 4.166 | 22.938 | 22.744 |
+| Cells at placement, final | 27,163, 28,791 | 27,343, 28,120 | 25,405, 26,588 | 27,053, 29,206 |
+| Cell area, um2 | 4,787.5 | 4,725.4 | 4,056.5 | 4,333.5 |
+| LVT cells, area um2 | 1,891, 214.4 | 1,331, 135.0 | 2,261, 232.4 | 2,959, 291.3 |
+| Hold buffers | 1,179 | 531 | 458 | 2,335 |
+| Leakage at TT, mW | 1.037 | 1.036 | 0.007 | 0.007 |
+| Clock power at TT, mW, 1.176 ns | 1.225 | 1.166 | 2.754 | 2.748 |
+| Logic power at TT, mW, 1.176 ns | 3.788 | 3.692 | 20.739 | 20.842 |
+| Logic power at TT, mW, 1.052 ns | 4.155 | 4.050 | 22.938 | 23.063 |
 
 Earlier releases, for comparison:
 
-| Figure | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
-|---|---|---|---|
-| Core clock, slice | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
-| Core clock, top | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
-| At 1.052 ns | slice -20.8 ps, top -82.9 ps (`grade-paths-1`, flow parasitics) | slice -71.6 ps, top -88.4 ps (`grade-paths-4`) | |
-| Flat timing | setup +51.4 ps, hold +4.5 ps on register paths; spread 49.7 ps | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
-| Cells, placed and final | block 242,709 and 256,916 | block 243,037 and 266,811 | block 238,375 and 265,488 |
-| Hold buffers | 1,179 a slice, 458 at the top; block 9,890 | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
-| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same | the same |
-| Power | 57.4 mW and 480.2 mW | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
+| Figure | Release 1.3, first layouts (commit `78fabbf`, tag `v1.3` on `6a2f626`; runs `slice-signoff-10`, `top-signoff-13`, `slice-950-signoff-1`, `top-950-signoff-1`, `make-signoff-6`) | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
+|---|---|---|---|---|
+| Core clock, slice | setup +168.1 ps, hold +3.6 ps; at 1.052 ns +44.1 ps | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
+| Core clock, top | setup +186.4 ps, hold +7.7 ps; shift setup +250.6 ps; at 1.052 ns +62.4 ps | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
+| At 1.052 ns | signed off (above); boundary shares 40%, top's paths 476.2 and 489.4 ps (`boundary-paths-1`) | slice -20.8 ps, top -82.9 ps (`grade-paths-1`, flow parasitics) | slice -71.6 ps, top -88.4 ps (`grade-paths-4`) | |
+| Flat timing | register paths +164.3 and +40.3 ps, hold +3.6 ps; spread 55.0 ps | setup +51.4 ps, hold +4.5 ps on register paths; spread 49.7 ps | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
+| Cells, placed and final | block 244,897 and 257,559 | block 242,709 and 256,916 | block 243,037 and 266,811 | block 238,375 and 265,488 |
+| Hold buffers | 1,199 a slice, 733 at the top; block 10,325 | 1,179 a slice, 458 at the top; block 9,890 | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
+| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% (1.052 ns: 0.41% and 2.05%) | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same | the same |
+| Power | 57.4 mW and 480.1 mW (1.052 ns: 64.1 mW and 535.1 mW) | 57.4 mW and 480.2 mW | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
 
 Notes on the figures:
 
 - Against the requirements' "about 224,000 placed cells", the block has
-  244,897 cells at placement (9% over) and 257,559 at the final stage (15%
+  245,797 cells at placement (10% over) and 254,166 at the final stage (13%
   over), 880 of them spare and tie cells. The clock trees, timing repair and
-  10,325 hold buffers (1,199 a slice, 733 at the top) make most of the
-  difference (run `costs-after-1`). The locked limits set 52,000 cells
+  6,583 hold buffers (531 a slice, 2,335 at the top) make most of the
+  difference (run `costs-after-2`). The locked limits set 52,000 cells
   for the slice and 32,000 for the top as ceilings, twice each level's
   estimate.
 - The sign-off counts the SRAM power twice over: each SRAM's own Liberty
@@ -143,13 +148,12 @@ Notes on the figures:
   (against 74.1 ps, which was in fact release 1.0's slice setup slack). The
   census of release 1.1's layouts measures 90.2 ps and 102.6 ps
   (`release-figures-1`).
-- The one surviving mutant of the top's run holds a clock gate's latched
-  enable at 1. The gated registers then load in every cycle, and every output
-  is still zero without a valid, so no port can tell. The bench checks every
-  clock gate's output against its enables, and that check stops the run on
-  this fault (`make clock-gate-check-bad`). The sign-off's mutant runs do not
-  see it, because they read the RTL flattened into one module with the
-  testbench's checkers unbound.
+- A clock gate's latched enable held at 1 lets the gated registers load in
+  every cycle, and every output is still zero without a valid, so no port
+  can tell. The bench checks every clock gate's output against its enables,
+  and that check stops the run on this fault (`make clock-gate-check-bad`).
+  The sign-off's mutant runs do not see it, because they read the RTL
+  flattened into one module with the testbench's checkers unbound.
 
 ## What is closed and what is open
 
@@ -159,47 +163,39 @@ at three places of the top, each with the path that called for it),
 constraints of both modes at both levels and both grades, and both levels
 from RTL to a routed database, GDS and a whole sign-off run at each grade
 in both modes with SIGNOFF PASS. The layout flow holds every slice input at
-or after its hold budget, and the final layouts meet every budget. Both
+or after its hold budget and the top's paths to and from every slice
+within the top's setup share, and the final layouts meet both. Both
 levels hold spare cells, and the flow's metal-only ECO stage puts a change
-of function into the routed slice on them, which both levels' sign-off
-passed with the base layers unchanged on release 1.2 (run
-`eco-rehearsal-3`). The own checks run on the final netlists: scan shift
-through all 37 chains, the four-state reset check, the Vt census of
-netlists and GDS, flat timing across both levels at SS and FF at both
-periods with the port paths, the slice input budgets, the check of each
-level's timing views against its layout, and the chain rules on the ordered
-chains.
+of function into the routed slice on them (ECO-CLOSED). The own checks
+run on the final netlists: scan shift through all 37 chains, the
+four-state reset check, the Vt census of netlists and GDS, flat timing
+across both levels at SS and FF at both periods with the port paths, the
+slice input budgets, the boundary shares, the check of each level's timing
+views against its layout, and the chain rules on the ordered chains. The
+survivor bench catches the two mutants of the top that the locked bench
+misses.
 
 Open or not checked:
 
-- The ECO rehearsal was not run on release 1.3's layouts. `make
-  eco-rehearsal` signs off both variants at both grades (four whole runs,
-  with the grade's variant configurations `tcpnorm_slice_eco_950` and
-  `tcpnorm_eco_950`), and its build steps ran on these layouts (the bench on
-  both RTLs, the ECO stage, the variant top's GDS), but none of the four
-  sign-off runs did, so the variants' rows in runs/signoff.csv are release
-  1.2's.
-- The boundary's setup shares stay at 40% of the period. On the final
-  layouts at 1.052 ns the top's latest slice input arrives 476.2 ps after
-  the slice's mean clock (`hdr_in_offset`) and the slice outputs' paths to
-  R1 need 489.4 ps, against 420.8 ps (`boundary-paths-1`). The top times
-  the slices by their Liberty views and flat timing passes, so nothing
-  fails; a split of 50% on each side would hold both levels' paths, and
-  needs a new build of both.
-- The slice input budgets keep release 1.2's values, 16 ps below what the
-  8 ps margin that the bound leaves would allow, and so still cost 1,109
-  hold buffers on 568 slice input pins.
+- `make signoff` has not run on the rebuilt layouts of `742d476` in a clean
+  checkout. Its parts ran one by one: the four record runs, flat timing,
+  every own check and every bad case (runs above). Tag `v1.3` still marks
+  the first layouts' release run.
+- ECO-OPEN
+- Hold at FF is thin on both levels: +0.9 ps at the top on a header input
+  register (`hdr_in_data[463]` into `u_ingress.input_data[463]`, where the
+  layout flow read +6.7 ps or more, the gap being the sign-off's extraction)
+  and +2.3 ps in the slice on a scan input of a slice register, at both
+  grades. Flat timing gives +0.5 ps and +2.4 ps on the same paths.
 - Two mutants of the top survive the locked bench: a slice clock gate's
   latched enable held at 1, and CNT_NOCTX's `low_full` inverted in its
-  count branch (mutant 95 of `top-signoff-13`). The sign-off's mutant runs
+  count branch (mutants 11 and 95 of `top-signoff-14`). The sign-off's mutant runs
   use the locked bench alone, so this does not change their count. The
   project's survivor bench (`make survivor-tests`) fails on each of them:
   its checker bound to every slice judges every gated clock against the
   slice's own valids at every edge, and it reads every counter back after
   known counts from reset, across the carry and across the wrap (`make
   survivor-tests-bad`).
-- Hold at FF stays thin: +3.6 ps in the slice, on a scan input of a slice
-  register, at both grades.
 - The key reaches the offsets one cycle later than before (interface
   description, Requests that meet). No port can time it, since the key
   comes through the ring's handshake.
@@ -227,9 +223,9 @@ final netlist and GDS, the list of spare cells with their functions and
 places (`LEVEL_spares.csv`, 400 spare and 40 tie cells each), and for the
 top the pin order as built (committed as
 [doc/pin_order.rst](doc/pin_order.rst)). The Vt census finds no SLVT
-instance: the slice's GDS has 123,575 RVT and 2,557 LVT instances (7,378.7
-and 157.2 um2, taps and fill included) and the top's 692,539 RVT and 36,224
-LVT (23,228.4 and 1,177.7 um2), besides the macros (run `make-handoff-2`).
+instance: the slice's GDS has 124,051 RVT and 3,577 LVT instances (7,303.7
+and 197.0 um2, taps and fill included) and the top's 674,880 RVT and 48,578
+LVT (22,799.5 and 1,606.6 um2), besides the macros (run `make-handoff-5`).
 The GDS leaves the 64 `fakeregfile_128x64` cells empty, because the kit has
 no layout for them. [doc/integration.rst](doc/integration.rst) gives the
 chip team what it needs to place and connect a copy, and how a late fix
