@@ -658,25 +658,28 @@ report::
 ECO rehearsal
 -------------
 
-The rehearsal's build steps ran in the release checkout on this release's
-layouts (the patched bench on the released and the changed RTL, the ECO
-stage on the routed slice, the variant top's GDS). The ECO stage put the
-PAWS strike onto 34 spare gates and 5 spare flip-flops with 10 gates of
-the changed netlist, and its own timing of the patched slice at 1.052 ns
-read +17.6 ps of setup at SS (+25.1 ps before the patch) and +4.1 ps of
-hold at FF. None of the four variant sign-off runs (``tcpnorm_slice_eco``,
-``tcpnorm_eco``, ``tcpnorm_slice_eco_950``, ``tcpnorm_eco_950``) was run:
-with one whole sign-off at a time, the four record runs and the four
-release runs of both grades took the time. The variants' rows in
-runs/signoff.csv are still release 1.2's.
+The rehearsal ran in a clean checkout on the rebuilt layouts
+(``eco-rehearsal-5``, layouts byte-equal to ``build-14-3``). The patched
+bench passes on the changed RTL and fails on the released RTL, as it must.
+The ECO stage put the PAWS strike onto 39 spare gates and 5 spare
+flip-flops with 10 gates of the changed netlist, and its own timing of the
+patched slice at 1.052 ns read +24.4 ps of setup at SS (+30.5 ps before the
+patch) and +3.2 ps of hold at FF.
+The four variant sign-off runs had not finished when this record was
+last renewed, and the variants' rows in runs/signoff.csv are still
+release 1.2's.
+
+A first rehearsal on the layouts before the boundary was set again
+(``eco-rehearsal-4``) passed the slice variant's sign-off at 850 MHz and
+was stopped when those layouts were replaced.
 
 Not checked
 -----------
 
 - The ECO rehearsal's sign-off at either grade (above).
-- The boundary's setup shares stay at 40%, though the top's paths take up
-  to 476.2 ps of input share and need 489.4 ps of output share at 1.052 ns
-  (specification, Boundary budgets).
-- The slice input budgets were not raised to what the 8 ps margin allows.
+- ``make signoff`` in a clean checkout on the rebuilt layouts. Its parts
+  ran one by one (the four record runs, ``flat-timing-10``, ``checks-14``).
 - The top's added LVT cells were not traced to their paths.
-- Two of the top's mutants survive the locked bench (README, open list).
+- Two of the top's mutants survive the locked bench. The survivor bench
+  fails on both (README, open list).
+- Hold at FF is thin: +0.9 ps at the top and +2.3 ps in the slice.
