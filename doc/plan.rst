@@ -672,10 +672,12 @@ SS and FF, at the clock tree and at global route, and routing started only
 when global route was within 5% of the period (-52.6 ps).
 
 With these changes both levels meet the grade on the layouts that also
-sign off at 850 MHz: setup at SS at 1.052 ns is +44.1 ps in the slice and
-+62.4 ps at the top, and hold at FF +3.6 ps and +7.7 ps, with the repair
-margins of 5 ps and 15 ps unchanged (runs ``slice-950-signoff-1`` and
-``top-950-signoff-1``).
+sign off at 850 MHz: setup at SS at 1.052 ns is +42.4 ps in the slice and
++55.3 ps at the top, and hold at FF +2.3 ps and +0.9 ps, with the repair
+margins of 5 ps and 15 ps unchanged (runs ``slice-950-signoff-2`` and
+``top-950-signoff-2``, on the layouts with the boundary budgets above). The
+first layouts of the grade, with the boundary of release 1.2, had +44.1 ps
+and +62.4 ps (``slice-950-signoff-1`` and ``top-950-signoff-1``).
 
 Power
 -----
