@@ -481,7 +481,8 @@ needed 489.4 ps from the outputs to R1 (``make boundary-paths``, run
 60% (+277.1 ps and +289.5 ps of setup at 1.052 ns on release 1.2,
 ``grade-paths-1``). The shares were therefore set from the top's paths to
 half the period on each side. The slice's port paths keep ample setup with
-the smaller share of their own.
+the smaller share of their own (+232.4 ps on its outputs at 1.052 ns,
+``slice-950-signoff-2``).
 
 The top's flow times a slice pin by the slice's Liberty arcs, which leave
 the top far more than its share, so nothing held the top's paths to it. A
@@ -502,7 +503,7 @@ the final layouts the top's paths fit the shares (``boundary-paths-3``):
 Class               First 1.3 layouts    Rebuilt, not held    Final, held
 ==================  ===================  ===================  ===================
 Inputs (worst)      476.2 ps             442.5 ps             426.1 ps
-Outputs to R1       489.4 ps             566.1 ps             449.8 ps
+Outputs (worst)     489.4 ps             566.1 ps             449.8 ps
 Top's share         420.8 ps (40%)       526.0 ps (50%)       526.0 ps (50%)
 ==================  ===================  ===================  ===================
 
