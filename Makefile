@@ -129,7 +129,8 @@ check-floorplan-bad: kit
 # Continuous integration
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
   tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
-  $(GRADE_CONFIGS:%=%-design) $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
+  $(GRADE_CONFIGS:%=%-design) eco-rehearsal-sources $(ECO_SIGNOFFS:%=%-design) \
+  $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
   check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad \
   survivor-tests survivor-tests-bad
 

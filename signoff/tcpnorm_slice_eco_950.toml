@@ -1,7 +1,7 @@
 # State slice of the TCP option normalizer: the ECO rehearsal at 950 MHz
 # The rehearsal's variant slice, timed with clk_core at 1.052 ns. Its layout
 # and synthesis are those of tcpnorm_slice_eco.
-include = ["signoff/tcpnorm_slice_950.limits.toml", "signoff/tcpnorm_slice_950.modes.toml", "signoff/tcpnorm_slice.common.toml"]
+include = ["signoff/tcpnorm_slice_950.limits.toml", "signoff/tcpnorm_slice_950.timing.toml", "signoff/tcpnorm_slice.common.toml"]
 name = "tcpnorm_slice_eco_950"
 design = "build/eco_rehearsal/tcpnorm_slice_950.json"
 
