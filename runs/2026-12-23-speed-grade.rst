@@ -665,9 +665,16 @@ The ECO stage put the PAWS strike onto 39 spare gates and 5 spare
 flip-flops with 10 gates of the changed netlist, and its own timing of the
 patched slice at 1.052 ns read +24.4 ps of setup at SS (+30.5 ps before the
 patch) and +3.2 ps of hold at FF.
-The four variant sign-off runs had not finished when this record was
-last renewed, and the variants' rows in runs/signoff.csv are still
-release 1.2's.
+The four variant sign-off runs, each with ``--record``, ended with
+SIGNOFF PASS: ``tcpnorm_slice_eco`` (+164.4 ps at SS, +2.4 ps at FF),
+``tcpnorm_eco`` (+179.3 ps, +0.9 ps), ``tcpnorm_slice_eco_950`` (+40.4 ps,
++2.4 ps) and ``tcpnorm_eco_950`` (+55.3 ps, hold +0.9 ps), the frozen layers unchanged.
+The first run of ``tcpnorm_slice_eco_950`` stopped before any check,
+because its configuration included a modes file that does not exist (the
+grade's slice keeps its modes in its timing file). The include was mended,
+and both grade variants ran again as make targets of their own in the same
+checkout. CI now runs every variant configuration's lock and design
+checks, which fail on such an include.
 
 A first rehearsal on the layouts before the boundary was set again
 (``eco-rehearsal-4``) passed the slice variant's sign-off at 850 MHz and
@@ -676,7 +683,7 @@ was stopped when those layouts were replaced.
 Not checked
 -----------
 
-- The ECO rehearsal's sign-off at either grade (above).
+- ``make eco-rehearsal`` end to end after the configuration fix (above).
 - ``make signoff`` in a clean checkout on the rebuilt layouts. Its parts
   ran one by one (the four record runs, ``flat-timing-10``, ``checks-14``).
 - The top's added LVT cells were not traced to their paths.

@@ -39,20 +39,38 @@ tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
 tcpnorm_eco,bench_mheaders_per_s,850.3
-tcpnorm_eco,cell_area_um2,4056.45
+tcpnorm_eco,cell_area_um2,4333.54
 tcpnorm_eco,core_area_um2,24406.1
 tcpnorm_eco,die_area_um2,143245
-tcpnorm_eco,excepted_endpoints,1696
+tcpnorm_eco,excepted_endpoints,1688
 tcpnorm_eco,exceptions,8
-tcpnorm_eco,hold_slack_ns,0.008409
+tcpnorm_eco,hold_slack_ns,0.000853
 tcpnorm_eco,latency_spread_cycles,0
 tcpnorm_eco,max_delays_ns,1.176
 tcpnorm_eco,period_ns,1.176
-tcpnorm_eco,power_mw,480.256
-tcpnorm_eco,setup_slack_ns,0.050827
-tcpnorm_eco,synth_cells,17445
-tcpnorm_eco,timed_endpoints,35926
-tcpnorm_eco,wire_length_um,1.19026e+06
+tcpnorm_eco,power_mw,479.586
+tcpnorm_eco,setup_slack_ns,0.179344
+tcpnorm_eco,synth_cells,18586
+tcpnorm_eco,timed_endpoints,36446
+tcpnorm_eco,wire_length_um,1.19917e+06
+tcpnorm_eco_950,bench_cycles,3000
+tcpnorm_eco_950,bench_latency_max_cycles,16
+tcpnorm_eco_950,bench_latency_min_cycles,16
+tcpnorm_eco_950,bench_mheaders_per_s,950.6
+tcpnorm_eco_950,cell_area_um2,4333.54
+tcpnorm_eco_950,core_area_um2,24406.1
+tcpnorm_eco_950,die_area_um2,143245
+tcpnorm_eco_950,excepted_endpoints,1688
+tcpnorm_eco_950,exceptions,8
+tcpnorm_eco_950,hold_slack_ns,0.000853
+tcpnorm_eco_950,latency_spread_cycles,0
+tcpnorm_eco_950,max_delays_ns,1.052
+tcpnorm_eco_950,period_ns,1.052
+tcpnorm_eco_950,power_mw,534.549
+tcpnorm_eco_950,setup_slack_ns,0.055344
+tcpnorm_eco_950,synth_cells,18586
+tcpnorm_eco_950,timed_endpoints,36446
+tcpnorm_eco_950,wire_length_um,1.19917e+06
 tcpnorm_slice,bench_cycles,3000
 tcpnorm_slice,bench_latency_max_cycles,16
 tcpnorm_slice,bench_latency_min_cycles,16
@@ -89,15 +107,31 @@ tcpnorm_slice_eco,bench_cycles,3000
 tcpnorm_slice_eco,bench_latency_max_cycles,16
 tcpnorm_slice_eco,bench_latency_min_cycles,16
 tcpnorm_slice_eco,bench_mheaders_per_s,850.3
-tcpnorm_slice_eco,cell_area_um2,4787.47
+tcpnorm_slice_eco,cell_area_um2,4725.36
 tcpnorm_slice_eco,core_area_um2,7500.77
 tcpnorm_slice_eco,die_area_um2,12649.9
 tcpnorm_slice_eco,excepted_endpoints,0
 tcpnorm_slice_eco,exceptions,2
-tcpnorm_slice_eco,hold_slack_ns,0.004545
+tcpnorm_slice_eco,hold_slack_ns,0.002355
 tcpnorm_slice_eco,period_ns,1.176
-tcpnorm_slice_eco,power_mw,57.4396
-tcpnorm_slice_eco,setup_slack_ns,0.109723
-tcpnorm_slice_eco,synth_cells,24161
+tcpnorm_slice_eco,power_mw,57.343
+tcpnorm_slice_eco,setup_slack_ns,0.164354
+tcpnorm_slice_eco,synth_cells,24372
 tcpnorm_slice_eco,timed_endpoints,35886
-tcpnorm_slice_eco,wire_length_um,201797
+tcpnorm_slice_eco,wire_length_um,200973
+tcpnorm_slice_eco_950,bench_cycles,3000
+tcpnorm_slice_eco_950,bench_latency_max_cycles,16
+tcpnorm_slice_eco_950,bench_latency_min_cycles,16
+tcpnorm_slice_eco_950,bench_mheaders_per_s,950.6
+tcpnorm_slice_eco_950,cell_area_um2,4725.36
+tcpnorm_slice_eco_950,core_area_um2,7500.77
+tcpnorm_slice_eco_950,die_area_um2,12649.9
+tcpnorm_slice_eco_950,excepted_endpoints,0
+tcpnorm_slice_eco_950,exceptions,2
+tcpnorm_slice_eco_950,hold_slack_ns,0.002355
+tcpnorm_slice_eco_950,period_ns,1.052
+tcpnorm_slice_eco_950,power_mw,63.9358
+tcpnorm_slice_eco_950,setup_slack_ns,0.040354
+tcpnorm_slice_eco_950,synth_cells,24372
+tcpnorm_slice_eco_950,timed_endpoints,35886
+tcpnorm_slice_eco_950,wire_length_um,200973

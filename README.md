@@ -74,7 +74,7 @@ again (commit `6a2f626`, tag `v1.3`, run `make-signoff-6`).
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-11`, `top-signoff-14` |
 | Slice input hold budgets at the top | each bus at or after its budget | | least 5.3 ps after (`scan_in`, 22.3 ps against 17 ps) | `slice-input-budgets-14` |
 | Top's setup shares at the slice boundary | half the period, 526 ps at 950 MHz | | inputs 426.1 ps, outputs 449.8 ps | `boundary-paths-3` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | ECO stage on the rebuilt slice: 39 spare gates and 5 spare flip-flops, setup +24.4 ps at 1.052 ns (flow); sign-off of the variants pending, release 1.2: SIGNOFF PASS | pending; release 1.2: SIGNOFF PASS | `eco-rehearsal-5` (build steps), `eco-rehearsal-3` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | SIGNOFF PASS at 850 MHz (+164.4 ps, hold +2.4 ps) and at 950 MHz (+40.4 ps, hold +2.4 ps); 39 spare gates and 5 spare flip-flops | SIGNOFF PASS at 850 MHz (+179.3 ps, hold +0.9 ps) and at 950 MHz (+55.3 ps, hold +0.9 ps) | `eco-rehearsal-5` |
 
 What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
 section Costs after): against release 1.2 at 1.176 ns, the block's cell
@@ -166,7 +166,7 @@ in both modes with SIGNOFF PASS. The layout flow holds every slice input at
 or after its hold budget and the top's paths to and from every slice
 within the top's setup share, and the final layouts meet both. Both
 levels hold spare cells, and the flow's metal-only ECO stage puts a change
-of function into the routed slice on them (release 1.2's variants passed both levels' sign-off with the base layers unchanged, run `eco-rehearsal-3`). The own checks
+of function into the routed slice on them (both variants pass both levels' sign-off at both grades with the base layers unchanged, run `eco-rehearsal-5`). The own checks
 run on the final netlists: scan shift through all 37 chains, the
 four-state reset check, the Vt census of netlists and GDS, flat timing
 across both levels at SS and FF at both periods with the port paths, the
@@ -181,11 +181,11 @@ Open or not checked:
   checkout. Its parts ran one by one: the four record runs, flat timing,
   every own check and every bad case (runs above). Tag `v1.3` still marks
   the first layouts' release run.
-- The ECO rehearsal's four variant sign-off runs on the rebuilt layouts
-  have not finished. Its build steps ran in a clean checkout (the patched
-  bench on the released and the changed RTL, the ECO stage, the variant
-  top's GDS, run `eco-rehearsal-5`); the variants' rows in
-  runs/signoff.csv are release 1.2's.
+- The ECO rehearsal's sign-off ran as four separate make targets in its
+  checkout after a fault in the grade's variant slice configuration (a
+  missing include) was mended; `make eco-rehearsal` has not run end to end
+  since the fix. CI now checks every variant configuration's lock and
+  design.
 - Hold at FF is thin on both levels: +0.9 ps at the top on a header input
   register (`hdr_in_data[463]` into `u_ingress.input_data[463]`, where the
   layout flow read +6.7 ps or more, the gap being the sign-off's extraction)
