@@ -131,3 +131,4 @@ costs-after-2,2026-12-24,e1ace1b,both,figures,,,,,,,make release-figures on buil
 make-handoff-5,2026-12-24,e1ace1b,both,handoff,,,,,,,make handoff on build-14-3: both levels' GDS; LEF; Liberty and SPEF at SS TT FF; netlists; SDC of func and shift at both grades; spare lists (440 cells each); pin order equal to doc/pin_order.rst; Vt census slice GDS 124051 RVT and 3577 LVT (7303.7 and 197.0 um2); top GDS 674880 RVT and 48578 LVT (22799.5 and 1606.6 um2); no SLVT
 eco-rehearsal-5,2026-12-24,b8f0d47,both,eco,24.4,0,3.2,,,,make slice-final then make top-final tcpnorm-views then the rehearsal build steps in a clean checkout (THREADS=8): layouts byte-equal to build-14-3; rehearsal bench PASS (released RTL fails paws_strike with 1384 errors; the variant RTL passes 17 runs); ECO stage 10 gates of the changed netlist on 39 spare gates and 5 spare flip-flops; flow at 1.052 ns setup +24.4 ps at SS (+30.5 before) and hold +3.2 ps at FF; then make eco-rehearsal SIGNOFF_FLAGS=--record for the four variant runs
 eco-rehearsal-6,2026-12-24,dcd35a6,both,signoff,40.4,0,0.9,,0,,the variant sign-off runs with --record in eco-rehearsal-5's checkout on build-14-3's layouts: tcpnorm_slice_eco SIGNOFF PASS (+164.4 ps; hold +2.4 ps) and tcpnorm_eco PASS (+179.3; +0.9) by make eco-rehearsal at b8f0d47; tcpnorm_slice_eco_950 first stopped with SIGNOFF ERROR (include of a missing modes file); after the fix at dcd35a6 make tcpnorm_slice_eco_950-signoff PASS (+40.4; +2.4; 950.6 Mheaders/s) and make tcpnorm_eco_950-signoff PASS (+55.3; +0.9; 534.55 mW); eco-rehearsal-summary: all four PASS; frozen layers unchanged
+ci-dry-run-9,2026-12-24,45c4fd8,both,ci,,,,,,,.ci/run in a clean checkout: 23 passed; 0 failed (the ECO variant configurations' lock and design checks added); 1347 s
