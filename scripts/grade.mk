@@ -11,6 +11,8 @@ GRADE_PERIOD ?= 1052
 GRADE_LEVELS ?= slice top flat
 GRADE_CORNERS ?= SS FF
 GRADE_OUT ?= build/grade/$(notdir $(abspath $(GRADE_FROM)))_$(GRADE_PERIOD)
+# 1 adds the LVT cells by the class of their worst path (slice and top at SS)
+GRADE_LVT ?= 0
 
 grade_libs = $(abspath $(call kit_libs,$(1)) $(SRAM_LIB))
 grade_slice_view = $(GRADE_FROM)/tcpnorm_slice/tcpnorm_slice_$(if $(filter SS,$(1)),slow,fast).lib
@@ -29,7 +31,7 @@ define grade_run
 	@mkdir -p $(3)
 	@echo "grade paths: $(1) at $(2), $(GRADE_PERIOD) ps, log in $(3)/$(1)_$(2).log"
 	@status=0; \
-	  env GRADE_LEVEL=$(1) GRADE_CORNER=$(2) GRADE_PERIOD=$(GRADE_PERIOD) GRADE_OUT=$(3)/$(1)_$(2).txt $(4) \
+	  env GRADE_LEVEL=$(1) GRADE_CORNER=$(2) GRADE_PERIOD=$(GRADE_PERIOD) GRADE_LVT=$(GRADE_LVT) GRADE_OUT=$(3)/$(1)_$(2).txt $(4) \
 	    $(CHECK_TIMER) scripts/grade_paths.tcl 2>&1 | tee $(3)/$(1)_$(2).log \
 	    | grep --line-buffered -E '^(grade paths|PASS|FAIL)' || status=$$?; \
 	  test $$status -eq 0 && grep -q '^PASS grade paths' $(3)/$(1)_$(2).log

@@ -656,6 +656,64 @@ if {$level ne "slice"} {
     [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
 }
+# LVT cells by the class of their worst path
+# Only where GRADE_LVT is 1, at setup, for a level's own cells (a slice's
+# cells are not the top's). A hold buffer is named hold* by the repair; a
+# cell with no constrained path through its output, such as a clock tree
+# buffer, counts as untimed. Each other LVT cell takes the class of the
+# worst path through its output and that path's slack.
+if {[setting LVT 0] == 1} {
+  if {$level eq "flat" || $side ne "max"} { fail "GRADE_LVT needs a slice or top run at SS" }
+  set lvt {}
+  set traced 0
+  foreach cell [get_cells -hierarchical *] {
+    set ref [get_property $cell ref_name]
+    if {![string match *_L $ref] || [string match FILLER* $ref] || [string match TAPCELL* $ref]} continue
+    set name [get_full_name $cell]
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[string match hold* $name]} {
+      set class "hold buffers"
+      set slack ""
+    } elseif {![llength $output]} {
+      set class "no output"
+      set slack ""
+    } else {
+      if {[catch {set paths [find_timing_paths -through [lindex $output 0] -path_delay max -group_path_count 1]} message]} {
+        fail "the timer stopped tracing $name: $message"
+      }
+      if {![llength $paths]} {
+        set class "untimed (clock tree and ties)"
+        set slack ""
+      } else {
+        set path [lindex $paths 0]
+        set slack [sta::time_sta_ui [$path slack]]
+        set start_pin [$path startpoint]
+        set end_pin [$path pin]
+        set class [classify "[kind $start_pin]:[get_full_name $start_pin]" "[kind $end_pin]:[get_full_name $end_pin]"]
+        if {$class eq ""} { fail "no class for the worst path through $name" }
+      }
+    }
+    incr traced
+    if {![dict exists $lvt $class]} { dict set lvt $class {} }
+    dict lappend lvt $class $slack
+  }
+  if {!$traced} { fail "no LVT cell to trace" }
+  puts $report ""
+  puts $report "LVT cells by the class of their worst path ($traced cells)"
+  puts $report [format "%-34s %6s %9s %9s %6s" class cells worst median "<10%"]
+  foreach class [lsort [dict keys $lvt]] {
+    set slacks [lsort -real [lsearch -all -inline -not -exact [dict get $lvt $class] ""]]
+    set count [llength [dict get $lvt $class]]
+    if {[llength $slacks]} {
+      set near [llength [lmap value $slacks { if {$value < 0.1 * $period} { set value } else continue }]]
+      puts $report [format "%-34s %6d %9.1f %9.1f %6d" $class $count [lindex $slacks 0] \
+        [lindex $slacks [expr {[llength $slacks] / 2}]] $near]
+    } else {
+      puts $report [format "%-34s %6d %9s %9s %6s" $class $count - - -]
+    }
+  }
+  progress "$traced LVT cells traced"
+}
 close $report
 
 set stream [open $out]
