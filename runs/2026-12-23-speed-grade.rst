@@ -613,8 +613,46 @@ the higher slice hold budgets moved out of the eight slices (each slice
 has 668 fewer than on the first layouts). The rest comes from the repair
 at 1.052 ns on the top's late classes (T0 to T1 and R1 to R2 across the band, the offset
 generator's rounds and the counters) and on the paths that the held
-setup shares tightened. Which of these paths holds each added LVT cell was
-not traced. The slice's LVT cells fall by 560.
+setup shares tightened. The slice's LVT cells fall by 560.
+
+LVT cells by path class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``lvt-trace-1`` (``make grade-paths-top-SS grade-paths-slice-SS
+GRADE_LVT=1`` at 1.052 ns, on release 1.2's final databases and on
+``build-14-3``'s, with the flow's extracted parasitics) gives each LVT cell
+the class of the worst setup path through its output, and that path's
+slack. A cell with no constrained path through it (the clock trees, ties)
+counts as untimed. No hold buffer is LVT on either release, so none of the
+added hold buffers is among the added LVT cells.
+
+==============================  ==========  ==========  ======  =====================
+Class at the top                1.2 cells   1.3 cells   change  1.3 worst / median ps
+==============================  ==========  ==========  ======  =====================
+T0 to T1                        188         386         +198    +45.4 / +178.7
+header outputs                  154         348         +194    +96.9 / +178.2
+configuration and counters      669         859         +190    +50.9 / +128.9
+header inputs                   9           135         +126    +111.0 / +211.6
+ring crossings                  341         389         +48     +68.8 / +189.4
+slice pins to R1                0           41          +41     +401.2 / +442.6
+T1 to slice pins                8           39          +31     +274.5 / +604.6
+resets                          13          15          +2      +195.9 / +284.3
+scan hops                       1           0           -1
+untimed (clock tree and ties)   303         290         -13
+R1 to R2                        575         457         -118    +67.9 / +168.8
+total                           2,261       2,959       +698
+==============================  ==========  ==========  ======  =====================
+
+The added LVT cells sit on the classes that failed at 1.052 ns before
+(T0 to T1, the counters) and on the port classes whose budgets do not
+scale with the period (470 ps in, 530 ps out). On the final layouts the
+header classes' LVT cells lie on paths with at least 96.9 ps of slack at
+1.052 ns; the flow has no step that swaps a cell back to RVT once its path
+has slack (no power recovery), and which stage swapped each cell was not
+read. The slice's LVT cells by
+the same trace: forwarding select and PAWS 843 to 525, option walk 304 to
+115, rewrite and checksum 179 to 125, clock tree 564 to 565, other register
+paths 1 and 1.
 
 Sign-off check lines of the record runs
 ---------------------------------------
@@ -686,7 +724,6 @@ Not checked
 - ``make eco-rehearsal`` end to end after the configuration fix (above).
 - ``make signoff`` in a clean checkout on the rebuilt layouts. Its parts
   ran one by one (the four record runs, ``flat-timing-10``, ``checks-14``).
-- The top's added LVT cells were not traced to their paths.
 - Two of the top's mutants survive the locked bench. The survivor bench
   fails on both (README, open list).
 - Hold at FF is thin: +0.9 ps at the top and +2.3 ps in the slice.

@@ -80,11 +80,15 @@ What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
 section Costs after): against release 1.2 at 1.176 ns, the block's cell
 area falls by 0.5% (219.8 um2), its leakage by 0.1% and its logic power by
 1.3%, so none rises by 10%. The top's own cells grow by 9.8% in count and
-6.8% in area, and its LVT cells by 31% (2,261 to 2,959): 1,877 more hold
-buffers, most of them moved out of the slices by the higher hold budgets,
-and the repair at 1.052 ns on the top's late classes. The slice's LVT cells
-fall from 1,891 to 1,331. The block has 6,583 hold buffers (9,890 in
-release 1.2): 531 a slice and 2,335 at the top, 1,922 of them on slice
+6.8% in area: 1,877 more hold buffers, most of them moved out of the slices
+by the higher hold budgets, and the repair at 1.052 ns on the top's late
+classes. Its LVT cells grow by 31% (2,261 to 2,959), none of them a hold
+buffer; by the class of each cell's worst path (run `lvt-trace-1`), T0 to
+T1 gains 198, the header outputs 194, the configuration and counters 190,
+the header inputs 126, the slice pin classes 72 and the ring crossings 48,
+while R1 to R2 loses 118 (run record, LVT cells by path class). The
+slice's LVT cells fall from 1,891 to 1,331.
+The block has 6,583 hold buffers (9,890 in release 1.2): 531 a slice and 2,335 at the top, 1,922 of them on slice
 inputs.
 
 Release 1.3 against release 1.2 (runs `costs-before-1` and
