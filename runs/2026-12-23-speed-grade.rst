@@ -529,7 +529,12 @@ The layouts of the first release run (``build-13-1``, commit ``78fabbf``;
 boundary's new shares and budgets (``build-14-3``, commit ``742d476``; a
 second clean checkout built byte-equal layouts) and signed off whole at
 each grade with ``--record``. Every run ended with SIGNOFF PASS, the goals
-included.
+included. ``make signoff`` (``make-signoff-7``, 119 minutes) then rebuilt
+both levels in a clean checkout of ``2af666c`` (tag ``v1.3.1``), with GDS
+byte-equal to ``build-14-3``'s, and ran the four whole runs with
+``--release``: each ended with SIGNOFF PASS with the figures below, and
+every own check and bad case passed, flat timing at both periods among
+them.
 
 ======================  ====================  =======================  ==================  =====================
 Figure                  Slice, 1.176 ns       Slice, 1.052 ns          Top, 1.176 ns       Top, 1.052 ns
@@ -722,8 +727,6 @@ Not checked
 -----------
 
 - ``make eco-rehearsal`` end to end after the configuration fix (above).
-- ``make signoff`` in a clean checkout on the rebuilt layouts. Its parts
-  ran one by one (the four record runs, ``flat-timing-10``, ``checks-14``).
 - Two of the top's mutants survive the locked bench. The survivor bench
   fails on both (README, open list).
 - Hold at FF is thin: +0.9 ps at the top and +2.3 ps in the slice.

@@ -49,9 +49,12 @@ on these layouts (flat timing at both periods, scan shift, the four-state
 reset check, the Vt census, the view check, the pin order, the chain
 rules, the slice input budgets and the boundary shares, each with its bad
 case) passed in runs `flat-timing-10` and `checks-14`. `make signoff` in a
-clean checkout, which runs all of these with the release bars, has not yet
-run on these layouts. It passed on the layouts before the boundary was set
-again (commit `6a2f626`, tag `v1.3`, run `make-signoff-6`).
+clean checkout of `2af666c` (tag `v1.3.1`), which rebuilds both levels and
+runs all of these with the release bars, built GDS byte-equal to
+`build-14-3`'s and ended each of the four runs with **SIGNOFF PASS** with
+the same figures, every own check and bad case passing (run
+`make-signoff-7`, 119 minutes). Tag `v1.3` marks the first layouts' release
+run (commit `6a2f626`, run `make-signoff-6`).
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
@@ -181,10 +184,6 @@ misses.
 
 Open or not checked:
 
-- `make signoff` has not run on the rebuilt layouts of `742d476` in a clean
-  checkout. Its parts ran one by one: the four record runs, flat timing,
-  every own check and every bad case (runs above). Tag `v1.3` still marks
-  the first layouts' release run.
 - `make eco-rehearsal` has not run end to end since a fault in the grade's
   variant slice configuration (a missing include) was mended. It ran the
   bench, the ECO stage and the 850 MHz variants' sign-off, and the two
