@@ -719,6 +719,14 @@ and both grade variants ran again as make targets of their own in the same
 checkout. CI now runs every variant configuration's lock and design
 checks, which fail on such an include.
 
+``make eco-rehearsal THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record``
+then ran end to end in a clean checkout of ``4580fc3``
+(``eco-rehearsal-7``, 101 minutes): the bench passed and failed as above,
+the ECO stage read the same +24.4 ps and +3.2 ps, and all four variant runs
+ended with SIGNOFF PASS with the same figures (+164.4 / +2.4 ps, +179.3 /
++0.9 ps, +40.4 / +2.4 ps, +55.3 / +0.9 ps). Their rows in
+``runs/signoff.csv`` came out unchanged.
+
 A first rehearsal on the layouts before the boundary was set again
 (``eco-rehearsal-4``) passed the slice variant's sign-off at 850 MHz and
 was stopped when those layouts were replaced.
@@ -726,7 +734,6 @@ was stopped when those layouts were replaced.
 Not checked
 -----------
 
-- ``make eco-rehearsal`` end to end after the configuration fix (above).
 - Two of the top's mutants survive the locked bench. The survivor bench
   fails on both (README, open list).
 - Hold at FF is thin: +0.9 ps at the top and +2.3 ps in the slice.

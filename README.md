@@ -77,7 +77,7 @@ run (commit `6a2f626`, run `make-signoff-6`).
 | Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-11`, `top-signoff-14` |
 | Slice input hold budgets at the top | each bus at or after its budget | | least 5.3 ps after (`scan_in`, 22.3 ps against 17 ps) | `slice-input-budgets-14` |
 | Top's setup shares at the slice boundary | half the period, 526 ps at 950 MHz | | inputs 426.1 ps, outputs 449.8 ps | `boundary-paths-3` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | SIGNOFF PASS at 850 MHz (+164.4 ps, hold +2.4 ps) and at 950 MHz (+40.4 ps, hold +2.4 ps); 39 spare gates and 5 spare flip-flops | SIGNOFF PASS at 850 MHz (+179.3 ps, hold +0.9 ps) and at 950 MHz (+55.3 ps, hold +0.9 ps) | `eco-rehearsal-5`, `eco-rehearsal-6` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | SIGNOFF PASS at 850 MHz (+164.4 ps, hold +2.4 ps) and at 950 MHz (+40.4 ps, hold +2.4 ps); 39 spare gates and 5 spare flip-flops | SIGNOFF PASS at 850 MHz (+179.3 ps, hold +0.9 ps) and at 950 MHz (+55.3 ps, hold +0.9 ps) | `eco-rehearsal-5`, `eco-rehearsal-6`, `eco-rehearsal-7` |
 
 What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
 section Costs after): against release 1.2 at 1.176 ns, the block's cell
@@ -173,7 +173,7 @@ in both modes with SIGNOFF PASS. The layout flow holds every slice input at
 or after its hold budget and the top's paths to and from every slice
 within the top's setup share, and the final layouts meet both. Both
 levels hold spare cells, and the flow's metal-only ECO stage puts a change
-of function into the routed slice on them (both variants pass both levels' sign-off at both grades with the base layers unchanged, run `eco-rehearsal-5`). The own checks
+of function into the routed slice on them (both variants pass both levels' sign-off at both grades with the base layers unchanged; `make eco-rehearsal` end to end in a clean checkout, run `eco-rehearsal-7`). The own checks
 run on the final netlists: scan shift through all 37 chains, the
 four-state reset check, the Vt census of netlists and GDS, flat timing
 across both levels at SS and FF at both periods with the port paths, the
@@ -184,12 +184,6 @@ misses.
 
 Open or not checked:
 
-- `make eco-rehearsal` has not run end to end since a fault in the grade's
-  variant slice configuration (a missing include) was mended. It ran the
-  bench, the ECO stage and the 850 MHz variants' sign-off, and the two
-  grade variants then ran as make targets of their own in the same
-  checkout. CI now checks every variant configuration's lock and
-  design.
 - Hold at FF is thin on both levels: +0.9 ps at the top on a header input
   register (`hdr_in_data[463]` into `u_ingress.input_data[463]`, where the
   layout flow read +6.7 ps or more, the gap being the sign-off's extraction)
