@@ -135,3 +135,4 @@ ci-dry-run-9,2026-12-24,45c4fd8,both,ci,,,,,,,.ci/run in a clean checkout: 23 pa
 lvt-trace-1,2026-12-24,6374d9c,both,grade paths,,,,,,,make grade-paths-top-SS grade-paths-slice-SS GRADE_LVT=1 at 1052 ps with the flow's parasitics on release 1.2's final databases and on build-14-3's: top LVT 2261 to 2959 (T0 to T1 188 to 386; header outputs 154 to 348; configuration and counters 669 to 859; header inputs 9 to 135; ring crossings 341 to 389; slice pins to R1 0 to 41; T1 to slice pins 8 to 39; R1 to R2 575 to 457; untimed 303 to 290); slice 1891 to 1331; no hold buffer is LVT; GRADE_LVT=1 at FF fails as it must
 make-signoff-7,2026-12-24,2af666c,both,signoff,42.4,0,0.9,,0,,make signoff THREADS=8 SIGNOFF_JOBS=14 in a clean checkout: GDS of both levels byte-equal to build-14-3; SIGNOFF PASS with --release for tcpnorm_slice (+166.4 ps; hold +2.3 ps); tcpnorm (+179.3; +0.9); tcpnorm_slice_950 (+42.4; +2.3; 950.6 Mheaders/s); tcpnorm_950 (+55.3; +0.9; 534.54 mW); every own check and bad case passed; flat 850 setup +165.2 input +194.1 output +241.9 hold +2.4 and +0.5; flat 950 setup +41.2 input +70.1 output +117.9; spread 42.8 ps SS; 119 min
 eco-rehearsal-7,2026-12-24,4580fc3,both,signoff,40.4,0,0.9,,0,,make eco-rehearsal THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record end to end in a clean checkout: rehearsal bench PASS (released RTL fails paws_strike with 1384 errors); ECO stage at 1.052 ns setup +24.4 ps at SS (+30.5 before) and hold +3.2 ps at FF; tcpnorm_slice_eco SIGNOFF PASS (+164.4; +2.4); tcpnorm_eco PASS (+179.3; +0.9); tcpnorm_slice_eco_950 PASS (+40.4; +2.4; 950.6 Mheaders/s); tcpnorm_eco_950 PASS (+55.3; +0.9; 534.55 mW); signoff.csv rows unchanged; 101 min
+ci-dry-run-10,2026-12-24,8ce5ad9,both,ci,,,,,,,.ci/run in a clean checkout with an empty HOME: 23 passed; 0 failed; 1563 s
