@@ -33,7 +33,9 @@ include flow/kit.mk
 include flow/common/stages.mk
 include flow/common/eco.mk
 include flow/slice/slice.mk
+include flow/slice6/slice6.mk
 -include flow/top/top.mk
+-include flow/top6/top6.mk
 include flow/eco_rehearsal.mk
 
 # Sign-off configurations of the 950 MHz grade, one for each level. Their

@@ -126,10 +126,17 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set slice_budgets {
   hdr_in_data* 17 hdr_in_meta* 21 hdr_in_offset* 37 hdr_in_valid 17 hdr_in_pass 28 rst_core_n 38 scan_in* 17
 }
-# Mean register clock of the slice in its own constraints at each view
-# corner, in ps after its clk_core pin (release 1.2 slice, run r10-slice-mean).
-# The check make slice-input-budgets measures it again from the slice.
-set slice_mean_clock {fast 122.5 typical 160.7 slow 228.8}
+# The slice that the top places and its mean register clock in its own
+# constraints at each view corner, in ps after its clk_core pin, come from
+# the layout flow (SLICE_CELL and SLICE_MEAN_CLOCK), which takes them from
+# the slice build in use, so that each part's top is held to its own slice.
+# The check make slice-input-budgets measures the mean again from the slice.
+proc slice_flow_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "constraints: the layout flow gives no $name for the slice budgets"
+  }
+  return $::env($name)
+}
 
 # Clock at a slice's clk_core pin at a corner, midway between early and late
 # A session of several corners gives the pin's properties over all of them,
@@ -150,10 +157,18 @@ proc slice_clock_mean {slice corner} {
   return [expr {($early + $late) / 2}]
 }
 
+# Slices of the flow's cell name, with a check that there are any
+proc flow_slices {slice_cell} {
+  set slices [get_cells -filter "ref_name == $slice_cell" *]
+  if {![llength $slices]} { error "constraints: no cell of $slice_cell, the slice that the flow names" }
+  return $slices
+}
+
 set slice_corner ""
 if {[info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set slice_cell [slice_flow_setting SLICE_CELL]
   foreach library [get_libs *] {
-    if {[regexp {^tcpnorm_slice_(fast|typical|slow)$} [get_name $library] -> corner]
+    if {[regexp "^${slice_cell}_(fast|typical|slow)\$" [get_name $library] -> corner]
         && ($slice_corner eq "" || $corner eq "fast")} {
       set slice_corner $corner
     }
@@ -161,6 +176,7 @@ if {[info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::c
 }
 if {$slice_corner ne ""} {
   set_propagated_clock [all_clocks]
+  set slice_mean_clock [slice_flow_setting SLICE_MEAN_CLOCK]
   set slice_mean [dict get $slice_mean_clock $slice_corner]
 
   # Take back the delays of an earlier read
@@ -170,9 +186,11 @@ if {$slice_corner ne ""} {
   set ::slice_budget_pins {}
 
   set shortfalls [dict create]
-  foreach slice [get_cells -filter "ref_name == tcpnorm_slice" *] {
+  set timed_slices 0
+  foreach slice [flow_slices $slice_cell] {
     set clock_mean [slice_clock_mean $slice $slice_corner]
     if {$clock_mean eq ""} continue
+    incr timed_slices
     foreach {pattern budget} $slice_budgets {
       foreach pin [get_pins -of_objects $slice -filter "lib_pin_name =~ $pattern"] {
         set required ""
@@ -194,6 +212,11 @@ if {$slice_corner ne ""} {
   dict for {delay pins} $shortfalls {
     set_min_delay $delay -to $pins
     lappend ::slice_budget_pins {*}$pins
+  }
+  puts [format "constraints: %d pins of %d clocked slices of %s got a hold budget at %s" \
+    [llength $::slice_budget_pins] $timed_slices $slice_cell $slice_corner]
+  if {$timed_slices && ![llength $::slice_budget_pins]} {
+    error "constraints: no slice pin got a hold budget"
   }
 }
 
@@ -217,12 +240,12 @@ set slice_shares {input 0.5 output 0.5}
 set share_corner ""
 if {$mode eq "func" && [info exists ::env(FLOW_COMMON)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   foreach library [get_libs *] {
-    if {[get_name $library] eq "tcpnorm_slice_slow"} { set share_corner slow }
+    if {[get_name $library] eq "${slice_cell}_slow"} { set share_corner slow }
   }
 }
 if {$share_corner ne ""} {
   set_propagated_clock [all_clocks]
-  set slice_mean [dict get $slice_mean_clock $share_corner]
+  set slice_mean [dict get [slice_flow_setting SLICE_MEAN_CLOCK] $share_corner]
   set input_share [expr {[dict get $slice_shares input] * $core_period}]
   set output_share [expr {[dict get $slice_shares output] * $core_period}]
 
@@ -238,9 +261,11 @@ if {$share_corner ne ""} {
 
   set input_delays [dict create]
   set output_delays [dict create]
-  foreach slice [get_cells -filter "ref_name == tcpnorm_slice" *] {
+  set timed_slices 0
+  foreach slice [flow_slices $slice_cell] {
     set clock_mean [slice_clock_mean $slice $share_corner]
     if {$clock_mean eq ""} continue
+    incr timed_slices
 
     # Inputs whose Liberty check asks for less than the share
     foreach pin [get_pins -of_objects $slice -filter "direction == input && lib_pin_name =~ hdr_in_*"] {
@@ -279,5 +304,10 @@ if {$share_corner ne ""} {
   dict for {delay pins} $output_delays {
     set_max_delay $delay -through $pins
     lappend ::slice_share_outputs {*}$pins
+  }
+  puts [format "constraints: %d input and %d output pins of %d clocked slices of %s got a setup share" \
+    [llength $::slice_share_inputs] [llength $::slice_share_outputs] $timed_slices $slice_cell]
+  if {$timed_slices && [llength $::slice_share_inputs] + [llength $::slice_share_outputs] == 0} {
+    error "constraints: no slice pin got a setup share"
   }
 }

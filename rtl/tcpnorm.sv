@@ -122,7 +122,30 @@ module tcpnorm #(
     );
 
     // Slices
-    for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
+    // The six-slice part takes the slice of its own outline, a module of
+    // its own. The loop below keeps its names and runs no pass at six.
+    if (NUM_SLICES == 6) begin : gen_six
+        for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : gen_slice
+            tcpnorm6_slice u_slice (
+                .clk_core        (clk_core),
+                .rst_core_n      (slice_reset_n[slice/2]),
+                .hdr_in_valid    (slice_in_valid[slice]),
+                .hdr_in_pass     (slice_in_pass[slice]),
+                .hdr_in_data     (column_data[slice/2]),
+                .hdr_in_meta     (column_meta[slice/2]),
+                .hdr_in_offset   (column_offset[slice/2]),
+                .hdr_out_valid   (slice_out_valid[slice]),
+                .hdr_out_data    (slice_out_data[slice]),
+                .hdr_out_verdict (slice_out_verdict[slice]),
+                .test_mode       (test_mode),
+                .scan_en         (scan_en),
+                .scan_in         (scan_in[4*slice +: 4]),
+                .scan_out        (scan_out[4*slice +: 4])
+            );
+        end
+    end
+
+    for (genvar slice = 0; slice < (NUM_SLICES == 6 ? 0 : NUM_SLICES); slice++) begin : gen_slice
         tcpnorm_slice u_slice (
             .clk_core        (clk_core),
             .rst_core_n      (slice_reset_n[slice/2]),

@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--ratio-tolerance", type=float, default=0.03)
     parser.add_argument("--pin-layer", default="M7")
     parser.add_argument("--lanes", type=int, default=64)
+    parser.add_argument("--slice", default="tcpnorm_slice", help="cell name of the hardened slice")
+    parser.add_argument("--slices", type=int, default=8, help="number of slices that the top places")
     args = parser.parse_args()
 
     die, components, pins, rows, straps, regions = read_def(args.def_file)
@@ -109,6 +111,9 @@ def main():
     if not slices:
         check("slices", False, "no instance of a block in %s" % " ".join(args.lef))
         return 1
+    masters = sorted(set(value[0] for value in slices.values()))
+    check("slice cells", masters == [args.slice] and len(slices) == args.slices,
+          "%d slices of %s (expected %d of %s)" % (len(slices), " ".join(masters), args.slices, args.slice))
     slice_width, slice_height = blocks[next(iter(slices.values()))[0]]
     top = {name: v for name, v in slices.items() if v[2] is not None and v[2] > die[3] / 2 - slice_height / 2}
     bottom = {name: v for name, v in slices.items() if name not in top}

@@ -89,7 +89,7 @@ $(foreach corner,slow typical fast,$(eval STAGE_SETTINGS.views_$(corner) := TYPI
 
 hook_files = $(sort $(foreach folder,$(call setting,$(1),HOOKS),$(wildcard $(folder)/*.tcl)))
 setting = $(if $(filter undefined,$(origin $(1).$(2))),$(FLOW.$(2)),$($(1).$(2)))
-stage_env = $(foreach name,$(COMMON_SETTINGS) $(STAGE_SETTINGS.$(2)),$(name)='$(call setting,$(1),$(name))')
+stage_env = $(foreach name,$(COMMON_SETTINGS) $($(1).STAGE_MORE) $(STAGE_SETTINGS.$(2)),$(name)='$(call setting,$(1),$(name))')
 
 # Run a layout stage: $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUT,OUTPUT,MORE INPUTS)
 # The hook scripts of the level's HOOKS folders count as inputs of every stage.

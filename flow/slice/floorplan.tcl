@@ -141,7 +141,18 @@ set track_pitch [expr {[lindex [$pin_tracks getGridY] 1] - $track_origin}]
 set shift [expr {$track_origin - $pin_centre}]
 set top [expr {round(($margin + $core_height - $sram_height) * $dbu)}]
 set sram_y [um [expr {($top - $shift) / $track_pitch * $track_pitch + $shift}]]
-set x [expr {$margin + ($core_width - $row_width) / 2}]
+# The row stands in the middle of the core, or against its west edge where
+# SRAM_ALIGN says so, which leaves the free width east of it as one strip
+# of rows wide enough for taps.
+set align centre
+if {[info exists ::env(SRAM_ALIGN)]} { set align $::env(SRAM_ALIGN) }
+switch -- $align {
+  centre { set x [expr {$margin + ($core_width - $row_width) / 2}] }
+  west { set x $margin }
+  default { error "floorplan: SRAM_ALIGN is $align, not centre or west" }
+}
+puts [format "floorplan: SRAM row of %.3f um at the %s, %.3f um of core beside it" $row_width $align \
+  [expr {$core_width - $row_width}]]
 foreach pair $pairs {
   lassign $pair left right
   place_macro -macro_name [$left getName] -location [list $x $sram_y] -orientation $left_orient -exact
@@ -211,6 +222,21 @@ source $::env(FLOW_COMMON)/spares.tcl
 set spare_area [place_spares [list $margin $margin [expr {$margin + $core_width}] [expr {$sram_y - [setting SRAM_HALO]}]]]
 puts [format "floorplan: utilization at start with the spare cells %.2f%% (%.2f%% without)" \
   [expr {100.0 * ($start_area + $spare_area + $macro_area) / ($core_width * $core_height)}] $utilization_start]
+
+# Row utilization: the standard cells over the rows left for them, which
+# decides the placement density, beside the utilization of the core
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq [setting TAP_CELL]} { set tap_area [expr {$tap_area + [master_area [$inst getMaster]]}] }
+}
+puts [format "floorplan: rows %.1f um2, row utilization at start %.2f%% with taps and spares (%.2f%% without spares)" \
+  $row_area [expr {100.0 * ($start_area + $tap_area + $spare_area) / $row_area}] \
+  [expr {100.0 * ($start_area + $tap_area) / $row_area}]]
 
 hook floorplan
 

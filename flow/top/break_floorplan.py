@@ -9,6 +9,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed")
     parser.add_argument("broken")
+    parser.add_argument("--slice", default="tcpnorm_slice", help="cell name of the hardened slice")
     args = parser.parse_args()
     text = open(args.placed).read()
 
@@ -23,7 +24,8 @@ def main():
     print("break_floorplan: swapped hdr_in_meta[3] and hdr_in_meta[4]")
 
     # Turn one slice of the bottom row to R0
-    text, count = re.subn(r"(u_slice tcpnorm_slice \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \)) FS", r"\1 N", text, count=1)
+    text, count = re.subn(r"(u_slice %s \+ (?:FIXED|FIRM|PLACED) \( -?\d+ -?\d+ \)) FS" % re.escape(args.slice), r"\1 N",
+                          text, count=1)
     print("break_floorplan: turned %d bottom slice to R0" % count)
 
     # Drop a column region

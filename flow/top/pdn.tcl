@@ -43,7 +43,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slice supply pins
-define_pdn_grid -macro -name slices -cells {tcpnorm_slice} -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -macro -name slices -cells [list [setting SLICE_CELL]] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
@@ -175,8 +175,21 @@ dict for {column names} $column_ports {
   place_around [lsort -dictionary $names] [expr {[lindex $column_lefts $column] + $slice_width / 2}]
 }
 
-set channel [expr {([lindex $column_lefts [expr {$column_count / 2 - 1}]] + $slice_width \
-  + [lindex $column_lefts [expr {$column_count / 2}]]) / 2}]
+# An even column count has a channel in the middle. With an odd count
+# (CLOCK_ENTRY centre) the clock enters above the middle column instead, at
+# the die's centre, and crosses that column's top slice on the pin layer,
+# which the slices leave free, so that the band's spine starts as far from
+# either end of the band.
+set entry channel
+if {[info exists ::env(CLOCK_ENTRY)]} { set entry $::env(CLOCK_ENTRY) }
+if {$entry eq "centre"} {
+  set channel [expr {$die_right / 2}]
+} elseif {$entry eq "channel" && $column_count % 2 == 0} {
+  set channel [expr {([lindex $column_lefts [expr {$column_count / 2 - 1}]] + $slice_width \
+    + [lindex $column_lefts [expr {$column_count / 2}]]) / 2}]
+} else {
+  error "pins: clock entry $entry does not serve $column_count columns"
+}
 set central [list clk_core]
 foreach name [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]] {
   set port [$block findBTerm $name]
@@ -184,8 +197,8 @@ foreach name [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]] 
   lappend central $name
 }
 place_around $central $channel
-puts [format "pins: %d pins around the middle channel at x %.3f um, slice scan pins over %d columns" \
-  [llength $central] $channel [dict size $column_ports]]
+puts [format "pins: %d pins around the clock entry (%s) at x %.3f um, slice scan pins over %d columns" \
+  [llength $central] $entry $channel [dict size $column_ports]]
 
 hook pdn
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placeholder views of tcpnorm_slice for the top before its abstract exists"""
+"""Placeholder views of a slice (tcpnorm_slice or tcpnorm6_slice) for the top before its abstract exists"""
 
 import argparse
 import math
@@ -13,6 +13,8 @@ M5_PITCH = 0.048
 M5_OFFSET = 0.012
 PIN_W = 0.024
 PIN_DEPTH = 0.480
+# Cell name of the slice, from --name
+NAME = "tcpnorm_slice"
 
 
 def slice_ports(interface):
@@ -78,9 +80,9 @@ def write_lef(path, width, height, order):
         "VERSION 5.8 ;",
         'BUSBITCHARS "[]" ;',
         'DIVIDERCHAR "/" ;',
-        "MACRO tcpnorm_slice",
+        "MACRO %s" % NAME,
         "  CLASS BLOCK ;",
-        "  FOREIGN tcpnorm_slice 0 0 ;",
+        "  FOREIGN %s 0 0 ;" % NAME,
         "  ORIGIN 0 0 ;",
         "  SIZE %.3f BY %.3f ;" % (width, height),
         "  SYMMETRY X Y ;",
@@ -113,14 +115,14 @@ def write_lef(path, width, height, order):
     for layer in ("M1", "M2", "M3", "M4", "M6"):
         lines += ["    LAYER %s ;" % layer, "      RECT 0.000 0.000 %.3f %.3f ;" % (width, height)]
     lines += ["    LAYER M5 ;", "      RECT 0.000 %.3f %.3f %.3f ;" % (PIN_DEPTH + 0.5, width, height)]
-    lines += ["  END", "END tcpnorm_slice", "", "END LIBRARY", ""]
+    lines += ["  END", "END %s" % NAME, "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 
 
 def write_liberty(path, ports, width, height, period, input_share, output_share):
     bus_types = sorted({w for _, _, w in ports if w > 1})
     lines = [
-        "library (tcpnorm_slice_placeholder) {",
+        "library (%s_placeholder) {" % NAME,
         "  delay_model : table_lookup ;",
         '  time_unit : "1ps" ;',
         '  voltage_unit : "1V" ;',
@@ -154,7 +156,7 @@ def write_liberty(path, ports, width, height, period, input_share, output_share)
             "  }",
         ]
     lines += [
-        "  cell (tcpnorm_slice) {",
+        "  cell (%s) {" % NAME,
         "    area : %.3f ;" % (width * height),
         "    dont_use : true ;",
         "    dont_touch : true ;",
@@ -209,7 +211,7 @@ def write_liberty(path, ports, width, height, period, input_share, output_share)
 
 
 def write_stub(path, ports):
-    lines = ["(* blackbox *)", "module tcpnorm_slice ("]
+    lines = ["(* blackbox *)", "module %s (" % NAME]
     body = []
     for name, direction, width in ports:
         vector = "" if width == 1 else "[%d:0] " % (width - 1)
@@ -221,6 +223,7 @@ def write_stub(path, ports):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", default="tcpnorm_slice", help="cell name of the slice")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--width", type=float, default=132.0)
     parser.add_argument("--height", type=float, default=98.0)
@@ -231,6 +234,8 @@ def main():
                         help="part of the period that the slice keeps ahead of its outputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    global NAME
+    NAME = args.name
 
     ports = slice_ports(pathlib.Path(args.interface))
     width = round(args.width / SITE_W) * SITE_W
@@ -242,9 +247,9 @@ def main():
         sys.exit("slice_placeholder: pin order lost or repeated a pin")
 
     print("slice_placeholder: %d pins on a %.3f x %.3f um block" % (len(order), width, height))
-    write_lef(out / "tcpnorm_slice.lef", width, height, order)
-    write_liberty(out / "tcpnorm_slice.lib", ports, width, height, args.period, args.input_share, args.output_share)
-    write_stub(out / "tcpnorm_slice.v", ports)
+    write_lef(out / (NAME + ".lef"), width, height, order)
+    write_liberty(out / (NAME + ".lib"), ports, width, height, args.period, args.input_share, args.output_share)
+    write_stub(out / (NAME + ".v"), ports)
     print("slice_placeholder: wrote %s" % out)
 
 

@@ -55,6 +55,10 @@ six_runs=(
   "+test=forward"
   "+test=connections"
 )
+# The run that the six-slice part's sign-off bench leaves out, on its build
+six_left_out=(
+  "+test=checksum"
+)
 
 # Design sources in the order of the design description
 if [ "$design" = standin ]; then
@@ -70,22 +74,37 @@ sources=("${design_files[@]}")
 # Every clock gate of the RTL is checked where it stands
 [ "$design" = rtl ] && sources+=(tb/tcpnorm_clock_gate_check.sv)
 
+# Sources of the six-slice part, from its own design description
+six_sources=("${sources[@]}")
+if [ "$design" = rtl ]; then
+  mapfile -t six_files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/tcpnorm6.json"))["files"]))' 2>/dev/null)
+  if [ ${#six_files[@]} -eq 0 ]; then
+    echo "FAIL no file list in designs/tcpnorm6.json"
+    exit 1
+  fi
+  [ -n "$rtl_from" ] && six_files=("${six_files[@]/#/$rtl_from/}")
+  six_sources=(macros/fakeregfile_128x64.sv "${six_files[@]}" tb/tcpnorm_clock_gate_check.sv)
+fi
+
 selected() {
   [ -z "$only" ] || [[ "$only" == *",${1#+test=},"* ]]
 }
 
-# Build one bench in Verilator
+# Build one bench in Verilator, in a folder of its own name if given
 build_verilator() {
-  local top=$1 file=$2
-  echo "building $top in Verilator"
-  rm -rf "$out/$top"
+  local top=$1 file=$2 folder=${3:-$1}
+  shift 3 2>/dev/null || shift $#
+  local files=("${sources[@]}")
+  [ $# -gt 0 ] && files=("$@")
+  echo "building $folder ($top) in Verilator"
+  rm -rf "$out/$folder"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
       --x-initial unique --x-assign unique -I. --top-module "$top" -j 4 \
-      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$out/$top" -o bench \
-      "${sources[@]}" "$file" > "$out/$top.build.log" 2>&1; then
-    grep -m5 "%Error" "$out/$top.build.log"
-    echo "build of $top failed, see $out/$top.build.log"
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$out/$folder" -o bench \
+      "${files[@]}" "$file" > "$out/$folder.build.log" 2>&1; then
+    grep -m5 "%Error" "$out/$folder.build.log"
+    echo "build of $folder failed, see $out/$folder.build.log"
     return 1
   fi
 }
@@ -144,10 +163,19 @@ else
   echo "FAIL verilator tcpnorm_tb build" | tee -a "$summary"
 fi
 
-if build_verilator tcpnorm_six_tb tb/tcpnorm_six_tb.sv; then
+if build_verilator tcpnorm_six_tb tb/tcpnorm_six_tb.sv tcpnorm_six_tb "${six_sources[@]}"; then
   run_set tcpnorm_six_tb "$out/tcpnorm_six_tb/bench" "${six_runs[@]}" | tee -a "$summary"
 else
   echo "FAIL verilator tcpnorm_six_tb build" | tee -a "$summary"
+fi
+
+# The six-slice part's own bench top, for the run its sign-off leaves out
+if [ "$design" = rtl ]; then
+  if build_verilator tcpnorm_tb tb/tcpnorm6_tb.sv tcpnorm6_tb "${six_sources[@]}"; then
+    run_set tcpnorm6_tb "$out/tcpnorm6_tb/bench" "${six_left_out[@]}" | tee -a "$summary"
+  else
+    echo "FAIL verilator tcpnorm6_tb build" | tee -a "$summary"
+  fi
 fi
 
 # Each stand-in fault must make the runs named beside it fail

@@ -1,0 +1,64 @@
+# Slice tcpnorm6_slice: the slice of the six-slice part
+#
+# The same RTL as tcpnorm_slice under a module of its own, hardened in the
+# outline that gives the six-slice top 2.2:1 (specification, Six-slice
+# part): wider and shorter, with the SRAM row against one side edge. Every
+# setting that is not named below is the slice's own, so that both parts
+# are built alike.
+
+tcpnorm6_slice.DESIGN ?= designs/tcpnorm6_slice.json
+tcpnorm6_slice.SIGNOFF := signoff/tcpnorm6_slice.toml
+tcpnorm6_slice.SDC := constraints/tcpnorm_slice.sdc
+
+SLICE6_SHARED := CLOCKS SYNTH_OVERRIDES MACRO_CELLS MACRO_LEFS MACRO_LIBS FLOORPLAN_TCL UTILIZATION CORE_MARGIN \
+  SRAM_CELL SRAM_CHANNEL SRAM_HALO MACRO_ORIENTS PIN_LAYER PIN_TRACKS SPARE_GRID PDN_TCL SCAN_EXCLUDE \
+  SCAN_ASYNC_PORTS SCAN_CHAINS SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CTS_MAX_SKEW MACRO_CLOCK_PINS \
+  MACRO_CLOCK_BUFFER MACRO_CLOCK_LEAF_BUFFERS MACRO_CLOCK_TRUNK_BUFFERS MACRO_CLOCK_SLEW MACRO_CLOCK_PIN_SLEW \
+  MACRO_CLOCK_REACH MACRO_CLOCK_LEAD HOLD_MARGIN ECO_HOLD_MARGIN FIRST_NET_MACROS GDS_ALLOW_EMPTY
+$(foreach name,$(SLICE6_SHARED),$(eval tcpnorm6_slice.$(name) = $$(tcpnorm_slice.$(name))))
+
+# Floorplan
+# Three columns of 154.5 um slices with two 10 um channels come to the
+# six-slice top's 2.2:1. The rows are sized from the netlist at 54%.
+tcpnorm6_slice.DIE_WIDTH := 154.5
+tcpnorm6_slice.CORE_ROWS := sized
+# The SRAM row stands against the west edge, so that the 25 um beside it is
+# one strip of rows with taps (design review, S3).
+tcpnorm6_slice.SRAM_ALIGN := west
+build/tcpnorm6_slice/2_floorplan.odb: STAGE_SETTINGS.floorplan += SRAM_ALIGN
+
+# Sign-off of the constraints on the placed design
+tcpnorm6_slice.EARLY_INPUT := build/tcpnorm6_slice/5_place.def
+
+# Abstract for the top: from the routed block once it exists
+tcpnorm6_slice.ABSTRACT_SOURCE = $(or $(wildcard build/tcpnorm6_slice/final.odb),build/tcpnorm6_slice/5_place.odb)
+
+$(eval $(call level_flow,tcpnorm6_slice))
+$(eval $(call level_back,tcpnorm6_slice))
+
+# Register clock of the routed slice at each view corner, which the
+# six-slice top's boundary constraints and clock tree take (design review,
+# S2): one line a corner, fast, typical and slow, in
+# build/tcpnorm6_slice/register_clock.txt
+SLICE6_CORNER_LIBS.fast = $(call kit_libs,FF) $(SRAM_LIB)
+SLICE6_CORNER_LIBS.typical = $(call kit_libs,TT) $(SRAM_LIB)
+SLICE6_CORNER_LIBS.slow = $(call kit_libs,SS) $(SRAM_LIB)
+SLICE6_REGISTER_INPUTS = flow/common/register_clock.tcl build/tcpnorm6_slice/final.odb build/tcpnorm6_slice/final.spef \
+  $(tcpnorm6_slice.SDC)
+
+.PHONY: tcpnorm6_slice-register-clock
+tcpnorm6_slice-register-clock: build/tcpnorm6_slice/register_clock.txt
+build/tcpnorm6_slice/register_clock.txt: build/tcpnorm6_slice/final.odb FORCE
+	@$(STAMP) check $@ "" $(SLICE6_REGISTER_INPUTS) && echo "tcpnorm6_slice register clock: up to date" || { \
+	  $(STAMP) begin $@ "" $(SLICE6_REGISTER_INPUTS); \
+	  for corner in fast typical slow; do \
+	    case $$corner in fast) libs='$(abspath $(SLICE6_CORNER_LIBS.fast))';; \
+	      typical) libs='$(abspath $(SLICE6_CORNER_LIBS.typical))';; slow) libs='$(abspath $(SLICE6_CORNER_LIBS.slow))';; esac; \
+	    env REGISTER_LIBS="$$libs" REGISTER_DB=build/tcpnorm6_slice/final.odb REGISTER_SPEF=build/tcpnorm6_slice/final.spef \
+	      REGISTER_SDC=$(tcpnorm6_slice.SDC) REGISTER_CORNER=$$corner REGISTER_OUT=build/tcpnorm6_slice/register_clock_$$corner.txt \
+	      $(PNR_RUN) flow/common/register_clock.tcl > build/tcpnorm6_slice/register_clock_$$corner.log 2>&1 \
+	      || { tail -5 build/tcpnorm6_slice/register_clock_$$corner.log; exit 1; }; \
+	  done; \
+	  cat build/tcpnorm6_slice/register_clock_fast.txt build/tcpnorm6_slice/register_clock_typical.txt \
+	    build/tcpnorm6_slice/register_clock_slow.txt > $@; cat $@; \
+	  $(STAMP) commit $@; }

@@ -1,0 +1,37 @@
+# Dispatch top tcpnorm6: the top of the six-slice part
+#
+# The top's RTL at six slices under the module tcpnorm6, which places six
+# tcpnorm6_slice blocks in two rows of three around the band
+# (specification, Six-slice part). The rules are those of the eight-slice
+# top (flow/top/top.mk); the settings below are the six-slice part's own.
+
+tcpnorm6.DESIGN ?= designs/tcpnorm6.json
+tcpnorm6.SIGNOFF := signoff/tcpnorm6.toml
+tcpnorm6.SDC := constraints/tcpnorm.sdc
+tcpnorm6.CLOCKS := clk_core clk_ring
+tcpnorm6.NUM_SLICES := 6
+# The slice's register clock and register span come from the slice build in
+# use (design review, S2), measured on its routed layout
+TOP6_REGISTER_CLOCK := build/tcpnorm6_slice/register_clock.txt
+tcpnorm6.SLICE_MEAN_CLOCK = $(shell awk '{ printf "%s%s %s", (NR > 1 ? " " : ""), $$1, $$3 }' $(TOP6_REGISTER_CLOCK) 2>/dev/null)
+tcpnorm6.SLICE_REGISTER_SPAN = $(shell awk '$$1 == "slow" { printf "%.0f", $$5 }' $(TOP6_REGISTER_CLOCK) 2>/dev/null)
+# Placeholder slice of the planned outline, before the slice's abstract exists
+tcpnorm6.PLACEHOLDER_SIZE := --width 154.5 --height 82.35
+# With three columns there is no middle channel: the core clock enters
+# above the middle column at the die's centre
+tcpnorm6.CLOCK_ENTRY := centre
+tcpnorm6.SOURCES := signoff/tcpnorm6.sources.toml
+tcpnorm6.STAGE_MORE := SLICE_CELL SLICE_MEAN_CLOCK
+
+$(eval $(call top_part,tcpnorm6,tcpnorm6_slice))
+
+# The top's stages take the slice's register clock once the slice is routed
+$(if $(wildcard build/tcpnorm6_slice/final.odb),$(eval build/tcpnorm6/2_floorplan.odb: $(TOP6_REGISTER_CLOCK)))
+
+.PHONY: top6 top6-final top6-picture
+top6: build/tcpnorm6/5_band.odb tcpnorm6-check-floorplan
+top6-final: tcpnorm6-gds
+
+top6-picture: build/tcpnorm6/final.png
+	@mkdir -p doc/images
+	cp $< doc/images/tcpnorm6.png
