@@ -141,14 +141,14 @@ set track_pitch [expr {[lindex [$pin_tracks getGridY] 1] - $track_origin}]
 set shift [expr {$track_origin - $pin_centre}]
 set top [expr {round(($margin + $core_height - $sram_height) * $dbu)}]
 set sram_y [um [expr {($top - $shift) / $track_pitch * $track_pitch + $shift}]]
-# The row stands in the middle of the core, or against its west edge where
-# SRAM_ALIGN says so, which leaves the free width east of it as one strip
-# of rows wide enough for taps.
+# The row stands in the middle of the core, or SRAM_WEST um from its west
+# edge where SRAM_ALIGN is west, which leaves the free width east of it as
+# one strip of rows wide enough for taps.
 set align centre
 if {[info exists ::env(SRAM_ALIGN)]} { set align $::env(SRAM_ALIGN) }
 switch -- $align {
   centre { set x [expr {$margin + ($core_width - $row_width) / 2}] }
-  west { set x $margin }
+  west { set x [expr {$margin + [setting SRAM_WEST]}] }
   default { error "floorplan: SRAM_ALIGN is $align, not centre or west" }
 }
 puts [format "floorplan: SRAM row of %.3f um at the %s, %.3f um of core beside it" $row_width $align \

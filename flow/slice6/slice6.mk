@@ -23,9 +23,14 @@ $(foreach name,$(SLICE6_SHARED),$(eval tcpnorm6_slice.$(name) = $$(tcpnorm_slice
 tcpnorm6_slice.DIE_WIDTH := 154.5
 tcpnorm6_slice.CORE_ROWS := sized
 # The SRAM row stands against the west edge, so that the 25 um beside it is
-# one strip of rows with taps (design review, S3).
+# one strip of rows with taps (design review, S3). It keeps the released
+# slice's 1.468 um from the core edge, so that every SRAM stands on the same
+# M3 and M5 track phase and supply straps as there. Flush with the edge, the
+# router left 1,702 markers on M4 at the SRAMs' pin edges, where signal
+# wires met their supply pins.
 tcpnorm6_slice.SRAM_ALIGN := west
-build/tcpnorm6_slice/2_floorplan.odb: STAGE_SETTINGS.floorplan += SRAM_ALIGN
+tcpnorm6_slice.SRAM_WEST := 1.468
+build/tcpnorm6_slice/2_floorplan.odb: STAGE_SETTINGS.floorplan += SRAM_ALIGN SRAM_WEST
 
 # Sign-off of the constraints on the placed design
 tcpnorm6_slice.EARLY_INPUT := build/tcpnorm6_slice/5_place.def

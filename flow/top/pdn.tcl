@@ -43,7 +43,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slice supply pins
-define_pdn_grid -macro -name slices -cells [list [setting SLICE_CELL]] -voltage_domains CORE -halo {0 0 0 0}
+# SLICE_PDN_HALO keeps the band's M5 and M6 straps off a slice's side edges
+# where a column edge falls just past the last M5 strap of a channel.
+set slice_halo {0 0 0 0}
+if {[info exists ::env(SLICE_PDN_HALO)]} { set slice_halo $::env(SLICE_PDN_HALO) }
+define_pdn_grid -macro -name slices -cells [list [setting SLICE_CELL]] -voltage_domains CORE -halo $slice_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
@@ -171,7 +175,18 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# With the clock entering above the middle column, that column's scan pins
+# join the central group, so that the two groups do not take the same tracks
+set entry channel
+if {[info exists ::env(CLOCK_ENTRY)]} { set entry $::env(CLOCK_ENTRY) }
+set middle_column ""
+if {$entry eq "centre"} { set middle_column [expr {$column_count / 2}] }
+set middle_names {}
 dict for {column names} $column_ports {
+  if {$column eq $middle_column} {
+    set middle_names [lsort -dictionary $names]
+    continue
+  }
   place_around [lsort -dictionary $names] [expr {[lindex $column_lefts $column] + $slice_width / 2}]
 }
 
@@ -180,8 +195,6 @@ dict for {column names} $column_ports {
 # the die's centre, and crosses that column's top slice on the pin layer,
 # which the slices leave free, so that the band's spine starts as far from
 # either end of the band.
-set entry channel
-if {[info exists ::env(CLOCK_ENTRY)]} { set entry $::env(CLOCK_ENTRY) }
 if {$entry eq "centre"} {
   set channel [expr {$die_right / 2}]
 } elseif {$entry eq "channel" && $column_count % 2 == 0} {
@@ -196,7 +209,7 @@ foreach name [lsort -dictionary [lmap port [$block getBTerms] {$port getName}]] 
   if {[dict exists $placed $name] || $name eq "clk_core" || [$port getSigType] in {POWER GROUND}} continue
   lappend central $name
 }
-place_around $central $channel
+place_around [concat $central $middle_names] $channel
 puts [format "pins: %d pins around the clock entry (%s) at x %.3f um, slice scan pins over %d columns" \
   [llength $central] $entry $channel [dict size $column_ports]]
 

@@ -85,7 +85,8 @@ $(1).PDN_TCL := flow/top/pdn.tcl
 $(1).PIN_LAYER := M7
 $(1).PIN_LENGTH := 0.5
 $(1).PIN_TRACKS := 8
-build/$(1)/3_pdn.odb: STAGE_SETTINGS.pdn = DIE_MARGIN PIN_LAYER PIN_LENGTH PIN_TRACKS $$(if $$(filter-out channel,$$($(1).CLOCK_ENTRY)),CLOCK_ENTRY)
+build/$(1)/3_pdn.odb: STAGE_SETTINGS.pdn = DIE_MARGIN PIN_LAYER PIN_LENGTH PIN_TRACKS $$(if $$(filter-out channel,$$($(1).CLOCK_ENTRY)),CLOCK_ENTRY) \
+  $$(if $$($(1).SLICE_PDN_HALO),SLICE_PDN_HALO)
 
 # Scan
 # The first stage of each synchronizer stays a plain flop, so that no chain
@@ -211,8 +212,8 @@ $(1)-sources: build/$(1)/final.def
 	python3 scripts/power_sources.py --def $$< --out $$($(1).SOURCES)
 
 $(1)-sources-check: build/$(1)/final.def
-	@python3 scripts/power_sources.py --def $$< --out build/$(1)/sources.toml
-	@cmp -s build/$(1)/sources.toml $$($(1).SOURCES) \
+	@python3 scripts/power_sources.py --def $$< --out build/$(1)/$(1).sources.toml
+	@cmp -s build/$(1)/$(1).sources.toml $$($(1).SOURCES) \
 	  || { echo "$(1)-sources-check: $$($(1).SOURCES) does not match the layout, run make $(1)-sources"; exit 1; }
 	@echo "$(1)-sources-check: the feed points match the layout"
 endef

@@ -21,12 +21,18 @@ tcpnorm6.PLACEHOLDER_SIZE := --width 154.5 --height 82.35
 # above the middle column at the die's centre
 tcpnorm6.CLOCK_ENTRY := centre
 tcpnorm6.SOURCES := signoff/tcpnorm6.sources.toml
+# The third column's left edge lies 38 nm past the end of the M6 straps in
+# the channel beside it, which the router marked as 19 spacing faults on
+# the first route. The straps stop 0.3 um short of every slice side.
+tcpnorm6.SLICE_PDN_HALO := 0.3 0 0.3 0
 tcpnorm6.STAGE_MORE := SLICE_CELL SLICE_MEAN_CLOCK
 
 $(eval $(call top_part,tcpnorm6,tcpnorm6_slice))
 
-# The top's stages take the slice's register clock once the slice is routed
-$(if $(wildcard build/tcpnorm6_slice/final.odb),$(eval build/tcpnorm6/2_floorplan.odb: $(TOP6_REGISTER_CLOCK)))
+# The register clock is measured in a make call of its own after the slice's
+# views (tcpnorm6_slice-register-clock), as a prerequisite here would hand
+# the top's stage settings to the slice's stages. Its figures enter every
+# stage's settings, and the constraints stop where they are missing.
 
 .PHONY: top6 top6-final top6-picture
 top6: build/tcpnorm6/5_band.odb tcpnorm6-check-floorplan
