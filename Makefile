@@ -41,9 +41,9 @@ include flow/eco_rehearsal.mk
 # Sign-off configurations of the 950 MHz grade, one for each level. Their
 # whole runs take GRADE_SIGNOFF_FLAGS, which follow SIGNOFF_FLAGS unless
 # given.
-GRADE_CONFIGS := $(foreach level,$(LEVELS),$(level)_950)
+GRADE_CONFIGS := $(foreach level,tcpnorm_slice tcpnorm,$(level)_950)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-$(foreach level,$(LEVELS),$(eval $(call signoff_targets,$(level)_950,signoff/$(level)_950.toml,$(level),GRADE_SIGNOFF_FLAGS)))
+$(foreach level,tcpnorm_slice tcpnorm,$(eval $(call signoff_targets,$(level)_950,signoff/$(level)_950.toml,$(level),GRADE_SIGNOFF_FLAGS)))
 
 .PHONY: help slice slice-final slice-picture check-floorplan check-floorplan-bad ci
 
@@ -78,8 +78,19 @@ help:
 	@echo "make release-figures       the census tables of both levels for a run record"
 	@echo "make sram-clock-slew       the edge at the slice's SRAM clock pins at SS, TT and FF"
 	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
+	@echo "make slice6, top6          the six-slice part's slice and top through placement (top6 with its band route)"
+	@echo "make top6-final            the six-slice top routed and its GDS, after tcpnorm6_slice-gds tcpnorm6_slice-views"
+	@echo "                           and tcpnorm6_slice-register-clock in make calls of their own"
+	@echo "make checks6               the own checks on the six-slice part; checks6-bad its bad cases"
+	@echo "make check-floorplan6      floorplan targets on the placed six-slice slice, check-floorplan6-bad its bad cases"
+	@echo "make NAME6                 the six-slice part's check-scan-order6, hold-census6, cell-counts6, clock-census6,"
+	@echo "                           release-figures6, sram-clock-slew6, view-check6, pin-order6, slice-input-budgets6,"
+	@echo "                           boundary-paths6"
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
+
+.PHONY: slice6
+slice6: tcpnorm6_slice-place tcpnorm6_slice-abstract
 
 slice-final: tcpnorm_slice-gds tcpnorm_slice-views
 
@@ -103,12 +114,36 @@ check-floorplan: tcpnorm_slice-place build/tcpnorm_slice/settings.json
 	  --start build/tcpnorm_slice/4_scan.def --placed build/tcpnorm_slice/5_place.def \
 	  --lef $(SLICE_LEFS)
 
+# The six-slice slice, with its SRAM row against the west edge
+.PHONY: check-floorplan6
+build/tcpnorm6_slice/settings.json: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print(json.dumps(dict(word.split("=", 1) for word in sys.argv[1:]), indent=1))' \
+	  LEVEL=tcpnorm6_slice $(foreach name,$(FLOORPLAN_SETTINGS) SRAM_ALIGN SRAM_WEST,$(name)='$(call setting,tcpnorm6_slice,$(name))') > $@
+
+check-floorplan6: tcpnorm6_slice-place build/tcpnorm6_slice/settings.json
+	python3 scripts/check_floorplan.py --settings build/tcpnorm6_slice/settings.json \
+	  --start build/tcpnorm6_slice/4_scan.def --placed build/tcpnorm6_slice/5_place.def \
+	  --lef $(SLICE_LEFS)
+
+# The placement read with the row expected further east must fail the west
+# edge, and the eight-slice slice's centred row must fail the strip
+.PHONY: check-floorplan6-bad
+check-floorplan6-bad: tcpnorm6_slice-place tcpnorm_slice-place build/tcpnorm6_slice/settings.json
+	@python3 -c 'import json, sys; s = json.load(open(sys.argv[1])); s["SRAM_WEST"] = "13.7"; print(json.dumps(s))' \
+	  build/tcpnorm6_slice/settings.json > build/tcpnorm6_slice/settings_bad.json
+	$(call expect_fail,check-floorplan6-bad,python3 scripts/check_floorplan.py --settings build/tcpnorm6_slice/settings_bad.json \
+	  --start build/tcpnorm6_slice/4_scan.def --placed build/tcpnorm6_slice/5_place.def --lef $(SLICE_LEFS),FAIL west edge,13.7 expected)
+	$(call expect_fail,check-floorplan6-bad-strip,python3 scripts/check_floorplan.py --settings build/tcpnorm6_slice/settings.json \
+	  --start build/tcpnorm_slice/4_scan.def --placed build/tcpnorm_slice/5_place.def --lef $(SLICE_LEFS),FAIL east strip,1.468 um of core east)
+
 # Chain rules on the chains as the clock tree ordered them, with the flops
 # and both ends of each chain as placement stitched them
 SCAN_CHECK_SETTINGS := SCAN_CHAINS SCAN_MAX_LENGTH SCAN_IN SCAN_OUT SCAN_DATA SCAN_OUTPUT SCAN_SWAP SCAN_EXCLUDE
 
-.PHONY: check-scan-order
-check-scan-order: $(foreach level,$(LEVELS),check-scan-order-$(level))
+.PHONY: check-scan-order check-scan-order6
+check-scan-order: check-scan-order-tcpnorm_slice check-scan-order-tcpnorm
+check-scan-order6: check-scan-order-tcpnorm6_slice check-scan-order-tcpnorm6
 
 build/%/scan_settings.json: FORCE
 	@mkdir -p $(@D)
@@ -130,11 +165,12 @@ check-floorplan-bad: kit
 
 # Continuous integration
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
-  tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract \
+  tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract tcpnorm6_slice-place tcpnorm6_slice-abstract \
   $(GRADE_CONFIGS:%=%-design) eco-rehearsal-sources $(ECO_SIGNOFFS:%=%-design) \
   $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
   check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad \
-  survivor-tests survivor-tests-bad
+  check-floorplan6 check-floorplan6-bad tcpnorm6-check-floorplan tcpnorm6-check-floorplan-bad \
+  scan-shift-tcpnorm6_slice xcheck-tcpnorm6_slice checks6-bad survivor-tests survivor-tests-bad
 
 # CI checks the placed slice, since it stops before routing
 ci: export CHECK_STAGE := place
@@ -161,6 +197,13 @@ SIGNOFF_RUNS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnor
   tcpnorm_slice_950-signoff tcpnorm_950-signoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order \
   slice-input-budgets slice-input-budgets-bad boundary-paths boundary-paths-bad release-figures checks-bad handoff-checks-bad
+# The six-slice part at 850 MHz, after the eight-slice part
+SIGNOFF6_RUNS := tcpnorm6_slice-gds tcpnorm6_slice-views tcpnorm6_slice-register-clock tcpnorm6_slice-signoff \
+  top6-final tcpnorm6-views tcpnorm6-sources-check tcpnorm6-signoff
+SIGNOFF6_STEPS := $(SIGNOFF6_RUNS) check-scan-order6 scan-shift6 xcheck6 vt-census6 flat-timing6 view-check6 pin-order6 \
+  slice-input-budgets6 slice-input-budgets6-bad boundary-paths6 boundary-paths6-bad release-figures6 checks6-bad \
+  hold-census6-bad handoff-checks6-bad
+SIGNOFF_STEPS += $(SIGNOFF6_STEPS)
 GRADE_RELEASE ?= yes
 
 .PHONY: signoff signoff-record
@@ -176,20 +219,23 @@ signoff:
 signoff-record: export SIGNOFF_FLAGS := --record
 signoff-record: export GRADE_SIGNOFF_FLAGS := --record
 signoff-record:
-	$(call run_steps,signoff-record,$(SIGNOFF_RUNS))
+	$(call run_steps,signoff-record,$(SIGNOFF_RUNS) $(SIGNOFF6_RUNS))
 
-# Hand-off views of both levels: GDS, abstract, Liberty of each corner,
-# netlist, parasitics and constraints, copied to build/handoff/LEVEL/. The
+# Hand-off views of both levels of both parts: GDS, abstract, Liberty of each
+# corner, netlist, parasitics and constraints, copied to build/handoff/LEVEL/. The
 # rules of scripts/handoff.mk add the parasitics of each corner, the
 # constraints of each mode at each grade, a Vt census and the top's pin
-# order. The slice is built in a make of its own first, so that the top's
-# rules, read after it, take its views and not the placeholder.
+# order. The slices are built in makes of their own first, so that the tops'
+# rules, read after them, take their views and not the placeholders.
 HANDOFF_LEVELS := tcpnorm_slice tcpnorm
 
 .PHONY: handoff
 handoff:
 	+@$(MAKE) --no-print-directory slice-final
+	+@$(MAKE) --no-print-directory tcpnorm6_slice-gds tcpnorm6_slice-views
+	+@$(MAKE) --no-print-directory tcpnorm6_slice-register-clock
 	+@$(MAKE) --no-print-directory top-final tcpnorm-views
+	+@$(MAKE) --no-print-directory top6-final tcpnorm6-views
 	@rm -rf build/handoff
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p build/handoff/$$level; \
@@ -198,6 +244,7 @@ handoff:
 	    constraints/$$level.sdc build/handoff/$$level/; \
 	done
 	@$(MAKE) --no-print-directory handoff-files HANDOFF_FROM=build HANDOFF_OUT=build/handoff
+	@$(MAKE) --no-print-directory handoff-files6 HANDOFF_FROM=build HANDOFF_OUT=build/handoff
 	@ls -l build/handoff/*
 
 # Layout picture of the README, small enough to commit

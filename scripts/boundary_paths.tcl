@@ -13,6 +13,9 @@ set period [need CORE_PERIOD]
 set input_share [expr {[need BOUNDARY_INPUT_SHARE] * $period}]
 set output_share [expr {[need BOUNDARY_OUTPUT_SHARE] * $period}]
 set over 0
+foreach file [concat [need BOUNDARY_LIBS] [list [need BOUNDARY_DB] [need BOUNDARY_SPEF] [need BOUNDARY_SDC]]] {
+  if {![file isfile $file]} { puts "FAIL boundary paths: no file $file"; exit 1 }
+}
 foreach lib [need BOUNDARY_LIBS] { read_liberty $lib }
 read_db [need BOUNDARY_DB]
 read_spef [need BOUNDARY_SPEF]
@@ -20,13 +23,19 @@ set ::clock_tree_built 1
 read_sdc [need BOUNDARY_SDC]
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 1 > /dev/null
-set slices [get_cells -filter "ref_name == tcpnorm_slice" *]
+set slice_cell tcpnorm_slice
+if {[info exists ::env(BOUNDARY_SLICE_CELL)] && $::env(BOUNDARY_SLICE_CELL) ne ""} { set slice_cell $::env(BOUNDARY_SLICE_CELL) }
+set slices [get_cells -filter "ref_name == $slice_cell" *]
 
 proc clock_mean {slice} {
   set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk_core"]
   return [expr {([get_property $clock_pin arrival_max_rise] + [get_property $clock_pin arrival_min_rise]) / 2.0}]
 }
-if {![llength $slices]} { puts "FAIL boundary paths: no slice in the top"; exit 1 }
+if {![llength $slices]} { puts "FAIL boundary paths: no $slice_cell in the top"; exit 1 }
+if {[info exists ::env(BOUNDARY_SLICES)] && $::env(BOUNDARY_SLICES) ne "" && [llength $slices] != $::env(BOUNDARY_SLICES)} {
+  puts "FAIL boundary paths: the top holds [llength $slices] instances of $slice_cell, not $::env(BOUNDARY_SLICES)"
+  exit 1
+}
 puts [format "boundary paths: %d slices at %.0f ps, slice mean register clock %.1f ps after its pin" \
   [llength $slices] $period $slice_mean]
 

@@ -2,6 +2,7 @@
 """Count the placed cells of a DEF by kind: standard cells, taps, fill, macros."""
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -23,6 +24,8 @@ for item in args.defs:
     seen = 0
     declared = None
     print(f"cell counts: reading {path}", flush=True)
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL cell counts: no file {path}")
     with open(path) as handle:
         for line in handle:
             if line.startswith("COMPONENTS"):

@@ -13,6 +13,7 @@ SPARE_PREFIX = "spare_"
 UTILIZATION_TOLERANCE = 2.0  # percentage points around the start target
 TOP_LAYER = 6                # M1 to M6 for the slice
 EDGE_SNAP_UM = 0.05          # SRAM to core edge, and SRAM to SRAM
+MIN_STRIP_UM = 14.0          # rows narrower than this get no taps
 
 
 def read_lef(paths):
@@ -314,6 +315,16 @@ def main():
     if srams:
         north = max(abs(core[3] - box[3]) for box, _, _ in srams)
         report.result("north edge", north < EDGE_SNAP_UM, f"SRAM tops within {north:.3f} um of the core top")
+
+    # Row against the west edge, with one strip of rows east of it
+    if srams and settings.get("SRAM_ALIGN") == "west":
+        west = min(box[0] for box, _, _ in srams) - core[0]
+        east = core[2] - max(box[2] for box, _, _ in srams)
+        expected = float(settings["SRAM_WEST"])
+        report.result("west edge", abs(west - expected) < EDGE_SNAP_UM,
+                      f"SRAM row {west:.3f} um from the core's west edge, {expected} expected")
+        report.result("east strip", east >= MIN_STRIP_UM,
+                      f"{east:.3f} um of core east of the SRAM row, at least {MIN_STRIP_UM} for rows with taps")
 
     # Channels kept for wires
     for index, box in enumerate(channels):

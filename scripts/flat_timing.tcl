@@ -119,6 +119,10 @@ if {[catch {
   read_spef $top_spef
   set copies [get_cells -filter "ref_name == $block" *]
   if {![llength $copies]} { error "$top holds no instance of $block" }
+  set count [setting SLICES none]
+  if {$count ne "none" && [llength $copies] != $count} {
+    error "$top holds [llength $copies] instances of $block, not $count"
+  }
   foreach copy $copies {
     puts "flat timing: reading $block_spef for [get_full_name $copy]"
     read_spef -path [get_full_name $copy] $block_spef

@@ -13,7 +13,7 @@
 #   ..., scan             the path ends on a scan input
 # A scan class that has no line of its own is listed after the others, and
 # each line ends with the cell area of the class's buffers. CENSUS_LEVEL is
-# slice or top.
+# slice or top, and CENSUS_SLICE names the slice cell that a top places.
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -33,14 +33,26 @@ set spef [need CENSUS_SPEF]
 set free [need CENSUS_FREE_PORTS]
 set prefix hold
 if {[info exists ::env(CENSUS_HOLD_PREFIX)]} { set prefix $::env(CENSUS_HOLD_PREFIX) }
+set slice_cell tcpnorm_slice
+if {[info exists ::env(CENSUS_SLICE)] && $::env(CENSUS_SLICE) ne ""} { set slice_cell $::env(CENSUS_SLICE) }
 if {$level ni {slice top}} {
   puts "FAIL hold census: CENSUS_LEVEL is $level, not slice or top"
   exit 1
+}
+foreach file [concat $libs [list $db $sdc $spef]] {
+  if {![file isfile $file]} {
+    puts "FAIL hold census: no file $file"
+    exit 1
+  }
 }
 
 if {[catch {
   foreach lib $libs { read_liberty $lib }
   read_db $db
+  # A top must hold the slice cell, or its slice classes would stay empty
+  if {$level eq "top" && ![llength [get_cells -quiet -filter "ref_name == $slice_cell" *]]} {
+    error "$db holds no instance of $slice_cell"
+  }
   set ::SIGNOFF_MODE func
   set ::clock_tree_built 1
   read_sdc $sdc
@@ -66,7 +78,7 @@ proc kind {pin} {
   if {[get_property $pin is_port]} { return port }
   set ref [get_property [get_cells -of_objects $pin] ref_name]
   if {$ref eq $::sram} { return sram }
-  if {$ref eq "tcpnorm_slice"} { return slice }
+  if {$ref eq $::slice_cell} { return slice }
   return register
 }
 

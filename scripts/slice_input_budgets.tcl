@@ -17,6 +17,9 @@ set libs [need BUDGET_LIBS]
 set db [need BUDGET_DB]
 set spef [need BUDGET_SPEF]
 set sdc [need BUDGET_SDC]
+foreach file [concat $libs [list $db $spef $sdc [need BUDGET_SLICE_SDC]]] {
+  if {![file isfile $file]} { fail "no file $file" }
+}
 set raise 0
 if {[info exists ::env(BUDGET_RAISE)] && $::env(BUDGET_RAISE) ne ""} { set raise $::env(BUDGET_RAISE) }
 
@@ -58,8 +61,13 @@ set slice_mean [need BUDGET_SLICE_MEAN]
 puts [format "slice input budgets: slice mean register clock %.2f ps after its clk_core pin" $slice_mean]
 
 # Earliest arrival of each slice input class against its budget
-set slices [get_cells -filter "ref_name == tcpnorm_slice" *]
-if {![llength $slices]} { fail "no tcpnorm_slice instance in $db" }
+set slice_cell tcpnorm_slice
+if {[info exists ::env(BUDGET_SLICE_CELL)] && $::env(BUDGET_SLICE_CELL) ne ""} { set slice_cell $::env(BUDGET_SLICE_CELL) }
+set slices [get_cells -filter "ref_name == $slice_cell" *]
+if {![llength $slices]} { fail "no $slice_cell instance in $db" }
+if {[info exists ::env(BUDGET_SLICES)] && $::env(BUDGET_SLICES) ne "" && [llength $slices] != $::env(BUDGET_SLICES)} {
+  fail "$db holds [llength $slices] instances of $slice_cell, not $::env(BUDGET_SLICES)"
+}
 set rows {}
 set failures 0
 set worst [dict create]

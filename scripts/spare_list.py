@@ -2,6 +2,7 @@
 """List of a level's spare cells from its routed DEF."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -27,6 +28,8 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
+    if not os.path.isfile(arguments.def_file):
+        sys.exit(f"spare list: no file {arguments.def_file}")
     text = open(arguments.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)

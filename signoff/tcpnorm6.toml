@@ -1,7 +1,7 @@
 # Dispatch top of the six-slice part of the TCP option normalizer:
 # implementation. Six tcpnorm6_slice blocks, whose power and levels come
 # from the six-slice slice's whole run.
-include = ["signoff/tcpnorm6.limits.toml", "signoff/tcpnorm.modes.toml", "signoff/tcpnorm6.common.toml"]
+include = ["signoff/tcpnorm6.limits.toml", "signoff/tcpnorm.modes.toml", "signoff/tcpnorm6.sources.toml", "signoff/tcpnorm6.common.toml"]
 design = "designs/tcpnorm6.json"
 # Six slices and the band run long in simulation and layout checks
 patience = 3
