@@ -23,12 +23,18 @@ set period [setting PERIOD]
 set libs [setting LIBS]
 set sdc [setting SDC]
 set out [setting OUT]
+set part [setting PART 8]
+set stage [setting STAGE final]
 set block [setting BLOCK tcpnorm_slice]
+set top [setting TOP tcpnorm]
 set sram [setting SRAM fakeregfile_128x64]
 set dropped [setting DROP_CLASS none]
 if {$level ni {slice top flat}} { fail "GRADE_LEVEL is $level, not slice, top or flat" }
 if {$corner ni {SS FF}} { fail "GRADE_CORNER is $corner, not SS or FF" }
 if {![string is integer -strict $period]} { fail "GRADE_PERIOD is $period, not a whole number of ps" }
+if {$part ni {8 6}} { fail "GRADE_PART is $part, not 8 or 6" }
+if {$stage ni {final place cts}} { fail "GRADE_STAGE is $stage, not final, place or cts" }
+if {$level eq "flat" && $stage ne "final"} { fail "flat timing reads the final layouts only, not $stage" }
 set side [dict get {SS max FF min} $corner]
 set check [dict get {max setup min hold} $side]
 
@@ -91,6 +97,26 @@ switch $level {
     }
   }
 }
+# Names of the six-slice part
+# Its RTL sits one level further down, under u_slice in the slice and
+# u_top at the top, so these prefixes are taken off before a name is
+# matched. A flat run sees a slice copy's own names behind its pin, as in
+# u_top.gen_six.gen_slice[0].u_slice/u_slice.u_state.
+set renames [dict get {
+  8 {}
+  6 {
+    {^u_top\.gen_six\.(gen_slice\[\d+\]\.u_slice)/u_slice\.} {\1/}
+    {^u_top\.gen_six\.} {}
+    {^u_top\.} {}
+    {^u_slice\.} {}
+  }
+} $part]
+
+proc plain {name} {
+  foreach {pattern replacement} $::renames { set name [regsub $pattern $name $replacement] }
+  return $name
+}
+
 set classes {}
 foreach {name from to} $rows {
   if {$name eq $dropped} continue
@@ -108,8 +134,15 @@ if {$level eq "flat"} {
   lappend inputs $top_netlist $block_netlist $top_spef $block_spef
 } else {
   set db [setting DB]
-  set spef [setting SPEF]
-  lappend inputs $db $spef
+  lappend inputs $db
+  if {$stage eq "final"} {
+    set spef [setting SPEF]
+    lappend inputs $spef
+  } else {
+    set rc [setting RC]
+    set clock_layer [setting CLOCK_LAYER]
+    lappend inputs $rc
+  }
 }
 foreach file $inputs {
   if {![file readable $file]} { fail "missing $file" }
@@ -117,12 +150,12 @@ foreach file $inputs {
 
 # Read the design and its parasitics
 if {[catch {
-  progress "$level at $corner, clk_core at $period ps, $check"
+  progress "$level of $top at $corner, $stage layout, clk_core at $period ps, $check"
   foreach lib $libs { read_liberty $lib }
   if {$level eq "flat"} {
     read_verilog $block_netlist
     read_verilog $top_netlist
-    link_design tcpnorm
+    link_design $top
     progress "reading $top_spef"
     read_spef $top_spef
     set copies [get_cells -filter "ref_name == $block" *]
@@ -131,20 +164,77 @@ if {[catch {
       progress "reading $block_spef for [get_full_name $copy]"
       read_spef -path [get_full_name $copy] $block_spef
     }
-  } else {
+    set parasitics "SPEF, $top_spef and $block_spef for each slice"
+  } elseif {$stage eq "final"} {
     read_db $db
     progress "reading $spef"
     read_spef $spef
+    set parasitics "SPEF, $spef"
+  } else {
+    read_db $db
+
+    # Estimate the wires of the placed cells as the layout flow does
+    # Clocks of the constraints' names stand in until the constraints are
+    # read below, because the port budgets at the clock tree stage need
+    # the clock's wires already estimated.
+    source $rc
+    set_wire_rc -clock -layer $clock_layer
+    foreach port [get_ports -quiet {clk_core clk_ring}] {
+      create_clock -name [get_full_name $port] -period $period $port
+    }
+    if {$stage eq "cts"} { set_propagated_clock [all_clocks] }
+    progress "estimating parasitics of [file tail $db] from placement"
+    estimate_parasitics -placement
+    delete_clock [all_clocks]
+    set parasitics "estimated from placement, [file tail $db]"
+    append parasitics [expr {$stage eq "cts" ? ", propagated clocks" : ", ideal clocks"}]
   }
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 } message]} {
   puts $message
   fail "the timer stopped: [lindex [split $message \n] 0]"
 }
 
+# Read the constraints as after the tree
+# A placed database reads them as before the tree, with ideal clocks. A
+# flat run reads them as before the tree and takes the port budgets
+# again from the top's own registers below, as flat timing does, because
+# the mean of all registers would be the slices'.
+if {[catch {
+  set ::env(CORE_PERIOD) $period
+  set ::CORE_PERIOD $period
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built [expr {$level ne "flat" && $stage ne "place"}]
+  read_sdc $sdc
+  if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+  if {$stage ne "final"} { estimate_parasitics -placement }
+  if {$level eq "flat"} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+  }
+  set edge [get_property [get_clocks clk_core] period]
+} message]} {
+  puts $message
+  fail "the constraints stopped: [lindex [split $message \n] 0]"
+}
+if {abs($edge - $period) > 0.01} { fail "clk_core has a period of $edge ps, not $period" }
+progress "clk_core period $edge ps, parasitics $parasitics"
+
 # Count the loaded drivers that the parasitics miss
+# The estimate leaves out constant nets (ties, and the scan enable and test
+# mode trees under case analysis) and, before the tree is built, the nets
+# of the ideal clocks. Neither carries a timed path, so they are counted
+# apart.
+if {[catch {
+  sta::find_logic_constants
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+} message]} {
+  puts $message
+  fail "the timer stopped: [lindex [split $message \n] 0]"
+}
 set listed ""
 set missed {}
+set ideal 0
+set constant 0
 foreach line [split $annotation \n] {
   if {[regexp {Found (\d+) unannotated drivers} $line]} {
     set listed open
@@ -161,40 +251,30 @@ foreach line [split $annotation \n] {
   if {![llength $object]} { fail "cannot read the annotation line '$line'" }
   set net [get_nets -quiet -of_objects $object]
   if {![llength $net]} continue
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    if {$stage ne "final" && [llength $loads] && [sta::pin_sim_logic_value [lindex $loads 0]] in {0 1}} {
+      incr constant
+      continue
+    }
+    if {$stage eq "place" && [llength $loads] && [sta::is_clock [lindex $loads 0]]} {
+      incr ideal
+      continue
+    }
     lappend missed $name
   }
 }
 if {$listed eq ""} { fail "cannot read the parasitic annotation report" }
+if {$stage ne "final"} { progress "$constant constant and $ideal ideal clock nets without parasitics" }
 progress "[llength $missed] loaded drivers without parasitics"
 if {[llength $missed]} { fail "[llength $missed] loaded drivers without parasitics, such as [join [lrange $missed 0 2] {, }]" }
 
-# Read the constraints as after the tree
-# A flat run reads them as before the tree and takes the port budgets
-# again from the top's own registers below, as flat timing does, because
-# the mean of all registers would be the slices'.
-if {[catch {
-  set ::env(CORE_PERIOD) $period
-  set ::CORE_PERIOD $period
-  set ::SIGNOFF_MODE func
-  set ::clock_tree_built [expr {$level ne "flat"}]
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  if {$level eq "flat"} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
-  }
-  set edge [get_property [get_clocks clk_core] period]
-} message]} {
-  puts $message
-  fail "the constraints stopped: [lindex [split $message \n] 0]"
-}
-if {abs($edge - $period) > 0.01} { fail "clk_core has a period of $edge ps, not $period" }
-progress "clk_core period $edge ps"
-
 # Clock arrival midway between early and late
+# An ideal clock reaches every pin at its edge. Before the tree is built
+# the timer's arrival at a register's clock pin is not that edge (2.6 ns
+# on average over the placed six-slice slice), so it is not read there.
 proc clock_mid {pin} {
+  if {$::stage eq "place"} { return 0.0 }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {$early eq "" || abs($early) > 1e10 || abs($late) > 1e10} { return "" }
@@ -211,7 +291,7 @@ proc own_registers {clock} {
     if {[get_property $cell is_macro]} continue
     if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
     set name [get_full_name $pin]
-    if {[regexp {^gen_slice\[\d+\]\.u_slice/} $name]} continue
+    if {[regexp {^gen_slice\[\d+\]\.u_slice/} [plain $name]]} continue
     set time [clock_mid $pin]
     if {$time eq ""} { error "$name has no $clock arrival" }
     lappend own [list $time $name $pin]
@@ -290,6 +370,8 @@ if {[catch {
       $command $value -clock $clock {*}$flags -reference_pin [dict get $references $clock] -add_delay [get_ports $port]
     }
     progress "port budgets set again ([llength $delays] delays) from $reference_name"
+  } elseif {$stage eq "place"} {
+    append reference_name " at the ideal clock"
   } else {
     set reference [lindex [at_mean_arrival clk_core] end]
     set reference_name [get_full_name $reference]
@@ -325,6 +407,10 @@ proc kind {pin} {
 }
 
 proc classify {start end} {
+  regexp {^(\w+):(.*)$} $start -> kind name
+  set start $kind:[plain $name]
+  regexp {^(\w+):(.*)$} $end -> kind name
+  set end $kind:[plain $name]
   foreach {name from to} $::rows {
     if {$name eq $::dropped} continue
     if {[regexp $from $start] && [regexp $to $end]} { return $name }
@@ -382,6 +468,7 @@ proc clock_pin {pin} {
 }
 
 proc launch_arrival {end} {
+  if {$::stage eq "place"} { return 0.0 }
   set start [$end startpoint]
   if {[kind $start] eq "port"} {
     set pin $::reference
@@ -449,6 +536,7 @@ proc group {text} {
 # Write the report
 set report [open $out w]
 puts $report "grade paths $level $corner $check clk_core $period ps"
+puts $report "part $top, $stage layout, parasitics $parasitics"
 puts $report [format "mean clock %.1f ps over %d own registers, reference %s %.1f ps" $mean [llength $own] $reference_name $reference_time]
 if {$all_mean ne ""} { puts $report [format "mean clock over all registers %.1f ps" $all_mean] }
 puts $report ""
@@ -645,7 +733,7 @@ switch $level {
 if {$level ne "slice"} {
   set times {}
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    if {![regexp {^u_ingress\.input_} [get_full_name $pin]]} continue
+    if {![regexp {^u_ingress\.input_} [plain [get_full_name $pin]]]} continue
     set time [clock_mid $pin]
     if {$time ne ""} { lappend times $time }
   }

@@ -232,7 +232,7 @@ VIEW_CLOCKED.tcpnorm6 := $(VIEW_CLOCKED.tcpnorm)
 
 # Run one side: $(call view_side,LEVEL,CORNER,SIDE,FOLDER,MODEL)
 view_side = env VIEW_SIDE=$(3) VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_LIBS='$(call handoff_libs,$(1),$(2))' \
-  VIEW_SDC=$(HANDOFF_FROM)/$(1)/views/$(1)_view.sdc VIEW_MODE=$(call setting,$(1),SIGNOFF_MODE) \
+  VIEW_SDC=$(HANDOFF_FROM)/$(1)/views/$(basename $(notdir $($(1).SDC)))_view.sdc VIEW_MODE=$(call setting,$(1),SIGNOFF_MODE) \
   CORE_PERIOD=$(call setting,$(1),CORE_PERIOD) \
   VIEW_CLOCK_SLEW=$(word 1,$(VIEW_SLEWS.$(1).$(2))) VIEW_DATA_SLEW=$(word 2,$(VIEW_SLEWS.$(1).$(2))) VIEW_OUT=$(4) \
   VIEW_NETLIST=$(HANDOFF_FROM)/$(1)/final.v VIEW_SPEF=$(HANDOFF_FROM)/$(1)/final.spef \
