@@ -1,23 +1,44 @@
 #!/usr/bin/env bash
-# Clock gating and counter bench of the top
+# Survivor benches of the top
+# The argument names the part, tcpnorm (the default) or tcpnorm6.
 # SURVIVORS_RTL names another RTL folder, such as a copy with a fault put in,
 # and SURVIVORS_BUILD the folder of the build and logs.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+part=${1:-tcpnorm}
+case "$part" in
+  tcpnorm)
+    bench=tcpnorm_survivors_tb
+    checkers=(slice_gate_check.sv)
+    default_out=build/survivors ;;
+  tcpnorm6)
+    bench=tcpnorm6_survivors_tb
+    checkers=(sram_shadow_check.sv handshake_check.sv)
+    default_out=build/survivors6 ;;
+  *)
+    echo "survivors: no bench for the part $part"
+    echo "SURVIVORS FAIL"
+    exit 1 ;;
+esac
 rtl=$(cd "${SURVIVORS_RTL:-$root/rtl}" && pwd) || { echo "survivors: no RTL folder"; echo "SURVIVORS FAIL"; exit 1; }
-out=${SURVIVORS_BUILD:-$root/build/survivors}
+out=${SURVIVORS_BUILD:-$root/$default_out}
 mkdir -p "$out"
 cd "$root"
 echo "survivors: RTL from $rtl, build in $out"
 
 # Take the design's files from its description, read from the chosen folder
 if ! mapfile -t names < <(python3 -c '
-import json, os
-for name in json.load(open("designs/tcpnorm.json"))["files"]:
-    print(os.path.basename(name))'); then
-  echo "survivors: designs/tcpnorm.json could not be read"
+import json, os, sys
+for name in json.load(open(sys.argv[1]))["files"]:
+    print(os.path.basename(name))' "designs/$part.json"); then
+  echo "survivors: designs/$part.json could not be read"
+  echo "SURVIVORS FAIL"
+  exit 1
+fi
+if [ "${#names[@]}" -eq 0 ]; then
+  echo "survivors: designs/$part.json lists no files"
   echo "SURVIVORS FAIL"
   exit 1
 fi
@@ -39,9 +60,9 @@ start=$(date +%s)
 rm -rf "$out/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -I"$root" --top-module tcpnorm_survivors_tb -j 4 \
+    --x-initial unique --x-assign unique -I"$root" --top-module "$bench" -j 4 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$out/obj" -o bench \
-    "${sources[@]}" "$here/slice_gate_check.sv" "$here/tcpnorm_survivors_tb.sv" \
+    "${sources[@]}" "${checkers[@]/#/$here/}" "$here/$bench.sv" \
     > "$out/build.log" 2>&1; then
   grep -m5 "%Error" "$out/build.log"
   echo "survivors: build failed, see $out/build.log"
