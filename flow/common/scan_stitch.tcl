@@ -76,6 +76,20 @@ foreach {clock count first_bit} [setting SCAN_CHAINS] {
 
     # Stitch from the scan input port
     set previous [port_net "[setting SCAN_IN]\[$bit\]"]
+
+    # Buffer the scan input port where SCAN_IN_BUFFER names a cell
+    # Port buffering comes before the chains exist, so the port would else
+    # drive the first flop's scan input straight.
+    if {[info exists ::env(SCAN_IN_BUFFER)] && $::env(SCAN_IN_BUFFER) ne ""} {
+      set buffered [odb::dbNet_create $block "[setting SCAN_IN]_buffered_$bit"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)] "scan_in_buffer_$bit"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $buffered
+      lassign [centre [lindex $order 0]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set previous $buffered
+    }
     foreach inst $order {
       [$inst findITerm [setting SCAN_DATA]] connect $previous
       set previous [output_net $inst]

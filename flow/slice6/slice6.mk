@@ -38,6 +38,12 @@ tcpnorm6_slice.EARLY_INPUT := build/tcpnorm6_slice/5_place.def
 # Abstract for the top: from the routed block once it exists
 tcpnorm6_slice.ABSTRACT_SOURCE = $(or $(wildcard build/tcpnorm6_slice/final.odb),build/tcpnorm6_slice/5_place.odb)
 
+# Scan input ports
+# A buffer between each scan input port and its chain's first flop, which
+# the sign-off's electrical check asks of every port
+tcpnorm6_slice.SCAN_IN_BUFFER := BUFx4_ASAP7_75t_R
+build/tcpnorm6_slice/5_place.odb: STAGE_SETTINGS.place += SCAN_IN_BUFFER
+
 $(eval $(call level_flow,tcpnorm6_slice))
 $(eval $(call level_back,tcpnorm6_slice))
 

@@ -27,6 +27,12 @@ tcpnorm6.SOURCES := signoff/tcpnorm6.sources.toml
 tcpnorm6.SLICE_PDN_HALO := 0.3 0 0.3 0
 tcpnorm6.STAGE_MORE := SLICE_CELL SLICE_MEAN_CLOCK
 
+# Scan input ports
+# A buffer between each scan input port and its chain's first flop, which
+# the sign-off's electrical check asks of every port
+tcpnorm6.SCAN_IN_BUFFER := BUFx4_ASAP7_75t_R
+build/tcpnorm6/5_place.odb: STAGE_SETTINGS.place += SCAN_IN_BUFFER
+
 $(eval $(call top_part,tcpnorm6,tcpnorm6_slice))
 
 # The register clock is measured in a make call of its own after the slice's
