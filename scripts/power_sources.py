@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--pad-pitch", type=float, default=50.0)
     parser.add_argument("--pad-width", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap")
+    parser.add_argument("--centred", action="store_true",
+                        help="centre the pad rows on the die instead of starting half a pitch from its bottom")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,6 +68,9 @@ def main():
     height = die_height(args.def_path)
     rows = []
     centre = args.pad_pitch / 2
+    if args.centred:
+        count = int((height - args.pad_width) // args.pad_pitch) + 1
+        centre = (height - (count - 1) * args.pad_pitch) / 2
     while centre + args.pad_width / 2 <= height:
         rows.append(centre)
         centre += args.pad_pitch
@@ -74,7 +79,10 @@ def main():
     offsets = [args.step * k - args.pad_width / 2 for k in range(int(args.pad_width / args.step) + 1)]
 
     level = re.sub(r"\.sources\.toml$", "", args.out.split("/")[-1])
-    lines = [HEADER.format(level=level, width=args.pad_width, pitch=args.pad_pitch), "[power]"]
+    lines = [HEADER.format(level=level, width=args.pad_width, pitch=args.pad_pitch)]
+    if args.centred:
+        lines.append("# The pad rows are centred on the die, at y = %s um." % ", ".join("%.2f" % row for row in rows))
+    lines.append("[power]")
     for net in args.nets:
         if net not in found:
             sys.exit(f"power_sources: no {args.layer} strap of {net} in {args.def_path}")

@@ -209,10 +209,10 @@ $(1)-check-floorplan-bad: build/$(1)/5_place.odb
 # matches the layout.
 .PHONY: $(1)-sources $(1)-sources-check
 $(1)-sources: build/$(1)/final.def
-	python3 scripts/power_sources.py --def $$< --out $$($(1).SOURCES)
+	python3 scripts/power_sources.py --def $$< $$($(1).SOURCES_OPTIONS) --out $$($(1).SOURCES)
 
 $(1)-sources-check: build/$(1)/final.def
-	@python3 scripts/power_sources.py --def $$< --out build/$(1)/$(1).sources.toml
+	@python3 scripts/power_sources.py --def $$< $$($(1).SOURCES_OPTIONS) --out build/$(1)/$(1).sources.toml
 	@cmp -s build/$(1)/$(1).sources.toml $$($(1).SOURCES) \
 	  || { echo "$(1)-sources-check: $$($(1).SOURCES) does not match the layout, run make $(1)-sources"; exit 1; }
 	@echo "$(1)-sources-check: the feed points match the layout"

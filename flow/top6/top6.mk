@@ -21,6 +21,11 @@ tcpnorm6.PLACEHOLDER_SIZE := --width 154.5 --height 82.35
 # above the middle column at the die's centre
 tcpnorm6.CLOCK_ENTRY := centre
 tcpnorm6.SOURCES := signoff/tcpnorm6.sources.toml
+# The bump pad rows stand symmetric about the die, as the eight-slice top's
+# do: five rows 50 um apart from y = 12.6 um. Started at 25 um as there, the
+# 225 um die holds four, and the first whole run read 2.24% on VSS in the
+# middle column's top slice against the 2.2% share.
+tcpnorm6.SOURCES_OPTIONS := --centred
 # The third column's left edge lies 38 nm past the end of the M6 straps in
 # the channel beside it, which the router marked as 19 spacing faults on
 # the first route. The straps stop 0.3 um short of every slice side.
