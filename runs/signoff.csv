@@ -17,6 +17,22 @@ tcpnorm,setup_slack_ns,0.179344
 tcpnorm,synth_cells,18586
 tcpnorm,timed_endpoints,36446
 tcpnorm,wire_length_um,1.19917e+06
+tcpnorm6_slice,bench_cycles,3000
+tcpnorm6_slice,bench_latency_max_cycles,16
+tcpnorm6_slice,bench_latency_min_cycles,16
+tcpnorm6_slice,bench_mheaders_per_s,850.3
+tcpnorm6_slice,cell_area_um2,4752.53
+tcpnorm6_slice,core_area_um2,12215.7
+tcpnorm6_slice,die_area_um2,12722.6
+tcpnorm6_slice,excepted_endpoints,0
+tcpnorm6_slice,exceptions,2
+tcpnorm6_slice,hold_slack_ns,0.000696
+tcpnorm6_slice,period_ns,1.176
+tcpnorm6_slice,power_mw,57.6003
+tcpnorm6_slice,setup_slack_ns,0.177254
+tcpnorm6_slice,synth_cells,24324
+tcpnorm6_slice,timed_endpoints,35872
+tcpnorm6_slice,wire_length_um,216065
 tcpnorm_950,bench_cycles,3000
 tcpnorm_950,bench_latency_max_cycles,16
 tcpnorm_950,bench_latency_min_cycles,16
