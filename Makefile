@@ -89,8 +89,12 @@ help:
 
 slice: tcpnorm_slice-place tcpnorm_slice-abstract
 
-.PHONY: slice6
+.PHONY: slice6 slice6-picture
 slice6: tcpnorm6_slice-place tcpnorm6_slice-abstract
+
+slice6-picture: build/tcpnorm6_slice/final.png
+	@mkdir -p doc/images
+	cp $< doc/images/tcpnorm6_slice.png
 
 slice-final: tcpnorm_slice-gds tcpnorm_slice-views
 

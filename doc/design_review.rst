@@ -428,3 +428,79 @@ that need a test of their own.
        top.
      - The ``levels`` item and the slice power in the ``ir`` check of
        ``top-950-signoff-1``
+
+Release 1.4 review
+------------------
+
+The six-slice part was read against the requirements, the plan with its
+section Six-slice part, the locked limits of both six-slice levels and the
+released project's files. S1 to S5 are the faults found, each fixed in the
+plan before the part was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - high
+     - The sign-off's bench may not override a parameter, so a bench of
+       ``tcpnorm #(.NUM_SLICES(6))`` could not sign off the six-slice top,
+       the eight-slice design already named twelve runs, and a wrapper's
+       extra level would make the crossings and path classes match nothing.
+     - The six-slice bench top ``tb/tcpnorm6_tb.sv`` instantiates
+       ``tcpnorm6`` and includes the locked bench body and tests with
+       ``SLICES = 6``. Its twelve runs include ``six_pass`` and leave out
+       ``checksum``, which ``tests/bench/run.sh`` runs on the six-slice
+       build. The six-slice configurations, constraints and scripts take
+       the ``u_top.`` and ``u_slice.`` prefixes.
+     - ``signoff run --only lock,design,bench`` on both six-slice
+       configurations at the first synthesis (``design6-1``), the
+       crossings and exceptions items of the whole runs, ``make
+       grade-paths GRADE_PART=6``
+   * - S2
+     - high
+     - The top's constraints held the eight-slice slice's mean register
+       clock and span and found the slice by its cell and library names,
+       so the six-slice top would have taken another layout's figures, or
+       given no slice pin a budget without a word.
+     - The flow hands the constraints the slice's cell name and register
+       clock, measured on the part's routed slice, and the constraints stop
+       when a clocked slice pin gets no hold budget or no setup share. Both
+       boundary checks run on the six-slice part.
+     - The constraints' log in the six-slice top's clock tree stage,
+       ``make slice-input-budgets6`` and ``make boundary-paths6`` with
+       their bad cases, flat timing of the six-slice part
+   * - S3
+     - medium
+     - With the SRAM row centred in a 152.4 um core, the rows below it
+       would have been filled to 65.5% at the start, above the slice's
+       placement density, and two 12.5 um side strips get no taps.
+     - The SRAM row stands against the west edge (1.468 um from it), and
+       row utilization is reported beside the 54%.
+     - ``make check-floorplan6`` (west edge and east strip) with its bad
+       cases, the slice's placement density and global route in the run
+       record 2026-12-24-six-slice
+   * - S4
+     - medium
+     - With the RTL unchanged, the six-slice slice would have been LEF
+       macro, Liberty cell and GDS structure ``tcpnorm_slice`` beside the
+       released one of another size, and both tops ``tcpnorm``, so a merge
+       of both parts keeps one of each without warning.
+     - ``tcpnorm6_slice`` and ``tcpnorm6`` are modules of their own, and
+       ``tcpnorm`` takes ``tcpnorm6_slice`` in a generate branch taken only
+       at six slices.
+     - The eight-slice GDS byte-equal to release 1.3's after the change
+       (``e8-verify-1``), the hand-off's cell names
+   * - S5
+     - medium
+     - CI checked only the six-slice configurations' lock, design and
+       bench, so a constraint that matches nothing or an unconstrained
+       endpoint of the new top would show only in a whole run.
+     - CI runs the static and early sign-off of both six-slice levels and
+       the floorplan checks of their settings beside the eight-slice ones.
+     - ``make ci`` (``ci-dry-run-11``)

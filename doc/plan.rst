@@ -779,6 +779,90 @@ check-scan-order``): each chain in one domain, at most 2,500 flops, with the
 same flops and ends, and no spare flop on a chain. The scan shift check on
 the final netlists and the shift mode's sign-off remain the proof.
 
+Six-slice part
+--------------
+
+From release 1.4 the block is also built with six slices, for a chip that
+tracks 1,536 connections in a pipe. Throughput stays one header per cycle,
+and every requirement of the eight-slice part at 850 MHz holds: clocks,
+modes, corners, OCV and uncertainty, port budgets, latency of 16 cycles,
+the 2.2 to 1 outline with the header pins on the long bottom edge and the
+ring on the top edge, 54% at each partition's start, 10 um channels, the
+routing layers, the IR split of 0.8% and 2.2% with 2 mW an SRAM, no SLVT,
+full scan and clock gating, spare cells, the hold repair margins and the
+slice input budgets that the top's flow holds. The 950 MHz grade is not
+offered for it.
+
+Each six-slice level is a module of its own, so that no cell name of the
+hand-off stands for two layouts:
+
+==================  =====================================================
+Module              Contents
+==================  =====================================================
+``tcpnorm6_slice``  ``tcpnorm_slice`` as ``u_slice``, nothing else
+``tcpnorm6``        ``tcpnorm`` at ``NUM_SLICES = 6`` as ``u_top``
+==================  =====================================================
+
+``tcpnorm`` takes ``tcpnorm6_slice`` in the generate block ``gen_six``,
+which exists only at six slices, and its eight-slice loop then runs no
+pass, so every name of the eight-slice part stays as it was. Every internal
+name of a six-slice level carries the wrapper's instance name in front
+(``u_slice.`` and ``u_top.``), and its constraints, configurations and
+scripts take that prefix. ``scan_in`` and ``scan_out`` are 29 bits: four
+chains a slice and the top's five. Headers of slice numbers 6 and 7 go to
+slice 0 with ``hdr_in_pass`` set and leave unchanged with the no-state
+verdict (section Ownership and pass).
+
+**Outline.** The slice's cells and SRAMs are those of the eight-slice slice,
+so its core area at 54% is too. Three columns of slices with two 10 um
+channels and 5 um margins give 2.2 to 1 with a wider and shorter slice:
+
+=============  ===================================================  =============
+Figure         Derivation                                           Value
+=============  ===================================================  =============
+slice die      154.494 x (297 rows x 0.27 + 2 x 1.08)               154.5 x 82.4 um
+top width      3 x 154.5 + 2 x 10.0 + 2 x 5.0                       493.6 um
+top height     2 x 82.4 + 50.2 + 2 x 5.1                            225.2 um
+outline        493.6 / 225.2                                        2.19 to 1
+die areas      slice and top                                        12,723 and 111,152 um2
+=============  ===================================================  =============
+
+The band keeps its height, because each broadcast and return bit still
+crosses any cut of it once. The locked area goals (12,800 and 112,000 um2)
+leave 1% for row and site rounding.
+
+**Slice floorplan.** The four SRAM pairs keep the far edge but stand
+1.468 um from the west core edge, the place the released slice's row has
+relative to the tracks and supply straps, so that the 24 um east of them are
+one strip of rows with taps. The logic rows below the SRAMs are about 44.5
+um tall instead of 58 um, and with the strip the placeable rows keep
+7,374 um2 against the released slice's 7,501 um2. Row utilization
+(standard cells, taps and spares over the placeable rows) is 60.0% at the
+start against 58.9% in the released slice, and it, not the 54%, sets the
+placement density.
+
+**Top floorplan.** Three columns have no middle channel, so the core clock
+enters at the top edge above the middle column at the die's centre and
+crosses that column's top slice on M7 to the band. The other central pins
+(ring, resets, the top's scan and test ports) gather around it with the
+middle column's scan pins. The band's supply straps stop 0.3 um short of
+each slice's side edges.
+
+**Boundary.** The top's constraints take the slice's cell name and its mean
+register clock at each view corner from the layout flow, which measures
+them on the routed slice of the part (``make
+tcpnorm6_slice-register-clock``); the clock tree takes the slice's register
+span from the same measurement. The eight-slice part keeps the figures of
+its released layouts (122.5, 160.7 and 228.8 ps at FF, TT and SS, and
+27 ps). The slice's constraints are the eight-slice slice's, hold budgets
+included.
+
+**Size.** The six slices come to 146,000 cells at synthesis and the top's own
+to about 15,400, 161,400 in all, with 48 SRAMs. The cell ceilings of the
+locked limits are 52,000 a slice and 32,000 at the top for both parts, twice
+each level's estimate on purpose, since synthesis settings alone move a
+count by half.
+
 Spare cells
 -----------
 
