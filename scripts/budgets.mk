@@ -109,6 +109,8 @@ boundary-paths6: kit
 	$(call boundary_check,tcpnorm6_slice,$(BOUNDARY6_OUT),$(BUDGET6_PERIOD),$(BUDGET6_TOP_DB),$(BUDGET6_TOP_SPEF),\
 	  BOUNDARY_SLICE_CELL=tcpnorm6_slice BOUNDARY_SLICES=$(BUDGET6_SLICES))
 
+# At 1.176 ns the six-slice top's paths fit even the former 40% shares
+# (470 ps), so the bad case asks for 30% (353 ps)
 boundary-paths6-bad: kit
-	$(call expect_fail,boundary-paths6-bad,$(MAKE) --no-print-directory boundary-paths6 BOUNDARY_INPUT_SHARE=0.4 \
-	  BOUNDARY_OUTPUT_SHARE=0.4 BOUNDARY6_OUT=$(CHECK_OUT)/bad6,OVER,exceed their shares)
+	$(call expect_fail,boundary-paths6-bad,$(MAKE) --no-print-directory boundary-paths6 BOUNDARY_INPUT_SHARE=0.3 \
+	  BOUNDARY_OUTPUT_SHARE=0.3 BOUNDARY6_OUT=$(CHECK_OUT)/bad6,OVER,exceed their shares)
