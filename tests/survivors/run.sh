@@ -15,7 +15,7 @@ case "$part" in
     default_out=build/survivors ;;
   tcpnorm6)
     bench=tcpnorm6_survivors_tb
-    checkers=(sram_shadow_check.sv handshake_check.sv)
+    checkers=(sram_shadow_check.sv handshake_check.sv slice_gate_check.sv)
     default_out=build/survivors6 ;;
   *)
     echo "survivors: no bench for the part $part"

@@ -1,4 +1,4 @@
-// State row and ring handshake bench of the six-slice top
+// State row, clock gate and ring handshake bench of the six-slice top
 `timescale 1ns/1ps
 
 `include "model/tcpnorm_ref_pkg.sv"
@@ -40,6 +40,8 @@ module tcpnorm6_survivors_tb;
   localparam int CORE_CUTS = 6;
   localparam int RING_CUTS = 6;
   localparam int SETTLE_TRIES = 12;
+  localparam int PASS_ROUNDS = 4;
+  localparam int PASS_LOW = 128;
 
   real limit_us;
 
@@ -195,6 +197,43 @@ module tcpnorm6_survivors_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // Passed headers
+
+  // Send headers for slice numbers 6 and 7 between those of a slice 0 context
+  // Both slice numbers go to slice 0 with the pass bit set. Each passed
+  // header has the low context bits of the live context beside it, and the
+  // two follow back to back, so a pass that opens a state gate or a
+  // forwarding select shows up on the gate checker or as a wrong verdict.
+  task automatic passed_headers();
+    int        sent = 0;
+    connection live;
+    connection passed;
+    header_t   h;
+    bit [63:0] m;
+
+    for (int round = 0; round < PASS_ROUNDS; round++) begin
+      for (int number = SLICES; number < 8; number++) begin
+        live = source.fresh(0, PASS_LOW + 2 * round + number - SLICES);
+        passed = source.fresh(number, live.index % 256);
+
+        // interleave the live handshake with passed headers
+        flows.make_syn(live, h, m);                       source.send(h, m, VERDICT_NEW);
+        flows.make_syn(passed, h, m);                     source.send(h, m, VERDICT_NO_STATE);
+        flows.make_syn_ack(live, h, m);                   source.send(h, m, VERDICT_ACCEPT);
+        flows.make_data(passed, 0, 40, FLAG_PSH, h, m);   source.send(h, m, VERDICT_NO_STATE);
+        flows.make_handshake_ack(live, h, m);             source.send(h, m, VERDICT_ACCEPT);
+        flows.make_data(passed, 1, 0, FLAG_ACK, h, m);    source.send(h, m, VERDICT_NO_STATE);
+        flows.make_data(live, 0, 100, FLAG_PSH, h, m);    source.send(h, m, VERDICT_ACCEPT);
+        source.idle(round);
+        sent += 7;
+      end
+    end
+    drain();
+    progress($sformatf("passed headers: %0d sent to slice numbers %0d and 7 among slice 0 handshakes, %0d gate errors so far",
+                       sent, SLICES, slice_gate_pkg::errors));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Ring handshake around resets
 
   function automatic void check_acknowledge(string when);
@@ -327,12 +366,16 @@ module tcpnorm6_survivors_tb;
     check_acknowledge("after power-up");
     progress("out of power-up reset, acknowledge 0");
     state_rows();
+    passed_headers();
     reset_handshakes();
     finish_survivors();
   endtask
 
   // Report the checkers and finish with the verdict
   task automatic finish_survivors();
+    string notes [$];
+    string faults [$];
+
     drain();
     ring_quiet();
     ring_wait(RING_LATENCY + 2);
@@ -341,6 +384,11 @@ module tcpnorm6_survivors_tb;
 
     sram_coverage();
 
+    // every gated clock of every slice must have seen both kinds of edge
+    slice_gate_pkg::summarize(SLICES, notes, faults);
+    foreach (faults[i]) fail(faults[i]);
+    foreach (notes[i]) progress(notes[i]);
+
     // every kind of handshake event must have been seen
     if (handshake_pkg::reset_edges == 0 || handshake_pkg::answered == 0 || handshake_pkg::released == 0)
       fail($sformatf("handshake coverage: %0d reset edges, %0d requests answered, %0d acknowledges released",
@@ -348,10 +396,10 @@ module tcpnorm6_survivors_tb;
     progress($sformatf("handshake of %s: %0d reset edges, %0d requests answered, %0d released, %0d withdrawn unanswered",
                        handshake_pkg::name, handshake_pkg::reset_edges, handshake_pkg::answered,
                        handshake_pkg::released, handshake_pkg::withdrawn));
-    progress($sformatf("%0d headers returned, %0d SRAM errors, %0d handshake errors, %0d other errors", returned,
-                       sram_shadow_pkg::errors, handshake_pkg::errors, errors));
+    progress($sformatf("%0d headers returned, %0d SRAM errors, %0d handshake errors, %0d gate errors, %0d other errors",
+                       returned, sram_shadow_pkg::errors, handshake_pkg::errors, slice_gate_pkg::errors, errors));
 
-    if (errors == 0 && sram_shadow_pkg::errors == 0 && handshake_pkg::errors == 0) begin
+    if (errors == 0 && sram_shadow_pkg::errors == 0 && handshake_pkg::errors == 0 && slice_gate_pkg::errors == 0) begin
       $display("SURVIVORS PASS");
       $finish;
     end else begin

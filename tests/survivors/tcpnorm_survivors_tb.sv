@@ -196,8 +196,8 @@ module tcpnorm_survivors_tb;
 
   // Report the gate checks and finish with the verdict
   task automatic finish_survivors();
-    longint fewest_enabled;
-    longint fewest_idle;
+    string notes [$];
+    string faults [$];
 
     drain();
     ring_quiet();
@@ -206,25 +206,9 @@ module tcpnorm_survivors_tb;
       fail($sformatf("%0d headers still in flight at the end", expected.size()));
 
     // every gated clock of every slice must have seen both kinds of edge
-    if (slice_gate_pkg::checkers != SLICES)
-      fail($sformatf("gate coverage: %0d slice checkers bound, expected %0d", slice_gate_pkg::checkers, SLICES));
-    for (int s = 0; s < slice_gate_pkg::checkers; s++) begin
-      fewest_enabled = slice_gate_pkg::enabled_edges[s][0];
-      fewest_idle = slice_gate_pkg::idle_edges[s][0];
-      for (int gate = 0; gate < slice_gate_pkg::GATES; gate++) begin
-        if (slice_gate_pkg::enabled_edges[s][gate] < fewest_enabled)
-          fewest_enabled = slice_gate_pkg::enabled_edges[s][gate];
-        if (slice_gate_pkg::idle_edges[s][gate] < fewest_idle)
-          fewest_idle = slice_gate_pkg::idle_edges[s][gate];
-        if (slice_gate_pkg::enabled_edges[s][gate] == 0 || slice_gate_pkg::idle_edges[s][gate] == 0) begin
-          fail($sformatf("gate coverage: %s %s saw %0d enabled and %0d idle edges", slice_gate_pkg::names[s],
-                         slice_gate_pkg::clock_name(gate), slice_gate_pkg::enabled_edges[s][gate],
-                         slice_gate_pkg::idle_edges[s][gate]));
-        end
-      end
-      progress($sformatf("gates of %s: at least %0d enabled and %0d idle edges on each of %0d clocks",
-                         slice_gate_pkg::names[s], fewest_enabled, fewest_idle, slice_gate_pkg::GATES));
-    end
+    slice_gate_pkg::summarize(SLICES, notes, faults);
+    foreach (faults[i]) fail(faults[i]);
+    foreach (notes[i]) progress(notes[i]);
     progress($sformatf("%0d headers returned, %0d gate errors, %0d other errors", returned,
                        slice_gate_pkg::errors, errors));
 
