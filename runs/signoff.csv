@@ -17,6 +17,24 @@ tcpnorm,setup_slack_ns,0.179344
 tcpnorm,synth_cells,18586
 tcpnorm,timed_endpoints,36446
 tcpnorm,wire_length_um,1.19917e+06
+tcpnorm6,bench_cycles,3000
+tcpnorm6,bench_latency_max_cycles,16
+tcpnorm6,bench_latency_min_cycles,16
+tcpnorm6,bench_mheaders_per_s,850.3
+tcpnorm6,cell_area_um2,3499.27
+tcpnorm6,core_area_um2,21151.4
+tcpnorm6,die_area_um2,111152
+tcpnorm6,excepted_endpoints,1672
+tcpnorm6,exceptions,8
+tcpnorm6,hold_slack_ns,0.005238
+tcpnorm6,latency_spread_cycles,0
+tcpnorm6,max_delays_ns,1.176
+tcpnorm6,period_ns,1.176
+tcpnorm6,power_mw,363.246
+tcpnorm6,setup_slack_ns,0.163788
+tcpnorm6,synth_cells,15351
+tcpnorm6,timed_endpoints,29654
+tcpnorm6,wire_length_um,984451
 tcpnorm6_slice,bench_cycles,3000
 tcpnorm6_slice,bench_latency_max_cycles,16
 tcpnorm6_slice,bench_latency_min_cycles,16
