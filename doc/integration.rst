@@ -462,3 +462,63 @@ These figures rest on views and numbers that are not silicon data:
 * The top's drop analysis takes each slice's current into the middle of each
   of its M6 supply pins, and no analysis spread a slice's current over its
   area.
+
+Six-slice part
+--------------
+
+The six-slice part ``tcpnorm6`` serves 1,536 contexts in a pipe, six slices
+of 256, at 850 MHz only. It has the eight-slice block's ports, clocks, modes,
+constraints and port budgets, but for ``scan_in`` and ``scan_out``, which
+are 29 bits wide: chains 0 to 23 are the six slices', 24 to 27 the top's core
+chains, and 28 the ring chain. Slice numbers 6 and 7 in ``meta[10:8]`` name
+no slice; such a header goes to slice 0 with its pass bit set and leaves
+16 cycles later unchanged with the verdict NO_STATE, touching no state. The
+ID register reads 0x544E0600.
+
+``make handoff`` writes its views to ``build/handoff/tcpnorm6/`` and
+``build/handoff/tcpnorm6_slice/``, with the files of the eight-slice
+hand-off under the six-slice names (``tcpnorm6.lef``, ``tcpnorm6_slow.lib``
+and so on), the resolved constraints of ``func`` and ``shift`` at 850 MHz
+only, and the pin order as built (``pin_order.rst``, committed as
+``doc/pin_order6.rst``). The constraints as written are the eight-slice
+part's files, ``tcpnorm.sdc`` and ``tcpnorm_slice.sdc``. The GDS holds the
+cells ``tcpnorm6`` and ``tcpnorm6_slice``, so both parts can be merged into
+one library.
+
+=====================  ======================================================
+Figure                 Six-slice part
+=====================  ======================================================
+die                    493.614 x 225.180 um (0.111 mm2), origin lower left
+slices                 slice 2c placed R0 at x = 5.040 + 164.496c um,
+                       y = 137.700 um; slice 2c + 1 placed MX at the same x
+                       and y = 5.130 um; c = 0 to 2
+band                   162 rows from y = 87.480 to 137.700 um
+header pins            1,098 on the bottom edge in the order of section
+                       Pins, 0.440 um apart on average
+other pins             on the top edge: 82 around the die's centre
+                       (``clk_core`` at the centre, x = 246.8 um), and each
+                       outer column's slice scan pins above it; the middle
+                       column's scan pins join the central group
+=====================  ======================================================
+
+Place it on the same 1.728 um by 0.270 um grid as the eight-slice block.
+The supply pins are M9 straps as in section Power, VDD in groups centred at
+x = 42.422 + 50k um (k = 0 to 8) with one strap at x = 486.022 um, and VSS
+in groups centred at x = 17.422 + 50k um (k = 0 to 9). The drop analysis
+fed both rails along every strap under pads 16 um tall in five rows 50 um
+apart, centred on the die at y = 12.59 to 212.59 um; lay your bump array
+so. Power and drop at TT on the bench's workload:
+
+=====  ======  ======  ======  ====================
+Rail   Slice   Top     Block   Left for the chip
+=====  ======  ======  ======  ====================
+VDD    0.36%   2.01%   2.36%   0.64% (4.5 mV)
+VSS    0.36%   2.04%   2.40%   0.60% (4.2 mV)
+=====  ======  ======  ======  ====================
+
+The slice figures come from run ``slice6-signoff-2`` and the top's from
+``top6-signoff-2``. The block draws 363.2 mW at TT on the workload: the six
+slices at 57.60 mW each and 17.6 mW of the top's own cells. The metal-only
+ECO stage of section Spare cells and ECOs was rehearsed on the eight-slice
+part only; the six-slice part has the same spare cells, 400 spare and 40 tie cells a level
+(``tcpnorm6_spares.csv``, ``tcpnorm6_slice_spares.csv``).

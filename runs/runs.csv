@@ -136,3 +136,25 @@ lvt-trace-1,2026-12-24,6374d9c,both,grade paths,,,,,,,make grade-paths-top-SS gr
 make-signoff-7,2026-12-24,2af666c,both,signoff,42.4,0,0.9,,0,,make signoff THREADS=8 SIGNOFF_JOBS=14 in a clean checkout: GDS of both levels byte-equal to build-14-3; SIGNOFF PASS with --release for tcpnorm_slice (+166.4 ps; hold +2.3 ps); tcpnorm (+179.3; +0.9); tcpnorm_slice_950 (+42.4; +2.3; 950.6 Mheaders/s); tcpnorm_950 (+55.3; +0.9; 534.54 mW); every own check and bad case passed; flat 850 setup +165.2 input +194.1 output +241.9 hold +2.4 and +0.5; flat 950 setup +41.2 input +70.1 output +117.9; spread 42.8 ps SS; 119 min
 eco-rehearsal-7,2026-12-24,4580fc3,both,signoff,40.4,0,0.9,,0,,make eco-rehearsal THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record end to end in a clean checkout: rehearsal bench PASS (released RTL fails paws_strike with 1384 errors); ECO stage at 1.052 ns setup +24.4 ps at SS (+30.5 before) and hold +3.2 ps at FF; tcpnorm_slice_eco SIGNOFF PASS (+164.4; +2.4); tcpnorm_eco PASS (+179.3; +0.9); tcpnorm_slice_eco_950 PASS (+40.4; +2.4; 950.6 Mheaders/s); tcpnorm_eco_950 PASS (+55.3; +0.9; 534.55 mW); signoff.csv rows unchanged; 101 min
 ci-dry-run-10,2026-12-24,8ce5ad9,both,ci,,,,,,,.ci/run in a clean checkout with an empty HOME: 23 passed; 0 failed; 1563 s
+design6-1,2026-12-24,5c9d91d,both,sources,,,,,,,signoff run --only lock;design;bench on signoff/tcpnorm6_slice.toml and signoff/tcpnorm6.toml at the first synthesis: PASS (850.3 Mheaders/s; 16 cycles; bench through tcpnorm_tb.dut.u_top.gen_six.gen_slice[0..5].u_slice)
+synth6-slice-1,2026-12-24,5c9d91d,tcpnorm6_slice,synth,,,,,,5925.8,first synthesis of tcpnorm6_slice at 1.052 ns: 24332 cells; 8395 flops; 8 SRAMs; the eight-slice slice's count to the cell
+synth6-top-1,2026-12-24,5c9d91d,tcpnorm6,synth,,,,,,,first synthesis of tcpnorm6 at 1.052 ns with the placeholder slice: 15369 cells; 5363 flops; 6 slices (eight-slice top 18594)
+e8-verify-1,2026-12-24,5c9d91d,both,gds,,,,,,,make slice-final then make top-final tcpnorm-views THREADS=8 with the generate branch; the top's rules as a macro and the constraints' slice figures from the flow: GDS of both levels byte-equal to build-14-3 (top synthesis byte-equal too)
+route6-slice-1,2026-12-24,5c9d91d,tcpnorm6_slice,route,36.9,0,5.2,,1702,,SRAM row flush with the west core edge: global route slow setup +36.9 ps and fast hold +5.2 ps at 1.052 ns; one gcell over capacity (vertical 11 of 10); the router left 1702 markers on M4 at the SRAMs' pin edges (signal wires against SRAM supply pins)
+place6-slice-2,2026-12-24,0577d2b,tcpnorm6_slice,place,23.7,0,,,,,SRAM row 1.468 um from the west edge: core 152.334 x 80.190 um; die 154.494 x 82.350 um; 53.9% at the start (54.33% with spares); rows 7373.5 um2 at 59.96% with taps and spares; target density 0.65 reached with overflow 0.10
+route6-slice-2,2026-12-24,0577d2b,tcpnorm6_slice,route,34.6,0,5.5,0,0,7034,global route without overflow (+41.6 ps; hold +5.4 ps); detailed route with no marker; final setup +34.6 ps at SS and hold +5.5 ps at FF at 1.052 ns
+place6-top-2,2026-12-24,0577d2b,tcpnorm6,place,-5.5,-12.5,,0,,,three columns: die 493.614 x 225.180 um (2.192:1); band 50.22 um for 1098 nets; 0.440 um header pin pitch; clock entry above the middle column; band cut at most 53.6% of M4+M6 tracks; no band overflow; 15 floorplan checks pass
+route6-top-1,2026-12-24,0577d2b,tcpnorm6,route,19.0,0,15.0,0,19,,global route +19.0 ps setup and +15.0 ps hold at 1.052 ns; detailed route left 19 M6 spacing markers where the band's straps ended 38 nm from the third column's slices; with a 0.3 um halo on the slices' grid the top routed with none (final +45.3 ps; hold +2.0 ps)
+slice6-signoff-1,2026-12-24,5317104,tcpnorm6_slice,signoff,168.2,0,4.0,,0,,whole run of signoff/tcpnorm6_slice.toml without flags: SIGNOFF FAIL on electrical (port_buffers: scan_in[3] drove a flop's scan input straight) and record (no row yet); every other check passed
+grade6-place-1,2026-12-24,9366a82,both,place,118.5,0,,,,,make grade-paths GRADE_PART=6 GRADE_STAGE=place GRADE_PERIOD=1176 at SS: every class met; slice worst +147.7 ps (forwarding select and PAWS); top worst +118.5 ps (configuration and counters)
+grade6-cts-1,2026-12-24,9366a82,both,cts,16.6,0,-17.6,,,,make grade-paths GRADE_PART=6 GRADE_STAGE=cts GRADE_PERIOD=1176: setup met in every class (top worst +16.6 ps on configuration and counters); hold at FF before repair: slice input ports -17.6 ps (74); slice scan hops -8.2 ps (198); top scan hops -9.8 ps (49)
+grade6-final-1,2026-12-24,9366a82,both,final,158.6,0,3.5,,,,make grade-paths GRADE_PART=6 GRADE_PERIOD=1176 on the first routed layouts with the flow's parasitics: slice +158.6 ps; top +169.4 ps; flat +158.6 ps; hold at FF +5.5; +3.5; +3.5 ps; every class met
+slice6-signoff-2,2026-12-24,a11ebc0,tcpnorm6_slice,signoff,177.3,0,0.7,,0,4752.53,whole run of signoff/tcpnorm6_slice.toml with --record after the scan input buffers: SIGNOFF PASS 28 checks; 850.3 Mheaders/s; 57.600 mW; IR 0.36% VDD 0.36% VSS; die 12722.6 um2; hold +0.7 ps at SS and +2.6 ps at FF on header data inputs; mutants 29 of 30 and 20 of 20 (survivor 2); lines 100%; branches 98.8%
+top6-signoff-1,2026-12-24,a11ebc0,tcpnorm6,signoff,,,,,,,whole run of signoff/tcpnorm6.toml with --record on the rebuilt layouts: ir failed (drop/VSS 2.2424% at most 2.2 in slice 2 at 246.8; 177.1 um) with four pad rows from y = 25 um; every other check that ran passed; stopped in the DRC deck; no row written
+top6-signoff-2,2026-12-24,75ebf17,tcpnorm6,signoff,163.8,0,5.2,,0,3499.3,whole run of signoff/tcpnorm6.toml with --record with five pad rows centred on the die: SIGNOFF PASS 29 checks; levels item reads build/signoff/tcpnorm6_slice.full/report.json (PASS); 850.3 Mheaders/s; 363.25 mW with each slice at 57.60 mW; IR 2.01% VDD 2.04% VSS; shift setup +210.8 ps; hold +5.2 ps at hdr_in_data[459]; mutants 28 of 30 and 20 of 20 (survivors 7 and 19); lines 100%; branches 99.4%
+flat6-1,2026-12-24,75ebf17,both,signoff,176.5,0,4.2,,,,make flat-timing6 on the record runs' layouts at 1.176 ns: register +176.5 ps; input +160.5; output +190.3 ps at SS; hold at FF register +4.2; input +5.0; output +42.5 ps; clk_core spread 47.2 ps at SS over 55367 flip-flops; earliest slice input 24.3 ps after its mean clock (budget check 28.8 ps): PASS at both corners
+checks6-1,2026-12-24,75ebf17,both,final,,,,,,,own checks on the six-slice final layouts: check-scan-order6; scan-shift6 (29 chains shift); xcheck6; vt-census6 (no SLVT in 4 files); slice-input-budgets6 (least 9.5 ps over); boundary-paths6 (inputs 367.9 ps; outputs 454.9 ps of 588); view-check6; pin-order6; sram-clock-slew6: PASS. slice-input-budgets6-bad; boundary-paths6-bad at 30% shares; hold-census6-bad; checks6-bad; handoff-checks6-bad (pin order; view check; mode SDC); check-floorplan6-bad: each failed as expected (boundary-paths6-bad at 40% had passed)
+costs6-1,2026-12-24,75ebf17,both,figures,,,,,,,make cell-counts6 release-figures6 on the six-slice layouts and record runs: slice 28168 placed and 28514 final cells; 4752.5 um2; 1666 LVT; 539 hold buffers; top 22242 placed and 23161 final; 3499.3 um2; 2718 LVT; 555 hold buffers (169 on slice inputs); power slice 57.600 mW (leakage 1.036; clock 1.195; logic 3.949); top 363.246 (own cells 17.644; clock 2.304; leakage 0.006)
+e8-verify-2,2026-12-24,75ebf17,both,gds,,,,,,,make slice-final then make top-final tcpnorm-views THREADS=8 with every flow change of release 1.4: GDS of both eight-slice levels byte-equal to build-14-3
+survivors6-1,2026-12-24,44143dc,both,bench,,,,,,,make survivor-tests: both parts PASS (2 min 12 s); make survivor-tests-bad: stage1_gate_open; low_full_inverted; slice5_sram_bit32_low; acknowledge_reset_high; state_s9_pass_ignored each failed as required (4 min 58 s)
+ci-dry-run-11,2026-12-24,a11ebc0,both,ci,,,,,,,.ci/run in a clean checkout with an empty HOME: 36 passed; 0 failed (the six-slice static; placement; early and floorplan steps added); 2720 s

@@ -8,7 +8,9 @@ timestamp offset, patches the checksum incrementally and returns the header
 with an 8-bit verdict, 16 cycles after it entered. The block is a dispatch
 top `tcpnorm` with eight copies of a hardened slice `tcpnorm_slice`, each
 owning 256 contexts in eight `fakeregfile_128x64` register files, on ASAP7
-with RVT and LVT cells only, at 850 MHz and in a 950 MHz grade.
+with RVT and LVT cells only, at 850 MHz and in a 950 MHz grade. From release
+1.4 the block is also built with six slices for 1,536 contexts, as the
+top `tcpnorm6` with six `tcpnorm6_slice` blocks, at 850 MHz.
 
 ![Routed top: eight slices in two rows around the band, supply nets hidden](doc/images/tcpnorm.png)
 
@@ -18,6 +20,78 @@ bottom row placed MX under the header wires, which cross it on M7 from the
 pins on the bottom edge. The routed slice is in
 [doc/images/tcpnorm_slice.png](doc/images/tcpnorm_slice.png) and the placed
 top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
+
+## Release 1.4: the six-slice part
+
+![Routed six-slice top: three columns of two slices around the band, supply nets hidden](doc/images/tcpnorm6.png)
+
+The six-slice part serves 1,536 contexts for a lower-cost chip at 850 MHz
+(specification, section Six-slice part). Its RTL is the eight-slice part's
+one level down: `tcpnorm6_slice` holds the slice, `tcpnorm6` holds the top
+at `NUM_SLICES = 6`, and the top takes `tcpnorm6_slice` in a generate branch
+that exists only at six slices, so no cell name of the hand-off stands for
+two layouts. The slice keeps its cells, SRAMs and constraints in a wider and
+shorter outline, with the SRAM row against the west edge and one strip of
+rows beside it; the top places three columns of two slices around the same
+band, and its core clock enters above the middle column. The routed slice
+is in [doc/images/tcpnorm6_slice.png](doc/images/tcpnorm6_slice.png). Every
+step, figure and fix is in run record 2026-12-24-six-slice.
+
+`slice6-signoff-2` and `top6-signoff-2` are the whole sign-off runs with
+`--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
+both ran on the layouts that commit `75ebf17` builds, and each ended with **SIGNOFF PASS**, the goals included. The own checks on these layouts passed in `checks6-1`
+and `flat6-1`, each with its bad case. The eight-slice part rebuilt with the
+release 1.4 flow gives GDS byte-equal to `build-14-3` at both levels
+(`e8-verify-2`), so its four release 1.3 runs stand for it.
+
+| Target | Limit | Slice `tcpnorm6_slice` | Top `tcpnorm6` | Run |
+|---|---|---|---|---|
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +177.3 ps (SS), hold +2.6 ps (FF), +0.7 ps at SS on `hdr_in_data[418]` | setup +163.8 ps (SS), hold +5.2 ps (FF); shift: setup +210.8 ps, hold +5.2 ps | `slice6-signoff-2`, `top6-signoff-2` |
+| Timing across both levels, flat | as above | | register paths setup +176.5 ps (SS), hold +4.2 ps (FF); input paths +160.5 and +5.0 ps; outputs +190.3 ps; against the top's own registers | `flat6-1` |
+| Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s, a header in every cycle over contexts of all six slices | both runs |
+| Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | both runs |
+| Cells | | 28,168 placed, 28,514 final | block: 191,250 placed, 194,245 final | `costs6-1` |
+| Outline | 2.2:1 within 3% | 154.494 x 82.350 um, 12,722.6 um2 (goal 12,800) | 493.614 x 225.180 um, 2.192:1, 111,152 um2 (goal 112,000) | both runs |
+| Partition utilization at start | 54% | 54.33% with the spare cells (53.89% without); rows 59.96% | | `place6-slice-2` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `place6-slice-2`, `place6-top-2` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top6-signoff-2` |
+| Scan chains | at most 2,500 flops | 4 chains of 2,098 and 2,099 | 4 core chains of 1,247 and 1,248 and one ring chain of 362; all 29 of the block shift | `checks6-1` |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks6-1` |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.36% VDD, 0.36% VSS | 2.01% VDD, 2.04% VSS, with each slice at 57.60 mW | both runs |
+| Static IR drop, both levels | 3% per rail | | 2.36% VDD, 2.40% VSS | both runs |
+| Power (TT, bench workload) | | 57.60 mW | 363.25 mW (the six slices 345.60 mW, the top's own cells 17.64 mW) | both runs |
+| Core clock skew across both levels, SS | at most 60 ps | | 47.2 ps over 55,367 flip-flops (own flat check at SS) | `flat6-1` |
+| Mutants, coverage | 85% and 70% caught, 90% | 96.7% and 100% (one survivor), lines 100%, branches 98.8% | 93.3% and 100% (two survivors, see the open list), lines 100%, branches 99.4% | both runs |
+| Slice input hold budgets at the top | each bus at or after its budget | | least 9.5 ps after (`hdr_in_offset` of slice 1, 46.5 ps against 37 ps) | `checks6-1` |
+| Top's setup shares at the slice boundary | half the period, 588 ps | | inputs 367.9 ps, outputs 454.9 ps | `checks6-1` |
+
+The 950 MHz grade is not offered for the six-slice part, and its metal-only
+ECO stage was not rehearsed (open list). Its costs against the eight-slice
+part, each from its runs (run record 2026-12-24-six-slice, section Costs):
+
+| Figure | Slice, 8 | Slice, 6 | Top, 8 | Top, 6 | Block, 8 | Block, 6 |
+|---|---|---|---|---|---|---|
+| Cells at placement, final | 27,343, 28,120 | 28,168, 28,514 | 27,053, 29,206 | 22,242, 23,161 | 245,797, 254,166 | 191,250, 194,245 |
+| Cell area, um2 | 4,725.4 | 4,752.5 | 4,333.5 | 3,499.3 | 42,136.4 | 32,014.5 |
+| SRAMs | 8 | 8 | | | 64 | 48 |
+| LVT cells | 1,331 | 1,666 | 2,959 | 2,718 | 13,607 | 12,714 |
+| Hold buffers (slice inputs, top inputs, scan) | 531 | 539 (474, 0, 65) | 2,335 (1,922 on slice inputs) | 555 (169, 330, 55) | 6,583 | 3,789 |
+| Power at TT, mW | 57.341 | 57.600 | 479.574 | 363.246 | | |
+| of it leakage, clock, logic | 1.036, 1.166, 3.692 | 1.036, 1.195, 3.949 | 0.007, 2.748, 20.842 | 0.006, 2.304, 17.644 | | |
+| IR drop VDD, VSS | 0.33%, 0.37% | 0.36%, 0.36% | 1.73%, 1.84% | 2.01%, 2.04% | 2.06%, 2.21% | 2.36%, 2.40% |
+| Die area, um2 | 12,649.9 | 12,722.6 | 143,244.8 | 111,152 | | |
+| Slices' share of the top's die | | | 70.6% | 68.7% | | |
+
+The eight-slice figures are release 1.3's (`costs-after-2`, `slice-signoff-11`,
+`top-signoff-14`), the six-slice ones `costs6-1`, `slice6-signoff-2` and
+`top6-signoff-2`. The six-slice block has 22% fewer cells and 24% less cell
+area, and draws 76% of the eight-slice block's power. Its slice has 25%
+more LVT cells than the eight-slice slice, timed at the same 1.052 ns in
+the wider and shorter outline, and its top has 555 hold buffers against
+2,335, 169 of them on slice inputs against 1,922; why the slice inputs
+need so many fewer was not traced. The top's drop is 0.28% higher on VDD
+and 0.20% on VSS, its worst points in the slices of the middle and right
+columns, and the sum stays within 3% on both rails.
 
 ## Targets and results
 
@@ -108,18 +182,18 @@ Release 1.3 against release 1.2 (runs `costs-before-1` and
 | Logic power at TT, mW, 1.176 ns | 3.788 | 3.692 | 20.739 | 20.842 |
 | Logic power at TT, mW, 1.052 ns | 4.155 | 4.050 | 22.938 | 23.063 |
 
-Earlier releases, for comparison:
+Earlier releases of the eight-slice part, for comparison:
 
-| Figure | Release 1.3, first layouts (commit `78fabbf`, tag `v1.3` on `6a2f626`; runs `slice-signoff-10`, `top-signoff-13`, `slice-950-signoff-1`, `top-950-signoff-1`, `make-signoff-6`) | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
-|---|---|---|---|---|
-| Core clock, slice | setup +168.1 ps, hold +3.6 ps; at 1.052 ns +44.1 ps | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
-| Core clock, top | setup +186.4 ps, hold +7.7 ps; shift setup +250.6 ps; at 1.052 ns +62.4 ps | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
-| At 1.052 ns | signed off (above); boundary shares 40%, top's paths 476.2 and 489.4 ps (`boundary-paths-1`) | slice -20.8 ps, top -82.9 ps (`grade-paths-1`, flow parasitics) | slice -71.6 ps, top -88.4 ps (`grade-paths-4`) | |
-| Flat timing | register paths +164.3 and +40.3 ps, hold +3.6 ps; spread 55.0 ps | setup +51.4 ps, hold +4.5 ps on register paths; spread 49.7 ps | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
-| Cells, placed and final | block 244,897 and 257,559 | block 242,709 and 256,916 | block 243,037 and 266,811 | block 238,375 and 265,488 |
-| Hold buffers | 1,199 a slice, 733 at the top; block 10,325 | 1,179 a slice, 458 at the top; block 9,890 | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
-| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% (1.052 ns: 0.41% and 2.05%) | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same | the same |
-| Power | 57.4 mW and 480.1 mW (1.052 ns: 64.1 mW and 535.1 mW) | 57.4 mW and 480.2 mW | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
+| Figure | Release 1.3 (layouts of commit `742d476`, tag `v1.3.1` on `2af666c`; runs `slice-signoff-11`, `top-signoff-14`, `slice-950-signoff-2`, `top-950-signoff-2`, `flat-timing-10`, `make-signoff-7`) | Release 1.3, first layouts (commit `78fabbf`, tag `v1.3` on `6a2f626`; runs `slice-signoff-10`, `top-signoff-13`, `slice-950-signoff-1`, `top-950-signoff-1`, `make-signoff-6`) | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
+|---|---|---|---|---|---|
+| Core clock, slice | setup +166.4 ps, hold +2.3 ps; at 1.052 ns +42.4 ps | setup +168.1 ps, hold +3.6 ps; at 1.052 ns +44.1 ps | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
+| Core clock, top | setup +179.3 ps, hold +0.9 ps; shift setup +210.8 ps; at 1.052 ns +55.3 ps | setup +186.4 ps, hold +7.7 ps; shift setup +250.6 ps; at 1.052 ns +62.4 ps | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
+| At 1.052 ns | signed off (above); boundary shares 50%, top's paths 426.1 and 449.8 ps (`boundary-paths-3`) | signed off (above); boundary shares 40%, top's paths 476.2 and 489.4 ps (`boundary-paths-1`) | slice -20.8 ps, top -82.9 ps (`grade-paths-1`, flow parasitics) | slice -71.6 ps, top -88.4 ps (`grade-paths-4`) | |
+| Flat timing | register paths +165.2 and +41.2 ps, hold +2.4 ps; spread 42.8 ps | register paths +164.3 and +40.3 ps, hold +3.6 ps; spread 55.0 ps | setup +51.4 ps, hold +4.5 ps on register paths; spread 49.7 ps | setup +44.9 ps, hold +3.5 ps on register paths; spread 45.2 ps | setup +37.9 ps, hold +0.6 ps, register paths only; spread 42.3 ps |
+| Cells, placed and final | block 245,797 and 254,166 | block 244,897 and 257,559 | block 242,709 and 256,916 | block 243,037 and 266,811 | block 238,375 and 265,488 |
+| Hold buffers | 531 a slice, 2,335 at the top; block 6,583 | 1,199 a slice, 733 at the top; block 10,325 | 1,179 a slice, 458 at the top; block 9,890 | 2,309 a slice, 1,302 at the top; block 19,774 | 2,819 a slice, 1,195 at the top; block 23,747 |
+| IR drop | slice 0.33% and 0.37%, top 1.73% and 1.84% (1.052 ns: 0.37%, 0.41% and 1.93%, 2.05%) | slice 0.33% and 0.37%, top 1.73% and 1.84% (1.052 ns: 0.41% and 2.05%) | slice 0.33% and 0.37%, top 1.73% and 1.84% | the same | the same |
+| Power | 57.3 mW and 479.6 mW (1.052 ns: 63.9 mW and 534.5 mW) | 57.4 mW and 480.1 mW (1.052 ns: 64.1 mW and 535.1 mW) | 57.4 mW and 480.2 mW | 57.5 mW and 480.6 mW | 57.5 mW and 480.6 mW |
 
 Notes on the figures:
 
@@ -128,8 +202,9 @@ Notes on the figures:
   over), 880 of them spare and tie cells. The clock trees, timing repair and
   6,583 hold buffers (531 a slice, 2,335 at the top) make most of the
   difference (run `costs-after-2`). The locked limits set 52,000 cells
-  for the slice and 32,000 for the top as ceilings, twice each level's
-  estimate.
+  for a slice and 32,000 for a top, in both parts, as ceilings twice each
+  level's estimate on purpose, since synthesis settings alone move a count
+  by half (specification, section Six-slice part).
 - The sign-off counts the SRAM power twice over: each SRAM's own Liberty
   view gives 4.71 mW on the workload at TT, and the sign-off adds the stated
   2 mW for each macro on top, so a slice counts 53.6 mW for its eight SRAMs,
@@ -163,6 +238,12 @@ Notes on the figures:
   flattened into one module with the testbench's checkers unbound.
 
 ## What is closed and what is open
+
+Closed in release 1.4: the six-slice part's RTL wrappers, configurations,
+constraints and both levels from RTL to routed layouts, GDS and whole
+sign-off runs in both modes with SIGNOFF PASS, the goals included, with
+its own checks and their bad cases, the survivor bench on its top, and its
+hand-off. CI covers both parts: `.ci/run` in a clean checkout with an empty HOME passed 36 of 36 steps in 45 minutes (run `ci-dry-run-11`).
 
 Closed: the specification and interface description, the reference model
 and self-checking testbench, the RTL of both levels (changed in release 1.3
@@ -211,20 +292,50 @@ Open or not checked:
 - The drop analysis counts each slice at a header in every cycle with its
   current at the middle of its supply pins, and the sign-off's DRC runs on
   a sample of windows.
-- Limits: the locked slice and top cell ceilings (52,000 and 32,000) look
-  doubled against the requirements' 224,000 cells (26,000 and 16,000).
-  Nothing fails under them, so no pending row stands.
+- Six-slice part: `make signoff` from a clean checkout, which now rebuilds
+  both parts and runs the six whole runs with `--release` and every own
+  check of both, has not been run. The six-slice runs `slice6-signoff-2`
+  and `top6-signoff-2` ran with `--record`, the own checks in `checks6-1`
+  and `flat6-1`, and the eight-slice part's GDS was rebuilt byte-equal
+  (`e8-verify-2`), each as its own make call in this checkout.
+- Six-slice part: the metal-only ECO stage is not rehearsed on it in this
+  release, and it has no 950 MHz grade.
+- Six-slice part: hold is thin in the slice, +0.7 ps at SS and +2.6 ps at
+  FF on header data inputs (`hdr_in_data[418]`, `hdr_in_data[9]`) into
+  `header_s0`, against the slice's 17 ps budget; flat hold across both
+  levels is +4.2 ps on register paths and +5.0 ps on the top's header
+  inputs at FF (`flat6-1`).
+- Six-slice part: the slice input budgets and setup shares were checked on
+  the final layouts, and the flow logged them after the clock tree, but
+  `make slice-input-budgets6` and `make boundary-paths6` were not run on
+  the clock-tree database. On the final layouts the budget check reads the
+  earliest `hdr_in_data` arrival 4.5 ps later than flat timing (28.8 ps
+  against 24.3 ps after the slice's mean clock), within the 8 ps margin.
+- Six-slice part: three mutants survive the locked bench: one write-data bit
+  of one SRAM of slice 5 held at 0 and the configuration acknowledge reset
+  to 1 at the top, and the s9 state gate's enable without its pass term in
+  the slice. The survivor bench catches each (`make survivor-tests-bad`);
+  the acknowledge fault is invisible at the ports.
+- Six-slice part: the slice's track use in the SRAM channels and under the
+  SRAMs at global route, and cell counts by RTL unit, were not measured.
+- The eight-slice top's constraints keep the register clock figures of its
+  released layouts (release 1.2's slice, 122.5 and 228.8 ps at FF and SS)
+  and its 27 ps register span, where its slice in use measures 120.7 and
+  227.4 ps, so that those layouts stay byte-equal; the six-slice top takes
+  its slice's own measurement.
 
 ## Hand-off
 
-`make handoff` writes, for `tcpnorm` and for `tcpnorm_slice`, into
+`make handoff` writes, for `tcpnorm` and `tcpnorm_slice` and for the
+six-slice part's `tcpnorm6` and `tcpnorm6_slice` (at 850 MHz only), into
 `build/handoff/LEVEL/`: the GDS (the top's with the slices' layouts merged
 in), the LEF abstract, Liberty at SS, TT and FF, the final netlist, SPEF of
 each corner, the constraints of `func` and `shift`, the Vt census of the
 final netlist and GDS, the list of spare cells with their functions and
 places (`LEVEL_spares.csv`, 400 spare and 40 tie cells each), and for the
 top the pin order as built (committed as
-[doc/pin_order.rst](doc/pin_order.rst)). The Vt census finds no SLVT
+[doc/pin_order.rst](doc/pin_order.rst) and
+[doc/pin_order6.rst](doc/pin_order6.rst)). The Vt census finds no SLVT
 instance: the slice's GDS has 124,051 RVT and 3,577 LVT instances (7,303.7
 and 197.0 um2, taps and fill included) and the top's 674,880 RVT and 48,578
 LVT (22,799.5 and 1,606.6 um2), besides the macros (run `make-handoff-5`).
@@ -241,9 +352,11 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: static sign-off of both levels (lock, design, bench, coverage, mutants), the slice through global placement with its equivalence proof, the early sign-off of both levels, the floorplan checks, the own checks on the placed slice and on their bad cases, and the survivor bench with its bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
-| `make slice`, `make top` | each level through global placement |
+| `make ci` | the test command: static sign-off of all four levels of both parts (lock, design, bench, coverage, mutants), both slices through global placement with the eight-slice slice's equivalence proof, the early sign-off of all four levels, the floorplan checks of both parts, the own checks on the placed slice and on their bad cases, and the survivor bench with its bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
+| `make slice`, `make top` | each level through global placement; `make slice6`, `make top6` for the six-slice part |
 | `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
+| `make tcpnorm6_slice-gds tcpnorm6_slice-views`, then `make tcpnorm6_slice-register-clock`, then `make top6-final tcpnorm6-views` | the six-slice part routed, each step in a make call of its own; `make tcpnorm6_slice-signoff` and `make tcpnorm6-signoff` its whole runs |
+| `make checks6`, `make flat-timing6`, `make slice-input-budgets6`, `make boundary-paths6`, `make check-floorplan6` | the six-slice part's own checks, each with a `-bad` case |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run at 850 MHz; `make tcpnorm_slice_950-signoff`, `make tcpnorm_950-signoff` at 950 MHz (the slice's run first) |
 | `make signoff` | both levels rebuilt to GDS, the four whole sign-off runs (both levels at both grades) with the release bars, then the own checks on the final netlists and on their bad cases, flat timing at both periods among them (long, outside CI). `GRADE_RELEASE=no` runs the 950 MHz grade without the release bars |
 | `make signoff-record` | the four whole sign-off runs with `--record`, which renew `runs/signoff.csv` (the sign-off takes `--record` only without `--release`) |
