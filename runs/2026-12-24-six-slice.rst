@@ -327,6 +327,12 @@ register. Every slice input arrives at least 9.5 ps after its budget
 29 chains shift, the longest with 2,099 flops, and no netlist or GDS holds
 an SLVT cell.
 
+Both runs were made again with ``--release`` on the same layouts
+(``slice6-release-1``, ``top6-release-1``) and ended with SIGNOFF PASS, every
+figure equal to its record. Between the two top runs the top's final DEF
+was written again by the flow; it lists the members of its column regions
+in another order, with the same sets and every other line equal.
+
 The own checks of ``checks6-1`` ran on these layouts with
 ``CHECK_STAGE=final``: chain rules on the ordered chains, scan shift, the
 four-state reset check, the Vt census, the slice input budgets and the

@@ -158,3 +158,6 @@ costs6-1,2026-12-24,75ebf17,both,figures,,,,,,,make cell-counts6 release-figures
 e8-verify-2,2026-12-24,75ebf17,both,gds,,,,,,,make slice-final then make top-final tcpnorm-views THREADS=8 with every flow change of release 1.4: GDS of both eight-slice levels byte-equal to build-14-3
 survivors6-1,2026-12-24,44143dc,both,bench,,,,,,,make survivor-tests: both parts PASS (2 min 12 s); make survivor-tests-bad: stage1_gate_open; low_full_inverted; slice5_sram_bit32_low; acknowledge_reset_high; state_s9_pass_ignored each failed as required (4 min 58 s)
 ci-dry-run-11,2026-12-24,a11ebc0,both,ci,,,,,,,.ci/run in a clean checkout with an empty HOME: 36 passed; 0 failed (the six-slice static; placement; early and floorplan steps added); 2720 s
+ci-dry-run-12,2026-12-24,b05a467,both,ci,,,,,,,.ci/run in a clean checkout with an empty HOME after the survivor bench's state gate checks: 36 passed; 0 failed; 3012 s
+slice6-release-1,2026-12-24,e488104,tcpnorm6_slice,signoff,177.3,0,0.7,,0,4752.53,whole run of signoff/tcpnorm6_slice.toml with --release on the layouts of slice6-signoff-2: SIGNOFF PASS 29 checks; record item equal to runs/signoff.csv
+top6-release-1,2026-12-24,e488104,tcpnorm6,signoff,163.8,0,5.2,,0,3499.3,whole run of signoff/tcpnorm6.toml with --release on the layouts of top6-signoff-2 (the final DEF's region members in another order; the same sets): SIGNOFF PASS 30 checks; record item equal to runs/signoff.csv; levels reads build/signoff/tcpnorm6_slice.full/report.json

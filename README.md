@@ -42,7 +42,13 @@ step, figure and fix is in run record 2026-12-24-six-slice.
 both ran on the layouts that commit `75ebf17` builds, and each ended with **SIGNOFF PASS**, the goals included. The own checks on these layouts passed in `checks6-1`
 and `flat6-1`, each with its bad case. The eight-slice part rebuilt with the
 release 1.4 flow gives GDS byte-equal to `build-14-3` at both levels
-(`e8-verify-2`), so its four release 1.3 runs stand for it.
+(`e8-verify-2`), so its four release 1.3 runs stand for it. Release 1.4
+is the commit that carries this README. `make signoff`, which now rebuilds
+both parts in a clean checkout and runs all six whole runs with the release
+bars, has not been run on it yet, so it carries no tag (open list).
+Both six-slice whole runs, run again with the release bars in this
+checkout on the same layouts, ended with **SIGNOFF PASS**, every figure
+equal to its record (`slice6-release-1`, `top6-release-1`).
 
 | Target | Limit | Slice `tcpnorm6_slice` | Top `tcpnorm6` | Run |
 |---|---|---|---|---|
@@ -243,7 +249,7 @@ Closed in release 1.4: the six-slice part's RTL wrappers, configurations,
 constraints and both levels from RTL to routed layouts, GDS and whole
 sign-off runs in both modes with SIGNOFF PASS, the goals included, with
 its own checks and their bad cases, the survivor bench on its top, and its
-hand-off. CI covers both parts: `.ci/run` in a clean checkout with an empty HOME passed 36 of 36 steps in 45 minutes (run `ci-dry-run-11`).
+hand-off. CI covers both parts: `.ci/run` in a clean checkout with an empty HOME passed 36 of 36 steps in 50 minutes (run `ci-dry-run-12`, on `b05a467`; later commits change documents and records only).
 
 Closed: the specification and interface description, the reference model
 and self-checking testbench, the RTL of both levels (changed in release 1.3
