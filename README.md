@@ -301,7 +301,8 @@ Open or not checked:
 - Six-slice part: `make signoff` from a clean checkout, which now rebuilds
   both parts and runs the six whole runs with `--release` and every own
   check of both, has not been run. The six-slice runs `slice6-signoff-2`
-  and `top6-signoff-2` ran with `--record`, the own checks in `checks6-1`
+  and `top6-signoff-2` ran with `--record` and again with `--release`
+  (`slice6-release-1`, `top6-release-1`), the own checks in `checks6-1`
   and `flat6-1`, and the eight-slice part's GDS was rebuilt byte-equal
   (`e8-verify-2`), each as its own make call in this checkout.
 - Six-slice part: the metal-only ECO stage is not rehearsed on it in this
