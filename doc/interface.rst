@@ -155,8 +155,12 @@ a counter write in the cycle in which it counts         the written value is kep
                                                         lost
 KEY_LO written twice before KEY_HI                      the second value is the one committed
 a ring access during a core reset                       the frame is answered REFUSED, nothing is done
-a ring access before the core has seen the end of its   REFUSED, nothing is done
-reset flag
+a ring access before the core has seen the end of its   REFUSED, nothing is done. With ``clk_core`` at its
+reset flag                                              specified frequency and the ring out of reset, an own
+                                                        frame sampled on ring edge 10 or later after
+                                                        ``rst_core_n`` rises, counted as for the ring release
+                                                        edge, is not REFUSED. Simulation refuses none from
+                                                        edge 7.
 a core reset while a ring access is open                the frame is answered REFUSED. The access may have
                                                         been done before the reset, whose clearing then
                                                         undoes it. It is never done after the reset. A
@@ -164,8 +168,11 @@ a core reset while a ring access is open                the frame is answered RE
                                                         before the frame leaves can come after the node has
                                                         taken the answer DONE, and then clears the access
                                                         that the frame reports.
-a ring reset while a ring access is open                the frame is lost with the ring node's state. The
-                                                        access is done once or not at all.
+a ring reset while a ring access is open                the frame is lost with the frames in flight. The
+                                                        request stays up until the core answers it, so the
+                                                        access is done once, or not at all when a core reset
+                                                        refuses it. Own frames are answered BUSY until the
+                                                        handshake is back to idle.
 an own frame while the previous access is still open    BUSY, nothing is done
 a ring access during a ring reset                       the beat is not taken, nothing is done
 a header at the core release edge, and the edge before  taken from edge 8 on. In simulation edge 7 is taken
@@ -181,8 +188,15 @@ Reset behaviour
 Reset            Cleared                                                       Kept
 ===============  ============================================================  ====================================
 core alone       pipeline valids, context valid bits, header count,            ring node, frames in flight on the
-                 configuration, counters; headers in flight are lost           ring (own frames answered REFUSED)
-ring alone       ring node, its open access, frames in flight on the ring      header path, configuration, counters
+                 configuration, counters. The headers that the neighbour       ring (own frames answered REFUSED)
+                 samples on the first three ``clk_core`` edges after
+                 ``rst_core_n`` falls still leave, complete. The others in
+                 flight are lost, and none leaves after them.
+ring alone       frames in flight on the ring. The beat that the output        header path, configuration,
+                 register takes on the first ``clk_ring`` edge after           counters, an open access, which
+                 ``rst_ring_n`` falls still leaves, and when it is a command   the core still answers once
+                 beat its data beat leaves on the second. No other beat
+                 leaves until the reset ends.
 ===============  ============================================================  ====================================
 
 Neither reset changes the SRAM contents. A context's state row is read only

@@ -72,8 +72,9 @@ The list is malformed when DOFF is below 5, when a kind other than EOL or NOP
 sits on the last byte of the list (no room for its length), when a length is
 below 2, when an option runs past ``4 x DOFF``, when a TS option (kind 8) has
 a length other than 10 or when a WS option (kind 3) has a length other than 3.
-Only the first TS option and the first WS option are used. Later ones are
-checked for length like any other option and otherwise ignored.
+Only the first TS option and the first WS option are used. A TS or WS option
+of the wrong length makes the list malformed wherever it stands. Later TS and
+WS options are otherwise ignored.
 
 A TS option at p carries TSval in bytes p+2 to p+5 and TSecr in bytes p+6 to
 p+9. A WS option at p carries the shift count in byte p+2. A shift count above
@@ -109,11 +110,21 @@ Bits          Name     Meaning
 237           BV1      LO1 and HI1 hold values
 238           SYNACK   a SYN-ACK has been accepted on the context
 239           EST      the final ACK of the handshake has been accepted
-255:240       spare    written as 0
+254:240       STAMP    idle epoch of the last write
+255           spare    written as 0
 ============  =======  ===========================================================
 
 The effective scale of direction d is SCALEd when WSS0 and WSS1 are both set,
 and 0 otherwise.
+
+Each slice counts ``clk_core`` cycles from the end of the core reset. The
+idle epoch is that count divided by 2^42, modulo 2^15, and every write of a
+row stores it in STAMP. A context is idle when the current epoch is at least
+400 past its STAMP, modulo 2^15. At 850 MHz an epoch lasts 86.2 minutes, so a
+context becomes idle after 23.9 to 24.0 days without an accepted segment
+(21.4 days at 950 MHz), before a timestamp clock of 1 ms has moved by 2^31
+(RFC 7323, section 5.5). The epoch wraps after 5.4 years (4.8 years at
+950 MHz), and a context left alone for longer can be taken for recent again.
 
 Sequence numbers are compared as serial numbers: ``a <= b`` means that
 ``(b - a) mod 2^32`` is below 2^31.
@@ -129,7 +140,7 @@ decides the verdict.
 2. **Malformed.** A malformed option list gives MALFORMED. The header is
    returned unchanged and no state is written.
 3. **SYN** (SYN set, ACK clear). The context becomes valid and its state is
-   initialized: SCALEd from the WS option, WSSd set if a WS option is present,
+   initialized: STAMP from the current epoch, SCALEd from the WS option, WSSd set if a WS option is present,
    TSRd from TSval and TSVd set if a TS option is present, all fields of d'
    cleared, BV0, BV1, SYNACK and EST cleared. The offset is taken from the
    offset generator when the context was invalid or EST was set. A SYN on a
@@ -139,8 +150,9 @@ decides the verdict.
    Verdict NEW.
 4. **No context.** Any other segment on an invalid context gives NO_CONTEXT.
    The header is returned unchanged and no state is written.
-5. **PAWS.** When the segment carries a TS option and TSVd is set, a TSval
-   below TSRd (serial comparison, strictly below) gives PAWS.
+5. **PAWS.** When the segment carries a TS option, TSVd is set and the
+   context is not idle, a TSval below TSRd (serial comparison, strictly below)
+   gives PAWS.
 6. **Window.** When the segment has SYN clear and BVd is set, SEQ_END must
    satisfy ``LOd <= SEQ_END <= HId``. Otherwise WINDOW.
 7. **Accept.** The segment is accepted with verdict ACCEPT.
@@ -149,13 +161,19 @@ PAWS and WINDOW return the header unchanged and write no state.
 
 An accepted segment (verdict ACCEPT, on a valid context) updates the state:
 
-* With SYN set (a SYN-ACK), SCALEd, WSSd, TSRd and TSVd are set as for a SYN,
-  and SYNACK is set.
+* STAMP takes the current epoch. On an idle context, TSV0 and TSV1 are
+  cleared first.
+* With SYN set (a SYN-ACK), SCALEd, WSSd, TSRd and TSVd are written as for a
+  SYN, so an option that is missing clears its flag, and SYNACK is set.
 * Otherwise, with a TS option present, TSRd takes TSval and TSVd is set.
-* With ACK set, the bounds of d' are set: ``LOd' = ACK - 1`` and
-  ``HId' = ACK + (WIN << s)``, where s is the effective scale of d for a
-  segment without SYN and 0 for a SYN-ACK, and BVd' is set. The lower bound
-  lets through a keep-alive probe one byte below the acknowledged edge.
+* With ACK set, the bounds of d' are set and BVd' is set. With s the
+  effective scale of d for a segment without SYN and 0 for a SYN-ACK,
+  ``LOd' = ACK - 1 - (65535 << s)`` and ``HId' = ACK + (WIN << s)``, or
+  ``ACK + 1`` when WIN is 0. The lower bound lies one maximum window below
+  the acknowledged edge, so a keep-alive probe and a retransmission of
+  acknowledged data pass and the receiver can acknowledge them again
+  (RFC 9293, section 3.10.7.4). A zero window leaves room for a probe of one
+  octet (RFC 9293, section 3.8.6.1).
 * With SYN clear, ACK set, d equal to 0 and SYNACK set, EST is set.
 
 A header's state is the state that all earlier headers left, in the order
@@ -309,8 +327,10 @@ through one register stage per slice column and one inside each slice (and
 two stages of the same depth for the top's own registers), so every valid
 register of the header path leaves reset on the same edge. A core reset
 clears the pipeline valids, the context valid bits, the counters, the header
-count and the configuration, including the enable bit and the key. Headers
-in flight are lost and none leaves after the reset that entered before it.
+count and the configuration, including the enable bit and the key. The
+headers that the neighbour samples on the first three ``clk_core`` edges
+after ``rst_core_n`` falls still leave, complete. The others in flight are
+lost, and none leaves after them.
 
 **Core release edge.** Count the rising edges of ``clk_core`` from the first
 one after ``rst_core_n`` rises, which is edge 1. The input port takes every
@@ -319,10 +339,15 @@ taken. Edge 7 is taken only when the first synchronizer stage captured the
 rise on edge 1, which simulation always shows, and silicon may not, so the
 header pipeline must not send before edge 8.
 
-**Ring reset.** A ring reset alone clears the ring node and abandons its
-transaction in flight. The header path keeps running. The configuration and
-the counters keep their values. The ring chain has two stages, and the node's
-registers take one more register stage. Count the edges of ``clk_ring`` from
+**Ring reset.** A ring reset alone clears the frames in flight in the ring
+node. The header path keeps running. The configuration and the counters keep
+their values. The ring chain has two stages, and the node's registers take
+one more register stage, so they take the reset from the second ``clk_ring``
+edge after ``rst_ring_n`` falls. The beat that the output register takes on
+the first edge still leaves. When it is a command beat, its data beat leaves
+on the second edge, so a frame leaves whole or not at all. No other beat
+leaves until the reset ends. An access that the node has already requested
+stays open until the core answers it (section Ring node). Count the edges of ``clk_ring`` from
 the first after ``rst_ring_n`` rises. The node takes every beat sampled on
 edge 5 and later and never one on edge 3 or earlier. Edge 4 is taken in
 simulation, and the ring master must not send before edge 5.
@@ -335,7 +360,9 @@ one, and answers its own frames with status REFUSED at the normal latency.
 The core takes no request while the flag is set. So an access is done at most
 once, and a frame that reports DONE was done after every core reset that
 began before the node took the answer, about three ring cycles before the
-frame leaves.
+frame leaves, while ``clk_core`` runs. A core reset acts on ``clk_core``
+edges, so with the clock stopped it takes effect when the clock restarts and
+clears what was done until then.
 
 Ring node
 ---------
@@ -367,23 +394,36 @@ Status  Name      Meaning
 1       DONE      the access was done
 2       REFUSED   the core is in reset or has not yet seen the end of its reset
 3       BUSY      the previous access to this node is still open, nothing done
-4       BADADDR   no register at ADDR, nothing done
+4       BADADDR   no register at ADDR, nothing done. The core decodes the
+                  address, so with ``clk_core`` stopped an unmapped address is
+                  answered TIMEOUT or BUSY.
 5       TIMEOUT   the core did not answer within the frame latency
 ======  ========  ================================================================
 
 Every frame, own or passed, leaves the node exactly 8 cycles of ``clk_ring``
-after it entered, in the same order and with the same spacing. The node
-answers an own frame in its own slot. The core answers a request within
-6 ring cycles while ``clk_core`` runs at its specified frequency, so TIMEOUT
-appears only when ``clk_core`` is stopped or slow. After a TIMEOUT the
-outcome of the access is unknown, and the node answers BUSY until the core has
-answered and the handshake is back to idle.
+after it entered, in the same order and with the same spacing. A beat that
+the node samples on edge m is sampled by the next node on edge m + 8. The
+node answers an own frame in its own slot, from the outcome of the frame's
+own access. The core answers a request within 6 ring cycles while
+``clk_core`` runs at its specified frequency, so TIMEOUT appears only when
+``clk_core`` is stopped or slow. After a TIMEOUT the outcome of the access is
+unknown, and the node answers BUSY until the core has answered and the
+handshake is back to idle.
+
+An access is open from the edge that samples its command beat until its
+handshake is back to idle, and for at least the 5 cycles after that edge, so
+that its frame has taken its answer before the next access starts. With
+``clk_core`` at its specified frequency that takes 7 ring cycles, so own
+frames whose command beats are 7 or more cycles apart are never answered
+BUSY. With ``clk_core`` stopped the access stays open, so a frame behind a
+DONE access is answered BUSY.
 
 The core side is reached through a request and acknowledge handshake with
 four phases, each side behind a two-flop synchronizer, and the address, write
-flag and data held stable while the request is open. A ring reset drops the
-request at once. The core then sees the request fall and returns its
-acknowledge to idle.
+flag and data held stable while the request is open. A ring reset leaves an
+open request up, because the core may already have taken it. The core
+answers it once, and the node answers its own frames BUSY until the
+handshake is back to idle. Only the core reset flag drops an open request.
 
 Configuration and counters
 --------------------------
@@ -750,7 +790,9 @@ corner, so the SRAMs led by 24 to 33 ps at SS and trailed the registers by
 up to 8 ps at FF, and 478 SRAM inputs a slice took hold buffers.
 
 Every functional flop is a scan flop, except the first stage of each
-synchronizer, and every clock gate is an ICG with its test enable on
+synchronizer and the flops of the two reset synchronizers (four in the core
+domain and two in the ring domain), which need an asynchronous clear that no
+scan flop of the kit has. Every clock gate is an ICG with its test enable on
 ``test_mode``. Chains stay in one clock domain. Each slice has four chains
 of about 2,100 flops brought straight to top ports, the top has four
 core-domain chains of about 1,500 flops and one ring-domain chain, and no

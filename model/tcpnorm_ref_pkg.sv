@@ -42,7 +42,10 @@ package tcpnorm_ref_pkg;
 
   typedef bit [511:0] header_t;
 
+  localparam int IDLE_LIMIT = 400;
+
   typedef struct packed {
+    bit [14:0] stamp;
     bit        established;
     bit        syn_ack;
     bit [1:0]  bounds_valid;
@@ -217,6 +220,10 @@ package tcpnorm_ref_pkg;
     bit [31:0] header_count;
     bit [31:0] counter [8];
 
+    // Idle epoch of each slice, clk_core cycles since the core reset over 2^42
+    bit [14:0] epoch [8];
+    int        idle_limit = IDLE_LIMIT;
+
     function new(int slices = 8);
       num_slices = slices;
       foreach (state[i]) state[i] = '0;
@@ -231,6 +238,7 @@ package tcpnorm_ref_pkg;
       key          = '0;
       header_count = '0;
       foreach (counter[i]) counter[i] = '0;
+      foreach (epoch[i]) epoch[i] = '0;
     endfunction
 
     function bit is_pass(bit [63:0] meta, bit enabled);
@@ -264,6 +272,9 @@ package tcpnorm_ref_pkg;
       bit [15:0] length;
       bit [31:0] seq_end;
       bit [3:0]  shift;
+      bit [14:0] now;
+      bit        idle;
+      bit [31:0] max_window;
 
       r.data        = h;
       r.index       = int'(meta[10:0]);
@@ -287,10 +298,13 @@ package tcpnorm_ref_pkg;
       length  = meta[39:24] - 16'(meta[23:16]) - 16'(4 * (get_byte(h, 12) >> 4));
       seq_end = seq + {16'd0, length} + {31'd0, fin};
       c = state[r.index];
+      now = epoch[meta[10:8]];
+      idle = 15'(now - c.stamp) >= 15'(idle_limit);
 
       // Open or reopen the context on a SYN
       if (syn && !ack) begin
         n = '0;
+        n.stamp = now;
         n.offset = (!context_valid[r.index] || c.established) ? offset_for(use_key, count)
                                                                : c.offset;
         n.scale[d]     = o.ws_found ? o.ws_shift : 4'd0;
@@ -310,7 +324,7 @@ package tcpnorm_ref_pkg;
         return r;
       end
 
-      if (o.ts_found && c.ts_valid[d] && serial_lt(o.ts_value, c.ts_recent[d])) begin
+      if (o.ts_found && c.ts_valid[d] && !idle && serial_lt(o.ts_value, c.ts_recent[d])) begin
         r.verdict = VERDICT_PAWS;
         return r;
       end
@@ -323,6 +337,8 @@ package tcpnorm_ref_pkg;
 
       // Update the state of an accepted segment
       n = c;
+      n.stamp = now;
+      if (idle) n.ts_valid = '0;
       if (syn) begin
         n.scale[d]     = o.ws_found ? o.ws_shift : 4'd0;
         n.ws_seen[d]   = o.ws_found;
@@ -335,8 +351,9 @@ package tcpnorm_ref_pkg;
       end
       if (ack) begin
         shift = syn ? 4'd0 : effective_scale(c, d);
-        n.low[!d]          = ack_number - 1;
-        n.high[!d]         = ack_number + ({16'd0, window} << shift);
+        max_window         = 32'h0000_FFFF << shift;
+        n.low[!d]          = ack_number - 1 - max_window;
+        n.high[!d]         = ack_number + (window == 16'd0 ? 32'd1 : {16'd0, window} << shift);
         n.bounds_valid[!d] = 1'b1;
       end
       if (!syn && ack && d == 1'b0 && c.syn_ack) n.established = 1'b1;

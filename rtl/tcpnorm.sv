@@ -204,7 +204,6 @@ module tcpnorm #(
     // Ring node
     tcpnorm_ring_node u_ring_node (
         .clk_ring         (clk_ring),
-        .reset_sync_n     (ring_reset_sync_n),
         .reset_n          (ring_reset_n),
         .test_mode        (test_mode),
         .ring_in_valid    (ring_in_valid),

@@ -2,7 +2,6 @@
 
 module tcpnorm_ring_node (
     input  logic        clk_ring,
-    input  logic        reset_sync_n,
     input  logic        reset_n,
     input  logic        test_mode,
 
@@ -48,11 +47,15 @@ module tcpnorm_ring_node (
     logic [MIDDLE-1:0]        middle_valid;
     logic [MIDDLE-1:0][31:0]  middle_data;
     logic [MIDDLE-1:0]        middle_own;
+    logic [MIDDLE-2:0]        middle_launched;
+    logic                     answer_pending;
     logic                     last_valid;
     logic [31:0]              last_data;
     logic                     last_own;
     logic                     last_open;
     logic                     out_own;
+    logic                     out_is_data;
+    logic                     out_allowed;
     logic                     out_own_read;
     logic [2:0]               answer_status;
     logic [31:0]              out_next;
@@ -109,7 +112,11 @@ module tcpnorm_ring_node (
     assign in_own = in_unanswered && in_data[31:28] == 4'd0;
     assign in_forward = in_unanswered && in_data[31:28] != 4'd0;
 
-    assign handshake_idle = !request && !releasing && !acknowledge_sync;
+    // Hold off a launch while the last one's frame is still on its way
+    // A launch clears the result of the previous access, so the frame of that
+    // access must have reached the last delay stage before the next launch.
+    assign answer_pending = |middle_launched;
+    assign handshake_idle = !request && !releasing && !acknowledge_sync && !answer_pending;
     assign launch = in_own && handshake_idle && !core_blocked;
 
     always_comb begin
@@ -136,9 +143,11 @@ module tcpnorm_ring_node (
         if (!reset_n) begin
             middle_valid <= '0;
             middle_own <= '0;
+            middle_launched <= '0;
         end else begin
             middle_valid <= {middle_valid[MIDDLE-2:0], in_valid};
             middle_own <= {middle_own[MIDDLE-2:0], in_own};
+            middle_launched <= {middle_launched[MIDDLE-3:0], launch};
         end
     end
 
@@ -176,14 +185,14 @@ module tcpnorm_ring_node (
     end
 
     // Output register
+    // On the first edge of a ring reset, the data beat of a frame whose
+    // command beat has just left still leaves, so no frame is cut in half.
+    assign out_allowed = reset_n || (ring_out_valid && !out_is_data);
+
     always_ff @(posedge clk_ring) begin
-        if (!reset_n) begin
-            ring_out_valid <= 1'b0;
-            out_own <= 1'b0;
-        end else begin
-            ring_out_valid <= last_valid;
-            out_own <= last_own;
-        end
+        ring_out_valid <= last_valid && out_allowed;
+        out_own <= last_own && out_allowed;
+        out_is_data <= ring_out_valid && !out_is_data;
     end
 
     always_ff @(posedge clk_ring) begin
@@ -191,12 +200,11 @@ module tcpnorm_ring_node (
     end
 
     // Request toward the core
-    // The request takes the synchronizer's output as its reset, one edge
-    // ahead of the other registers, so a ring reset drops it at once.
+    // A ring reset leaves an open request up until the core answers it, since
+    // the core may already have taken it. Only the core reset flag drops it,
+    // and it also clears the request after power-up.
     always_ff @(posedge clk_ring) begin
-        if (!reset_sync_n) begin
-            request <= 1'b0;
-        end else if (launch) begin
+        if (launch) begin
             request <= 1'b1;
         end else if (acknowledge_sync || core_blocked) begin
             request <= 1'b0;

@@ -1,6 +1,9 @@
 // Normalizer slice
 
-module tcpnorm_slice (
+module tcpnorm_slice #(
+  parameter int IDLE_TICK_BITS = 42,
+  parameter int IDLE_LIMIT = 400
+) (
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         hdr_in_valid,
@@ -278,7 +281,10 @@ module tcpnorm_slice (
   );
 
   // check the state
-  tcpnorm_state u_state (
+  tcpnorm_state #(
+    .IDLE_TICK_BITS (IDLE_TICK_BITS),
+    .IDLE_LIMIT     (IDLE_LIMIT)
+  ) u_state (
     .clk_core       (clk_core),
     .clock_s6       (stage_clock[6]),
     .clock_state_s6 (state_clock_s6),

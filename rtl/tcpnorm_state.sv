@@ -1,6 +1,9 @@
 // Context state table and segment checks
 
-module tcpnorm_state (
+module tcpnorm_state #(
+  parameter int IDLE_TICK_BITS = 42,
+  parameter int IDLE_LIMIT = 400
+) (
   // core clock and the gated stage clocks
   input  logic        clk_core,
   input  logic        clock_s6,
@@ -72,7 +75,9 @@ module tcpnorm_state (
   localparam int BV1 = 237;
   localparam int SYNACK = 238;
   localparam int EST = 239;
-  localparam int ROW_BITS = 240;
+  localparam int STAMP = 240;
+  localparam int STAMP_BITS = 15;
+  localparam int ROW_BITS = 255;
   localparam int SPARE_BITS = 256 - ROW_BITS;
 
   // verdict bits 7 and 2 to 0
@@ -141,8 +146,15 @@ module tcpnorm_state (
   logic [31:0]           syn_tsr;
   logic [31:0]           ack_low;
   logic [31:0]           ack_high;
+  logic                  window_zero;
+  logic [31:0]           scaled_low [MAX_SCALE+1];
   logic [31:0]           scaled_high [MAX_SCALE+1];
   logic [3:0]            ack_scale;
+
+  logic [IDLE_TICK_BITS+STAMP_BITS-1:0] idle_clock;
+  logic [STAMP_BITS-1:0] epoch;
+  logic [STAMP_BITS-1:0] idle_age;
+  logic                  idle;
 
   // gate the forwarded rows
   assign state_load_s8 = valid_s7 & ~pass_s7;
@@ -214,6 +226,17 @@ module tcpnorm_state (
     end
   end
 
+  // count the idle epochs
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      idle_clock <= '0;
+    end else begin
+      idle_clock <= idle_clock + 1'b1;
+    end
+  end
+
+  assign epoch = idle_clock[IDLE_TICK_BITS +: STAMP_BITS];
+
   // match the headers ahead, youngest first
   assign match_s6 = valid_s6 & ~pass_s6 & (context_s6 == context_s5);
   assign match_s7 = valid_s7 & ~pass_s7 & (context_s7 == context_s5);
@@ -253,8 +276,15 @@ module tcpnorm_state (
   assign own_bounds = direction_s6 ? old_row[BV1] : old_row[BV0];
   assign own_scale = direction_s6 ? old_row[SCALE1 +: 4] : old_row[SCALE0 +: 4];
 
+  // find an idle context
+  // A context idle for IDLE_LIMIT epochs or more has its TS.Recent values
+  // invalidated, since the senders' timestamp clocks may have moved on by
+  // more than half their range.
+  assign idle_age = epoch - old_row[STAMP +: STAMP_BITS];
+  assign idle = idle_age >= STAMP_BITS'(IDLE_LIMIT);
+
   // check PAWS
-  assign paws_fail = ts_found_s6 & own_tsv & (own_tsr != tsval_s6) & serial_at_most(tsval_s6, own_tsr);
+  assign paws_fail = ts_found_s6 & own_tsv & ~idle & (own_tsr != tsval_s6) & serial_at_most(tsval_s6, own_tsr);
 
   // check the window
   assign window_fail = ~syn_s6 & own_bounds
@@ -284,13 +314,14 @@ module tcpnorm_state (
   assign syn_scale = ws_found_s6 ? ws_shift_s6 : 4'd0;
   assign syn_tsr = ts_found_s6 ? tsval_s6 : 32'd0;
 
-  // add the window at every scale
+  // set the bounds at every scale
   // The sums are ready before the state arrives, so the state loop only
-  // selects one of them.
-  assign ack_low = acknowledge_s6 - 32'd1;
+  // selects one of them. A zero window still leaves room for one probe octet.
+  assign window_zero = window_s6 == 16'd0;
 
-  for (genvar scale = 0; scale <= MAX_SCALE; scale++) begin : g_scaled_high
-    assign scaled_high[scale] = acknowledge_s6 + ({16'd0, window_s6} << scale);
+  for (genvar scale = 0; scale <= MAX_SCALE; scale++) begin : g_scaled_bounds
+    assign scaled_low[scale] = acknowledge_s6 - 32'd1 - (32'h0000_FFFF << scale);
+    assign scaled_high[scale] = acknowledge_s6 + ({16'd0, window_s6} << scale) + {31'd0, window_zero};
   end
 
   always_comb begin
@@ -302,9 +333,11 @@ module tcpnorm_state (
   end
 
   always_comb begin
+    ack_low = '0;
     ack_high = '0;
     for (int scale = 0; scale <= MAX_SCALE; scale++) begin
       if (ack_scale == 4'(scale)) begin
+        ack_low = scaled_low[scale];
         ack_high = scaled_high[scale];
       end
     end
@@ -315,6 +348,7 @@ module tcpnorm_state (
     new_row = old_row;
     if (new_s6) begin
       new_row = '0;
+      new_row[STAMP +: STAMP_BITS] = epoch;
       if (context_valid_s6 && !old_row[EST]) begin
         new_row[OFFSET +: 32] = old_row[OFFSET +: 32];
       end else begin
@@ -332,6 +366,11 @@ module tcpnorm_state (
         new_row[TSV0] = ts_found_s6;
       end
     end else if (accept) begin
+      new_row[STAMP +: STAMP_BITS] = epoch;
+      if (idle) begin
+        new_row[TSV0] = 1'b0;
+        new_row[TSV1] = 1'b0;
+      end
       if (syn_s6) begin
         new_row[SYNACK] = 1'b1;
         if (direction_s6) begin

@@ -20,8 +20,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offs
 
 # Straps over the whole die
 # M7 joins the slices' M6 pins and the band's M6 straps to M8, with a strap
-# of each rail every 5.4 um, so that no point of a slice pin lies more than
-# 2.7 um from one. The header wires cross the bottom row on M7 between
+# of each rail every 2.7 um, so that no point of a slice pin lies more than
+# 1.35 um from one of its rail. The header wires cross the bottom row on M7 between
 # them. M8 and M9 carry nothing else, so their straps take the 2 um width
 # limit. M8 is as dense as the spacing rules allow. Each rail's M9 straps run
 # in groups of three, 14.8 um wide, under its column of bump pads every
