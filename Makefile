@@ -79,6 +79,8 @@ help:
 	@echo "make sram-clock-slew       the edge at the slice's SRAM clock pins at SS, TT and FF"
 	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
 	@echo "make slice6, top6          the six-slice part's slice and top through placement (top6 with its band route)"
+	@echo "make top-final             the top routed and its GDS, after slice-final and tcpnorm_slice-register-clock"
+	@echo "                           in make calls of their own"
 	@echo "make top6-final            the six-slice top routed and its GDS, after tcpnorm6_slice-gds tcpnorm6_slice-views"
 	@echo "                           and tcpnorm6_slice-register-clock in make calls of their own"
 	@echo "make checks6               the own checks on the six-slice part; checks6-bad its bad cases"
@@ -197,7 +199,7 @@ ci:
 # runs apply them too, unless GRADE_RELEASE=no is given for a grade that is
 # not met yet. Every step runs, and the target fails at the end if any of
 # them failed.
-SIGNOFF_RUNS := slice-final tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
+SIGNOFF_RUNS := slice-final tcpnorm_slice-register-clock tcpnorm_slice-signoff top-final tcpnorm-views tcpnorm-sources-check tcpnorm-signoff \
   tcpnorm_slice_950-signoff tcpnorm_950-signoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) check-scan-order scan-shift xcheck vt-census flat-timing view-check pin-order \
   slice-input-budgets slice-input-budgets-bad boundary-paths boundary-paths-bad release-figures checks-bad handoff-checks-bad
@@ -236,6 +238,7 @@ HANDOFF_LEVELS := tcpnorm_slice tcpnorm
 .PHONY: handoff
 handoff:
 	+@$(MAKE) --no-print-directory slice-final
+	+@$(MAKE) --no-print-directory tcpnorm_slice-register-clock
 	+@$(MAKE) --no-print-directory tcpnorm6_slice-gds tcpnorm6_slice-views
 	+@$(MAKE) --no-print-directory tcpnorm6_slice-register-clock
 	+@$(MAKE) --no-print-directory top-final tcpnorm-views

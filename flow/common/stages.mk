@@ -328,3 +328,32 @@ $(1)-signoff:
 $(1)-timing:
 	signoff run $(2) -j $$(SIGNOFF_JOBS) --only slack,electrical --out build/signoff/$(1).timing
 endef
+
+# Register clock of a routed slice at each view corner, in a session a
+# corner: one line each for fast, typical and slow in
+# build/SLICE/register_clock.txt. The top's boundary constraints and clock
+# tree take it. It is made in a call of its own after the slice's views,
+# since a prerequisite of the top would hand the top's stage settings to the
+# slice's stages.
+#   $(eval $(call slice_register_clock,SLICE))
+define slice_register_clock
+$(1).REGISTER_INPUTS = flow/common/register_clock.tcl build/$(1)/final.odb build/$(1)/final.spef $$($(1).SDC)
+
+.PHONY: $(1)-register-clock
+$(1)-register-clock: build/$(1)/register_clock.txt
+build/$(1)/register_clock.txt: build/$(1)/final.odb FORCE
+	@$$(STAMP) check $$@ "" $$($(1).REGISTER_INPUTS) && echo "$(1) register clock: up to date" || { \
+	  $$(STAMP) begin $$@ "" $$($(1).REGISTER_INPUTS); \
+	  for corner in fast typical slow; do \
+	    case $$$$corner in fast) libs='$$(abspath $$(call kit_libs,FF) $$(SRAM_LIB))';; \
+	      typical) libs='$$(abspath $$(call kit_libs,TT) $$(SRAM_LIB))';; \
+	      slow) libs='$$(abspath $$(call kit_libs,SS) $$(SRAM_LIB))';; esac; \
+	    env REGISTER_LIBS="$$$$libs" REGISTER_DB=build/$(1)/final.odb REGISTER_SPEF=build/$(1)/final.spef \
+	      REGISTER_SDC=$$($(1).SDC) REGISTER_CORNER=$$$$corner REGISTER_OUT=build/$(1)/register_clock_$$$$corner.txt \
+	      $$(PNR_RUN) flow/common/register_clock.tcl > build/$(1)/register_clock_$$$$corner.log 2>&1 \
+	      || { tail -5 build/$(1)/register_clock_$$$$corner.log; exit 1; }; \
+	  done; \
+	  cat build/$(1)/register_clock_fast.txt build/$(1)/register_clock_typical.txt \
+	    build/$(1)/register_clock_slow.txt > $$@; cat $$@; \
+	  $$(STAMP) commit $$@; }
+endef

@@ -76,3 +76,7 @@ tcpnorm_slice.FIRST_NET_MACROS := $(SRAM_CELL)
 tcpnorm_slice.GDS_ALLOW_EMPTY := $(SRAM_CELL)
 
 $(eval $(call level_back,tcpnorm_slice))
+
+# Register clock of the routed slice, which the top's boundary constraints
+# and clock tree take (design review, S2)
+$(eval $(call slice_register_clock,tcpnorm_slice))

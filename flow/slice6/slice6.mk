@@ -47,29 +47,6 @@ build/tcpnorm6_slice/5_place.odb: STAGE_SETTINGS.place += SCAN_IN_BUFFER
 $(eval $(call level_flow,tcpnorm6_slice))
 $(eval $(call level_back,tcpnorm6_slice))
 
-# Register clock of the routed slice at each view corner, which the
-# six-slice top's boundary constraints and clock tree take (design review,
-# S2): one line a corner, fast, typical and slow, in
-# build/tcpnorm6_slice/register_clock.txt
-SLICE6_CORNER_LIBS.fast = $(call kit_libs,FF) $(SRAM_LIB)
-SLICE6_CORNER_LIBS.typical = $(call kit_libs,TT) $(SRAM_LIB)
-SLICE6_CORNER_LIBS.slow = $(call kit_libs,SS) $(SRAM_LIB)
-SLICE6_REGISTER_INPUTS = flow/common/register_clock.tcl build/tcpnorm6_slice/final.odb build/tcpnorm6_slice/final.spef \
-  $(tcpnorm6_slice.SDC)
-
-.PHONY: tcpnorm6_slice-register-clock
-tcpnorm6_slice-register-clock: build/tcpnorm6_slice/register_clock.txt
-build/tcpnorm6_slice/register_clock.txt: build/tcpnorm6_slice/final.odb FORCE
-	@$(STAMP) check $@ "" $(SLICE6_REGISTER_INPUTS) && echo "tcpnorm6_slice register clock: up to date" || { \
-	  $(STAMP) begin $@ "" $(SLICE6_REGISTER_INPUTS); \
-	  for corner in fast typical slow; do \
-	    case $$corner in fast) libs='$(abspath $(SLICE6_CORNER_LIBS.fast))';; \
-	      typical) libs='$(abspath $(SLICE6_CORNER_LIBS.typical))';; slow) libs='$(abspath $(SLICE6_CORNER_LIBS.slow))';; esac; \
-	    env REGISTER_LIBS="$$libs" REGISTER_DB=build/tcpnorm6_slice/final.odb REGISTER_SPEF=build/tcpnorm6_slice/final.spef \
-	      REGISTER_SDC=$(tcpnorm6_slice.SDC) REGISTER_CORNER=$$corner REGISTER_OUT=build/tcpnorm6_slice/register_clock_$$corner.txt \
-	      $(PNR_RUN) flow/common/register_clock.tcl > build/tcpnorm6_slice/register_clock_$$corner.log 2>&1 \
-	      || { tail -5 build/tcpnorm6_slice/register_clock_$$corner.log; exit 1; }; \
-	  done; \
-	  cat build/tcpnorm6_slice/register_clock_fast.txt build/tcpnorm6_slice/register_clock_typical.txt \
-	    build/tcpnorm6_slice/register_clock_slow.txt > $@; cat $@; \
-	  $(STAMP) commit $@; }
+# Register clock of the routed slice, which the six-slice top's boundary
+# constraints and clock tree take (design review, S2)
+$(eval $(call slice_register_clock,tcpnorm6_slice))

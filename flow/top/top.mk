@@ -10,13 +10,12 @@ tcpnorm.SIGNOFF := signoff/tcpnorm.toml
 tcpnorm.SDC := constraints/tcpnorm.sdc
 tcpnorm.CLOCKS := clk_core clk_ring
 tcpnorm.NUM_SLICES := 8
-# The slice's register clock, at each view corner in ps after its clk_core
-# pin, that the top's boundary constraints count the slice's budgets from:
-# the eight-slice part keeps the figures of its released layouts (release
-# 1.2 slice, run r10-slice-mean), so that those layouts stay as released.
-tcpnorm.SLICE_MEAN_CLOCK := fast 122.5 typical 160.7 slow 228.8
-# A slice's registers span 27 ps of late arrivals at SS (run slice-signoff-3)
-tcpnorm.SLICE_REGISTER_SPAN := 27
+# The slice's register clock at each view corner, in ps after its clk_core
+# pin, and the span of its registers' late arrivals at SS, from the routed
+# slice in use (tcpnorm_slice-register-clock, design review, S2)
+TOP_REGISTER_CLOCK := build/tcpnorm_slice/register_clock.txt
+tcpnorm.SLICE_MEAN_CLOCK = $(shell awk '{ printf "%s%s %s", (NR > 1 ? " " : ""), $$1, $$3 }' $(TOP_REGISTER_CLOCK) 2>/dev/null)
+tcpnorm.SLICE_REGISTER_SPAN = $(shell awk '$$1 == "slow" { printf "%.0f", $$5 }' $(TOP_REGISTER_CLOCK) 2>/dev/null)
 # Placeholder slice before the slice's abstract exists, of the planned size
 tcpnorm.PLACEHOLDER_SIZE := --width 132 --height 98
 # Core clock entry: the channel between the middle columns

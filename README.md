@@ -361,7 +361,7 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 |---|---|
 | `make ci` | the test command: static sign-off of all four levels of both parts (lock, design, bench, coverage, mutants), both slices through global placement with the eight-slice slice's equivalence proof, the early sign-off of all four levels, the floorplan checks of both parts, the own checks on the placed slice and on their bad cases, and the survivor bench with its bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
 | `make slice`, `make top` | each level through global placement; `make slice6`, `make top6` for the six-slice part |
-| `make slice-final`, `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views) |
+| `make slice-final`, then `make tcpnorm_slice-register-clock`, then `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views), each step in a make call of its own |
 | `make tcpnorm6_slice-gds tcpnorm6_slice-views`, then `make tcpnorm6_slice-register-clock`, then `make top6-final tcpnorm6-views` | the six-slice part routed, each step in a make call of its own; `make tcpnorm6_slice-signoff` and `make tcpnorm6-signoff` its whole runs |
 | `make checks6`, `make flat-timing6`, `make slice-input-budgets6`, `make boundary-paths6`, `make check-floorplan6` | the six-slice part's own checks, each with a `-bad` case |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run at 850 MHz; `make tcpnorm_slice_950-signoff`, `make tcpnorm_950-signoff` at 950 MHz (the slice's run first) |
