@@ -1,7 +1,8 @@
 #!/bin/sh
 # Top smoke test: lints the top's RTL, then builds one Verilator bench that runs
 # the top with 8 slices and then with 6. The slice is always the stand-in in
-# standin/, whose result records what it received. The clock gate comes from
+# standin/, whose result records what it received, and the six-slice build
+# wraps it in the RTL's tcpnorm6_slice. The clock gate comes from
 # rtl/ when it exists, else from standin/. TOP_SMOKE_RTL names another RTL
 # folder, for example a copy with a fault put in.
 set -eu
@@ -22,17 +23,23 @@ echo "top smoke: clock gate from $gate"
 sources="$rtl/tcpnorm.sv $rtl/tcpnorm_ingress.sv $rtl/tcpnorm_return.sv
  $rtl/tcpnorm_offset_gen.sv $rtl/tcpnorm_ring_node.sv $rtl/tcpnorm_config.sv
  $rtl/tcpnorm_reset_sync.sv $rtl/tcpnorm_sync.sv $gate"
+slice="$here/standin/tcpnorm_slice.sv"
+if [ -f "$rtl/tcpnorm6_slice.sv" ]; then
+    slice="$slice $rtl/tcpnorm6_slice.sv"
+fi
 
 echo "top smoke: lint"
 for slices in 8 6; do
     verilator --lint-only -Wall --top-module tcpnorm -GNUM_SLICES="$slices" \
-        $sources "$here/standin/tcpnorm_slice.sv"
+        $sources $slice
 done
 
+# Compile the model's C++ with -O1. The ring node sweeps run about nine
+# times faster than at -O0, for ten seconds more of build.
 echo "top smoke: building the bench"
-if ! verilator --binary --timing -O0 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -j 4 \
+if ! verilator --binary --timing -O0 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -j 4 \
         --top-module tb_top_pair --Mdir "$out/obj" -o tb_top_pair \
-        $sources "$here/standin/tcpnorm_slice.sv" "$here/tb_top.sv" "$here/tb_top_pair.sv" \
+        $sources $slice "$here/tb_top.sv" "$here/tb_top_pair.sv" \
         > "$out/build.log" 2>&1; then
     tail -n 20 "$out/build.log"
     echo "top smoke: build failed, see $out/build.log"

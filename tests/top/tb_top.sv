@@ -7,12 +7,16 @@ module tb_top #(
 ) (
     input  bit start,
     output bit finished,
-    output int failures
+    output int failures,
+    output int tests_passed,
+    output int tests_failed
 );
 
     localparam int SCAN_WIDTH = 4 * NUM_SLICES + 5;
-    localparam time CORE_HALF = 588;
+    localparam time CORE_PERIOD = 1176;
+    localparam time CORE_PERIOD_FAST = 1052;
     localparam time RING_HALF = 4000;
+    localparam time RING_PERIOD = 2 * RING_HALF;
     localparam logic [2:0] DONE = 3'd1;
     localparam logic [2:0] REFUSED = 3'd2;
     localparam logic [2:0] BUSY = 3'd3;
@@ -38,10 +42,13 @@ module tb_top #(
     logic [SCAN_WIDTH-1:0]  scan_out;
 
     bit core_clock_on = 1'b1;
+    time core_half = CORE_PERIOD / 2;
     int core_edge = 0;
     int ring_edge = 0;
     int errors = 0;
     int checks = 0;
+    int test_errors = 0;
+    int test_checks = 0;
 
     tcpnorm #(
         .NUM_SLICES (NUM_SLICES)
@@ -67,18 +74,53 @@ module tb_top #(
     );
 
     // Clocks
-    always #CORE_HALF clk_core = core_clock_on ? !clk_core : 1'b0;
-    always #RING_HALF clk_ring = !clk_ring;
+    // Run them only between start and finish, so that the idle instance of
+    // the pair costs no simulation time.
+    always #(core_half) clk_core = core_clock_on && start && !finished ? !clk_core : 1'b0;
+    always #RING_HALF clk_ring = start && !finished ? !clk_ring : 1'b0;
 
     always @(posedge clk_core) core_edge++;
     always @(posedge clk_ring) ring_edge++;
 
+    // Slice 0 reset, under the six-slice wrapper at six
+    logic slice_zero_reset_n;
+
+    if (NUM_SLICES == 6) begin : gen_probe_six
+        assign slice_zero_reset_n = dut.gen_six.gen_slice[0].u_slice.u_slice.reset_n;
+    end else begin : gen_probe
+        assign slice_zero_reset_n = dut.gen_slice[0].u_slice.reset_n;
+    end
+
+    // Print the first failures of a test, count the rest
     task automatic check(input bit condition, input string message);
         checks++;
+        test_checks++;
         if (!condition) begin
             errors++;
-            $display("  FAIL at %0t: %s", $time, message);
+            test_errors++;
+            if (test_errors <= 25) $display("  FAIL at %0t: %s", $time, message);
+            if (test_errors == 25) $display("  further failures of this test are counted, not shown");
         end
+    endtask
+
+    // Tally of the tests
+    task automatic test_begin(input string name);
+        test_errors = 0;
+        test_checks = 0;
+        $display("test %s, NUM_SLICES=%0d", name, NUM_SLICES);
+    endtask
+
+    task automatic test_end(input string name);
+        $display("test %s, NUM_SLICES=%0d: %s, %0d checks, %0d failed", name, NUM_SLICES,
+                 test_errors == 0 ? "PASS" : "FAIL", test_checks, test_errors);
+        if (test_errors == 0) tests_passed++;
+        else tests_failed++;
+    endtask
+
+    // Change the core period, then wait out the half period already running
+    task automatic set_core_period(input time period);
+        core_half = period / 2;
+        ring_wait(2);
     endtask
 
     // Reference offset
@@ -360,6 +402,433 @@ module tb_top #(
         end
     endtask
 
+    // Answer in a frame's slot
+    task automatic slot_answer(input int entry, input string name, output logic [2:0] status, output logic [31:0] data);
+        check(out_valid_at[entry + 8] && out_valid_at[entry + 9], $sformatf("%s: frame of ring edge %0d not answered 8 cycles later", name, entry));
+        status = out_data_at[entry + 8][26:24];
+        data = out_data_at[entry + 9];
+    endtask
+
+    function automatic string status_name(input logic [2:0] status);
+        case (status)
+            3'd0: return "none";
+            DONE: return "DONE";
+            REFUSED: return "REFUSED";
+            BUSY: return "BUSY";
+            BADADDR: return "BADADDR";
+            TIMEOUT: return "TIMEOUT";
+            default: return $sformatf("status %0d", status);
+        endcase
+    endfunction
+
+    // Core reset pulse ahead of a ring edge
+    task automatic core_reset_before(input int target, input time lead, input time width);
+        wait (ring_edge == target - 2);
+        #(2 * RING_PERIOD - lead);
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+    endtask
+
+    // Frames A and B behind a core reset pulse
+    task automatic core_reset_case(input time period, input time lead, input time width, input int spacing,
+                                   input int number, output logic [2:0] status_a, output logic [2:0] status_b);
+        bit          write_a;
+        bit          write_b;
+        logic [15:0] address_b;
+        logic [31:0] value_a;
+        logic [31:0] value_b;
+        logic [31:0] data_a;
+        logic [31:0] data_b;
+        logic [31:0] expected_key;
+        logic [2:0]  status;
+        logic [31:0] key_low;
+        bit          launched;
+        int          cycles;
+        int          first;
+        string       name;
+
+        // Pick the accesses
+        write_a = number[0];
+        case (number % 4)
+            0: {write_b, address_b} = {1'b1, 16'h0001};
+            1: {write_b, address_b} = {1'b0, 16'h0003};
+            2: {write_b, address_b} = {1'b0, 16'h0010};
+            default: {write_b, address_b} = {1'b1, 16'h0000};
+        endcase
+        value_a = 32'hA000_0000 | 32'(number);
+        value_b = 32'hB000_0000 | 32'(number);
+
+        // Send A and B around the pulse
+        first = ring_edge + 4;
+        fork
+            begin
+                ring_send_at(first, write_a ? command_of(1'b1, 16'h0001, 8'hA4) : command_of(1'b0, 16'h0003, 8'hA4),
+                             write_a ? value_a : 32'hDEAD_BEEF);
+                ring_send_at(first + spacing, command_of(write_b, address_b, 8'hB4), value_b);
+            end
+            core_reset_before(first, lead, width);
+            begin
+                wait (ring_edge == first + 1);
+                #1;
+                launched = dut.request;
+            end
+        join
+        while (ring_edge + 1 <= first + spacing + 9) @(negedge clk_ring);
+        name = $sformatf("core %0d ps, reset %0d ps wide from %0d ps before ring edge %0d, A %s on that edge (%s), B %s of 0x%04x on edge %0d",
+                         period, width, lead, first, write_a ? "write of KEY_LO" : "read of ID",
+                         launched ? "request up on the next edge" : "no request", write_b ? "write" : "read", address_b,
+                         first + spacing);
+        slot_answer(first, name, status_a, data_a);
+        slot_answer(first + spacing, name, status_b, data_b);
+
+        // Check both answers
+        check(status_a == REFUSED, $sformatf("%s: A answered %s, not REFUSED", name, status_name(status_a)));
+        check(status_b != TIMEOUT, $sformatf("%s: B answered TIMEOUT", name));
+        // B is held off behind A, or refused while the node still sees the
+        // core reset flag
+        if (spacing == 5) begin
+            check(status_b == BUSY || status_b == REFUSED, $sformatf("%s: B left as %08x %08x, %s and not BUSY or REFUSED", name,
+                                              out_data_at[first + spacing + 8], data_b, status_name(status_b)));
+        end
+        if (!write_b && status_b == DONE && address_b == 16'h0003) begin
+            check(data_b == (32'h544E_0000 | 32'(NUM_SLICES << 8)), $sformatf("%s: B read %08x", name, data_b));
+        end
+
+        // Check that no write was done after the reset
+        ring_until_done(cycles);
+        ring_read(16'h0001, status, key_low);
+        ring_wait(4);
+        expected_key = '0;
+        if (write_a && status_a == DONE) expected_key = value_a;
+        if (write_b && address_b == 16'h0001 && status_b == DONE) expected_key = value_b;
+        check(status == DONE && (key_low == expected_key || (write_a && status_a == TIMEOUT && key_low == value_a)),
+              $sformatf("%s: KEY_LO reads %08x (status %0d), expected %08x", name, key_low, status, expected_key));
+        ring_wait(4);
+    endtask
+
+    // Core reset just before an own frame
+    task automatic test_core_reset_before_frame();
+        time         periods [2];
+        time         widths [6];
+        int          number;
+        int          answers [int];
+        logic [2:0]  status_a;
+        logic [2:0]  status_b;
+
+        test_begin("core reset before an own frame");
+        periods = '{CORE_PERIOD, CORE_PERIOD_FAST};
+        widths = '{20, 500, 1200, 2000, 2800, 3500};
+        number = 0;
+        foreach (periods[p]) begin
+            set_core_period(periods[p]);
+            answers.delete();
+
+            // Sweep B five edges behind A
+            for (time lead = 3 * RING_PERIOD / 8; lead <= 10 * RING_PERIOD / 8; lead += RING_PERIOD / 16) begin
+                foreach (widths[w]) begin
+                    core_reset_case(periods[p], lead, widths[w], 5, number, status_a, status_b);
+                    answers[{status_a, status_b}]++;
+                    number++;
+                end
+            end
+
+            // Sweep B four and six edges behind A
+            for (int spacing = 4; spacing <= 6; spacing += 2) begin
+                for (time lead = 3 * RING_PERIOD / 8; lead <= 10 * RING_PERIOD / 8; lead += RING_PERIOD / 8) begin
+                    core_reset_case(periods[p], lead, widths[number % 6], spacing, number, status_a, status_b);
+                    number++;
+                end
+            end
+
+            foreach (answers[pair]) begin
+                $display("  core %0d ps, B 5 edges behind A: A %s and B %s in %0d cases", periods[p],
+                         status_name(3'(pair >> 3)), status_name(3'(pair)), answers[pair]);
+            end
+        end
+        set_core_period(CORE_PERIOD);
+        test_end("core reset before an own frame");
+    endtask
+
+    // Open request cut by a ring reset
+    task automatic open_request_case(input time period, input time offset, input int edge_number, input bit write,
+                                     input int number, output logic [2:0] status);
+        logic [31:0] command;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] key_low;
+        logic [2:0]  read_status;
+        int          first;
+        int          rise;
+        int          entry;
+        int          cycles;
+        string       name;
+
+        value = 32'h0F20_0000 | 32'(number);
+        name = $sformatf("core %0d ps, ring reset %0d ps after the request edge, F2 %s on edge %0d after the release",
+                         period, offset, write ? "write of KEY_LO" : "read of ID", edge_number);
+
+        // Send F1 and cut it
+        first = ring_edge + 2;
+        fork
+            ring_send_at(first, command_of(1'b0, 16'h0001, 8'hF1), 32'hDEAD_BEEF);
+        join_none
+        wait (ring_edge == first + 1);
+        #(offset);
+        check(dut.request, $sformatf("%s: F1 raised no request on edge %0d", name, first + 1));
+        rst_ring_n = 1'b0;
+        #400;
+        rst_ring_n = 1'b1;
+        rise = ring_edge;
+
+        // Send F2
+        entry = rise + edge_number;
+        fork
+            ring_send_at(entry, command_of(write, write ? 16'h0001 : 16'h0003, 8'hF2), write ? value : 32'hDEAD_BEEF);
+        join_none
+        ring_answer(entry, command, data);
+        status = command[26:24];
+        check({command[31:27], command[23:0]} == {4'd0, write, 8'hF2, write ? 16'h0001 : 16'h0003},
+              $sformatf("%s: answered command beat %08x", name, command));
+        check(status == DONE || status == BUSY || status == TIMEOUT, $sformatf("%s: F2 answered %s", name, status_name(status)));
+        if (write) begin
+            check(data == value, $sformatf("%s: write data beat %08x", name, data));
+        end else if (status == DONE) begin
+            check(data == (32'h544E_0000 | 32'(NUM_SLICES << 8)), $sformatf("%s: F2 answered DONE with %08x", name, data));
+        end else begin
+            check(data == '0, $sformatf("%s: F2 answered %s with %08x", name, status_name(status), data));
+        end
+
+        // Read KEY_LO back at the specified core clock
+        set_core_period(CORE_PERIOD);
+        ring_until_done(cycles);
+        if (write) begin
+            ring_read(16'h0001, read_status, key_low);
+            ring_wait(4);
+            if (status == DONE) begin
+                check(read_status == DONE && key_low == value, $sformatf("%s: F2 answered DONE, KEY_LO reads %08x", name, key_low));
+            end else if (status == TIMEOUT) begin
+                check(read_status == DONE && (key_low == value || key_low == 32'h5A5A_1234),
+                      $sformatf("%s: F2 answered TIMEOUT, KEY_LO reads %08x", name, key_low));
+            end else begin
+                check(read_status == DONE && key_low == 32'h5A5A_1234,
+                      $sformatf("%s: F2 answered %s, KEY_LO reads %08x", name, status_name(status), key_low));
+            end
+            if (key_low != 32'h5A5A_1234) expect_write(16'h0001, 32'h5A5A_1234, "KEY_LO restored");
+        end
+        set_core_period(period);
+    endtask
+
+    // Ring reset with a slow core
+    task automatic test_ring_reset_open_request();
+        time         periods [3];
+        int          answers [int];
+        int          number;
+        logic [2:0]  status;
+
+        test_begin("ring reset with an open request");
+        periods = '{19940, 25000, CORE_PERIOD};
+        expect_write(16'h0001, 32'h5A5A_1234, "KEY_LO before the sweep");
+        number = 0;
+        foreach (periods[p]) begin
+            set_core_period(periods[p]);
+            answers.delete();
+            for (int write = 0; write < 2; write++) begin
+                for (time offset = 500; offset <= 7500; offset += (periods[p] == 19940 ? 250 : 500)) begin
+                    for (int edge_number = 5; edge_number <= 7; edge_number++) begin
+                        open_request_case(periods[p], offset, edge_number, write[0], number, status);
+                        answers[{write[0], status}]++;
+                        number++;
+                    end
+                end
+            end
+            foreach (answers[key]) begin
+                $display("  core %0d ps, F2 %s: %s in %0d cases", periods[p], key[3] ? "write of KEY_LO" : "read of ID",
+                         status_name(3'(key)), answers[key]);
+            end
+        end
+        set_core_period(CORE_PERIOD);
+        test_end("ring reset with an open request");
+    endtask
+
+    // Passing stream
+    bit          beat_command_at [int];
+    logic [31:0] beat_value_at [int];
+    logic [7:0]  beat_tag_at [int];
+    int          pass_fall_edge;
+    int          pass_rise_edge;
+    bit          pass_fallen;
+    bit          pass_risen;
+
+    // Ring reset pulse of 2 ns
+    task automatic ring_reset_after_next_edge(input time phase);
+        #(RING_HALF + phase);
+        rst_ring_n = 1'b0;
+        pass_fall_edge = ring_edge;
+        pass_fallen = 1'b1;
+        #2000;
+        rst_ring_n = 1'b1;
+        pass_rise_edge = ring_edge;
+        pass_risen = 1'b1;
+    endtask
+
+    // Check the beats that left on edges first to last
+    // A valid beat must be the one that entered 8 edges before, and the beats
+    // of a burst must pair a command beat with its frame's data beat.
+    task automatic check_passed_beats(input int first, input int last, input string name, inout bit expect_data,
+                                      inout logic [7:0] open_tag, inout int lone_commands);
+        for (int leaving = first; leaving <= last; leaving++) begin
+            int          entry;
+            logic [31:0] beat;
+            logic [31:0] source;
+            entry = leaving - 8;
+            if (!out_valid_at[leaving]) begin
+                if (expect_data) begin
+                    lone_commands++;
+                    check(1'b0, $sformatf("%s: command beat of tag %02x left on edge %0d without its data beat",
+                                          name, open_tag, leaving - 1));
+                end
+                expect_data = 1'b0;
+                continue;
+            end
+            beat = out_data_at[leaving];
+            if (!beat_command_at.exists(entry)) begin
+                check(1'b0, $sformatf("%s: beat %08x left on edge %0d, but none entered on edge %0d", name, beat, leaving, entry));
+                expect_data = 1'b0;
+                continue;
+            end
+            source = beat_value_at[entry];
+            if (beat_command_at[entry]) begin
+                if (expect_data) begin
+                    lone_commands++;
+                    check(1'b0, $sformatf("%s: command beat of tag %02x left on edge %0d without its data beat",
+                                          name, open_tag, leaving - 1));
+                end
+                check(beat == {4'd2, source[27:0]}, $sformatf("%s: command beat %08x left on edge %0d, entered as %08x",
+                                                             name, beat, leaving, source));
+                expect_data = 1'b1;
+                open_tag = beat_tag_at[entry];
+            end else begin
+                check(expect_data && beat_tag_at[entry] == open_tag,
+                      $sformatf("%s: data beat of tag %02x left on edge %0d without its command beat", name, beat_tag_at[entry], leaving));
+                check(beat == source, $sformatf("%s: data beat %08x left on edge %0d, entered as %08x", name, beat, leaving, source));
+                expect_data = 1'b0;
+            end
+        end
+    endtask
+
+    // Ring resets in a passing stream
+    task automatic test_ring_reset_passing_stream();
+        int          pulses;
+        int          checked;
+        int          lone_commands;
+        int          command_last;
+        int          data_last;
+        int          entry;
+        int          resume;
+        int          stream_start;
+        int          fall_edges [$];
+        int          resume_edges [$];
+        string       names [$];
+        bit          scheduled;
+        bit          next_data;
+        bit          expect_data;
+        logic [7:0]  tag;
+        logic [7:0]  open_tag;
+        logic [15:0] sequence_number;
+
+        test_begin("ring reset in a passing stream");
+        pulses = 0;
+        lone_commands = 0;
+        command_last = 0;
+        data_last = 0;
+        expect_data = 1'b0;
+        open_tag = '0;
+        tag = 8'h00;
+        sequence_number = '0;
+        ring_wait(12);
+        checked = ring_edge + 1;
+        resume = ring_edge + 1;
+
+        for (int parity = 0; parity < 2; parity++) begin
+            for (time phase = 500; phase < RING_PERIOD; phase += 1000) begin
+                for (int pulse = 0; pulse < 16; pulse++) begin
+                    string name;
+                    name = $sformatf("ring reset %0d ps after a ring edge, beat parity %0d, pulse %0d", phase, parity, pulse);
+
+                    // Stream whole frames until the reset falls
+                    stream_start = resume;
+                    scheduled = 1'b0;
+                    pass_fallen = 1'b0;
+                    pass_risen = 1'b0;
+                    next_data = 1'b0;
+                    forever begin
+                        entry = ring_edge + 1;
+                        if (!scheduled && entry - stream_start >= 20 + 2 * (pulse % 3) + parity) begin
+                            fork
+                                ring_reset_after_next_edge(phase);
+                            join_none
+                            scheduled = 1'b1;
+                        end
+                        if (pass_fallen && !next_data) begin
+                            ring_in_valid = 1'b0;
+                            ring_in_data = '0;
+                            break;
+                        end
+                        if (!next_data) begin
+                            tag++;
+                            sequence_number++;
+                        end
+                        ring_in_valid = 1'b1;
+                        ring_in_data = next_data ? {tag, 8'hDA, sequence_number}
+                                                 : {4'd3, sequence_number[0], 3'd0, tag, 16'h0100 + 16'(sequence_number[7:0])};
+                        beat_command_at[entry] = !next_data;
+                        beat_value_at[entry] = ring_in_data;
+                        beat_tag_at[entry] = tag;
+                        next_data = !next_data;
+                        check_passed_beats(checked, ring_edge, name, expect_data, open_tag, lone_commands);
+                        checked = ring_edge + 1;
+                        @(negedge clk_ring);
+                    end
+
+                    // Note which beat left as the reset reached the node's registers
+                    // The node's registers take the reset on the second edge after
+                    // the fall, so the last beat that leaves in time entered six
+                    // edges before the fall.
+                    wait (pass_risen);
+                    if (beat_command_at.exists(pass_fall_edge - 6) && beat_command_at[pass_fall_edge - 6]) command_last++;
+                    else data_last++;
+
+                    // Check the beats around the reset
+                    resume = pass_rise_edge + 5;
+                    while (ring_edge + 1 < resume) @(negedge clk_ring);
+                    check_passed_beats(checked, ring_edge, name, expect_data, open_tag, lone_commands);
+                    checked = ring_edge + 1;
+                    fall_edges.push_back(pass_fall_edge);
+                    resume_edges.push_back(resume);
+                    names.push_back(name);
+                    pulses++;
+                end
+            end
+        end
+
+        // Drain and check the quiet edges after each reset
+        // A frame cut by the reset ends with the beat that leaves on the third
+        // edge after the fall. Nothing more may leave until the resumed stream.
+        while (ring_edge + 1 < resume + 12) @(negedge clk_ring);
+        check_passed_beats(checked, ring_edge, "last pulse", expect_data, open_tag, lone_commands);
+        foreach (fall_edges[i]) begin
+            for (int leaving = fall_edges[i] + 4; leaving < resume_edges[i] + 8; leaving++) begin
+                check(!out_valid_at[leaving], $sformatf("%s: beat %08x left on edge %0d, reset fell after edge %0d",
+                                                         names[i], out_data_at[leaving], leaving, fall_edges[i]));
+            end
+        end
+        $display("  %0d pulses, a command beat last before the reset in %0d and a data beat in %0d, %0d data beats lost",
+                 pulses, command_last, data_last, lone_commands);
+        check(command_last > 0 && data_last > 0, "pulses do not cover both beat parities");
+        test_end("ring reset in a passing stream");
+    endtask
+
     // Test sequence
     initial begin
         logic [2:0]  status;
@@ -377,8 +846,11 @@ module tb_top #(
 
         finished = 1'b0;
         failures = 0;
+        tests_passed = 0;
+        tests_failed = 0;
         wait (start);
         $display("top smoke test, NUM_SLICES=%0d", NUM_SLICES);
+        test_begin("top smoke");
 
         // Core release edge
         $display("phase: core release edge");
@@ -398,7 +870,7 @@ module tb_top #(
             #1;
             if (top_release < 0 && dut.top_reset_n) top_release = core_edge - rise;
             if (column_release < 0 && dut.slice_reset_n[0]) column_release = core_edge - rise;
-            if (slice_release < 0 && dut.gen_slice[0].u_slice.reset_n) slice_release = core_edge - rise;
+            if (slice_release < 0 && slice_zero_reset_n) slice_release = core_edge - rise;
         end
         core_wait(30);
         stream_on = 1'b0;
@@ -736,6 +1208,13 @@ module tb_top #(
         check_counters("after the pulse");
 
         $display("top smoke test, NUM_SLICES=%0d: %0d headers out, %0d checks, %0d failed", NUM_SLICES, headers_out, checks, errors);
+        test_end("top smoke");
+
+        // Ring node under resets
+        test_core_reset_before_frame();
+        test_ring_reset_open_request();
+        test_ring_reset_passing_stream();
+
         failures = errors;
         finished = 1'b1;
     end

@@ -8,32 +8,40 @@ module tb_top_pair;
     bit six_finished;
     int eight_failures;
     int six_failures;
+    int eight_passed;
+    int six_passed;
+    int eight_failed;
+    int six_failed;
     int passed;
     int failed;
 
     tb_top #(
         .NUM_SLICES (8)
     ) eight (
-        .start    (1'b1),
-        .finished (eight_finished),
-        .failures (eight_failures)
+        .start        (1'b1),
+        .finished     (eight_finished),
+        .failures     (eight_failures),
+        .tests_passed (eight_passed),
+        .tests_failed (eight_failed)
     );
 
     tb_top #(
         .NUM_SLICES (6)
     ) six (
-        .start    (eight_finished),
-        .finished (six_finished),
-        .failures (six_failures)
+        .start        (eight_finished),
+        .finished     (six_finished),
+        .failures     (six_failures),
+        .tests_passed (six_passed),
+        .tests_failed (six_failed)
     );
 
     // Run the two builds one after the other
     initial begin
         wait (six_finished);
-        passed = int'(eight_failures == 0) + int'(six_failures == 0);
-        failed = 2 - passed;
+        passed = eight_passed + six_passed;
+        failed = eight_failed + six_failed;
         $display("top smoke: %0d passed, %0d failed", passed, failed);
-        if (failed != 0) begin
+        if (failed != 0 || eight_failures != 0 || six_failures != 0) begin
             $display("TOP SMOKE FAIL");
             $fatal(1, "top smoke test failed");
         end
@@ -43,7 +51,7 @@ module tb_top_pair;
 
     // Watchdog
     initial begin
-        #(100_000_000);
+        #(64'd4_000_000_000);
         $display("TOP SMOKE FAIL");
         $fatal(1, "watchdog: the test did not finish");
     end
