@@ -48,12 +48,14 @@ runs=(
   "+test=ring_frames"
   "+test=key_enable"
   "+test=counters"
+  "+test=recovery"
 )
 six_runs=(
   "+test=six_pass"
   "+test=workload"
   "+test=forward"
   "+test=connections"
+  "+test=recovery"
 )
 # The run that the six-slice part's sign-off bench leaves out, on its build
 six_left_out=(

@@ -2,9 +2,20 @@
 
 `timescale 1ns/1ps
 
-module tb_slice;
+module tb_slice #(
+  parameter int IDLE_TICK_BITS = 42,
+  parameter int IDLE_LIMIT = 400
+);
 
   localparam int LATENCY = 11;
+
+  // idle time of a context in cycles, and whether a run can reach it. The
+  // bench does not know on which cycle the slice's epoch advances, so within
+  // reach it keeps its own cases clear of the boundaries and sends no random
+  // traffic.
+  localparam longint IDLE_CYCLES = longint'(IDLE_LIMIT) << IDLE_TICK_BITS;
+  localparam longint IDLE_TICK = longint'(1) << IDLE_TICK_BITS;
+  localparam bit IDLE_IN_REACH = IDLE_CYCLES + 2 * IDLE_TICK <= 100000;
 
   localparam logic [7:0] ACCEPT = 8'h01;
   localparam logic [7:0] NEW = 8'h02;
@@ -26,7 +37,15 @@ module tb_slice;
   logic [7:0]   hdr_out_verdict;
   logic [3:0]   scan_out;
 
+  // give the slice short idle figures only when asked, and otherwise keep its own
+`ifdef SLICE_IDLE_FIGURES
+  tcpnorm_slice #(
+    .IDLE_TICK_BITS (IDLE_TICK_BITS),
+    .IDLE_LIMIT     (IDLE_LIMIT)
+  ) dut (
+`else
   tcpnorm_slice dut (
+`endif
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .hdr_in_valid    (hdr_in_valid),
@@ -75,11 +94,15 @@ module tb_slice;
   bit          model_bounds_valid [256][2];
   bit          model_synack [256];
   bit          model_established [256];
+  logic [14:0] model_stamp [256];
+  int          reset_edge = 0;
 
   // expected outputs, by the edge that loads them
   int           expected_edge [$];
   logic [511:0] expected_data [$];
   logic [7:0]   expected_verdict [$];
+  logic [7:0]   expected_want [$];
+  string        expected_label [$];
 
   // coverage counters
   int verdict_count [256];
@@ -93,6 +116,9 @@ module tb_slice;
   int established_count;
   int clamped_scale_count;
   int nop_walk_count;
+  int idle_accept_count;
+  int directed_sent;
+  int directed_checked;
   int last_edge [256];
 
   int edge_count = 0;
@@ -119,6 +145,19 @@ module tb_slice;
     logic [16:0] total;
     total = {1'b0, a} + {1'b0, b};
     return total[15:0] + {15'd0, total[16]};
+  endfunction
+
+  function automatic string verdict_name(input logic [7:0] verdict);
+    case (verdict)
+      ACCEPT:     return "ACCEPT";
+      NEW:        return "NEW";
+      NO_STATE:   return "NO_STATE";
+      NO_CONTEXT: return "NO_CONTEXT";
+      PAWS:       return "PAWS";
+      WINDOW:     return "WINDOW";
+      MALFORMED:  return "MALFORMED";
+      default:    return $sformatf("%02h", verdict);
+    endcase
   endfunction
 
   // option walk as the specification gives it
@@ -191,7 +230,7 @@ module tb_slice;
   logic [7:0]   model_verdict;
 
   function automatic void model_header(input logic [511:0] data, input logic [63:0] meta, input bit pass,
-                                       input logic [31:0] new_offset);
+                                       input logic [31:0] new_offset, input int taken_edge);
     int          context_index;
     int          own;
     int          other;
@@ -212,6 +251,8 @@ module tb_slice;
     logic [15:0] checksum;
     logic [15:0] old_word;
     logic [15:0] new_word;
+    logic [14:0] epoch;
+    bit          idle;
 
     model_data = data;
     context_index = int'(meta[7:0]);
@@ -230,6 +271,8 @@ module tb_slice;
     ack = data[8*13+4];
     fin = data[8*13];
     tsval = get_word32(data, parse_ts_position + 2);
+    epoch = 15'((longint'(taken_edge) - longint'(reset_edge)) >> IDLE_TICK_BITS);
+    idle = int'(15'(epoch - model_stamp[context_index])) >= IDLE_LIMIT;
     if (syn && !ack) begin
       if (!model_valid[context_index] || model_established[context_index]) begin
         model_offset[context_index] = new_offset;
@@ -252,6 +295,7 @@ module tb_slice;
       model_recent[context_index][own] = parse_ts_found ? tsval : 32'd0;
       model_recent_valid[context_index][own] = parse_ts_found;
       model_valid[context_index] = 1;
+      model_stamp[context_index] = epoch;
       model_verdict = NEW;
     end else if (!model_valid[context_index]) begin
       model_verdict = NO_CONTEXT;
@@ -259,7 +303,7 @@ module tb_slice;
     end else begin
       length = meta[39:24] - {8'd0, meta[23:16]} - {10'd0, data[8*12+4 +: 4], 2'd0};
       segment_end = get_word32(data, 4) + {16'd0, length} + {31'd0, fin};
-      paws = parse_ts_found && model_recent_valid[context_index][own]
+      paws = parse_ts_found && model_recent_valid[context_index][own] && !idle
              && tsval != model_recent[context_index][own] && serial_at_most(tsval, model_recent[context_index][own]);
       outside = !syn && model_bounds_valid[context_index][own]
                 && !(serial_at_most(model_low[context_index][own], segment_end)
@@ -273,6 +317,12 @@ module tb_slice;
         return;
       end
       model_verdict = ACCEPT;
+      model_stamp[context_index] = epoch;
+      if (idle) begin
+        idle_accept_count++;
+        model_recent_valid[context_index][0] = 0;
+        model_recent_valid[context_index][1] = 0;
+      end
       scale = 0;
       if (!syn && model_scale_sent[context_index][0] && model_scale_sent[context_index][1]) begin
         scale = int'(model_scale[context_index][own]);
@@ -289,8 +339,8 @@ module tb_slice;
       if (ack) begin
         acknowledge = get_word32(data, 8);
         window = {16'd0, get_byte(data, 14), get_byte(data, 15)};
-        model_low[context_index][other] = acknowledge - 1;
-        model_high[context_index][other] = acknowledge + (window << scale);
+        model_low[context_index][other] = acknowledge - 1 - (32'hFFFF << scale);
+        model_high[context_index][other] = (window == 0) ? acknowledge + 1 : acknowledge + (window << scale);
         model_bounds_valid[context_index][other] = 1;
         if (scale != 0) begin
           scaled_bounds_count++;
@@ -341,6 +391,8 @@ module tb_slice;
   logic [63:0]  next_meta;
   bit           next_pass;
   logic [31:0]  next_offset;
+  logic [7:0]   next_want = '0;
+  string        next_label = "";
   int           pool [8] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h24, 8'h25, 8'hFE, 8'hFF};
   int           burst_context = 8'h10;
 
@@ -584,17 +636,33 @@ module tb_slice;
     logic [511:0] want_data;
     logic [7:0]   want_verdict;
     bit           want_valid;
+    logic [7:0]   case_verdict;
+    string        case_label;
     want_valid = 0;
     want_data = '0;
     want_verdict = '0;
+    case_verdict = '0;
     if (expected_edge.size() > 0 && expected_edge[0] == edge_count) begin
       want_valid = 1;
       want_data = expected_data[0];
       want_verdict = expected_verdict[0];
+      case_verdict = expected_want[0];
+      case_label = expected_label[0];
       void'(expected_edge.pop_front());
       void'(expected_data.pop_front());
       void'(expected_verdict.pop_front());
+      void'(expected_want.pop_front());
+      void'(expected_label.pop_front());
       headers_checked++;
+    end
+    // hold a directed header to its own verdict as well as to the model's
+    if (case_verdict != 0) begin
+      directed_checked++;
+      if (hdr_out_verdict !== case_verdict) begin
+        errors++;
+        $display("CASE FAIL at edge %0d: %s gave %s, expected %s", edge_count, case_label,
+                 verdict_name(hdr_out_verdict), verdict_name(case_verdict));
+      end
     end
     if (hdr_out_valid !== want_valid || hdr_out_data !== want_data || hdr_out_verdict !== want_verdict
         || scan_out !== 4'd0) begin
@@ -637,21 +705,31 @@ module tb_slice;
       end else if (edge_count + 1 - last_edge[context_index] <= 4) begin
         pass_near_live++;
       end
-      model_header(next_data, next_meta, next_pass, next_offset);
+      model_header(next_data, next_meta, next_pass, next_offset, edge_count + 1);
       verdict_count[model_verdict]++;
+      if (next_want != 0 && model_verdict != next_want) begin
+        errors++;
+        $display("CASE FAIL at edge %0d: the model gives %s for %s, the case meant %s", edge_count + 1,
+                 verdict_name(model_verdict), next_label, verdict_name(next_want));
+      end
       if (parse_ws_clamped && model_verdict == NEW) begin
         clamped_scale_count++;
       end
       expected_edge.push_back(edge_count + 1 + LATENCY);
       expected_data.push_back(model_data);
       expected_verdict.push_back(model_verdict);
+      expected_want.push_back(next_want);
+      expected_label.push_back(next_label);
     end
     // the registered reset clears the pipeline one edge later
     if (reset) begin
+      reset_edge = edge_count + 1;
       while (expected_edge.size() > 0 && expected_edge[expected_edge.size()-1] >= edge_count + 2) begin
         void'(expected_edge.pop_back());
         void'(expected_data.pop_back());
         void'(expected_verdict.pop_back());
+        void'(expected_want.pop_back());
+        void'(expected_label.pop_back());
       end
       for (int index = 0; index < 256; index++) begin
         model_valid[index] = 0;
@@ -665,6 +743,259 @@ module tb_slice;
       check_outputs();
     end
     drive(valid, reset);
+  endtask
+
+  // next sequence number and TS clock of each side of the directed connections
+  logic [31:0] flow_seq [256][2];
+  logic [31:0] flow_clock [256][2];
+
+  // build a header with MSS on a SYN, then WS and TS when asked
+  function automatic void make_directed(input int context_index, input int own, input logic [7:0] flags,
+                                        input logic [31:0] seq, input logic [31:0] acknowledge,
+                                        input logic [15:0] window, input int length, input int shift,
+                                        input bit stamps, input logic [31:0] tsval, input logic [31:0] tsecr);
+    int          list [$];
+    int          doff;
+    logic [7:0]  header_offset;
+
+    list = {};
+    if (flags[1]) begin
+      list = {2, 4, 8'h05, 8'hB4};
+    end
+    if (shift >= 0) begin
+      list = {list, 1, 3, 3, shift};
+    end
+    if (stamps) begin
+      list = {list, 1, 1, 8, 10};
+      for (int part = 3; part >= 0; part--) list.push_back(int'(tsval[8*part +: 8]));
+      for (int part = 3; part >= 0; part--) list.push_back(int'(tsecr[8*part +: 8]));
+    end
+    while (list.size() % 4 != 0) begin
+      list.push_back(0);
+    end
+    doff = 5 + list.size() / 4;
+
+    next_data = {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32(),
+                 random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
+    put_word32(4, seq);
+    put_word32(8, acknowledge);
+    put_byte(12, {4'(doff), 4'd0});
+    put_byte(13, flags);
+    put_byte(14, window[15:8]);
+    put_byte(15, window[7:0]);
+    for (int index = 0; index < list.size(); index++) begin
+      put_byte(20 + index, 8'(list[index]));
+    end
+
+    header_offset = 8'(below(200));
+    next_meta = {random32(), random32()};
+    next_meta[7:0] = 8'(context_index);
+    next_meta[11] = 1'(own);
+    next_meta[23:16] = header_offset;
+    next_meta[39:24] = 16'(header_offset) + 16'(4 * doff) + 16'(length);
+    next_pass = 0;
+    next_offset = random32();
+  endfunction
+
+  // send the header built last, with the verdict that the case expects
+  task automatic send_directed(input logic [7:0] want, input string label, input int gap);
+    next_want = want;
+    next_label = $sformatf("%s on context %02h", label, next_meta[7:0]);
+    directed_sent++;
+    step(1, 0);
+    next_want = '0;
+    for (int cycle = 1; cycle < gap; cycle++) begin
+      step(0, 0);
+    end
+  endtask
+
+  // open a connection from one side, each side announcing its shift if given
+  task automatic open_connection(input int context_index, input int opener, input int opener_shift,
+                                 input int peer_shift, input bit stamps, input int gap);
+    logic [31:0] first [2];
+    int peer = 1 - opener;
+    first[0] = random32();
+    first[1] = random32();
+    flow_clock[context_index][opener] = 1000;
+    flow_clock[context_index][peer] = 5000;
+    make_directed(context_index, opener, 8'h02, first[opener], 0, 16'hFFFF, 0, opener_shift, stamps, 1000, 0);
+    send_directed(NEW, "SYN", gap);
+    make_directed(context_index, peer, 8'h12, first[peer], first[opener] + 1, 16'hFFFF, 0, peer_shift, stamps,
+                  5000, 1000);
+    send_directed(ACCEPT, "SYN-ACK", gap);
+    make_directed(context_index, opener, 8'h10, first[opener] + 1, first[peer] + 1, 16'hFFFF, 0, -1, stamps,
+                  1001, 5000);
+    send_directed(ACCEPT, "handshake ACK", gap);
+    flow_clock[context_index][opener] = 1001;
+    flow_seq[context_index][opener] = first[opener] + 1;
+    flow_seq[context_index][peer] = first[peer] + 1;
+  endtask
+
+  // send a pure ACK from one side with TS
+  task automatic send_ack(input int context_index, input int own, input logic [31:0] tsval, input logic [7:0] want,
+                          input string label, input int gap);
+    make_directed(context_index, own, 8'h10, flow_seq[context_index][own], flow_seq[context_index][1-own],
+                  16'hFFFF, 0, -1, 1, tsval, flow_clock[context_index][1-own]);
+    send_directed(want, label, gap);
+  endtask
+
+  // send two segments, acknowledge both and send the first again
+  task automatic retransmit_case(input int context_index, input int opener, input int sender, input int gap);
+    int          receiver = 1 - sender;
+    logic [31:0] start;
+    logic [31:0] stamp;
+
+    open_connection(context_index, opener, -1, -1, 1, gap);
+    start = flow_seq[context_index][sender];
+    for (int part = 0; part < 2; part++) begin
+      flow_clock[context_index][sender]++;
+      make_directed(context_index, sender, 8'h18, start + 32'(1000 * part), flow_seq[context_index][receiver],
+                    16'hFFFF, 1000, -1, 1, flow_clock[context_index][sender], flow_clock[context_index][receiver]);
+      send_directed(ACCEPT, "data", gap);
+    end
+    flow_seq[context_index][sender] = start + 2000;
+    flow_clock[context_index][receiver]++;
+    send_ack(context_index, receiver, flow_clock[context_index][receiver], ACCEPT, "ACK of both segments", gap);
+
+    stamp = flow_clock[context_index][sender] + 497;
+    make_directed(context_index, sender, 8'h18, start, flow_seq[context_index][receiver], 16'hFFFF, 1000, -1, 1,
+                  stamp, flow_clock[context_index][receiver]);
+    send_directed(ACCEPT, "retransmission of acknowledged data", gap);
+    flow_clock[context_index][sender] = stamp;
+
+    // refuse data that ends one octet below the maximum window
+    make_directed(context_index, sender, 8'h18, flow_seq[context_index][sender] - 32'd65537 - 32'd100,
+                  flow_seq[context_index][receiver], 16'hFFFF, 100, -1, 1, stamp, flow_clock[context_index][receiver]);
+    send_directed(WINDOW, "data below the window", gap);
+  endtask
+
+  // close the window after data, then probe it with one octet and with two
+  task automatic probe_case(input int context_index, input int opener, input int sender, input int gap);
+    int          receiver = 1 - sender;
+    logic [31:0] edge_seq;
+
+    open_connection(context_index, opener, -1, -1, 0, gap);
+    make_directed(context_index, sender, 8'h18, flow_seq[context_index][sender], flow_seq[context_index][receiver],
+                  16'hFFFF, 1000, -1, 0, 0, 0);
+    send_directed(ACCEPT, "data", gap);
+    edge_seq = flow_seq[context_index][sender] + 1000;
+    make_directed(context_index, receiver, 8'h10, flow_seq[context_index][receiver], edge_seq, 16'h0000, 0, -1, 0,
+                  0, 0);
+    send_directed(ACCEPT, "ACK closing the window", gap);
+    make_directed(context_index, sender, 8'h18, edge_seq, flow_seq[context_index][receiver], 16'hFFFF, 1, -1, 0, 0, 0);
+    send_directed(ACCEPT, "zero-window probe", gap);
+    make_directed(context_index, sender, 8'h18, edge_seq, flow_seq[context_index][receiver], 16'hFFFF, 2, -1, 0, 0, 0);
+    send_directed(WINDOW, "two octets into a zero window", gap);
+    make_directed(context_index, receiver, 8'h10, flow_seq[context_index][receiver], edge_seq + 1, 16'hFFFF, 0, -1, 0,
+                  0, 0);
+    send_directed(ACCEPT, "ACK reopening the window", gap);
+    make_directed(context_index, sender, 8'h18, edge_seq + 1, flow_seq[context_index][receiver], 16'hFFFF, 1000, -1,
+                  0, 0, 0);
+    send_directed(ACCEPT, "data after the probe", gap);
+    flow_seq[context_index][sender] = edge_seq + 1001;
+  endtask
+
+  // send a segment from side 1 without ACK that ends at the given place
+  task automatic end_probe(input int context_index, input logic [31:0] segment_end, input logic [7:0] want,
+                           input string label);
+    int length = below(200);
+    make_directed(context_index, 1, 8'h08, segment_end - 32'(length), flow_seq[context_index][0], 16'hFFFF, length,
+                  -1, 0, 0, 0);
+    send_directed(want, label, 1);
+  endtask
+
+  // probe both bounds of side 1 at a scale, and again with its window closed.
+  // The sides announce different shifts, and the ACK from side 0 takes side 0's.
+  task automatic edge_case(input int context_index, input int shift);
+    logic [31:0] acknowledge;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          scale = (shift < 0) ? 0 : shift;
+
+    open_connection(context_index, 0, shift, (shift < 0) ? -1 : (shift + 5) % 15, 0, 1);
+    acknowledge = flow_seq[context_index][1];
+    low = acknowledge - 1 - (32'hFFFF << scale);
+    high = acknowledge + (32'hFFFF << scale);
+    end_probe(context_index, low, ACCEPT, $sformatf("segment ending at the lower bound, scale %0d", scale));
+    end_probe(context_index, low - 1, WINDOW, $sformatf("segment ending below the lower bound, scale %0d", scale));
+    end_probe(context_index, high, ACCEPT, $sformatf("segment ending at the upper bound, scale %0d", scale));
+    end_probe(context_index, high + 1, WINDOW, $sformatf("segment ending above the upper bound, scale %0d", scale));
+
+    make_directed(context_index, 0, 8'h10, flow_seq[context_index][0], acknowledge, 16'h0000, 0, -1, 0, 0, 0);
+    send_directed(ACCEPT, "ACK closing the window", 1);
+    end_probe(context_index, acknowledge + 1, ACCEPT, $sformatf("one octet into a zero window, scale %0d", scale));
+    end_probe(context_index, acknowledge + 2, WINDOW, $sformatf("two octets into a zero window, scale %0d", scale));
+    end_probe(context_index, low, ACCEPT, $sformatf("lower bound under a zero window, scale %0d", scale));
+    end_probe(context_index, low - 1, WINDOW, $sformatf("below the lower bound under a zero window, scale %0d", scale));
+  endtask
+
+  // let a connection stand idle past the limit while a neighbour stays busy,
+  // then send from side 1 a TSval that PAWS refused before
+  task automatic idle_case(input int context_index, input int neighbour);
+    int          wait_cycles = IDLE_IN_REACH ? int'(IDLE_CYCLES + 2 * IDLE_TICK) : 200;
+    bit          idle = wait_cycles >= IDLE_CYCLES + IDLE_TICK;
+    int          last_write;
+    int          side;
+    logic [31:0] late;
+
+    open_connection(context_index, 0, -1, -1, 1, 1);
+    open_connection(neighbour, 0, -1, -1, 1, 1);
+    make_directed(context_index, 1, 8'h18, flow_seq[context_index][1], flow_seq[context_index][0], 16'hFFFF, 100,
+                  -1, 1, 5001, 1001);
+    send_directed(ACCEPT, "data from side 1", 1);
+    flow_clock[context_index][1] = 5001;
+    flow_seq[context_index][1] += 100;
+    send_ack(context_index, 0, 1002, ACCEPT, "ACK from side 0", 1);
+    flow_clock[context_index][0] = 1002;
+    last_write = edge_count;
+
+    // refuse the old TSvals while the context is live
+    late = 32'd5001 + 32'd2_160_000_000;
+    send_ack(context_index, 1, late, PAWS, "TSval below TS.Recent before the idle limit", 2);
+    send_ack(context_index, 0, 900, PAWS, "old TSval from side 0 before the idle limit", 2);
+
+    // keep the neighbour busy
+    side = 0;
+    while (edge_count - last_write < wait_cycles) begin
+      flow_clock[neighbour][side]++;
+      send_ack(neighbour, side, flow_clock[neighbour][side], ACCEPT, "neighbour ACK", 10);
+      side = 1 - side;
+    end
+    if (idle) begin
+      $display("  context %02h idle for %0d cycles, past the limit", context_index, edge_count - last_write);
+    end else begin
+      $display("  context %02h idle for %0d cycles, short of the limit", context_index, edge_count - last_write);
+    end
+
+    send_ack(context_index, 1, late, idle ? ACCEPT : PAWS, "TSval below TS.Recent after the idle time", 1);
+    send_ack(context_index, 1, late + 1, idle ? ACCEPT : PAWS, "TSval just above the one taken after idle", 1);
+    send_ack(context_index, 1, late - 1, PAWS, "TSval just below the one taken after idle", 1);
+    send_ack(context_index, 0, 900, idle ? ACCEPT : PAWS, "old TSval from side 0 after the idle acceptance", 1);
+    send_ack(context_index, 0, 899, PAWS, "TSval from side 0 below the one taken after idle", 1);
+    send_ack(neighbour, 1, flow_clock[neighbour][1] - 100, PAWS, "old TSval on the busy neighbour", 1);
+  endtask
+
+  // run every directed case, each on contexts of its own
+  task automatic directed_cases();
+    $display("slice bench: directed cases, idle figures %0d and %0d", IDLE_TICK_BITS, IDLE_LIMIT);
+    for (int sender = 0; sender < 2; sender++) begin
+      for (int opener = 0; opener < 2; opener++) begin
+        retransmit_case(8'h30 + 2 * sender + opener, opener, sender, 1 + 2 * sender + opener);
+        probe_case(8'h34 + 2 * sender + opener, opener, sender, 5 - 2 * sender - opener);
+      end
+    end
+    $display("  retransmission and zero-window probe done");
+    edge_case(8'h38, -1);
+    edge_case(8'h39, 0);
+    edge_case(8'h3A, 7);
+    edge_case(8'h3B, 14);
+    $display("  window bounds done");
+    idle_case(8'h3C, 8'h3D);
+    $display("  idle case done");
+    for (int cycle = 0; cycle < LATENCY + 4; cycle++) begin
+      step(0, 0);
+    end
+    $display("  %0d directed headers sent, %0d verdicts checked, %0d errors", directed_sent, directed_checked, errors);
   endtask
 
   always @(posedge clk_core) begin
@@ -682,9 +1013,19 @@ module tb_slice;
     random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     for (int index = 0; index < 256; index++) begin
       last_edge[index] = -100;
+      model_stamp[index] = '0;
+    end
+    if (IDLE_IN_REACH) begin
+      total_headers = 0;
     end
     reset_at = total_headers / 2;
     $display("slice bench: seed %0d, %0d headers", seed, total_headers);
+`ifdef SLICE_IDLE_FIGURES
+    if (!IDLE_IN_REACH || ((IDLE_LIMIT - 1) << IDLE_TICK_BITS) < 32) begin
+      $display("slice bench: idle figures %0d and %0d do not suit the idle case", IDLE_TICK_BITS, IDLE_LIMIT);
+      errors++;
+    end
+`endif
 
     for (int cycle = 0; cycle < 6; cycle++) begin
       step(0, 1);
@@ -694,6 +1035,11 @@ module tb_slice;
     // directed: the all-ones checksum case on a fresh context
     make_all_ones_case(8'h42);
     step(1, 0);
+
+    directed_cases();
+    if (IDLE_IN_REACH) begin
+      $display("slice bench: no random traffic, since the idle limit is within reach");
+    end
 
     for (int count = 0; count < total_headers; count++) begin
       make_header();
@@ -728,27 +1074,41 @@ module tb_slice;
              rewrite_count[0], rewrite_count[1], odd_position_count, all_ones_checksum);
     $display("kept offsets %0d, scaled bounds %0d, established %0d, clamped scales %0d, 40-NOP lists %0d",
              kept_offset_count, scaled_bounds_count, established_count, clamped_scale_count, nop_walk_count);
+    $display("directed headers %0d, their verdicts checked %0d, accepted on an idle context %0d", directed_sent,
+             directed_checked, idle_accept_count);
     if (expected_edge.size() != 0) begin
       $display("%0d expected headers never came out", expected_edge.size());
       errors++;
     end
-    for (int code = 0; code < 256; code++) begin
-      if ((code == 1 || code == 2 || code == 3 || code == 4 || code == 'h81 || code == 'h82 || code == 'h83)
-          && verdict_count[code] == 0) begin
-        $display("verdict %02h never seen", code);
-        errors++;
-      end
-    end
-    for (int distance = 1; distance <= 5; distance++) begin
-      if (distance_count[distance] == 0) begin
-        $display("no headers %0d cycles apart on one context", distance);
-        errors++;
-      end
-    end
-    if (all_ones_checksum == 0 || odd_position_count == 0 || kept_offset_count == 0 || established_count == 0
-        || scaled_bounds_count == 0 || pass_near_live == 0) begin
-      $display("a coverage point was not reached");
+    if (directed_checked != directed_sent) begin
+      $display("%0d of %0d directed headers came out", directed_checked, directed_sent);
       errors++;
+    end
+    if (IDLE_IN_REACH && idle_accept_count == 0) begin
+      $display("no segment was accepted on an idle context");
+      errors++;
+    end
+
+    // judge coverage only where random traffic ran
+    if (total_headers > 0) begin
+      for (int code = 0; code < 256; code++) begin
+        if ((code == 1 || code == 2 || code == 3 || code == 4 || code == 'h81 || code == 'h82 || code == 'h83)
+            && verdict_count[code] == 0) begin
+          $display("verdict %02h never seen", code);
+          errors++;
+        end
+      end
+      for (int distance = 1; distance <= 5; distance++) begin
+        if (distance_count[distance] == 0) begin
+          $display("no headers %0d cycles apart on one context", distance);
+          errors++;
+        end
+      end
+      if (all_ones_checksum == 0 || odd_position_count == 0 || kept_offset_count == 0 || established_count == 0
+          || scaled_bounds_count == 0 || pass_near_live == 0) begin
+        $display("a coverage point was not reached");
+        errors++;
+      end
     end
     $display("%0d headers taken, %0d checked, %0d errors", headers_taken, headers_checked, errors);
     if (errors == 0) begin
