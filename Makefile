@@ -176,7 +176,8 @@ CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIG
   $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
   check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad \
   check-floorplan6 check-floorplan6-bad tcpnorm6-check-floorplan tcpnorm6-check-floorplan-bad \
-  scan-shift-tcpnorm6_slice xcheck-tcpnorm6_slice checks6-bad survivor-tests survivor-tests-bad
+  scan-shift-tcpnorm6_slice xcheck-tcpnorm6_slice checks6-bad survivor-tests survivor-tests-bad \
+  top-smoke slice-bench repair-tests-bad
 
 # CI checks the placed slice, since it stops before routing
 ci: export CHECK_STAGE := place
@@ -265,3 +266,4 @@ include scripts/handoff.mk
 -include scripts/budgets.mk
 -include scripts/grade.mk
 -include scripts/survivors.mk
+-include scripts/repairs.mk
