@@ -19,9 +19,10 @@ $(foreach name,$(SLICE6_SHARED),$(eval tcpnorm6_slice.$(name) = $$(tcpnorm_slice
 
 # Floorplan
 # Three columns of 154.5 um slices with two 10 um channels come to the
-# six-slice top's 2.2:1. The rows are sized from the netlist at 54%.
+# six-slice top's 2.2:1. The 297 rows of the released outline are kept
+# (80.190 um of core), so the slice and the top keep their die areas.
 tcpnorm6_slice.DIE_WIDTH := 154.5
-tcpnorm6_slice.CORE_ROWS := sized
+tcpnorm6_slice.CORE_ROWS := 297
 # The SRAM row stands against the west edge, so that the 25 um beside it is
 # one strip of rows with taps (design review, S3). It keeps the released
 # slice's 1.468 um from the core edge, so that every SRAM stands on the same
