@@ -292,7 +292,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are held at 0 in function and at 1 in scan
 shift. Hold ``rst_core_n`` and ``rst_ring_n`` at 1 through shift and capture.
-The flops of the two reset synchronizers and the first stage of each
+The flops of the reset synchronizers and the first stage of each
 synchronizer are on no chain, and with both resets high the reset
 synchronizers stay released, so capture sees the design out of reset. The block has 37 scan chains with 73,486 flops between them. Each
 chain has one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising

@@ -423,7 +423,9 @@ four phases, each side behind a two-flop synchronizer, and the address, write
 flag and data held stable while the request is open. A ring reset leaves an
 open request up, because the core may already have taken it. The core
 answers it once, and the node answers its own frames BUSY until the
-handshake is back to idle. Only the core reset flag drops an open request.
+handshake is back to idle. Only a core reset drops an open request: a second
+synchronizer of ``rst_core_n``, two stages in the ring domain, clears the
+request at once, and at power-up.
 
 Configuration and counters
 --------------------------
@@ -790,8 +792,9 @@ corner, so the SRAMs led by 24 to 33 ps at SS and trailed the registers by
 up to 8 ps at FF, and 478 SRAM inputs a slice took hold buffers.
 
 Every functional flop is a scan flop, except the first stage of each
-synchronizer and the flops of the two reset synchronizers (four in the core
-domain and two in the ring domain), which need an asynchronous clear that no
+synchronizer and the flops of the reset synchronizers (four of
+``rst_core_n`` in the core domain, two of ``rst_ring_n`` and two of
+``rst_core_n`` in the ring domain), which need an asynchronous clear that no
 scan flop of the kit has. Every clock gate is an ICG with its test enable on
 ``test_mode``. Chains stay in one clock domain. Each slice has four chains
 of about 2,100 flops brought straight to top ports, the top has four

@@ -32,6 +32,7 @@ module tcpnorm #(
     logic                             core_reset_sync_n;
     logic                             ring_reset_sync_n;
     logic                             ring_reset_n;
+    logic                             core_reset_ring_n;
     logic                             enable;
     logic [63:0]                      key;
     logic                             accept;
@@ -91,6 +92,15 @@ module tcpnorm #(
     always_ff @(posedge clk_ring) begin
         ring_reset_n <= ring_reset_sync_n;
     end
+
+    // Core reset in the ring domain, for the ring node's request
+    tcpnorm_reset_sync #(
+        .STAGES (2)
+    ) u_core_reset_ring_sync (
+        .clk        (clk_ring),
+        .rst_n      (rst_core_n),
+        .rst_sync_n (core_reset_ring_n)
+    );
 
     // T0 and T1
     tcpnorm_ingress #(
@@ -205,6 +215,7 @@ module tcpnorm #(
     tcpnorm_ring_node u_ring_node (
         .clk_ring         (clk_ring),
         .reset_n          (ring_reset_n),
+        .core_reset_n     (core_reset_ring_n),
         .test_mode        (test_mode),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),

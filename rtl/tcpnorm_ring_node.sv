@@ -3,6 +3,7 @@
 module tcpnorm_ring_node (
     input  logic        clk_ring,
     input  logic        reset_n,
+    input  logic        core_reset_n,
     input  logic        test_mode,
 
     input  logic        ring_in_valid,
@@ -201,10 +202,13 @@ module tcpnorm_ring_node (
 
     // Request toward the core
     // A ring reset leaves an open request up until the core answers it, since
-    // the core may already have taken it. Only the core reset flag drops it,
-    // and it also clears the request after power-up.
+    // the core may already have taken it. A core reset, seen through a reset
+    // synchronizer of its own in this domain, drops it at once and clears it
+    // at power-up.
     always_ff @(posedge clk_ring) begin
-        if (launch) begin
+        if (!core_reset_n) begin
+            request <= 1'b0;
+        end else if (launch) begin
             request <= 1'b1;
         end else if (acknowledge_sync || core_blocked) begin
             request <= 1'b0;
