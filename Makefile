@@ -77,7 +77,7 @@ help:
 	@echo "make clock-census          clock trees, clock arrivals and Vt of both sign-off layouts"
 	@echo "make release-figures       the census tables of both levels for a run record"
 	@echo "make sram-clock-slew       the edge at the slice's SRAM clock pins at SS, TT and FF"
-	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal and both levels' sign-off of it (long)"
+	@echo "make eco-rehearsal         the slice's metal-only ECO rehearsal of release 1.4; run it at commit e0fc91d"
 	@echo "make slice6, top6          the six-slice part's slice and top through placement (top6 with its band route)"
 	@echo "make top-final             the top routed and its GDS, after slice-final and tcpnorm_slice-register-clock"
 	@echo "                           in make calls of their own"
@@ -172,7 +172,7 @@ check-floorplan-bad: kit
 # Continuous integration
 CI_STEPS := tools kit $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-static)) \
   tcpnorm_slice-place tcpnorm_slice-equiv tcpnorm_slice-abstract tcpnorm6_slice-place tcpnorm6_slice-abstract \
-  $(GRADE_CONFIGS:%=%-design) eco-rehearsal-sources $(ECO_SIGNOFFS:%=%-design) \
+  $(GRADE_CONFIGS:%=%-design) \
   $(foreach level,$(LEVELS),$(if $(wildcard $($(level).DESIGN)),$(level)-early)) \
   check-floorplan check-floorplan-bad scan-shift-tcpnorm_slice xcheck-tcpnorm_slice checks-bad \
   check-floorplan6 check-floorplan6-bad tcpnorm6-check-floorplan tcpnorm6-check-floorplan-bad \

@@ -1,5 +1,9 @@
 # Rehearsal of a metal-only ECO on the slice
 
+# The rehearsal's patches are written against the RTL, model and bench of
+# release 1.4, and the released layouts it changes are those of that
+# release. Run it in a checkout of commit e0fc91d; it stays out of CI.
+
 # The rehearsal's changes of the RTL, model and bench are patches, applied to
 # a copy of the sources in build/eco_rehearsal/src. The variant slice
 # tcpnorm_slice_eco starts from the released slice's routed database, and
