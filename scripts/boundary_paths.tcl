@@ -13,12 +13,21 @@ set period [need CORE_PERIOD]
 set input_share [expr {[need BOUNDARY_INPUT_SHARE] * $period}]
 set output_share [expr {[need BOUNDARY_OUTPUT_SHARE] * $period}]
 set over 0
-foreach file [concat [need BOUNDARY_LIBS] [list [need BOUNDARY_DB] [need BOUNDARY_SPEF] [need BOUNDARY_SDC]]] {
+# A database before routing takes its parasitics from placement
+set spef [need BOUNDARY_SPEF]
+set files [concat [need BOUNDARY_LIBS] [list [need BOUNDARY_DB] [need BOUNDARY_SDC]]]
+if {$spef eq "placement"} { lappend files [need BOUNDARY_RC] } else { lappend files $spef }
+foreach file $files {
   if {![file isfile $file]} { puts "FAIL boundary paths: no file $file"; exit 1 }
 }
 foreach lib [need BOUNDARY_LIBS] { read_liberty $lib }
 read_db [need BOUNDARY_DB]
-read_spef [need BOUNDARY_SPEF]
+if {$spef eq "placement"} {
+  source [need BOUNDARY_RC]
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc [need BOUNDARY_SDC]
 set_propagated_clock [all_clocks]

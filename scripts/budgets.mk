@@ -9,7 +9,8 @@ BUDGET_OUT := $(CHECK_OUT)/final
 BUDGET_RAISE ?= 0
 BUDGET_TOP_DB ?= build/tcpnorm/final.odb
 BUDGET_TOP_SPEF ?= build/tcpnorm/final.spef
-BUDGET_ENV = BUDGET_SLICE_SDC=constraints/tcpnorm_slice.sdc BUDGET_RAISE=$(BUDGET_RAISE)
+BUDGET_ENV = BUDGET_SLICE_SDC=constraints/tcpnorm_slice.sdc BUDGET_RAISE=$(BUDGET_RAISE) BUDGET_RC=$(KIT)/setRC.tcl \
+  BOUNDARY_RC=$(KIT)/setRC.tcl
 BUDGET_SLICE = env $(BUDGET_ENV) BUDGET_MEASURE_SLICE=1 BUDGET_LIBS='$(abspath $(call kit_libs,FF) $(SRAM_LIB))' \
   BUDGET_DB=build/tcpnorm_slice/final.odb BUDGET_SPEF=build/tcpnorm_slice/final.spef \
   BUDGET_SDC=constraints/tcpnorm_slice.sdc $(CHECK_TIMER) scripts/slice_input_budgets.tcl
@@ -61,7 +62,7 @@ define boundary_check
 	  > $(2)/boundary_slice.log 2>&1 || { tail -5 $(2)/boundary_slice.log; exit 1; }
 	@mean=$$(sed -n 's/^PASS slice input budgets: slice mean register clock \([0-9.]*\) ps$$/\1/p' $(2)/boundary_slice.log); \
 	  test -n "$$mean" || { tail -5 $(2)/boundary_slice.log; echo "FAIL boundary paths: no slice mean"; exit 1; }; \
-	  status=0; env CORE_PERIOD=$(3) BOUNDARY_SLICE_MEAN=$$mean $(6) \
+	  status=0; env $(BUDGET_ENV) CORE_PERIOD=$(3) BOUNDARY_SLICE_MEAN=$$mean $(6) \
 	  BOUNDARY_INPUT_SHARE=$(BOUNDARY_INPUT_SHARE) BOUNDARY_OUTPUT_SHARE=$(BOUNDARY_OUTPUT_SHARE) \
 	  BOUNDARY_LIBS='$(abspath $(call kit_libs,SS) $(SRAM_LIB) build/$(1)/$(1)_slow.lib)' \
 	  BOUNDARY_DB=$(4) BOUNDARY_SPEF=$(5) BOUNDARY_SDC=constraints/tcpnorm.sdc \
@@ -114,3 +115,19 @@ boundary-paths6: kit
 boundary-paths6-bad: kit
 	$(call expect_fail,boundary-paths6-bad,$(MAKE) --no-print-directory boundary-paths6 BOUNDARY_INPUT_SHARE=0.3 \
 	  BOUNDARY_OUTPUT_SHARE=0.3 BOUNDARY6_OUT=$(CHECK_OUT)/bad6,OVER,exceed their shares)
+
+# Both checks of both parts on the top's database after the clock tree and
+# its repair, with parasitics from placement, into $(CHECK_OUT)/cts
+.PHONY: boundary-checks-cts
+BOUNDARY_CTS_OUT := $(CHECK_OUT)/cts
+boundary-checks-cts: kit
+	$(call run_steps,boundary-checks-cts,slice-input-budgets-cts boundary-paths-cts slice-input-budgets6-cts \
+	  boundary-paths6-cts)
+
+.PHONY: slice-input-budgets-cts boundary-paths-cts slice-input-budgets6-cts boundary-paths6-cts
+slice-input-budgets-cts boundary-paths-cts: %-cts:
+	+@$(MAKE) --no-print-directory $* BUDGET_TOP_DB=build/tcpnorm/7_repair.odb BUDGET_TOP_SPEF=placement \
+	  BUDGET_OUT=$(BOUNDARY_CTS_OUT)
+slice-input-budgets6-cts boundary-paths6-cts: %-cts:
+	+@$(MAKE) --no-print-directory $* BUDGET6_TOP_DB=build/tcpnorm6/7_repair.odb BUDGET6_TOP_SPEF=placement \
+	  BUDGET6_OUT=$(BOUNDARY_CTS_OUT)6

@@ -17,7 +17,10 @@ set libs [need BUDGET_LIBS]
 set db [need BUDGET_DB]
 set spef [need BUDGET_SPEF]
 set sdc [need BUDGET_SDC]
-foreach file [concat $libs [list $db $spef $sdc [need BUDGET_SLICE_SDC]]] {
+# A database before routing takes its parasitics from placement
+set files [concat $libs [list $db $sdc [need BUDGET_SLICE_SDC]]]
+if {$spef eq "placement"} { lappend files [need BUDGET_RC] } else { lappend files $spef }
+foreach file $files {
   if {![file isfile $file]} { fail "no file $file" }
 }
 set raise 0
@@ -41,7 +44,12 @@ puts "slice input budgets: [dict size $budgets] buses listed, other inputs $defa
 if {[catch {
   foreach lib $libs { read_liberty $lib }
   read_db $db
-  read_spef $spef
+  if {$spef eq "placement"} {
+    source [need BUDGET_RC]
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
   set ::SIGNOFF_MODE func
   set ::clock_tree_built 1
   read_sdc $sdc
