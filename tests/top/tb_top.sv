@@ -829,6 +829,236 @@ module tb_top #(
         test_end("ring reset in a passing stream");
     endtask
 
+    // Own frames against the core clock phase
+    localparam int PHASES = 8;
+    localparam int SPACING_NEVER_BUSY = 7;
+    localparam int RELEASE_EDGE_NOT_REFUSED = 7;
+    localparam logic [31:0] ID_VALUE = 32'h544E_0000 | 32'(NUM_SLICES << 8);
+
+    // Last rising edges
+    time last_core_rise = 0;
+    time last_ring_rise = 0;
+
+    always @(posedge clk_core) last_core_rise = $time;
+    always @(posedge clk_ring) last_ring_rise = $time;
+
+    // Ring edge time
+    function automatic time ring_edge_time(input int edge_number);
+        return last_ring_rise + time'(edge_number - ring_edge) * RING_PERIOD;
+    endfunction
+
+    // Core clock phase at a ring edge
+    // The phase counts eighths of the core period: at phase p the next core
+    // rising edge comes p to p + 1 eighths of a period after the ring edge.
+    // Both clocks run freely, so the phase of a later edge follows from the
+    // last rising edge of each.
+    function automatic int core_phase_at(input int edge_number);
+        time period;
+        time lag;
+        period = 2 * core_half;
+        lag = (period - (ring_edge_time(edge_number) - last_core_rise) % period) % period;
+        return int'(lag * PHASES / period);
+    endfunction
+
+    // Next ring edge of a core phase
+    function automatic int edge_with_phase(input int earliest, input int phase);
+        for (int edge_number = earliest; edge_number < earliest + 64 * PHASES; edge_number++) begin
+            if (core_phase_at(edge_number) == phase) return edge_number;
+        end
+        return -1;
+    endfunction
+
+    // Wait for an idle node
+    // Both resets must be over, with no beat in the node, the handshake and
+    // the core reset flag down and the node no longer blocked, for two ring
+    // cycles in a row.
+    task automatic wait_node_idle(input string name);
+        int quiet;
+        int waited;
+        quiet = 0;
+        waited = 0;
+        while (quiet < 2 && waited < 100) begin
+            @(negedge clk_ring);
+            waited++;
+            if (dut.top_reset_n && dut.ring_reset_n && !ring_in_valid && !ring_out_valid
+                    && !dut.u_ring_node.in_valid && dut.u_ring_node.middle_valid == '0
+                    && dut.u_ring_node.handshake_idle && !dut.acknowledge
+                    && !dut.core_reset_flag && !dut.u_ring_node.core_blocked) begin
+                quiet++;
+            end else begin
+                quiet = 0;
+            end
+        end
+        check(quiet == 2, $sformatf("%s: node not idle after %0d ring cycles", name, waited));
+    endtask
+
+    // Own frames A and B
+    task automatic spacing_case(input time period, input int spacing, input int phase, input bit write_a,
+                                output logic [2:0] status_b);
+        logic [31:0] value_a;
+        logic [31:0] expected_a;
+        logic [31:0] data_a;
+        logic [31:0] data_b;
+        logic [2:0]  status_a;
+        int          first;
+        string       access_a;
+        string       name;
+
+        value_a = write_a ? 32'h5A00_0000 | 32'(spacing << 8) | 32'(phase) : 32'hDEAD_BEEF;
+        expected_a = write_a ? value_a : ID_VALUE;
+        if (write_a) access_a = "write of KEY_LO";
+        else access_a = "read of ID";
+        name = $sformatf("core %0d ps, core phase %0d/%0d at A, A %s, B read of ID %0d ring edges behind", period,
+                         phase, PHASES, access_a, spacing);
+
+        // Pick A's edge by the core phase
+        wait_node_idle(name);
+        first = edge_with_phase(ring_edge + 2, phase);
+        check(first >= 0, $sformatf("%s: no ring edge with that core phase", name));
+        if (first < 0) first = ring_edge + 2;
+
+        // Send A, then B
+        ring_send_at(first, write_a ? command_of(1'b1, 16'h0001, 8'hA7) : command_of(1'b0, 16'h0003, 8'hA7), value_a);
+        ring_send_at(first + spacing, command_of(1'b0, 16'h0003, 8'hB7), 32'hDEAD_BEEF);
+        while (ring_edge + 1 <= first + spacing + 9) @(negedge clk_ring);
+
+        // Check both answers
+        slot_answer(first, name, status_a, data_a);
+        slot_answer(first + spacing, name, status_b, data_b);
+        check(status_a == DONE && data_a == expected_a,
+              $sformatf("%s: A answered %s with %08x, not DONE with %08x", name, status_name(status_a), data_a, expected_a));
+        check(status_b == DONE || status_b == BUSY, $sformatf("%s: B answered %s", name, status_name(status_b)));
+        check(data_b == (status_b == DONE ? ID_VALUE : 32'd0),
+              $sformatf("%s: B answered %s with %08x", name, status_name(status_b), data_b));
+        if (spacing >= SPACING_NEVER_BUSY) begin
+            check(status_b == DONE && data_b == ID_VALUE,
+                  $sformatf("%s: B answered %s with %08x, not DONE with the ID", name, status_name(status_b), data_b));
+        end
+    endtask
+
+    // Own frames by their spacing
+    task automatic test_own_frame_spacing();
+        time        periods [2];
+        int         answers [int];
+        logic [2:0] status;
+        string      line;
+
+        test_begin("own frames by their spacing");
+        periods = '{CORE_PERIOD, CORE_PERIOD_FAST};
+        foreach (periods[p]) begin
+            set_core_period(periods[p]);
+            answers.delete();
+            $display("  core %0d ps: B 2 to 9 ring edges behind A, A at %0d core clock phases", periods[p], PHASES);
+            for (int spacing = 2; spacing <= 9; spacing++) begin
+                for (int phase = 0; phase < PHASES; phase++) begin
+                    spacing_case(periods[p], spacing, phase, 1'((spacing + phase) % 2), status);
+                    answers[8 * spacing + int'(status)]++;
+                end
+            end
+
+            // Summarize B's answers by spacing
+            line = $sformatf("spacing: %0d ps, %0d slices:", periods[p], NUM_SLICES);
+            for (int spacing = 2; spacing <= 9; spacing++) begin
+                line = {line, $sformatf(" k=%0d", spacing)};
+                for (int code = 0; code < 8; code++) begin
+                    if (answers.exists(8 * spacing + code)) begin
+                        line = {line, $sformatf(" %s %0d/%0d", status_name(3'(code)), answers[8 * spacing + code], PHASES)};
+                    end
+                end
+                if (spacing < 9) line = {line, ","};
+            end
+            $display("  %s", line);
+        end
+        set_core_period(CORE_PERIOD);
+        test_end("own frames by their spacing");
+    endtask
+
+    // Own frame after a reset pulse
+    // The frame is a read of ID. Edge 0 is the ring edge before rst_core_n
+    // rises, so the command beat is sampled on ring edge edge_number after
+    // the rise.
+    task automatic core_release_case(input time period, input time width, input time offset, input int phase,
+                                     input int edge_number, output logic [2:0] status);
+        logic [31:0] data;
+        int          edge_zero;
+        int          entry;
+        time         fall;
+        string       name;
+
+        name = $sformatf("core %0d ps, reset %0d ps wide rising %0d ps after a ring edge of core phase %0d/%0d, read of ID on ring edge %0d",
+                         period, width, offset, phase, PHASES, edge_number);
+
+        // Place the rise by the core phase
+        wait_node_idle(name);
+        edge_zero = edge_with_phase(ring_edge + 3 + int'(width / RING_PERIOD), phase);
+        check(edge_zero >= 0, $sformatf("%s: no ring edge with that core phase", name));
+        if (edge_zero < 0) edge_zero = ring_edge + 3 + int'(width / RING_PERIOD);
+
+        // Pulse the core reset
+        fall = ring_edge_time(edge_zero) + offset - width;
+        #(fall - $time);
+        rst_core_n = 1'b0;
+        #(width);
+        rst_core_n = 1'b1;
+        check(ring_edge == edge_zero, $sformatf("%s: rst_core_n rose after ring edge %0d, not %0d", name, ring_edge, edge_zero));
+
+        // Send the frame
+        entry = edge_zero + edge_number;
+        ring_send_at(entry, command_of(1'b0, 16'h0003, 8'hC0 + 8'(edge_number)), 32'hDEAD_BEEF);
+        while (ring_edge + 1 <= entry + 9) @(negedge clk_ring);
+
+        // Check the answer
+        slot_answer(entry, name, status, data);
+        check(status == DONE || status == REFUSED, $sformatf("%s: answered %s", name, status_name(status)));
+        check(data == (status == DONE ? ID_VALUE : 32'd0), $sformatf("%s: answered %s with %08x", name, status_name(status), data));
+        if (edge_number >= RELEASE_EDGE_NOT_REFUSED) begin
+            check(status == DONE && data == ID_VALUE,
+                  $sformatf("%s: answered %s with %08x, not DONE with the ID", name, status_name(status), data));
+        end
+    endtask
+
+    // Own frame after a core reset
+    task automatic test_core_release_frame();
+        time        periods [2];
+        time        widths [5];
+        time        offset;
+        int         last_refused;
+        int         width_refused;
+        int         width_done;
+        logic [2:0] status;
+
+        test_begin("own frame after a core reset");
+        periods = '{CORE_PERIOD, CORE_PERIOD_FAST};
+        widths = '{20, 700, 3100, 12000, 40000};
+        foreach (periods[p]) begin
+            set_core_period(periods[p]);
+            last_refused = 0;
+            foreach (widths[w]) begin
+                width_refused = 0;
+                width_done = 0;
+                for (int phase = 0; phase < PHASES; phase++) begin
+                    // Shift the reset phase against the core phase at each width
+                    offset = RING_PERIOD / (2 * PHASES) + time'((phase + 3 * w) % PHASES) * RING_PERIOD / PHASES;
+                    for (int edge_number = 3; edge_number <= 12; edge_number++) begin
+                        core_release_case(periods[p], widths[w], offset, phase, edge_number, status);
+                        if (status == REFUSED && edge_number > width_refused) width_refused = edge_number;
+                        if (status == DONE && (width_done == 0 || edge_number < width_done)) width_done = edge_number;
+                    end
+                end
+                $display("  core %0d ps, reset %0d ps wide, %0d phases: last REFUSED on ring edge %0d, first DONE on ring edge %0d",
+                         periods[p], widths[w], PHASES, width_refused, width_done);
+                if (width_refused > last_refused) last_refused = width_refused;
+            end
+            if (last_refused > 0) begin
+                $display("  core release: %0d ps, %0d slices: last REFUSED on ring edge %0d", periods[p], NUM_SLICES, last_refused);
+            end else begin
+                $display("  core release: %0d ps, %0d slices: none REFUSED from ring edge 3", periods[p], NUM_SLICES);
+            end
+        end
+        set_core_period(CORE_PERIOD);
+        test_end("own frame after a core reset");
+    endtask
+
     // Test sequence
     initial begin
         logic [2:0]  status;
@@ -1214,6 +1444,10 @@ module tb_top #(
         test_core_reset_before_frame();
         test_ring_reset_open_request();
         test_ring_reset_passing_stream();
+
+        // Own frames against the core clock phase
+        test_own_frame_spacing();
+        test_core_release_frame();
 
         failures = errors;
         finished = 1'b1;
