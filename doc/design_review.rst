@@ -469,12 +469,14 @@ plan before the part was built.
        so the six-slice top would have taken another layout's figures, or
        given no slice pin a budget without a word.
      - The flow hands the constraints the slice's cell name and register
-       clock, measured on the part's routed slice, and the constraints stop
-       when a clocked slice pin gets no hold budget or no setup share. Both
-       boundary checks run on the six-slice part.
-     - The constraints' log in the six-slice top's clock tree stage,
-       ``make slice-input-budgets6`` and ``make boundary-paths6`` with
-       their bad cases, flat timing of the six-slice part
+       clock, measured on each part's routed slice, and the constraints
+       stop when a clocked slice pin gets no hold budget or no setup share.
+       Both boundary checks run on both parts, after the clock tree and on
+       the final layouts.
+     - The constraints' log in each top's clock tree stage, ``make
+       boundary-checks-cts``, ``make slice-input-budgets6`` and ``make
+       boundary-paths6`` with their bad cases, flat timing of the six-slice
+       part
    * - S3
      - medium
      - With the SRAM row centred in a 152.4 um core, the rows below it
@@ -504,3 +506,62 @@ plan before the part was built.
      - CI runs the static and early sign-off of both six-slice levels and
        the floorplan checks of their settings beside the eight-slice ones.
      - ``make ci`` (``ci-dry-run-11``)
+
+Release 1.5 review
+------------------
+
+Six defects of release 1.4 were found against the RFCs and the interface
+description. R1 to R6 are mended at their cause in both parts, each with a
+test that fails on release 1.4 (run record 2026-12-25-repairs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A retransmission of acknowledged data after a lost ACK was dropped
+       with WINDOW below ``LOd' = ACK - 1``, so the receiver never
+       acknowledged again (RFC 9293, section 3.10.7.4).
+     - ``LOd' = ACK - 1 - (65535 << s)``.
+     - ``recovery`` and the window edges of ``paws_window``, the slice
+       bench's directed cases, ``make repair-tests-bad``
+   * - R2
+     - high
+     - A zero-window probe of one octet was dropped with WINDOW (RFC 9293,
+       section 3.8.6.1).
+     - ``HId' = ACK + 1`` when WIN is 0.
+     - as R1
+   * - R3
+     - high
+     - PAWS never invalidated TS.Recent, so a context idle for more than
+       24 days was dropped for good (RFC 7323, section 5.5).
+     - Idle epochs of 2^42 ``clk_core`` cycles, a STAMP in the row, and a
+       context 400 epochs past its stamp skips PAWS.
+     - the slice bench's idle run, ``make repair-tests-bad``
+   * - R4
+     - medium
+     - An own frame refused by a core reset was answered TIMEOUT when the
+       next own frame entered 5 ring cycles after it.
+     - No launch while a launched frame is in the first five delay stages.
+     - the top smoke bench, ``make repair-tests-bad``
+   * - R5
+     - high
+     - After a ring reset with ``clk_core`` slow, the next own frame was
+       answered DONE with the dropped access's data, and a write answered
+       DONE could be lost.
+     - A ring reset leaves an open request up; a core reset, synchronized
+       in the ring domain, drops it.
+     - the top smoke bench, ``make repair-tests-bad``, the four-state reset
+       check of both tops
+   * - R6
+     - medium
+     - A ring reset could cut a frame in half at ``ring_out``.
+     - The data beat of a frame whose command beat has left still leaves on
+       the first reset edge.
+     - the top smoke bench, ``make repair-tests-bad``

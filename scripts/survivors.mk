@@ -4,7 +4,7 @@ SURVIVORS_OUT := build/survivors
 SURVIVORS_BAD := build/survivors_bad
 SURVIVOR_PARTS := tcpnorm tcpnorm6
 SURVIVOR_CASES := stage1_gate_open low_full_inverted slice5_sram_bit32_low acknowledge_reset_high \
-  state_s9_pass_ignored
+  state_s9_pass_ignored core_reset_ring_stuck
 
 # Build folder of each part's bench
 SURVIVORS_OUT.tcpnorm := $(SURVIVORS_OUT)
@@ -16,6 +16,7 @@ SURVIVOR_PART.low_full_inverted := tcpnorm
 SURVIVOR_PART.slice5_sram_bit32_low := tcpnorm6
 SURVIVOR_PART.acknowledge_reset_high := tcpnorm6
 SURVIVOR_PART.state_s9_pass_ignored := tcpnorm6
+SURVIVOR_PART.core_reset_ring_stuck := tcpnorm
 
 # Line of the log that must show why each bad case failed
 SURVIVOR_CAUGHT.stage1_gate_open := stage_clock[1] rose
@@ -23,6 +24,7 @@ SURVIVOR_CAUGHT.low_full_inverted := ERROR register mismatch: CNT_NOCTX
 SURVIVOR_CAUGHT.slice5_sram_bit32_low := ERROR sram: bit 32 of tcpnorm6_survivors_tb.dut.u_top.gen_six.gen_slice[5].u_slice.u_slice.u_state.g_bank[0].g_word[0].u_sram read 0, written 1
 SURVIVOR_CAUGHT.acknowledge_reset_high := u_config: acknowledge is 1 after a core reset edge
 SURVIVOR_CAUGHT.state_s9_pass_ignored := gen_slice[0].u_slice.u_slice: u_state.clock_state_s9 rose with valid[8] & ~pass_s8 low
+SURVIVOR_CAUGHT.core_reset_ring_stuck := core reset is 1 while rst_core_n is low
 
 .PHONY: survivor-tests survivor-tests-bad $(SURVIVOR_PARTS:%=survivor-tests-%)
 survivor-tests:

@@ -11,11 +11,11 @@ part=${1:-tcpnorm}
 case "$part" in
   tcpnorm)
     bench=tcpnorm_survivors_tb
-    checkers=(slice_gate_check.sv)
+    checkers=(slice_gate_check.sv core_reset_ring_check.sv)
     default_out=build/survivors ;;
   tcpnorm6)
     bench=tcpnorm6_survivors_tb
-    checkers=(sram_shadow_check.sv handshake_check.sv slice_gate_check.sv)
+    checkers=(sram_shadow_check.sv handshake_check.sv slice_gate_check.sv core_reset_ring_check.sv)
     default_out=build/survivors6 ;;
   *)
     echo "survivors: no bench for the part $part"
