@@ -166,6 +166,12 @@ $(1).HOLD_MARGIN := 15
 # route to -92.9 ps (a detour of an eight-load net).
 $(1).ECO_SETUP_MARGIN := 45
 
+# Repair slews to 5% below their limits in every repair of the top
+$(1).REPAIR_SLEW_MARGIN := 5
+build/$(1)/7_repair.odb: STAGE_SETTINGS.repair += REPAIR_SLEW_MARGIN
+build/$(1)/8_grt.odb: STAGE_SETTINGS.grt += REPAIR_SLEW_MARGIN
+build/$(1)/9_eco.odb: STAGE_SETTINGS.eco += REPAIR_SLEW_MARGIN
+
 # Repair the scan enable and test mode nets to the slew limit as well. The
 # functional constraints hold them constant, and with 6,300 flops their trees
 # broke the limit at sign-off (263 pins up to 398 ps against 320 ps).
