@@ -227,7 +227,7 @@ VIEW_TOLERANCE := setup 9 hold 1 late 2 early 2 insertion 1
 
 # The resets of the top have no input delay, only a set_max_delay that
 # ignores clock latency. The check times them on their synchronizers' clocks.
-VIEW_CLOCKED.tcpnorm := rst_core_n:clk_core rst_ring_n:clk_ring
+VIEW_CLOCKED.tcpnorm := rst_core_n:clk_core rst_core_n:clk_ring rst_ring_n:clk_ring
 VIEW_CLOCKED.tcpnorm6 := $(VIEW_CLOCKED.tcpnorm)
 
 # Run one side: $(call view_side,LEVEL,CORNER,SIDE,FOLDER,MODEL)

@@ -119,10 +119,28 @@ if {[catch {
   # Time the listed inputs as clocked paths on both sides. A model cannot
   # carry a bound that ignores clock latency, such as the set_max_delay on
   # the top's resets, because its arcs count from its clock pin.
+  # A port listed with two clocks, such as a reset that enters both
+  # domains, is timed against both, each only into its own domain, as the
+  # model's arcs are.
+  set timed {}
   foreach entry $clocked {
     if {![regexp {^([^:]+):([^:]+)$} $entry -> name clock]} { error "VIEW_CLOCKED entry '$entry' is not PORT:CLOCK" }
-    unset_path_exceptions -setup -from [get_ports $name]
-    set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
+    if {[dict exists $timed $name]} {
+      set_input_delay 0 -clock [get_clocks $clock] -add_delay [get_ports $name]
+    } else {
+      unset_path_exceptions -setup -from [get_ports $name]
+      set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
+    }
+    dict lappend timed $name $clock
+  }
+  dict for {name clocks} $timed {
+    foreach launch $clocks {
+      foreach capture [all_clocks] {
+        if {[get_name $capture] ne $launch} {
+          set_false_path -from [get_clocks $launch] -through [get_ports $name] -to $capture
+        }
+      }
+    }
   }
   set clock_names {}
   foreach clock [all_clocks] {
