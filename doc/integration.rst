@@ -294,20 +294,22 @@ Test
 shift. Hold ``rst_core_n`` and ``rst_ring_n`` at 1 through shift and capture.
 The flops of the reset synchronizers and the first stage of each
 synchronizer are on no chain, and with both resets high the reset
-synchronizers stay released, so capture sees the design out of reset. The block has 37 scan chains with 73,486 flops between them. Each
-chain has one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising
-edge of its domain's clock. Chain c of slice s is on bit 4s + c, the top's
-four core-domain chains follow, and the ring-domain chain is the last bit.
-The lengths come from the chain reports of runs ``slice-route-6`` and
-``top-route-6``, and the inversions from tracing the final netlists:
+synchronizers stay released, so capture sees the design out of reset.
+
+The block has 37 scan chains with 74,565 flops between them. Each chain has
+one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising edge of
+its domain's clock. Chain c of slice s is on bit 4s + c, the top's four
+core-domain chains follow, and the ring-domain chain is the last bit. The
+lengths and inversions come from the scan shift check on the final netlists
+of build ``build-15-4`` (run ``checks-15``):
 
 ===================  ====================  ============  =====  ========
 Bits                 Chains                Clock         Flops  Output
 ===================  ====================  ============  =====  ========
-4s to 4s + 2         0 to 2 of slice s     ``clk_core``  2,099  inverted
-4s + 3               3 of slice s          ``clk_core``  2,098  true
-32 to 35             top, core domain      ``clk_core``  1,491  inverted
-36                   top, ring domain      ``clk_ring``  362    true
+4s to 4s + 3         0 to 3 of slice s     ``clk_core``  2,128  true
+32 to 34             top, core domain      ``clk_core``  1,526  true
+35                   top, core domain      ``clk_core``  1,523  inverted
+36                   top, ring domain      ``clk_ring``  368    true
 ===================  ====================  ============  =====  ========
 
 The kit's scan flop has an inverted output only, so a bit comes out of a
@@ -350,7 +352,7 @@ add, because the top's analysis feeds each slice's current into the slice's
 supply pins.
 
 The measured drops leave the chip this much of the 3%. The slice figures
-come from run ``slice-signoff-5`` and the top's from run ``top-signoff-6``.
+come from run ``slice-signoff-12`` and the top's from run ``top-signoff-16``.
 
 =====  ======  ======  ======  ====================
 Rail   Slice   Top     Block   Left for the chip
@@ -359,10 +361,10 @@ VDD    0.33%   1.73%   2.06%   0.94% (6.6 mV)
 VSS    0.37%   1.84%   2.21%   0.79% (5.5 mV)
 =====  ======  ======  ======  ====================
 
-The worst drop of each rail lies inside a slice of the top row (slice 0 for
-VDD, slice 6 for VSS). The block draws 480.6 mW at TT on the bench's workload
-(run ``top-signoff-6``). Of that, 459.7 mW are the eight slices at 57.47 mW
-each (run ``slice-signoff-5``) and 20.9 mW the top's own cells. Section
+The worst drop of each rail lies inside a slice of the top row (slice 0 for VDD,
+slice 6 for VSS). The block draws 479.96 mW at TT on the bench's workload (run
+``top-signoff-16``). Of that, 459.42 mW are the eight slices at 57.43 mW
+each (run ``slice-signoff-12``) and 20.5 mW the top's own cells. Section
 Estimates gives what these figures rest on.
 
 Memories
@@ -472,8 +474,10 @@ Six-slice part
 The six-slice part ``tcpnorm6`` serves 1,536 contexts in a pipe, six slices
 of 256, at 850 MHz only. It has the eight-slice block's ports, clocks, modes,
 constraints and port budgets, but for ``scan_in`` and ``scan_out``, which
-are 29 bits wide: chains 0 to 23 are the six slices', 24 to 27 the top's core
-chains, and 28 the ring chain. Slice numbers 6 and 7 in ``meta[10:8]`` name
+are 29 bits wide: chains 0 to 23 are the six slices' (2,128 flops each,
+true), 24 to 26 the top's core chains of 1,248 flops (true) and 27 its chain
+of 1,247 (inverted), and 28 the ring chain of 368 (true), 56,431 flops in
+all (run ``checks6-2``). Slice numbers 6 and 7 in ``meta[10:8]`` name
 no slice; such a header goes to slice 0 with its pass bit set and leaves
 16 cycles later unchanged with the verdict NO_STATE, touching no state. The
 ID register reads 0x544E0600.
@@ -515,13 +519,13 @@ so. Power and drop at TT on the bench's workload:
 =====  ======  ======  ======  ====================
 Rail   Slice   Top     Block   Left for the chip
 =====  ======  ======  ======  ====================
-VDD    0.36%   2.01%   2.36%   0.64% (4.5 mV)
-VSS    0.36%   2.04%   2.40%   0.60% (4.2 mV)
+VDD    0.36%   2.01%   2.37%   0.63% (4.4 mV)
+VSS    0.36%   2.04%   2.41%   0.59% (4.2 mV)
 =====  ======  ======  ======  ====================
 
-The slice figures come from run ``slice6-signoff-2`` and the top's from
-``top6-signoff-2``. The block draws 363.2 mW at TT on the workload: the six
-slices at 57.60 mW each and 17.6 mW of the top's own cells. The metal-only
+The slice figures come from run ``slice6-signoff-3`` and the top's from
+``top6-signoff-3``. The block draws 363.79 mW at TT on the workload: the six
+slices at 57.70 mW each and 17.6 mW of the top's own cells. The metal-only
 ECO stage of section Spare cells and ECOs was rehearsed on the eight-slice
-part only; the six-slice part has the same spare cells, 400 spare and 40 tie cells a level
+part's release 1.4 layouts only; the six-slice part has the same spare cells, 400 spare and 40 tie cells a level
 (``tcpnorm6_spares.csv``, ``tcpnorm6_slice_spares.csv``).

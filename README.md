@@ -8,9 +8,9 @@ timestamp offset, patches the checksum incrementally and returns the header
 with an 8-bit verdict, 16 cycles after it entered. The block is a dispatch
 top `tcpnorm` with eight copies of a hardened slice `tcpnorm_slice`, each
 owning 256 contexts in eight `fakeregfile_128x64` register files, on ASAP7
-with RVT and LVT cells only, at 850 MHz and in a 950 MHz grade. From release
-1.4 the block is also built with six slices for 1,536 contexts, as the
-top `tcpnorm6` with six `tcpnorm6_slice` blocks, at 850 MHz.
+with RVT and LVT cells only, at 850 MHz and in a 950 MHz grade. The block
+is also built with six slices for 1,536 contexts, as the top `tcpnorm6`
+with six `tcpnorm6_slice` blocks, at 850 MHz.
 
 ![Routed top: eight slices in two rows around the band, supply nets hidden](doc/images/tcpnorm.png)
 
@@ -21,7 +21,42 @@ pins on the bottom edge. The routed slice is in
 [doc/images/tcpnorm_slice.png](doc/images/tcpnorm_slice.png) and the placed
 top in [doc/images/tcpnorm_place.png](doc/images/tcpnorm_place.png).
 
-## Release 1.4: the six-slice part
+## Release 1.5: segment rules and ring node repaired
+
+Release 1.5 mends six defects of release 1.4 in both parts, each at its
+cause, and lays out every level of both parts again. In the slice, the
+lower window bound now lies one maximum window below the acknowledged edge
+(`ACK - 1 - (65535 << s)`), so a retransmission of acknowledged data after
+a lost ACK reaches the receiver; a zero window leaves room for a one-octet
+probe; and a context with no accepted segment for 400 idle epochs of 2^42
+`clk_core` cycles (about 24 days at 850 MHz) has its TS.Recent values
+invalidated, as PAWS requires (specification, sections Context state and
+Segment rules). In the top's ring node, a frame's answer comes from its own
+access, since no access is launched while the last launched frame is still
+on its way; a ring reset no longer drops an open request, which the core
+may already have taken, and only a core reset does; and a ring reset lets a
+frame whose command beat has left finish (specification, section Ring node;
+interface description, sections Requests that meet and Reset behaviour).
+Each repair has a test that fails on release 1.4 and passes now, and `make
+repair-tests-bad` puts each one back in turn and requires its bench to fail.
+The causes, tests and runs are in run record 2026-12-25-repairs, and the
+design review lists them as R1 to R6.
+
+All six whole sign-off runs were made again with `--release` on the layouts
+that commit `a32fece` builds (`build-15-4`), each with **SIGNOFF PASS**,
+the goals included: `slice-signoff-12`, `top-signoff-16`,
+`slice-950-signoff-3` and `top-950-signoff-3` for the eight-slice part at
+850 and 950 MHz, and `slice6-signoff-3` and `top6-signoff-3` for the
+six-slice part. Their figures stand in [runs/signoff.csv](runs/signoff.csv),
+recorded on the same layouts with `--only` (run `record-15-2`). The
+eight-slice top now counts its slice budgets from its own slice's measured
+register clock, as the six-slice top does, the tops repair slews to 5%
+below their limits, and the six-slice slice keeps its 297 rows. The
+metal-only ECO rehearsal belongs to release 1.4's layouts and runs at its
+commit `e0fc91d`. Release 1.5 is the commit that carries this README, with
+tag `v1.5`.
+
+## The six-slice part
 
 ![Routed six-slice top: three columns of two slices around the band, supply nets hidden](doc/images/tcpnorm6.png)
 
@@ -35,144 +70,123 @@ shorter outline, with the SRAM row against the west edge and one strip of
 rows beside it; the top places three columns of two slices around the same
 band, and its core clock enters above the middle column. The routed slice
 is in [doc/images/tcpnorm6_slice.png](doc/images/tcpnorm6_slice.png). Every
-step, figure and fix is in run record 2026-12-24-six-slice.
+step, figure and fix is in run record 2026-12-24-six-slice, and those of
+release 1.5 in run record 2026-12-25-repairs.
 
-`slice6-signoff-2` and `top6-signoff-2` are the whole sign-off runs with
-`--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
-both ran on the layouts that commit `75ebf17` builds, and each ended with **SIGNOFF PASS**, the goals included. The own checks on these layouts passed in `checks6-1`
-and `flat6-1`, each with its bad case. The eight-slice part rebuilt with the
-release 1.4 flow gives GDS byte-equal to `build-14-3` at both levels
-(`e8-verify-2`), so its four release 1.3 runs stand for it. Release 1.4
-is the commit that carries this README. `make signoff`, which now rebuilds
-both parts in a clean checkout and runs all six whole runs with the release
-bars, has not been run on it yet, so it carries no tag (open list).
-Both six-slice whole runs, run again with the release bars in this
-checkout on the same layouts, ended with **SIGNOFF PASS**, every figure
-equal to its record (`slice6-release-1`, `top6-release-1`).
+`slice6-signoff-3` and `top6-signoff-3` are the part's whole sign-off
+runs with the release bars, on the layouts of `build-15-4`, each with
+**SIGNOFF PASS**, the goals included, and the own checks on these layouts
+passed in `checks6-2` and `flat6-2`, each with its bad case.
 
 | Target | Limit | Slice `tcpnorm6_slice` | Top `tcpnorm6` | Run |
 |---|---|---|---|---|
-| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +177.3 ps (SS), hold +2.6 ps (FF), +0.7 ps at SS on `hdr_in_data[418]` | setup +163.8 ps (SS), hold +5.2 ps (FF); shift: setup +210.8 ps, hold +5.2 ps | `slice6-signoff-2`, `top6-signoff-2` |
-| Timing across both levels, flat | as above | | register paths setup +176.5 ps (SS), hold +4.2 ps (FF); input paths +160.5 and +5.0 ps; outputs +190.3 ps; against the top's own registers | `flat6-1` |
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +148.5 ps (SS), hold +3.8 ps (FF), +22.6 ps at SS | setup +162.0 ps (SS), hold +8.1 ps (FF); shift: setup +192.2 ps, hold +8.1 ps | `slice6-signoff-3`, `top6-signoff-3` |
+| Timing across both levels, flat | as above | | register paths setup +141.3 ps (SS), hold +3.8 ps (FF); input paths +161.8 and +8.1 ps; outputs +237.8 ps; against the top's own registers | `flat6-2` |
 | Throughput | at least 850 Mheaders/s | 850.3 Mheaders/s (bench workload) | 850.3 Mheaders/s, a header in every cycle over contexts of all six slices | both runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | both runs |
-| Cells | | 28,168 placed, 28,514 final | block: 191,250 placed, 194,245 final | `costs6-1` |
-| Outline | 2.2:1 within 3% | 154.494 x 82.350 um, 12,722.6 um2 (goal 12,800) | 493.614 x 225.180 um, 2.192:1, 111,152 um2 (goal 112,000) | both runs |
-| Partition utilization at start | 54% | 54.33% with the spare cells (53.89% without); rows 59.96% | | `place6-slice-2` |
-| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `place6-slice-2`, `place6-top-2` |
-| Channels between partitions | at most 12 um | | 10.0 um | `top6-signoff-2` |
-| Scan chains | at most 2,500 flops | 4 chains of 2,098 and 2,099 | 4 core chains of 1,247 and 1,248 and one ring chain of 362; all 29 of the block shift | `checks6-1` |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks6-1` |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.36% VDD, 0.36% VSS | 2.01% VDD, 2.04% VSS, with each slice at 57.60 mW | both runs |
-| Static IR drop, both levels | 3% per rail | | 2.36% VDD, 2.40% VSS | both runs |
-| Power (TT, bench workload) | | 57.60 mW | 363.25 mW (the six slices 345.60 mW, the top's own cells 17.64 mW) | both runs |
-| Core clock skew across both levels, SS | at most 60 ps | | 47.2 ps over 55,367 flip-flops (own flat check at SS) | `flat6-1` |
-| Mutants, coverage | 85% and 70% caught, 90% | 96.7% and 100% (one survivor), lines 100%, branches 98.8% | 93.3% and 100% (two survivors, see the open list), lines 100%, branches 99.4% | both runs |
-| Slice input hold budgets at the top | each bus at or after its budget | | least 9.5 ps after (`hdr_in_offset` of slice 1, 46.5 ps against 37 ps) | `checks6-1` |
-| Top's setup shares at the slice boundary | half the period, 588 ps | | inputs 367.9 ps, outputs 454.9 ps | `checks6-1` |
+| Cells | | 29,178 placed, 29,642 final | block: 197,431 placed, 201,142 final | `costs-15` |
+| Outline | 2.2:1 within 3% | 154.494 x 82.350 um, 12,722.6 um2 (goal 12,800), 297 rows kept | 493.614 x 225.180 um, 2.192:1, 111,152 um2 (goal 112,000) | both runs |
+| Partition utilization at start | 54% | 55.00% with the spare cells (54.56% without); rows 61.07% | | `build-15-2` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-15-2`, `build-15-4` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top6-signoff-3` |
+| Scan chains | at most 2,500 flops | 4 chains of 2,128 | 3 core chains of 1,248, one of 1,247 and one ring chain of 368; all 29 of the block shift | `checks6-2` |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks6-2` |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.36% VDD, 0.36% VSS | 2.01% VDD, 2.04% VSS, with each slice at 57.70 mW | both runs |
+| Static IR drop, both levels | 3% per rail | | 2.37% VDD, 2.41% VSS | both runs |
+| Power (TT, bench workload) | | 57.70 mW | 363.79 mW (the six slices 346.21 mW, the top's own cells 17.58 mW) | both runs |
+| Core clock skew across both levels, SS | at most 60 ps | | 55.0 ps over 56,069 flip-flops (own flat check at SS) | `flat6-2` |
+| Mutants, coverage | 85% and 70% caught, 90% | 96.7% and 100% (one survivor), lines 99.2%, branches 97.7% | 93.3% and 95% (survivors 7, 19 and 98, see the open list), lines 99.5%, branches 98.8% | both runs |
+| Slice input hold budgets at the top | each bus at or after its budget | | least 6.2 ps after (`hdr_in_data` of slice 1, 23.2 ps against 17 ps); 15.5 ps after the clock tree (`boundary-cts-1`) | `checks6-2` |
+| Top's setup shares at the slice boundary | half the period, 588 ps | | inputs 395.7 ps, outputs 441.0 ps; after the clock tree 401.4 and 412.1 ps (`boundary-cts-1`) | `checks6-2` |
 
 The 950 MHz grade is not offered for the six-slice part, and its metal-only
 ECO stage was not rehearsed (open list). Its costs against the eight-slice
-part, each from its runs (run record 2026-12-24-six-slice, section Costs):
+part, each from the runs of release 1.5 (run record 2026-12-25-repairs,
+section Costs):
 
 | Figure | Slice, 8 | Slice, 6 | Top, 8 | Top, 6 | Block, 8 | Block, 6 |
 |---|---|---|---|---|---|---|
-| Cells at placement, final | 27,343, 28,120 | 28,168, 28,514 | 27,053, 29,206 | 22,242, 23,161 | 245,797, 254,166 | 191,250, 194,245 |
-| Cell area, um2 | 4,725.4 | 4,752.5 | 4,333.5 | 3,499.3 | 42,136.4 | 32,014.5 |
+| Cells at placement, final | 28,012, 28,934 | 29,178, 29,642 | 26,729, 27,471 | 22,363, 23,290 | 250,825, 258,943 | 197,431, 201,142 |
+| Cell area, um2 | 4,799.1 | 4,871.4 | 4,140.2 | 3,499.7 | 42,532.7 | 32,728.2 |
 | SRAMs | 8 | 8 | | | 64 | 48 |
-| LVT cells | 1,331 | 1,666 | 2,959 | 2,718 | 13,607 | 12,714 |
-| Hold buffers (slice inputs, top inputs, scan) | 531 | 539 (474, 0, 65) | 2,335 (1,922 on slice inputs) | 555 (169, 330, 55) | 6,583 | 3,789 |
-| Power at TT, mW | 57.341 | 57.600 | 479.574 | 363.246 | | |
-| of it leakage, clock, logic | 1.036, 1.166, 3.692 | 1.036, 1.195, 3.949 | 0.007, 2.748, 20.842 | 0.006, 2.304, 17.644 | | |
-| IR drop VDD, VSS | 0.33%, 0.37% | 0.36%, 0.36% | 1.73%, 1.84% | 2.01%, 2.04% | 2.06%, 2.21% | 2.36%, 2.40% |
+| LVT cells | 1,920 | 1,130 | 4,584 | 2,022 | 19,944 | 8,802 | | | | | |
+| Hold buffers (slice inputs, top inputs, scan) | 568 (505, 0, 63) | 957 (880, 0, 77) | 676 (167, 309, 72) | 640 (69, 465, 69) | 5,220 | 6,382 |
+| Power at TT, mW | 57.428 | 57.701 | 479.963 | 363.791 | | |
+| of it leakage, clock | 1.037, 1.189 | 1.036, 1.209 | 0.008, 2.604 | 0.005, 2.313 | | |
+| IR drop VDD, VSS | 0.33%, 0.37% | 0.36%, 0.36% | 1.73%, 1.84% | 2.01%, 2.04% | 2.06%, 2.21% | 2.37%, 2.41% |
 | Die area, um2 | 12,649.9 | 12,722.6 | 143,244.8 | 111,152 | | |
 | Slices' share of the top's die | | | 70.6% | 68.7% | | |
 
-The eight-slice figures are release 1.3's (`costs-after-2`, `slice-signoff-11`,
-`top-signoff-14`), the six-slice ones `costs6-1`, `slice6-signoff-2` and
-`top6-signoff-2`. The six-slice block has 22% fewer cells and 24% less cell
-area, and draws 76% of the eight-slice block's power. Its slice has 25%
-more LVT cells than the eight-slice slice, timed at the same 1.052 ns in
-the wider and shorter outline, and its top has 555 hold buffers against
-2,335, 169 of them on slice inputs against 1,922; why the slice inputs
-need so many fewer was not traced. The top's drop is 0.28% higher on VDD
-and 0.20% on VSS, its worst points in the slices of the middle and right
-columns, and the sum stays within 3% on both rails.
+The eight-slice figures come from `costs-15`, `slice-signoff-12` and
+`top-signoff-16`, the six-slice ones from `costs-15`, `slice6-signoff-3`
+and `top6-signoff-3`. The six-slice block has 22% fewer cells and
+23% less cell area than the eight-slice block. Its slice has more
+slice-input hold buffers than the eight-slice slice (880 against 505), and
+its top fewer on the slice inputs (69 against 167); the cause of either
+difference was not traced.
 
 ## Targets and results
 
-Release 1.3 adds a 950 MHz speed grade. One layout of each level serves
-both grades, as one mask set serves two bins: the mission's configurations
-sign it off with `clk_core` at 1.176 ns and the grade's (`tcpnorm_slice_950`,
-`tcpnorm_950`) at 1.052 ns, at the same corners, OCV and uncertainty, the
-header ports keeping their absolute 470 ps and 530 ps budgets and each
-SRAM counted at 2.24 mW. The layout flow times the core clock at 1.052 ns
-from synthesis on. Release 1.2's layouts failed the grade by 82.9 ps at the
-top and 20.8 ps in the slice (run `grade-paths-1`); three RTL changes at the
-top, each with the path that called for it, and the flow's repair at the
-shorter period close it (TCP option normalizer: specification and plan,
-section Speed grade). The outline, the pins and pin order, the SRAMs, the
-spare cells, the scan ports, the latency of 16 cycles and the testbench are
-those of release 1.2: 131.976 x 95.850 um for the slice and 568.026 x
-252.180 um for the top. The boundary between them was set again for the
-grade: the top now takes half the period on each side of a slice, and the
-slice's hold budgets rose by 16 ps, each held in the top's layout flow
-(specification, Boundary budgets). Every figure before and after is in run
-record 2026-12-23-speed-grade.
+The eight-slice part has two speed grades on one layout of each level, as
+one mask set serves two bins: the mission's configurations sign it off with
+`clk_core` at 1.176 ns and the grade's (`tcpnorm_slice_950`, `tcpnorm_950`)
+at 1.052 ns, at the same corners, OCV and uncertainty, the header ports
+keeping their absolute 470 ps and 530 ps budgets and each SRAM counted at
+2.24 mW. The layout flow times the core clock at 1.052 ns from synthesis on
+(TCP option normalizer: specification and plan, section Speed grade). The
+outline is 131.976 x 95.850 um for the slice and 568.026 x 252.180 um for
+the top. The top takes half the period on each side of a slice, and the
+slice's hold budgets are held in the top's layout flow (specification,
+Boundary budgets).
 
-Each figure below names its run. `slice-signoff-11`, `top-signoff-14`,
-`slice-950-signoff-2` and `top-950-signoff-2` are the whole sign-off runs
-with `--record` whose figures stand in [runs/signoff.csv](runs/signoff.csv);
-all four ran on the layouts that commit `742d476` builds (`build-14-3`),
-and each ended with **SIGNOFF PASS**, the goals included. The own checks
-on these layouts (flat timing at both periods, scan shift, the four-state
-reset check, the Vt census, the view check, the pin order, the chain
-rules, the slice input budgets and the boundary shares, each with its bad
-case) passed in runs `flat-timing-10` and `checks-14`. `make signoff` in a
-clean checkout of `2af666c` (tag `v1.3.1`), which rebuilds both levels and
-runs all of these with the release bars, built GDS byte-equal to
-`build-14-3`'s and ended each of the four runs with **SIGNOFF PASS** with
-the same figures, every own check and bad case passing (run
-`make-signoff-7`, 119 minutes). Tag `v1.3` marks the first layouts' release
-run (commit `6a2f626`, run `make-signoff-6`).
+Each figure below names its run. `slice-signoff-12`, `top-signoff-16`,
+`slice-950-signoff-3` and `top-950-signoff-3` are the whole sign-off runs
+with `--release` on the layouts of `build-15-4` (the slice of `build-15-1`,
+the top built at commit `a32fece`), each ended with **SIGNOFF PASS**, the
+goals included, and their figures stand in
+[runs/signoff.csv](runs/signoff.csv) (run `record-15-2`). The own checks on
+these layouts (flat timing at both periods, scan shift, the four-state
+reset check, the Vt census, the view check, the pin order, the chain rules,
+the slice input budgets and the boundary shares, each with its bad case)
+passed in runs `flat-timing-11` and `checks-15`.
 
 | Target | Limit | Slice `tcpnorm_slice` | Top `tcpnorm` | Run |
 |---|---|---|---|---|
-| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +166.4 ps (SS), hold +2.3 ps (FF) | setup +179.3 ps (SS), hold +0.9 ps (FF); shift: setup +210.8 ps, hold +0.9 ps | `slice-signoff-11`, `top-signoff-14` |
-| Core clock at 950 MHz, same corners | 1.052 ns | setup +42.4 ps (SS), hold +2.3 ps (FF) | setup +55.3 ps (SS), hold +0.9 ps (FF); shift: setup +86.8 ps, hold +0.9 ps | `slice-950-signoff-2`, `top-950-signoff-2` |
-| Timing across both levels, flat | as above | | 850 MHz: register paths setup +165.2 ps (SS), hold +2.4 ps (FF); input paths +194.1 and +0.5 ps; outputs +241.9 ps. 950 MHz: register paths +41.2 ps, hold +2.4 ps; input paths +70.1 and +0.5 ps; outputs +117.9 ps; each against the top's own registers | `flat-timing-10` |
+| Core clock at 850 MHz, 5% OCV, 35 ps uncertainty | 1.176 ns | setup +157.4 ps (SS), hold +2.5 ps (FF) | setup +136.9 ps (SS), hold +7.6 ps (FF); shift: setup +187.3 ps, hold +7.6 ps | `slice-signoff-12`, `top-signoff-16` |
+| Core clock at 950 MHz, same corners | 1.052 ns | setup +33.4 ps (SS), hold +2.5 ps (FF) | setup +12.9 ps (SS), hold +7.6 ps (FF); shift: setup +63.3 ps, hold +7.6 ps | `slice-950-signoff-3`, `top-950-signoff-3` |
+| Timing across both levels, flat | as above | | 850 MHz: register paths setup +145.0 ps (SS), hold +4.1 ps (FF); input paths +135.7 and +7.2 ps; outputs +219.3 ps. 950 MHz: register paths +21.0 ps, hold +4.1 ps; input paths +11.7 and +7.2 ps; outputs +95.3 ps; each against the top's own registers | `flat-timing-11` |
 | Throughput | at least 850 and 950 Mheaders/s | 850.3 and 950.6 Mheaders/s (bench workload) | 850.3 and 950.6 Mheaders/s | the four runs |
 | Latency, the same for every header | at most 18 cycles | 16, min 16, max 16 | 16, min 16, max 16 | the four runs |
-| Cells | about 224,000 placed | 27,343 placed, 28,120 final | block: 245,797 placed, 254,166 final | `costs-after-2` |
-| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-11`, `top-signoff-14` |
-| Partition utilization at start | 54% | 54.57% with the spare cells (54.13% without) | | `build-14-3` |
-| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-14-3` |
-| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-14` |
-| Scan chains | at most 2,500 flops | 4 chains, ordered along the tree | 4 core chains and one ring chain; all 37 of the block shift | `checks-14` (final netlists) |
-| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks-14` (own census) |
-| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 63.93 mW at 950 MHz | the four runs |
+| Cells | about 224,000 placed | 28,012 placed, 28,934 final | block: 250,825 placed, 258,943 final | `costs-15` |
+| Outline | 2.2:1 within 3% | 131.976 x 95.850 um, 12,649.9 um2 (goal 12,650), 347 rows kept | 568.026 x 252.180 um, 2.252:1, 143,244.8 um2 (goal 143,250) | `slice-signoff-12`, `top-signoff-16` |
+| Partition utilization at start | 54% | 55.24% with the spare cells (54.80% without) | | `build-15-1` |
+| Spare cells | 1 to 2% of placed cells | 400 in 20 islands | 400 in 20 islands | `build-15-1`, `build-15-4` |
+| Channels between partitions | at most 12 um | | 10.0 um | `top-signoff-16` |
+| Scan chains | at most 2,500 flops | 4 chains of 2,128, ordered along the tree | 3 core chains of 1,526, one of 1,523 and one ring chain of 368; all 37 of the block shift | `checks-15` (final netlists) |
+| SLVT instances | none | none in netlist or GDS | none in netlist or GDS | `checks-15` (own census) |
+| Static IR drop, share of the level | 0.8% slice, 2.2% top | 0.33% VDD, 0.37% VSS at 850 MHz; 0.37% VDD, 0.41% VSS at 950 MHz | 1.73% VDD, 1.84% VSS at 850 MHz; 1.93% VDD, 2.05% VSS, with each slice at 64.03 mW at 950 MHz | the four runs |
 | Static IR drop, both levels | 3% per rail | | 2.06% VDD, 2.21% VSS at 850 MHz; 2.30% VDD, 2.46% VSS at 950 MHz | the four runs |
-| Power (TT, bench workload) | | 57.341 mW at 850 MHz, 63.934 mW at 950 MHz | 479.57 mW at 850 MHz, 534.54 mW at 950 MHz | the four runs |
-| Core clock skew across both levels, SS | at most 60 ps | 14.0 ps (sign-off) | 42.8 ps over 73,267 flip-flops at 850 MHz and the same 42.8 ps at 950 MHz (own flat check at SS; 52.6 ps at FF) | `slice-signoff-11`, `flat-timing-10` |
-| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 100%, branches 98.8% | 96.7% and 95% (one survivor each, see the open list), lines 100%, branches 99.4% | `slice-signoff-11`, `top-signoff-14` |
-| Slice input hold budgets at the top | each bus at or after its budget | | least 5.3 ps after (`scan_in`, 22.3 ps against 17 ps) | `slice-input-budgets-14` |
-| Top's setup shares at the slice boundary | half the period, 526 ps at 950 MHz | | inputs 426.1 ps, outputs 449.8 ps | `boundary-paths-3` |
-| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | SIGNOFF PASS at 850 MHz (+164.4 ps, hold +2.4 ps) and at 950 MHz (+40.4 ps, hold +2.4 ps); 39 spare gates and 5 spare flip-flops | SIGNOFF PASS at 850 MHz (+179.3 ps, hold +0.9 ps) and at 950 MHz (+55.3 ps, hold +0.9 ps) | `eco-rehearsal-5`, `eco-rehearsal-6`, `eco-rehearsal-7` |
+| Power (TT, bench workload) | | 57.428 mW at 850 MHz, 64.030 mW at 950 MHz | 479.96 mW at 850 MHz, 534.97 mW at 950 MHz | the four runs |
+| Core clock skew across both levels, SS | at most 60 ps | 19.7 ps (sign-off) | 39.4 ps over 74,203 flip-flops at both periods (own flat check at SS; 50.7 ps at FF) | `slice-signoff-12`, `flat-timing-11` |
+| Mutants, coverage | 85% and 70% caught, 90% | 100% and 100%, lines 99.2%, branches 97.7% | 93.3% and 95% (survivors 11, 13 and 95, see the open list), lines 99.5%, branches 98.8% | `slice-signoff-12`, `top-signoff-16` |
+| Slice input hold budgets at the top | each bus at or after its budget | | least 6.6 ps after (`hdr_in_data` of slice 7, 23.6 ps against 17 ps); 15.4 ps after the clock tree (`boundary-cts-1`) | `checks-15` |
+| Top's setup shares at the slice boundary | half the period, 526 ps at 950 MHz | | inputs 377.7 ps, outputs 427.5 ps; after the clock tree 406.4 and 445.9 ps (`boundary-cts-1`) | `checks-15` |
+| Metal-only ECO rehearsal | base layers unchanged, sign-off passes at both grades | release 1.4's layouts: SIGNOFF PASS at 850 MHz (+164.4 ps, hold +2.4 ps) and at 950 MHz (+40.4 ps, hold +2.4 ps); 39 spare gates and 5 spare flip-flops | release 1.4's layouts: SIGNOFF PASS at 850 MHz (+179.3 ps, hold +0.9 ps) and at 950 MHz (+55.3 ps, hold +0.9 ps) | `eco-rehearsal-5`, `eco-rehearsal-6`, `eco-rehearsal-7` (at commit `e0fc91d`) |
 
-What the grade costs the 850 MHz part (run record 2026-12-23-speed-grade,
+What the grade cost the 850 MHz part in release 1.3 (run record 2026-12-23-speed-grade,
 section Costs after): against release 1.2 at 1.176 ns, the block's cell
-area falls by 0.5% (219.8 um2), its leakage by 0.1% and its logic power by
-1.3%, so none rises by 10%. The top's own cells grow by 9.8% in count and
+area fell by 0.5% (219.8 um2), its leakage by 0.1% and its logic power by
+1.3%, so none rose by 10%. The top's own cells grew by 9.8% in count and
 6.8% in area: 1,877 more hold buffers, most of them moved out of the slices
 by the higher hold budgets, and the repair at 1.052 ns on the top's late
-classes. Its LVT cells grow by 31% (2,261 to 2,959), none of them a hold
+classes. Its LVT cells grew by 31% (2,261 to 2,959), none of them a hold
 buffer; by the class of each cell's worst path (run `lvt-trace-1`), T0 to
-T1 gains 198, the header outputs 194, the configuration and counters 190,
+T1 gained 198, the header outputs 194, the configuration and counters 190,
 the header inputs 126, the slice pin classes 72 and the ring crossings 48,
-while R1 to R2 loses 118 (run record, LVT cells by path class). The
-slice's LVT cells fall from 1,891 to 1,331.
-The block has 6,583 hold buffers (9,890 in release 1.2): 531 a slice and 2,335 at the top, 1,922 of them on slice
-inputs.
+while R1 to R2 lost 118 (run record, LVT cells by path class). The
+slice's LVT cells fell from 1,891 to 1,331. The block had 6,583 hold
+buffers (9,890 in release 1.2): 531 a slice and 2,335 at the top, 1,922 of
+them on slice inputs.
 
 Release 1.3 against release 1.2 (runs `costs-before-1` and
 `costs-after-2`, each level's power from its whole runs):
@@ -190,7 +204,7 @@ Release 1.3 against release 1.2 (runs `costs-before-1` and
 
 Earlier releases of the eight-slice part, for comparison:
 
-| Figure | Release 1.3 (layouts of commit `742d476`, tag `v1.3.1` on `2af666c`; runs `slice-signoff-11`, `top-signoff-14`, `slice-950-signoff-2`, `top-950-signoff-2`, `flat-timing-10`, `make-signoff-7`) | Release 1.3, first layouts (commit `78fabbf`, tag `v1.3` on `6a2f626`; runs `slice-signoff-10`, `top-signoff-13`, `slice-950-signoff-1`, `top-950-signoff-1`, `make-signoff-6`) | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
+| Figure | Releases 1.3 and 1.4 (layouts of commit `742d476`, tag `v1.3.1` on `2af666c`, which release 1.4 at `e0fc91d` rebuilt byte-equal, run `e8-verify-2`; runs `slice-signoff-11`, `top-signoff-14`, `slice-950-signoff-2`, `top-950-signoff-2`, `flat-timing-10`, `make-signoff-7`) | Release 1.3, first layouts (commit `78fabbf`, tag `v1.3` on `6a2f626`; runs `slice-signoff-10`, `top-signoff-13`, `slice-950-signoff-1`, `top-950-signoff-1`, `make-signoff-6`) | Release 1.2 (commit `29bf246`, tag `v1.2` on `35d0fe3`; runs `slice-signoff-9`, `top-signoff-12`, `flat-timing-9`, `make-signoff-5`) | Release 1.1 (commit `5f3dbaf`; runs `slice-signoff-5`, `top-signoff-6`, `flat-timing-5`, `make-signoff-3`) | Release 1.0 (commit `c497952`; runs `slice-signoff-4`, `top-signoff-5`, `flat-timing-4`, `make-signoff-2`) |
 |---|---|---|---|---|---|
 | Core clock, slice | setup +166.4 ps, hold +2.3 ps; at 1.052 ns +42.4 ps | setup +168.1 ps, hold +3.6 ps; at 1.052 ns +44.1 ps | setup +109.6 ps, hold +4.5 ps | setup +59.9 ps, hold +3.5 ps | setup +74.1 ps, hold +0.6 ps |
 | Core clock, top | setup +179.3 ps, hold +0.9 ps; shift setup +210.8 ps; at 1.052 ns +55.3 ps | setup +186.4 ps, hold +7.7 ps; shift setup +250.6 ps; at 1.052 ns +62.4 ps | setup +50.8 ps, hold +8.4 ps; shift setup +181.7 ps | setup +45.1 ps, hold +2.7 ps; shift setup +99.4 ps | setup +38.0 ps, hold +5.2 ps; shift setup +162.0 ps |
@@ -204,10 +218,10 @@ Earlier releases of the eight-slice part, for comparison:
 Notes on the figures:
 
 - Against the requirements' "about 224,000 placed cells", the block has
-  245,797 cells at placement (10% over) and 254,166 at the final stage (13%
+  250,825 cells at placement (12% over) and 258,943 at the final stage (16%
   over), 880 of them spare and tie cells. The clock trees, timing repair and
-  6,583 hold buffers (531 a slice, 2,335 at the top) make most of the
-  difference (run `costs-after-2`). The locked limits set 52,000 cells
+  5,220 hold buffers (568 a slice, 676 at the top) make most of the
+  difference (run `costs-15`). The locked limits set 52,000 cells
   for a slice and 32,000 for a top, in both parts, as ceilings twice each
   level's estimate on purpose, since synthesis settings alone move a count
   by half (specification, section Six-slice part).
@@ -245,46 +259,53 @@ Notes on the figures:
 
 ## What is closed and what is open
 
-Closed in release 1.4: the six-slice part's RTL wrappers, configurations,
-constraints and both levels from RTL to routed layouts, GDS and whole
-sign-off runs in both modes with SIGNOFF PASS, the goals included, with
-its own checks and their bad cases, the survivor bench on its top, and its
-hand-off. CI covers both parts: `.ci/run` in a clean checkout with an empty HOME passed 36 of 36 steps in 50 minutes (run `ci-dry-run-12`, on `b05a467`; later commits change documents and records only).
+Closed in release 1.5: the six defects of release 1.4 (design review, R1
+to R6), each mended at its cause with a test that fails on release 1.4,
+and each put back in turn by `make repair-tests-bad`, whose benches then
+fail; both levels of both parts laid out again, and the six whole sign-off
+runs with the release bars, each with SIGNOFF PASS, the goals included;
+the slice input budgets and boundary shares checked after the clock tree
+as well as on the final layouts, for both parts (`make
+boundary-checks-cts`). CI covers both parts and the new benches: `.ci/run`
+in a clean checkout with an empty HOME passed 34 of 34 steps in 42 minutes
+(run `ci-dry-run-14`, on `5f12d2c`; later commits change documents and
+records only).
 
 Closed: the specification and interface description, the reference model
-and self-checking testbench, the RTL of both levels (changed in release 1.3
-at three places of the top, each with the path that called for it),
-constraints of both modes at both levels and both grades, and both levels
-from RTL to a routed database, GDS and a whole sign-off run at each grade
-in both modes with SIGNOFF PASS. The layout flow holds every slice input at
-or after its hold budget and the top's paths to and from every slice
-within the top's setup share, and the final layouts meet both. Both
-levels hold spare cells, and the flow's metal-only ECO stage puts a change
-of function into the routed slice on them (both variants pass both levels' sign-off at both grades with the base layers unchanged; `make eco-rehearsal` end to end in a clean checkout, run `eco-rehearsal-7`). The own checks
-run on the final netlists: scan shift through all 37 chains, the
-four-state reset check, the Vt census of netlists and GDS, flat timing
-across both levels at SS and FF at both periods with the port paths, the
-slice input budgets, the boundary shares, the check of each level's timing
-views against its layout, and the chain rules on the ordered chains. The
-survivor bench catches the two mutants of the top that the locked bench
+and self-checking testbench, the RTL of both levels, constraints of both
+modes at both levels, both grades and both parts, and every level from RTL
+to a routed database, GDS and a whole sign-off run with SIGNOFF PASS. The
+layout flow holds every slice input at or after its hold budget and the
+top's paths to and from every slice within the top's setup share, and the
+final layouts meet both. Both levels hold spare cells, and the flow's
+metal-only ECO stage puts a change of function into the routed slice on
+them (rehearsed on release 1.4's layouts, whose variants passed both
+levels' sign-off at both grades with the base layers unchanged, run
+`eco-rehearsal-7`). The own checks run on the final netlists: scan shift
+through every chain, the four-state reset check, the Vt census of netlists
+and GDS, flat timing across both levels at SS and FF with the port paths,
+the slice input budgets, the boundary shares, the check of each level's
+timing views against its layout, and the chain rules on the ordered chains.
+The survivor bench catches the mutants of both parts that the locked bench
 misses.
 
 Open or not checked:
 
-- Hold at FF is thin on both levels: +0.9 ps at the top on a header input
-  register (`hdr_in_data[463]` into `u_ingress.input_data[463]`, where the
-  layout flow read +6.7 ps or more, the gap being the sign-off's extraction)
-  and +2.3 ps in the slice on a scan input of a slice register, at both
-  grades. Flat timing gives +0.5 ps and +2.4 ps on the same paths.
-- Two mutants of the top survive the locked bench: a slice clock gate's
-  latched enable held at 1, and CNT_NOCTX's `low_full` inverted in its
-  count branch (mutants 11 and 95 of `top-signoff-14`). The sign-off's mutant runs
-  use the locked bench alone, so this does not change their count. The
-  project's survivor bench (`make survivor-tests`) fails on each of them:
-  its checker bound to every slice judges every gated clock against the
-  slice's own valids at every edge, and it reads every counter back after
-  known counts from reset, across the carry and across the wrap (`make
-  survivor-tests-bad`).
+- `make signoff`, which rebuilds both parts in a clean checkout and runs
+  the six whole runs with the release bars and every own check, was not run
+  on release 1.5 as one command. Each of its steps ran as its own make call
+  in this checkout on the layouts of `build-15-4`, and CI ran in a clean
+  checkout.
+- Hold at FF is thin: +2.5 ps in the eight-slice slice on a header data input (`hdr_in_data[478]` into `header_s0`) and +3.8 ps in the six-slice slice on a scan input, against +7.6 ps (eight slices) and +8.1 ps (six) at the tops. Flat timing gives +4.1 ps on register paths and +7.2 ps on the top's header inputs at FF (`flat-timing-11`).
+- Mutants that survive the locked bench: in the eight-slice top, a slice clock gate's latched enable held at 1 (mutant 11), the ring-domain core reset synchronizer's output held at 1 (13) and CNT_NOCTX's `low_full` inverted in its count branch (95) of `top-signoff-16`; in the six-slice part, the s9 state gate's enable without its pass term in the slice (6 of `slice6-signoff-3`), and one SRAM write-data bit of slice 5 held at 0, the configuration acknowledge reset to 1 and the ring node's beat parity held at 0 at the top (7, 19 and 98 of `top6-signoff-3`). The sign-off's mutant runs use the locked bench alone, so this does not change their count. The survivor bench (`make survivor-tests`)
+  fails on each but the last, as `make survivor-tests-bad` shows, and the
+  top smoke bench fails on the last (`make repair-tests-bad`).
+- The metal-only ECO stage was rehearsed on release 1.4's layouts only
+  (`make eco-rehearsal` at commit `e0fc91d`), and not on the six-slice part.
+  The six-slice part has no 950 MHz grade.
+- The idle epoch wraps after 5.4 years at 850 MHz (4.8 years at 950 MHz),
+  and a context left alone for longer can be taken for recent again. At
+  950 MHz a context becomes idle after 21.4 days, before the RFC's 24.
 - The key reaches the offsets one cycle later than before (interface
   description, Requests that meet). No port can time it, since the key
   comes through the ring's handshake.
@@ -293,43 +314,13 @@ Open or not checked:
   paths pass.
 - The SRAM clock pins' edge is judged by no check beyond the electrical
   limit, and the SRAM's view is typical only.
-- The variant top has no `[frozen]` table, since its layout is the
-  released DEF itself.
 - The drop analysis counts each slice at a header in every cycle with its
   current at the middle of its supply pins, and the sign-off's DRC runs on
   a sample of windows.
-- Six-slice part: `make signoff` from a clean checkout, which now rebuilds
-  both parts and runs the six whole runs with `--release` and every own
-  check of both, has not been run. The six-slice runs `slice6-signoff-2`
-  and `top6-signoff-2` ran with `--record` and again with `--release`
-  (`slice6-release-1`, `top6-release-1`), the own checks in `checks6-1`
-  and `flat6-1`, and the eight-slice part's GDS was rebuilt byte-equal
-  (`e8-verify-2`), each as its own make call in this checkout.
-- Six-slice part: the metal-only ECO stage is not rehearsed on it in this
-  release, and it has no 950 MHz grade.
-- Six-slice part: hold is thin in the slice, +0.7 ps at SS and +2.6 ps at
-  FF on header data inputs (`hdr_in_data[418]`, `hdr_in_data[9]`) into
-  `header_s0`, against the slice's 17 ps budget; flat hold across both
-  levels is +4.2 ps on register paths and +5.0 ps on the top's header
-  inputs at FF (`flat6-1`).
-- Six-slice part: the slice input budgets and setup shares were checked on
-  the final layouts, and the flow logged them after the clock tree, but
-  `make slice-input-budgets6` and `make boundary-paths6` were not run on
-  the clock-tree database. On the final layouts the budget check reads the
-  earliest `hdr_in_data` arrival 4.5 ps later than flat timing (28.8 ps
-  against 24.3 ps after the slice's mean clock), within the 8 ps margin.
-- Six-slice part: three mutants survive the locked bench: one write-data bit
-  of one SRAM of slice 5 held at 0 and the configuration acknowledge reset
-  to 1 at the top, and the s9 state gate's enable without its pass term in
-  the slice. The survivor bench catches each (`make survivor-tests-bad`);
-  the acknowledge fault is invisible at the ports.
-- Six-slice part: the slice's track use in the SRAM channels and under the
-  SRAMs at global route, and cell counts by RTL unit, were not measured.
-- The eight-slice top's constraints keep the register clock figures of its
-  released layouts (release 1.2's slice, 122.5 and 228.8 ps at FF and SS)
-  and its 27 ps register span, where its slice in use measures 120.7 and
-  227.4 ps, so that those layouts stay byte-equal; the six-slice top takes
-  its slice's own measurement.
+- The six-slice slice takes 880 hold buffers on its inputs against the
+  eight-slice slice's 505, and its top 69 on slice inputs against 167; the
+  cause was not traced. The slice's track use in the SRAM channels and
+  under the SRAMs, and cell counts by RTL unit, were not measured.
 
 ## Hand-off
 
@@ -343,9 +334,10 @@ places (`LEVEL_spares.csv`, 400 spare and 40 tie cells each), and for the
 top the pin order as built (committed as
 [doc/pin_order.rst](doc/pin_order.rst) and
 [doc/pin_order6.rst](doc/pin_order6.rst)). The Vt census finds no SLVT
-instance: the slice's GDS has 124,051 RVT and 3,577 LVT instances (7,303.7
-and 197.0 um2, taps and fill included) and the top's 674,880 RVT and 48,578
-LVT (22,799.5 and 1,606.6 um2), besides the macros (run `make-handoff-5`).
+instance: the slice's GDS has 120,784 RVT and 5,195 LVT instances (7,225.7
+and 275.1 um2, taps and fill included) and the top's 653,714 RVT and 74,629
+LVT (22,006.3 and 2,399.9 um2), besides the macros; the six-slice slice's
+116,839 and 2,964, and its top's 601,977 and 31,651 (run `make-handoff-6`).
 The GDS leaves the 64 `fakeregfile_128x64` cells empty, because the kit has
 no layout for them. [doc/integration.rst](doc/integration.rst) gives the
 chip team what it needs to place and connect a copy, and how a late fix
@@ -359,24 +351,25 @@ name, their versions and the step each runs are in [tools/](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: static sign-off of all four levels of both parts (lock, design, bench, coverage, mutants), both slices through global placement with the eight-slice slice's equivalence proof, the early sign-off of all four levels, the floorplan checks of both parts, the own checks on the placed slice and on their bad cases, and the survivor bench with its bad cases. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
+| `make ci` | the test command: static sign-off of all four levels of both parts (lock, design, bench, coverage, mutants), both slices through global placement with the eight-slice slice's equivalence proof, the early sign-off of all four levels, the floorplan checks of both parts, the own checks on the placed slice and on their bad cases, the survivor bench with its bad cases, the top smoke and slice benches, and the bad cases of the release 1.5 repairs. The goals, which now include each level's die area, need a routed layout and are judged by the whole sign-off runs only |
 | `make slice`, `make top` | each level through global placement; `make slice6`, `make top6` for the six-slice part |
 | `make slice-final`, then `make tcpnorm_slice-register-clock`, then `make top-final` | each level routed, with its GDS (and the slice's abstract and timing views), each step in a make call of its own |
 | `make tcpnorm6_slice-gds tcpnorm6_slice-views`, then `make tcpnorm6_slice-register-clock`, then `make top6-final tcpnorm6-views` | the six-slice part routed, each step in a make call of its own; `make tcpnorm6_slice-signoff` and `make tcpnorm6-signoff` its whole runs |
 | `make checks6`, `make flat-timing6`, `make slice-input-budgets6`, `make boundary-paths6`, `make check-floorplan6` | the six-slice part's own checks, each with a `-bad` case |
 | `make tcpnorm_slice-signoff`, `make tcpnorm-signoff` | each level's whole sign-off run at 850 MHz; `make tcpnorm_slice_950-signoff`, `make tcpnorm_950-signoff` at 950 MHz (the slice's run first) |
-| `make signoff` | both levels rebuilt to GDS, the four whole sign-off runs (both levels at both grades) with the release bars, then the own checks on the final netlists and on their bad cases, flat timing at both periods among them (long, outside CI). `GRADE_RELEASE=no` runs the 950 MHz grade without the release bars |
-| `make signoff-record` | the four whole sign-off runs with `--record`, which renew `runs/signoff.csv` (the sign-off takes `--record` only without `--release`) |
+| `make signoff` | both parts rebuilt to GDS, the six whole sign-off runs (the eight-slice part's levels at both grades, the six-slice part's at 850 MHz) with the release bars, then the own checks on the final netlists and on their bad cases, flat timing among them (long, outside CI). `GRADE_RELEASE=no` runs the 950 MHz grade without the release bars |
+| `make signoff-record` | the six whole sign-off runs with `--record`, which renew `runs/signoff.csv` (the sign-off takes `--record` only without `--release`) |
 | `make grade-paths GRADE_FROM=DIR GRADE_PERIOD=PS` | a build folder's final layouts timed by path class at a given period, each level and flat: the classes' slack, the ten worst paths, and the header port paths split into parts |
-| `make slice-input-budgets`, `make boundary-paths` | every slice input's earliest arrival at FF on the final top against its hold budget, and the top's paths to and from the slices at SS against the top's setup shares (each with a `-bad` case that must fail) |
+| `make slice-input-budgets`, `make boundary-paths` | every slice input's earliest arrival at FF on the final top against its hold budget, and the top's paths to and from the slices at SS against the top's setup shares (each with a `-bad` case that must fail); `make boundary-checks-cts` runs both checks of both parts on the tops' databases after the clock tree, with placement parasitics |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, Vt census, spare cell lists, pin order) in `build/handoff/` |
-| `make eco-rehearsal` | the metal-only ECO rehearsal: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant at both grades (long, outside CI) |
+| `make eco-rehearsal` | the metal-only ECO rehearsal of release 1.4: the patched bench on the released and the changed RTL, the ECO stage on the routed slice, and both levels' sign-off of the variant at both grades (long, outside CI). Its patches and layouts are release 1.4's: run it in a checkout of commit `e0fc91d` |
 | `make view-check` | each level's Liberty timed against its routed netlist and SPEF at SS and FF |
 | `make hold-census`, `make cell-counts` | the hold buffers of both final databases by path class, and the cells of both levels |
 | `make clock-census`, `make release-figures`, `make sram-clock-slew` | the clock trees and arrivals of both sign-off layouts, the census tables of a release, and the edge at the slice's SRAM clock pins |
 | `make check-scan-order` | the chain rules on the chains as the clock tree ordered them, against the placed chains |
 | `bash tests/bench/run.sh` | every testbench run, including the six-slice build (`--four-state` adds the four-state and random-start runs) |
-| `make survivor-tests`, `make survivor-tests-bad` | the top's bench of every slice clock gate and of every counter's carry and wrap, and the same bench failing on a copy of the RTL with an open stage 1 gate and on one with an inverted counter carry |
+| `make survivor-tests`, `make survivor-tests-bad` | the tops' bench of every slice clock gate, every counter's carry and wrap, the SRAM writes, the ring handshake and the ring-domain core reset, and the same bench failing on a copy of the RTL with each survivor put in |
+| `make top-smoke`, `make slice-bench`, `make repair-tests-bad` | the top smoke bench (the top with stand-in slices, both slice counts, the ring node's resets and spacing) and the slice unit bench (random traffic, directed cases and the idle run), and each release 1.5 repair put back in a copy of the RTL, which its bench must fail |
 | `make checks`, `make checks-bad` | the project's own checks (scan shift, four-state reset, Vt census, flat timing), and each of them failing on its bad case |
 | `make top-picture`, `make slice-picture` | the layout pictures |
 
