@@ -268,8 +268,8 @@ the slice input budgets and boundary shares checked after the clock tree
 as well as on the final layouts, for both parts (`make
 boundary-checks-cts`). CI covers both parts and the new benches: `.ci/run`
 in a clean checkout with an empty HOME passed 34 of 34 steps in 43 minutes
-(run `ci-dry-run-15`, on `e38fc1f`; later commits change documents,
-records and the view check, which CI does not run).
+(run `ci-dry-run-15`, on `e38fc1f`; later commits change documents and
+records only).
 
 Closed: the specification and interface description, the reference model
 and self-checking testbench, the RTL of both levels, constraints of both
