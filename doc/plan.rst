@@ -347,8 +347,11 @@ edge after ``rst_ring_n`` falls. The beat that the output register takes on
 the first edge still leaves. When it is a command beat, its data beat leaves
 on the second edge, so a frame leaves whole or not at all. No other beat
 leaves until the reset ends. An access that the node has already requested
-stays open until the core answers it (section Ring node). Count the edges of ``clk_ring`` from
-the first after ``rst_ring_n`` rises. The node takes every beat sampled on
+stays open until the core answers it (section Ring node). No access is
+launched from the moment ``rst_ring_n`` falls until the second edge after it
+rises, while the ring reset synchronizer's output is low, so an own frame
+with either beat sampled in that time is lost and nothing is done. Count the
+edges of ``clk_ring`` from the first after ``rst_ring_n`` rises. The node takes every beat sampled on
 edge 5 and later and never one on edge 3 or earlier. Edge 4 is taken in
 simulation, and the ring master must not send before edge 5.
 

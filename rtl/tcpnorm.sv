@@ -215,6 +215,7 @@ module tcpnorm #(
     tcpnorm_ring_node u_ring_node (
         .clk_ring         (clk_ring),
         .reset_n          (ring_reset_n),
+        .reset_sync_n     (ring_reset_sync_n),
         .core_reset_n     (core_reset_ring_n),
         .test_mode        (test_mode),
         .ring_in_valid    (ring_in_valid),

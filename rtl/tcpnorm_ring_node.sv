@@ -3,6 +3,7 @@
 module tcpnorm_ring_node (
     input  logic        clk_ring,
     input  logic        reset_n,
+    input  logic        reset_sync_n,
     input  logic        core_reset_n,
     input  logic        test_mode,
 
@@ -118,7 +119,15 @@ module tcpnorm_ring_node (
     // access must have reached the last delay stage before the next launch.
     assign answer_pending = |middle_launched;
     assign handshake_idle = !request && !releasing && !acknowledge_sync && !answer_pending;
-    assign launch = in_own && handshake_idle && !core_blocked;
+
+    // Launch on the frame's data beat, and never in a ring reset
+    // reset_sync_n is the ring reset synchronizer's output, low from the
+    // moment rst_ring_n falls until the second edge after it rises. The other
+    // registers take the reset one edge later, so the input register can still
+    // hold a command beat sampled on the first edge of a reset. No access is
+    // launched while reset_sync_n is low, so neither that beat nor a data beat
+    // sampled in a reset starts one.
+    assign launch = in_own && handshake_idle && !core_blocked && reset_sync_n;
 
     always_comb begin
         own_status = STATUS_OPEN;
