@@ -2,7 +2,7 @@
 
 REPAIRS_BAD := build/repairs_bad
 REPAIR_CASES := lower_bound_at_ack zero_window_closed idle_never launch_not_held request_dropped_by_ring_reset \
-  frame_cut_by_ring_reset out_is_data_low
+  frame_cut_by_ring_reset out_is_data_low launch_in_ring_reset
 
 # Bench that runs each case, and the line of its log that shows why it failed
 REPAIR_BENCH.lower_bound_at_ack := recovery
@@ -12,6 +12,7 @@ REPAIR_BENCH.launch_not_held := top
 REPAIR_BENCH.request_dropped_by_ring_reset := top
 REPAIR_BENCH.frame_cut_by_ring_reset := top
 REPAIR_BENCH.out_is_data_low := top
+REPAIR_BENCH.launch_in_ring_reset := top
 REPAIR_CAUGHT.lower_bound_at_ack := FAIL verilator tcpnorm_tb test=recovery
 REPAIR_CAUGHT.zero_window_closed := FAIL verilator tcpnorm_tb test=recovery
 REPAIR_CAUGHT.idle_never := TSval below TS.Recent after the idle time
@@ -19,6 +20,7 @@ REPAIR_CAUGHT.launch_not_held := test core reset before an own frame, NUM_SLICES
 REPAIR_CAUGHT.request_dropped_by_ring_reset := test ring reset with an open request, NUM_SLICES=8: FAIL
 REPAIR_CAUGHT.frame_cut_by_ring_reset := test ring reset in a passing stream, NUM_SLICES=8: FAIL
 REPAIR_CAUGHT.out_is_data_low := test ring reset in a passing stream, NUM_SLICES=8: FAIL
+REPAIR_CAUGHT.launch_in_ring_reset := test ring reset at an own frame, NUM_SLICES=8: FAIL
 
 # Commands of the benches, on the RTL folder given as $(1) and a build folder $(2)
 repair_bench.recovery = tests/bench/run.sh --rtl-from $(1)/.. --only recovery

@@ -1059,6 +1059,193 @@ module tb_top #(
         test_end("own frame after a core reset");
     endtask
 
+    // Own frames caught by a ring reset
+    localparam logic [15:0] CTRL_ADDRESS = 16'h0000;
+    localparam logic [15:0] KEY_LO_ADDRESS = 16'h0001;
+    localparam logic [31:0] CTRL_ENABLED = 32'h0000_0001;
+    localparam logic [31:0] KEY_LO_HELD = 32'h1357_9BDF;
+    localparam logic [31:0] RING_JUNK = 32'h8232_5C60;
+
+    typedef enum int {
+        COMMAND_IN_RESET,
+        COMMAND_ON_EDGE_ONE,
+        DATA_IN_RESET
+    } ring_reset_kind_t;
+
+    function automatic string register_name(input logic [15:0] address);
+        return address == CTRL_ADDRESS ? string'("CTRL") : string'("KEY_LO");
+    endfunction
+
+    // Present a command beat on edge entry, then a second beat
+    task automatic ring_command_at(input int entry, input logic [31:0] command, input bit second_valid,
+                                   input logic [31:0] second);
+        while (ring_edge + 1 < entry) @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data = command;
+        @(negedge clk_ring);
+        ring_in_valid = second_valid;
+        ring_in_data = second;
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+    endtask
+
+    // Ring reset pulse at absolute times
+    task automatic ring_reset_between(input time fall, input time rise, output int fall_edge, output int rise_edge);
+        #(fall - $time);
+        rst_ring_n = 1'b0;
+        fall_edge = ring_edge;
+        #(rise - fall);
+        rst_ring_n = 1'b1;
+        rise_edge = ring_edge;
+    endtask
+
+    // Read a register back, and restore it when it changed
+    task automatic register_held(input logic [15:0] address, input logic [31:0] expected, input string name,
+                                 inout bit held);
+        logic [2:0]  status;
+        logic [31:0] value;
+        ring_read(address, status, value);
+        ring_wait(4);
+        check(status == DONE && value == expected,
+              $sformatf("%s: %s reads %s with %08x, expected DONE with %08x", name, register_name(address),
+                        status_name(status), value, expected));
+        if (status != DONE || value != expected) begin
+            held = 1'b0;
+            expect_write(address, expected, $sformatf("%s: %s restored", name, register_name(address)));
+        end
+    endtask
+
+    // Own write with a beat sampled in a ring reset
+    // Edge m is the ring edge picked by the core phase. The reset falls lead
+    // before it, and the write's command beat is sampled on edge m, or on
+    // edge m - 1 so that its data beat falls in the reset. A short pulse
+    // instead ends before edge m, which is then edge 1 after the rise.
+    task automatic ring_reset_write_case(input time period, input ring_reset_kind_t kind, input int phase,
+                                         input time lead, input logic [15:0] address, output bit held);
+        int    target;
+        int    entry;
+        int    fall_edge;
+        int    rise_edge;
+        int    expected_fall;
+        int    expected_rise;
+        time   fall;
+        time   rise;
+        string reset_text;
+        string name;
+
+        case (kind)
+            COMMAND_IN_RESET: reset_text = "command beat on the first edge of the reset";
+            COMMAND_ON_EDGE_ONE: reset_text = "command beat on edge 1 after a short reset";
+            default: reset_text = "data beat on the first edge of the reset";
+        endcase
+        name = $sformatf("core %0d ps, core phase %0d/%0d, rst_ring_n falling %0d ps before edge m, write of %s, %s",
+                         period, phase, PHASES, lead, register_name(address), reset_text);
+
+        // Pick edge m by the core phase
+        wait_node_idle(name);
+        target = edge_with_phase(ring_edge + 3, phase);
+        check(target >= 0, $sformatf("%s: no ring edge with that core phase", name));
+        if (target < 0) target = ring_edge + 3;
+
+        // Place the reset and the command beat
+        fall = ring_edge_time(target) - lead;
+        expected_fall = target - 1;
+        case (kind)
+            COMMAND_IN_RESET: begin
+                entry = target;
+                expected_rise = target + 4;
+                rise = ring_edge_time(expected_rise) + 1500;
+            end
+            COMMAND_ON_EDGE_ONE: begin
+                entry = target;
+                expected_rise = target - 1;
+                rise = fall + (lead > 3000 ? 2000 : lead / 2);
+            end
+            default: begin
+                entry = target - 1;
+                expected_rise = target + 3;
+                rise = ring_edge_time(expected_rise) + 1500;
+            end
+        endcase
+
+        // Send the write around the reset
+        // Only the short pulse keeps the data beat valid, because a ring
+        // master in reset stops after the command beat.
+        fork
+            ring_reset_between(fall, rise, fall_edge, rise_edge);
+            ring_command_at(entry, command_of(1'b1, address, 8'h30), kind == COMMAND_ON_EDGE_ONE, RING_JUNK);
+        join
+        check(fall_edge == expected_fall && rise_edge == expected_rise,
+              $sformatf("%s: rst_ring_n fell after ring edge %0d and rose after ring edge %0d, not %0d and %0d", name,
+                        fall_edge, rise_edge, expected_fall, expected_rise));
+
+        // Check that the frame was lost
+        while (ring_edge + 2 < rise_edge + 12) @(negedge clk_ring);
+        check(!out_valid_at[entry + 8] && !out_valid_at[entry + 9],
+              $sformatf("%s: frame of ring edge %0d answered as %08x %08x", name, entry,
+                        out_data_at[entry + 8], out_data_at[entry + 9]));
+
+        // Read the registers back from edge 12 after the rise
+        held = 1'b1;
+        if (address != CTRL_ADDRESS) register_held(address, KEY_LO_HELD, name, held);
+        register_held(CTRL_ADDRESS, CTRL_ENABLED, name, held);
+    endtask
+
+    // Own frame at a ring reset
+    task automatic test_ring_reset_own_frame();
+        time              periods [2];
+        time              lead;
+        logic [15:0]      address;
+        logic [2:0]       status;
+        logic [31:0]      ctrl_before;
+        logic [31:0]      key_low_before;
+        ring_reset_kind_t kind;
+        int               cases;
+        int               held_cases;
+        bit               held;
+
+        test_begin("ring reset at an own frame");
+
+        // Save CTRL and KEY_LO, then set them
+        ring_read(CTRL_ADDRESS, status, ctrl_before);
+        ring_wait(4);
+        check(status == DONE, $sformatf("CTRL before the sweep: %s", status_name(status)));
+        ring_read(KEY_LO_ADDRESS, status, key_low_before);
+        ring_wait(4);
+        check(status == DONE, $sformatf("KEY_LO before the sweep: %s", status_name(status)));
+        expect_write(CTRL_ADDRESS, CTRL_ENABLED, "ENABLE before the sweep");
+        expect_read(CTRL_ADDRESS, CTRL_ENABLED, "ENABLE before the sweep");
+        expect_write(KEY_LO_ADDRESS, KEY_LO_HELD, "KEY_LO before the sweep");
+
+        periods = '{CORE_PERIOD, CORE_PERIOD_FAST};
+        foreach (periods[p]) begin
+            set_core_period(periods[p]);
+            cases = 0;
+            held_cases = 0;
+
+            // Sweep the reset phase against the core phase
+            for (int kind_number = 0; kind_number < 3; kind_number++) begin
+                kind = ring_reset_kind_t'(kind_number);
+                for (int phase = 0; phase < PHASES; phase++) begin
+                    lead = RING_PERIOD / (2 * PHASES) + time'((phase + 3 * kind_number) % PHASES) * RING_PERIOD / PHASES;
+                    address = phase % 2 == 0 ? CTRL_ADDRESS : KEY_LO_ADDRESS;
+                    ring_reset_write_case(periods[p], kind, phase, lead, address, held);
+                    cases++;
+                    if (held) held_cases++;
+                end
+            end
+            $display("  ring reset at an own frame: %0d ps, %0d slices: registers held in %0d of %0d writes (%0d per kind, %0d to CTRL)",
+                     periods[p], NUM_SLICES, held_cases, cases, PHASES, cases / 2);
+        end
+
+        // Restore CTRL and KEY_LO
+        set_core_period(CORE_PERIOD);
+        expect_write(KEY_LO_ADDRESS, key_low_before, "KEY_LO after the sweep");
+        expect_write(CTRL_ADDRESS, ctrl_before, "CTRL after the sweep");
+        test_end("ring reset at an own frame");
+    endtask
+
     // Test sequence
     initial begin
         logic [2:0]  status;
@@ -1448,6 +1635,9 @@ module tb_top #(
         // Own frames against the core clock phase
         test_own_frame_spacing();
         test_core_release_frame();
+
+        // Own frames caught by a ring reset
+        test_ring_reset_own_frame();
 
         failures = errors;
         finished = 1'b1;
