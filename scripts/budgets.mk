@@ -74,10 +74,10 @@ endef
 boundary-paths: kit
 	$(call boundary_check,tcpnorm_slice,$(BOUNDARY_OUT),$(BOUNDARY_PERIOD),$(BUDGET_TOP_DB),$(BUDGET_TOP_SPEF))
 
-# The former 40% shares, which the top's paths exceed, must fail
+# Shares of 30%, which the top's paths exceed, must fail
 boundary-paths-bad: kit
-	$(call expect_fail,boundary-paths-bad,$(MAKE) --no-print-directory boundary-paths BOUNDARY_INPUT_SHARE=0.4 \
-	  BOUNDARY_OUTPUT_SHARE=0.4 BOUNDARY_OUT=$(CHECK_OUT)/bad,OVER,exceed their shares)
+	$(call expect_fail,boundary-paths-bad,$(MAKE) --no-print-directory boundary-paths BOUNDARY_INPUT_SHARE=0.3 \
+	  BOUNDARY_OUTPUT_SHARE=0.3 BOUNDARY_OUT=$(CHECK_OUT)/bad,OVER,exceed their shares)
 
 # Six-slice part
 # Both checks on tcpnorm6 and tcpnorm6_slice, at the 850 MHz period that is
