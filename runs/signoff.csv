@@ -3,38 +3,38 @@ tcpnorm,bench_cycles,3000
 tcpnorm,bench_latency_max_cycles,16
 tcpnorm,bench_latency_min_cycles,16
 tcpnorm,bench_mheaders_per_s,850.3
-tcpnorm,cell_area_um2,4140.18
+tcpnorm,cell_area_um2,4302.25
 tcpnorm,core_area_um2,24406.1
 tcpnorm,die_area_um2,143245
-tcpnorm,excepted_endpoints,1692
+tcpnorm,excepted_endpoints,1704
 tcpnorm,exceptions,8
-tcpnorm,hold_slack_ns,0.007589
+tcpnorm,hold_slack_ns,0.002977
 tcpnorm,latency_spread_cycles,0
 tcpnorm,max_delays_ns,1.176
 tcpnorm,period_ns,1.176
-tcpnorm,power_mw,479.963
-tcpnorm,setup_slack_ns,0.136876
-tcpnorm,synth_cells,18619
-tcpnorm,timed_endpoints,36470
-tcpnorm,wire_length_um,1.18599e+06
+tcpnorm,power_mw,480.597
+tcpnorm,setup_slack_ns,0.170113
+tcpnorm,synth_cells,18642
+tcpnorm,timed_endpoints,36486
+tcpnorm,wire_length_um,1.20714e+06
 tcpnorm6,bench_cycles,3000
 tcpnorm6,bench_latency_max_cycles,16
 tcpnorm6,bench_latency_min_cycles,16
 tcpnorm6,bench_mheaders_per_s,850.3
-tcpnorm6,cell_area_um2,3499.67
+tcpnorm6,cell_area_um2,3531.71
 tcpnorm6,core_area_um2,21151.4
 tcpnorm6,die_area_um2,111152
-tcpnorm6,excepted_endpoints,1688
+tcpnorm6,excepted_endpoints,1704
 tcpnorm6,exceptions,8
-tcpnorm6,hold_slack_ns,0.008133
+tcpnorm6,hold_slack_ns,0.004629
 tcpnorm6,latency_spread_cycles,0
 tcpnorm6,max_delays_ns,1.176
 tcpnorm6,period_ns,1.176
-tcpnorm6,power_mw,363.791
-tcpnorm6,setup_slack_ns,0.161951
-tcpnorm6,synth_cells,15365
-tcpnorm6,timed_endpoints,29688
-tcpnorm6,wire_length_um,989201
+tcpnorm6,power_mw,363.958
+tcpnorm6,setup_slack_ns,0.173808
+tcpnorm6,synth_cells,15375
+tcpnorm6,timed_endpoints,29696
+tcpnorm6,wire_length_um,990504
 tcpnorm6_slice,bench_cycles,3000
 tcpnorm6_slice,bench_latency_max_cycles,16
 tcpnorm6_slice,bench_latency_min_cycles,16
@@ -55,20 +55,20 @@ tcpnorm_950,bench_cycles,3000
 tcpnorm_950,bench_latency_max_cycles,16
 tcpnorm_950,bench_latency_min_cycles,16
 tcpnorm_950,bench_mheaders_per_s,950.6
-tcpnorm_950,cell_area_um2,4140.18
+tcpnorm_950,cell_area_um2,4302.25
 tcpnorm_950,core_area_um2,24406.1
 tcpnorm_950,die_area_um2,143245
-tcpnorm_950,excepted_endpoints,1692
+tcpnorm_950,excepted_endpoints,1704
 tcpnorm_950,exceptions,8
-tcpnorm_950,hold_slack_ns,0.007589
+tcpnorm_950,hold_slack_ns,0.002977
 tcpnorm_950,latency_spread_cycles,0
 tcpnorm_950,max_delays_ns,1.052
 tcpnorm_950,period_ns,1.052
-tcpnorm_950,power_mw,534.973
-tcpnorm_950,setup_slack_ns,0.012876
-tcpnorm_950,synth_cells,18619
-tcpnorm_950,timed_endpoints,36470
-tcpnorm_950,wire_length_um,1.18599e+06
+tcpnorm_950,power_mw,535.673
+tcpnorm_950,setup_slack_ns,0.046113
+tcpnorm_950,synth_cells,18642
+tcpnorm_950,timed_endpoints,36486
+tcpnorm_950,wire_length_um,1.20714e+06
 tcpnorm_eco,bench_cycles,3000
 tcpnorm_eco,bench_latency_max_cycles,16
 tcpnorm_eco,bench_latency_min_cycles,16
