@@ -301,7 +301,7 @@ one bit of ``scan_in`` and of ``scan_out`` and shifts on the rising edge of
 its domain's clock. Chain c of slice s is on bit 4s + c, the top's four
 core-domain chains follow, and the ring-domain chain is the last bit. The
 lengths and inversions come from the scan shift check on the final netlists
-of build ``build-15-4`` (run ``checks-15``):
+of build ``build-16-1`` (run ``checks-16``):
 
 ===================  ====================  ============  =====  ========
 Bits                 Chains                Clock         Flops  Output
@@ -352,7 +352,7 @@ add, because the top's analysis feeds each slice's current into the slice's
 supply pins.
 
 The measured drops leave the chip this much of the 3%. The slice figures
-come from run ``slice-signoff-12`` and the top's from run ``top-signoff-16``.
+come from run ``slice-signoff-13`` and the top's from run ``top-signoff-18``.
 
 =====  ======  ======  ======  ====================
 Rail   Slice   Top     Block   Left for the chip
@@ -362,9 +362,9 @@ VSS    0.37%   1.84%   2.21%   0.79% (5.5 mV)
 =====  ======  ======  ======  ====================
 
 The worst drop of each rail lies inside a slice of the top row (slice 0 for VDD,
-slice 6 for VSS). The block draws 479.96 mW at TT on the bench's workload (run
-``top-signoff-16``). Of that, 459.42 mW are the eight slices at 57.43 mW
-each (run ``slice-signoff-12``) and 20.5 mW the top's own cells. Section
+slice 6 for VSS). The block draws 480.60 mW at TT on the bench's workload (run
+``top-signoff-18``). Of that, 459.42 mW are the eight slices at 57.43 mW
+each (run ``slice-signoff-13``) and 21.2 mW the top's own cells. Section
 Estimates gives what these figures rest on.
 
 Memories
