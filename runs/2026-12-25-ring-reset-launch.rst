@@ -142,6 +142,12 @@ surviving mutants are those of release 1.5 (11, 13 and 95 in the
 eight-slice top, 7, 19 and 98 in the six-slice top, 6 in the six-slice
 slice). The eight-slice top's run took 29 minutes beside a CI run.
 
+``make signoff`` then ran as one command in a clean checkout of
+``ae72e43`` with an empty build folder (run ``make-signoff-8``, 107
+minutes). The GDS and netlists of all four levels came out byte-equal to
+the layouts above, the six whole runs ended with SIGNOFF PASS and their
+records compared equal, and all 46 steps passed.
+
 Own checks
 ----------
 
@@ -203,9 +209,6 @@ them was not traced. The total power of either block rises by less than
 Not checked
 -----------
 
-* ``make signoff`` was not run as one command from a clean checkout; each of
-  its steps ran as a make call of its own in the working checkout, and CI
-  ran in a clean one.
 * The cause of the eight-slice top's later register clock against its
   slice pins, against release 1.5's layout, was not traced beyond the tree
   stage's report.

@@ -287,7 +287,12 @@ RTL. The slice input budgets and boundary shares were checked after the
 clock tree and on the final layouts of both parts. `.ci/run` in a clean
 checkout with an empty HOME passed 34 of 34 steps in 51 minutes (run
 `ci-dry-run-16`, on `0d46485`; later commits change documents, records and
-pictures only).
+pictures only). `make signoff` ran as one command in a clean checkout of
+`ae72e43` with an empty build folder (run `make-signoff-8`, 107 minutes):
+every layout of both parts came out byte-equal to the ones above, all six
+whole runs ended with SIGNOFF PASS with the release bars and figures equal
+to their records, and all 46 steps passed, every own check and bad case
+among them.
 
 Closed in release 1.5: the six defects of release 1.4 (design review, R1
 to R6), each mended at its cause with a test that fails on release 1.4,
@@ -313,11 +318,6 @@ misses.
 
 Open or not checked:
 
-- `make signoff`, which rebuilds both parts in a clean checkout and runs
-  the six whole runs with the release bars and every own check, was not run
-  on release 1.6 as one command. Each of its steps ran as its own make call
-  in this checkout on the slices of `build-15-1` and `build-15-2` and the
-  tops of `build-16-1`, and CI ran in a clean checkout.
 - Hold at FF is thin: +2.5 ps in the eight-slice slice on a header data input (`hdr_in_data[478]` into `header_s0`) and +3.8 ps in the six-slice slice on a scan input, against +3.0 ps (eight slices, `hdr_in_data[450]` into `u_ingress.input_data`) and +4.6 ps (six) at the tops. Flat timing gives +4.1 ps on register paths and +1.8 ps on the eight-slice top's header inputs at FF (`flat-timing-12`), and the eight-slice top's earliest slice input lies 1.6 ps after its budget (`checks-16`).
 - Mutants that survive the locked bench: in the eight-slice top, a slice clock gate's latched enable held at 1 (mutant 11), the ring-domain core reset synchronizer's output held at 1 (13) and CNT_NOCTX's `low_full` inverted in its count branch (95) of `top-signoff-18`; in the six-slice part, the s9 state gate's enable without its pass term in the slice (6 of `slice6-signoff-4`), and one SRAM write-data bit of slice 5 held at 0, the configuration acknowledge reset to 1 and the ring node's beat parity held at 0 at the top (7, 19 and 98 of `top6-signoff-4`). The sign-off's mutant runs use the locked bench alone, so this does not change their count. The survivor bench (`make survivor-tests`)
   fails on each but the last, as `make survivor-tests-bad` shows, and the
